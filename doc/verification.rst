@@ -1,0 +1,119 @@
+Verification
+============
+
+The reference model in ``model/`` comes first. It generates the shift table
+and the package ``rtl/common/ldpc_pkg.sv``, encodes codewords, passes them
+through the retry channel, and decodes them slot-accurately as the engine
+does. It also models the top's ordering (framing, configuration in stream
+order, one output packet per codeword packet). From these it writes the
+testbench vectors into ``tests/cases/``. Those files are generated; you
+remake them with ``make vectors``.
+
+The self-checking testbench ``tb/outrigger_tb.sv`` drives the top with the
+vectors and checks every output packet against the model.
+
+Shared package
+--------------
+
+``rtl/common/ldpc_pkg.sv`` is emitted by ``model/gen_package.py`` and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - type
+     - meaning
+   * - ``BLOCK_ROWS``, ``BLOCK_COLS``, ``CIRCULANT``, ``DATA_COLS``
+     - ``int``
+     - 4, 64, 128, 60
+   * - ``SHIFT_TABLE``
+     - ``logic [1791:0]``
+     - s[r][c] at bits ``(4 * c + r) * 7 + 6 : (4 * c + r) * 7``
+   * - ``DEFAULT_WEIGHT``
+     - ``logic [5:0]``
+     - reset value of {w[1], w[0]}
+   * - ``DEFAULT_THRESHOLD``
+     - ``logic [74:0]``
+     - reset value of T[1] to T[15], T[k] at bits 5(k - 1) + 4 : 5(k - 1)
+   * - ``DEFAULT_ITER_LIMIT``
+     - ``logic [3:0]``
+     - reset value of the iteration limit
+
+Vector files
+------------
+
+Each case has an input stream and the expected output, both read by
+``$readmemh``.
+
+``tests/cases/CASE.in.hex`` holds one ingress beat a line, 70 hex digits
+(280 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 279:276
+     - control: 0 a beat, 1 a beat with TLAST, ``F`` end of the stream (no beat)
+   * - 275:273
+     - 0
+   * - 272:256
+     - ``s_axis_tuser``
+   * - 255:0
+     - ``s_axis_tdata``
+
+``tests/cases/CASE.exp.hex`` holds one expected egress beat a line, 40 hex
+digits (160 bits), packets in the stream order of their codewords:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 159:156
+     - control: 0 a beat, 1 the last beat of a packet, ``F`` end of the file
+   * - 155:152
+     - 0
+   * - 151:128
+     - ``m_axis_tuser``
+   * - 127:0
+     - ``m_axis_tdata``
+
+Tags are unique within a case, so the testbench matches each output packet to
+its expected packet by tag, whatever the completion order.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``test=workload``
+     - sustained: flagged retry codewords at full ingress, iteration limit 3, ``m_axis_tready`` high;
+       prints ``FIGURE codeword_interval_cycles N``, the mean interval between first output beats in
+       steady state; gives the activity for power
+   * - ``test=latency``
+     - single codewords on an idle block; prints ``FIGURE latency_overhead_cycles N``, the worst latency
+       minus 64k over well-formed packets
+   * - ``test=config``
+     - configuration packets between codewords, a limit of 0, a configuration followed by an idle source
+   * - ``test=framing``
+     - short and long codeword packets, long configuration packets
+   * - ``test=backpressure``
+     - long egress and ingress back-pressure; two k = 0 codewords on one engine behind a held egress;
+       the same codewords with and without stalls give identical results
+   * - ``test=reset``
+     - ``rst_n`` alone in mid-traffic, at its minimum length, with an access in the first cycle after
+       it ends, from a random start state
+   * - ``test=power``
+     - power-down and restore, ``rst_n`` while the engines are off, a dispatch inside the power-down
+       window
+   * - ``test=bist``
+     - BIST through the TAP on an idle block, during traffic and with the engines off
+   * - ``test=jtag``
+     - IDCODE and BYPASS, ``trst_n`` alone and with ``rst_n``, ``trst_n`` with ``tck`` stopped, resets in each
+       cycle of the TAP to ``clk`` handshake
+   * - ``test=limit``
+     - back-to-back codewords at the limit, and a limit of 10 with codewords that converge in iteration 3
