@@ -1,0 +1,1 @@
+"""Outrigger-LDPC reference model"""

@@ -1,0 +1,281 @@
+"""Testbench vector generator"""
+
+import os
+import sys
+import time
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import channel, encoder, engine, hexio, top
+from model.config import Config
+from model.shift_table import BLOCK_COLS, CIRCULANT
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+SEED = 4242
+MAX_TRIES = 4000
+
+
+class Case:
+    """Packets of one case, with tags drawn from its own base."""
+
+    def __init__(self, tag_base, seed):
+        self.tag = tag_base
+        self.rng = np.random.default_rng(seed)
+        self.packets = []
+        self.notes = []
+
+    def next_tag(self):
+        self.tag += 1
+        return self.tag - 1
+
+    def add_config(self, config, note, extra_beats=0):
+        extra = [int.from_bytes(self.rng.bytes(32), "little") for _ in range(extra_beats)]
+        beats = top.config_beats(config, self.next_tag(), extra)
+        if extra_beats:
+            beats = scramble_tuser(beats, self.rng)
+        self.packets.append(beats)
+        self.notes.append(note)
+
+    def add_codeword(self, hard, flag, note, length=BLOCK_COLS, junk_tuser=False):
+        beats = top.codeword_beats(hard, flag, self.next_tag(), length)
+        for c in range(BLOCK_COLS, length):
+            beats[c] = hexio.InBeat(int.from_bytes(self.rng.bytes(32), "little"), 0, beats[c].tlast)
+        if junk_tuser:
+            beats = scramble_tuser(beats, self.rng)
+        self.packets.append(beats)
+        self.notes.append(note)
+
+
+def scramble_tuser(beats, rng):
+    """Fill TUSER of every beat but the first, which the top must ignore."""
+    return [beat if n == 0 else hexio.InBeat(beat.tdata, int(rng.integers(0, 1 << 17)), beat.tlast)
+            for n, beat in enumerate(beats)]
+
+
+# Codeword sources
+
+def clean(rng):
+    """An error-free read with a few false flags (k = 0)."""
+    word = encoder.random_codeword(rng)
+    flag = (rng.random(word.shape) < 0.01).astype(np.uint8)
+    return word, word.copy(), flag
+
+
+def noisy(rng, read_channel=channel.WORKLOAD):
+    word = encoder.random_codeword(rng)
+    hard, flag = read_channel.read(word, rng)
+    return word, hard, flag
+
+
+def light(rng, count=4):
+    """A few flagged errors outside columns 0 and 1."""
+    word = encoder.random_codeword(rng)
+    errors, flag = channel.light(count, rng, (BLOCK_COLS - 2, CIRCULANT))
+    hard = word.copy()
+    hard[2:] ^= errors
+    full_flag = np.zeros_like(word)
+    full_flag[2:] = flag
+    return word, hard, full_flag
+
+
+def timing_sensitive(rng, config=None):
+    """A noisy read whose result changes with the pipeline gap or the no-flip rule."""
+    read_channel = channel.RetryChannel(0.004, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+    for _ in range(MAX_TRIES):
+        word, hard, flag = noisy(rng, read_channel)
+        result = engine.decode(hard, flag, config)
+        variants = [engine.decode(hard, flag, config, gap=2), engine.decode(hard, flag, config, gap=4),
+                    engine.decode(hard, flag, config, no_flip=())]
+        if all(differs(result, variant) for variant in variants):
+            return word, hard, flag
+    raise RuntimeError(f"no timing-sensitive codeword in {MAX_TRIES} draws")
+
+
+def pick(rng, source, config, accept, what):
+    """Draw from source until accept(result, word) holds."""
+    for _ in range(MAX_TRIES):
+        word, hard, flag = source(rng)
+        result = engine.decode(hard, flag, config)
+        if accept(result, word):
+            return word, hard, flag, result
+    raise RuntimeError(f"no codeword found for {what} in {MAX_TRIES} draws")
+
+
+# Cases
+
+def case_workload(case):
+    case.add_config(Config(limit=3), "defaults, limit 3")
+    for _ in range(48):
+        word, hard, flag = noisy(case.rng)
+        case.add_codeword(hard, flag, "workload")
+
+
+def case_latency(case):
+    config = Config(limit=8)
+    case.add_config(config, "defaults, limit 8")
+    word, hard, flag = clean(case.rng)
+    case.add_codeword(hard, flag, "error-free")
+    word, hard, flag, _ = pick(case.rng, light, config, lambda r, w: r.iterations == 1 and r.decoded, "k = 1")
+    case.add_codeword(hard, flag, "light")
+    rates = [0.002, 0.002, 0.003, 0.004, 0.005, 0.005, 0.006, 0.006]
+    for k, rate in zip(range(2, 9), rates):
+        read_channel = channel.RetryChannel(rate, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+        word, hard, flag, _ = pick(case.rng, lambda rng: noisy(rng, read_channel), config,
+                                   lambda r, w, k=k: r.iterations == k and r.decoded, f"k = {k}")
+        case.add_codeword(hard, flag, f"noisy at raw error rate {rate}")
+    heavy = channel.RetryChannel(0.01, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+    word, hard, flag, _ = pick(case.rng, lambda rng: noisy(rng, heavy), config,
+                               lambda r, w: not r.decoded, "a failure")
+    case.add_codeword(hard, flag, "heavy, fails at the limit")
+    for _ in range(2):
+        word, hard, flag = noisy(case.rng)
+        case.add_codeword(hard, flag, "workload")
+
+
+def differs(first, second):
+    return (first.iterations != second.iterations or first.decoded != second.decoded
+            or not np.array_equal(first.x, second.x))
+
+
+def case_config(case):
+    config_a = Config(w0=1, w1=1, thresholds=(6, 5, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4), limit=4)
+    # T[6] of config B is negative, so its codeword shows whether the
+    # compare is signed: nearly every bit flips in iteration 6.
+    config_b = Config(w0=5, w1=0, thresholds=(8, 7, 6, 5, 5, -3, 5, 5, 5, 5, 5, 5, 5, 5, 5), limit=6)
+    config_c = Config(limit=0)
+    config_d = Config()
+    plan = [(config_a, "A", 2, config_d, 0), (config_b, "B", 1, config_d, 6),
+            (config_c, "C, limit 0", 2, config_d, 0), (config_d, "D, the reset values", 3, config_c, 0)]
+    for config, label, count, other, iterations in plan:
+        case.add_config(config, f"config {label}")
+        for _ in range(count):
+            word, hard, flag, result = pick_differing(case.rng, config, other, label, iterations)
+            case.add_codeword(hard, flag, f"result differs from config {'C' if other is config_c else 'D'}")
+
+
+def pick_differing(rng, config, other, label, iterations=0):
+    """A workload codeword whose result under config differs from that under other."""
+    for _ in range(MAX_TRIES):
+        word, hard, flag = noisy(rng)
+        result = engine.decode(hard, flag, config)
+        if iterations and result.iterations != iterations:
+            continue
+        if differs(result, engine.decode(hard, flag, other)):
+            return word, hard, flag, result
+    raise RuntimeError(f"no codeword for config {label}")
+
+
+def case_framing(case):
+    def noisy_read():
+        return noisy(case.rng)[1:]
+
+    case.add_codeword(*noisy_read(), "well-formed")
+    case.add_codeword(*noisy_read(), "short, 1 beat", length=1)
+    case.add_codeword(*noisy_read(), "well-formed, TUSER set on later beats", junk_tuser=True)
+    case.add_codeword(*noisy_read(), "short, 11 beats", length=11)
+    case.add_codeword(*noisy_read(), "long, 70 beats, TUSER set on later beats", length=70, junk_tuser=True)
+    case.add_config(Config(limit=4), "defaults with limit 4, 3 beats", extra_beats=2)
+    case.add_codeword(*noisy_read(), "well-formed")
+    case.add_codeword(*noisy_read(), "short, 63 beats", length=63)
+    case.add_codeword(*noisy_read(), "long, 65 beats", length=65)
+    case.add_codeword(*noisy_read(), "well-formed")
+
+
+def case_backpressure(case):
+    for _ in range(4):
+        case.add_codeword(*clean(case.rng)[1:], "error-free")
+    for _ in range(4):
+        case.add_codeword(*noisy(case.rng)[1:], "workload")
+        case.add_codeword(*timing_sensitive(case.rng)[1:], "timing-sensitive")
+        case.add_codeword(*noisy(case.rng)[1:], "workload")
+
+
+def case_basic(case):
+    labels = {clean: "error-free", noisy: "workload", light: "light", timing_sensitive: "timing-sensitive"}
+    for source in [clean, noisy, light, timing_sensitive, clean, noisy, light, timing_sensitive]:
+        case.add_codeword(*source(case.rng)[1:], labels[source])
+
+
+def case_limit(case):
+    config = Config(limit=3)
+    case.add_config(config, "defaults, limit 3")
+    for _ in range(12):
+        word, hard, flag, _ = pick(case.rng, noisy, config, lambda r, w: r.iterations == 3, "k = 3 at limit 3")
+        case.add_codeword(hard, flag, "needs all 3 iterations")
+    config = Config(limit=10)
+    case.add_config(config, "defaults, limit 10")
+    for _ in range(24):
+        word, hard, flag, _ = pick(case.rng, noisy, config, lambda r, w: r.iterations == 3 and r.decoded,
+                                   "k = 3 at limit 10")
+        case.add_codeword(hard, flag, "converges in iteration 3")
+
+
+CASES = [
+    ("workload", 0x1000, case_workload),
+    ("latency", 0x2000, case_latency),
+    ("config", 0x3000, case_config),
+    ("framing", 0x4000, case_framing),
+    ("backpressure", 0x5000, case_backpressure),
+    ("basic", 0x6000, case_basic),
+    ("limit", 0x7000, case_limit),
+]
+
+
+def listing(name, records, notes, model):
+    lines = [f"{name}: packets in stream order (generated by model/gen_vectors.py)",
+             "",
+             f"{'packet':>6}  {'tag':6}  {'type':8}  {'beats':>5}  {'k':>2}  {'decoded':>7}  {'framing':>7}  note"]
+    for index, (record, note) in enumerate(zip(records, notes)):
+        if record.kind == "config":
+            c = record.config
+            note = (f"{note}: w0 {c.w0}, w1 {c.w1}, limit {c.limit}, T " + " ".join(str(t) for t in c.thresholds))
+            lines.append(f"{index:6}  0x{record.tag:04x}  {'config':8}  {record.beats:5}  {'-':>2}  {'-':>7}  "
+                         f"{'-':>7}  {note}")
+        else:
+            result = record.result
+            lines.append(f"{index:6}  0x{record.tag:04x}  {'codeword':8}  {record.beats:5}  {result.iterations:2}  "
+                         f"{int(result.decoded):7}  {int(record.framing_error):7}  {note}, {result.flips} flips, "
+                         f"status 0x{record.status():02x}")
+    lines += ["", f"sticky status at the end: cfg_extra_beats {model.cfg_extra_beats}, "
+                  f"cfg_limit_zero {model.cfg_limit_zero}", ""]
+    return "\n".join(lines)
+
+
+def generate(name, tag_base, builder, seed):
+    start = time.time()
+    case = Case(tag_base, seed)
+    builder(case)
+    beats = [beat for packet in case.packets for beat in packet]
+    model = top.TopModel()
+    records = model.run(beats)
+    if len(records) != len(case.packets):
+        raise AssertionError(f"{name}: {len(case.packets)} packets sent, {len(records)} taken")
+    tags = [record.tag for record in records]
+    if len(set(tags)) != len(tags):
+        raise AssertionError(f"{name}: tags repeat")
+    outputs = [beat for record in records for beat in record.output]
+    base = os.path.join(CASES_DIR, name)
+    hexio.write_in(base + ".in.hex", beats)
+    hexio.write_out(base + ".exp.hex", outputs)
+    with open(base + ".txt", "w") as handle:
+        handle.write(listing(name, records, case.notes, model))
+    codewords = [record for record in records if record.kind == "codeword"]
+    histogram = np.bincount([record.result.iterations for record in codewords], minlength=1)
+    decoded = sum(record.result.decoded for record in codewords)
+    print(f"{name}: {len(beats)} beats in, {len(outputs)} beats out, {len(codewords)} codewords, "
+          f"{decoded} decoded, k histogram {histogram.tolist()}, {time.time() - start:.1f} s")
+
+
+def main():
+    os.makedirs(CASES_DIR, exist_ok=True)
+    selected = sys.argv[1:] or [name for name, _, _ in CASES]
+    for number, (name, tag_base, builder) in enumerate(CASES):
+        if name in selected:
+            generate(name, tag_base, builder, SEED + number)
+
+
+if __name__ == "__main__":
+    main()
