@@ -1,0 +1,93 @@
+# Stage checks that stop the flow
+
+set check_failures 0
+
+proc check_report {name failures detail} {
+    global check_failures
+    if {$failures} {
+        puts "CHECK FAIL $name: $detail"
+        incr check_failures
+    } else {
+        puts "CHECK PASS $name"
+    }
+}
+
+proc check_stop {} {
+    global check_failures
+    if {$check_failures} {
+        puts "CHECK: $check_failures check(s) failed, stopping"
+        exit 1
+    }
+}
+
+# Read constraints with every query made to fail when it matches nothing
+proc read_constraints_strict {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [uplevel 1 [list ::strict_QUERY {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint query QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {uplevel #0 [list read_sdc $file]} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    check_report "constraints match the design ($file)" $failed $message
+}
+
+# Fail on endpoints that no clock constrains
+proc check_constrained {} {
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    set faults [regexp -all -line {^Warning: There (?:is|are) [0-9]+} $text]
+    check_report "every endpoint constrained" $faults [string trim $text]
+}
+
+# Fail on macros outside the core, off the grid or overlapping
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "$name off the manufacturing grid" }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {[$box xMin] < $ox1 && $ox0 < [$box xMax] && [$box yMin] < $oy1 && $oy0 < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    check_report "macros legal ([expr {[llength $boxes] / 5}] placed)" [llength $faults] [join $faults "; "]
+}
+
+# Fail on any supply pin that no net reaches
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    set example ""
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                incr open
+                if {$example eq ""} { set example "[$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    check_report "every supply pin connected" $open "$open open, first $example"
+}

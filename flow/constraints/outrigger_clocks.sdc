@@ -1,0 +1,22 @@
+# Top clocks, derates and crossings
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup 25 [get_clocks {clk tck}]
+set_clock_uncertainty -hold 8 [get_clocks {clk tck}]
+
+# Apply 5% on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Widen the FIFO macros to 10%, because they have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# Bound the crossings between clk and tck to one clk period. Every crossing
+# ends on a synchronizer or on data that is held static while it is read,
+# so only the wire is bounded and hold between the unrelated clocks is not checked.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,56 @@
+# Engine partition scan flops
+
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+set engine_dir $::env(ENGINE_DIR)
+set macro fakeregfile_128x64
+
+# Read the floorplan
+read_physical $macro
+read_db $engine_dir/floorplan.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the net of the scan enable port
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Swap every flop for its scan twin, keeping its name, nets and place
+set swapped 0
+set without_twin {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $name -> edge drive vt]} {
+        if {[regexp {^DFF} $name]} { lappend without_twin [$inst getName] }
+        continue
+    }
+    set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${vt}]
+    if {$twin eq "NULL"} {
+        lappend without_twin [$inst getName]
+        continue
+    }
+    set inst_name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set pins {}
+    foreach pin {CLK D QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} { lappend pins $pin $net }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    foreach {pin net} $pins { [$scan_flop findITerm $pin] connect $net }
+    [$scan_flop findITerm SE] connect $scan_enable
+    $scan_flop setOrient $orient
+    $scan_flop setLocation {*}$location
+    if {$status ne "NONE"} { $scan_flop setPlacementStatus $status }
+    incr swapped
+}
+puts "scan: $swapped flops swapped for scan flops"
+check_report "every flop has a scan twin" [llength $without_twin] [join [lrange $without_twin 0 9] ", "]
+check_stop
+
+# Save the design with its scan flops
+write_db $engine_dir/scan.odb
+write_def $engine_dir/scan.def
