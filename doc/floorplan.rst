@@ -1,0 +1,414 @@
+Top floorplan
+=============
+
+The top ``outrigger`` is a tall die of 190 x 480 um. The four engine
+partitions ``u_engine0`` to ``u_engine3`` stand in one column in the middle,
+all R0, with ``u_engine0`` at the south. The ingress FIFO macros stand in a
+column on the west side and the egress FIFO macros east of the partitions at
+mid-height. The TAP, ``power_seq``, ``config_regs`` and ``top_mbist`` fill the
+north region above the column. Data flows from west to east: codewords enter
+on the west edge, are buffered in the ingress FIFO, loaded into a partition
+from the load registers on its west side, and return through the clamps and
+return registers on its east side to the egress FIFO and the east edge.
+
+The layout scripts are in ``flow/outrigger/``, with their settings in
+``flow/outrigger/settings.tcl``. ``tools/`` says which tool runs each step.
+
+Die size
+--------
+
+The width follows from the bump pitch. Four bump columns at 50 um pitch,
+20 um from each edge, give 3 x 50 + 2 x 20 = 190 um. The partition column is
+centred, so the two middle bump columns (x = 70 and 120 um) lie over every
+partition, about 26 um inside its edges. The outer columns (x = 20 and
+170 um) lie over the west and east regions. Each side region is then
+(190 - partition width) / 2 wide, 43.6 um for the partition's abstract of
+102.71 x 102.87 um.
+
+.. list-table:: Widths with the partition's abstract of 102.71 um (um)
+   :header-rows: 1
+
+   * - region
+     - from
+     - to
+     - contents
+   * - pin escape
+     - 1.08
+     - 5.62
+     - routes from the ``s_axis`` pins to M5 over the macros
+   * - ingress FIFO
+     - 5.62
+     - 22.34
+     - four ``fakeram_256x128`` (16.72 um wide), pins facing east
+   * - ingress logic
+     - 22.34
+     - 31.75
+     - ``axis_ingress``, ``dispatch``, the 256-bit load bus
+   * - load registers
+     - 31.75
+     - 40.39
+     - one region per partition
+   * - pin gap and halo
+     - 40.39
+     - 43.63
+     - free rows and the row halo, for the wires into the partition's west pins
+   * - partition column
+     - 43.63
+     - 146.34
+     - ``ldpc_engine``
+   * - halo and pin gap
+     - 146.34
+     - 149.58
+     - the same for the east pins
+   * - return registers
+     - 149.58
+     - 158.22
+     - clamps and return registers, one region per partition
+   * - egress
+     - 158.22
+     - 188.89
+     - arbiter, two ``fakeregfile_128x64`` at x = 168.05 um, AXI4-Stream master
+
+The height is the specification's 480 um, and the channels take what the
+partitions leave. Inside the rows (1.08 to 478.71 um) a south strip of
+5.4 um carries the partitions' south scan pins and a north region of at least
+30 um holds the test and power control. The three channels share the rest up
+to 12 um each, snapped down to whole rows::
+
+    channel = min(12, (477.63 - 5.4 - 4 x partition height - 30) / 3)
+
+The partition's abstract of 102.87 um gives channels of 9.99 um (37 rows), and
+the planning abstract of 97.2 um gives 11.88 um. A channel must hold the
+BIST region of 4.32 um and two row halos, so the floorplan stops when a
+channel would be narrower than 8.64 um. Ten bump rows at 50 um pitch start
+15 um from the south edge.
+
+Macros and regions
+------------------
+
+Every macro and partition is found by its master, and the registers beside a
+partition are found through its pins. The regions are fences: the placer
+keeps the named cells inside and every other cell outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - objects
+     - found by
+     - placement
+   * - ``u_engine0`` to ``u_engine3``
+     - master ``ldpc_engine``
+     - centred in x, from y = 6.48 um at a pitch of partition height plus channel, R0
+   * - ingress FIFO
+     - master ``fakeram_256x128``
+     - column at x = 5.62 um, centred on the partition column, MY (pins east)
+   * - egress FIFO
+     - master ``fakeregfile_128x64``
+     - stacked 12.96 um east of the return regions, centred on the partition column, R0 (pins west)
+   * - load registers of engine e
+     - start points of its ``ld_*`` and ``cfg_*`` pins, the clamp and end point of ``ld_req``
+     - region 8.64 um wide, 3.24 um west of the partition, its full height
+   * - clamps and return registers of engine e
+     - the gates and end points fed by its ``ul_*`` and ``st_idle`` pins, the start point of ``ul_grant``
+     - region 8.64 um wide, 3.24 um east of the partition, its full height
+   * - BIST registers of engine e
+     - start points of its ``bist_en``, ``bist_start`` and ``bist_sel`` pins, the gates and end points fed
+       by ``bist_done``, ``bist_fail`` and ``bist_log``
+     - region 4.32 um tall in the channel above the partition, its full width
+   * - test and power control
+     - cells under ``u_jtag_tap``, ``u_power_seq``, ``u_config_regs``, ``u_top_mbist`` that no other
+       region holds
+     - north region, the full width, above the BIST region of ``u_engine3``
+
+The BIST logs of the top's six macros (``g_ingress_log`` and ``g_egress_log``
+in ``top_mbist``) are left out of the north region. Each compares the whole
+word of its macro, so in the north it pulled 640 read-data bits around the
+corner of ``u_engine3`` and overflowed the router there (see the run record
+*Top placement, first run*). Placed by their macros they take the short
+path. The per-engine configuration registers of ``config_regs`` stand in the
+load regions, because they drive the partitions' ``cfg_*`` pins within the
+120 ps that the partition leaves the top. The clamps of ``scan_out`` are
+placed freely, because the scan ports have budgets of their own.
+
+The load and return regions stand 3.24 um from their partition. Wires into
+the 362 west pins and 157 east pins then have 2.16 um of rows beside the row
+halo to turn in, which took the global route's overflow from 630 tracks to 0
+(see the run record *Top placement on the partition's abstract*).
+
+Rows are cut 1.08 um around every macro. Row pieces under 14 um are dropped,
+because they would get no tap. Taps stand at most 25 um apart.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span
+   * - ``s_axis_*``
+     - west
+     - M4
+     - the ingress macro column, with ``tvalid``, ``tready``, ``tlast`` and ``tuser`` between the two halves
+       of ``tdata``
+   * - ``m_axis_*``
+     - east
+     - M4
+     - 120 um centred on the egress macros
+   * - ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_out[12:0]``
+     - north
+     - M5
+     - west of the partition column
+   * - ``scan_out[52:13]``
+     - north
+     - M5
+     - over the partition column
+   * - ``pmc_*``
+     - north
+     - M5
+     - east of the partition column
+   * - ``scan_en``, ``scan_mode``, ``scan_in[12:0]``
+     - south
+     - M5
+     - west of the partition column
+   * - ``scan_in[52:13]``
+     - south
+     - M5
+     - over the partition column
+
+The scan ports follow the partition's own sides: chains enter on the south
+and leave on the north, so each partition chain runs from the south edge up
+to its partition and on to the north edge. ``clk`` enters north, west of the
+column, where its trunk runs down the west channel to the partitions' clock
+pins on their west edges.
+
+Power grid
+----------
+
+The top's rows are on ``VDD`` and the partitions on ``VDD_DEC``. The
+partition's own supply pin ``VDD`` is joined to ``VDD_DEC``, and ``VSS`` is
+common and joined in metal. Signals use M1 to M7. M8 and M9 carry all three
+nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - nets
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - ``VDD``, ``VSS``
+     - 0.018
+     - rows
+     - the top's rows
+   * - M5
+     - ``VDD``, ``VSS``
+     - 0.12
+     - 5.4
+     - outside the partitions
+   * - M6
+     - ``VDD``, ``VSS``
+     - 0.288
+     - 5.4
+     - outside the partitions
+   * - M7
+     - ``VDD``, ``VSS``
+     - 0.544
+     - 10.8
+     - outside the partitions
+   * - M7
+     - ``VDD_DEC``, ``VSS``
+     - 0.544
+     - 10.8
+     - over the partitions, joined to their M6 stripes
+   * - M8
+     - ``VDD``, ``VDD_DEC``, ``VSS``
+     - 1.6
+     - 15.0
+     - the whole die
+   * - M9
+     - the column's rail and ``VSS``
+     - 1.6
+     - 4 straps at 4 um under each bump column
+     - x = 20, 70, 120 and 170 um
+
+The fakeram and fakeregfile supply pins on M4 are joined to the M5 straps.
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, because the grid generator's default arrays break the V6 spacing
+rule and fail the GDS wire check at V8.
+The platform gives M8 and M9 no resistance, so the grid script sets
+8.4e-3 and 8.9e-3 ohm per square, the extraction rules' values.
+
+Bumps
+-----
+
+The bump map is ``flow/outrigger/bumps.tcl``: 40 bumps in 10 rows and 4
+columns at 50 um pitch. Along every row and column the power bumps alternate
+with ``VSS``. The west and east columns carry ``VDD`` and the two columns over
+the partitions carry ``VDD_DEC``. The bump of a partition column in the
+northmost row lies over the north region, and it still carries ``VDD_DEC``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - feed points
+   * - ``VDD``
+     - 10
+     - 20
+   * - ``VDD_DEC``
+     - 10
+     - 20
+   * - ``VSS``
+     - 20
+     - 40
+
+The grid script writes the feed points as ``power_sources.toml`` beside the
+grid database: for each bump, the points on the M9 straps of its net under
+its 16 um pad, at the bump's y. These are the ``[power] sources`` of the
+sign-off configuration. The script stops when a bump has no strap of its net
+under it.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - writes
+   * - ``outrigger-synth``
+     - ``synth/outrigger.v``, with ``ldpc_engine`` as a black box
+   * - ``outrigger-floorplan``
+     - ``floorplan.odb`` and ``floorplan.def``
+   * - ``outrigger-pdn``
+     - ``pdn.odb``, ``pdn.def`` and ``power_sources.toml``
+   * - ``outrigger-place``
+     - ``global.odb``, ``legal.odb``, ``placed.odb`` (each with its DEF), ``reports/``
+   * - ``outrigger-check``
+     - the floorplan check on ``placed.def``
+   * - ``floorplan-check-cases``
+     - the floorplan check on every case in ``tests/cases/floorplan_bad/``
+   * - ``outrigger-picture``
+     - ``placed.png``, a picture of the placed top drawn by OpenROAD
+
+You run the targets from the root of the checkout, with the make include
+``tools/outrigger.mk``. They write into ``OUTRIGGER_DIR`` (default
+``build/outrigger``) and take the partition's placed LEF and slow-corner
+Liberty from ``ENGINE_LEF`` and ``ENGINE_LIB`` (default
+``build/ldpc_engine/ldpc_engine.lef`` and ``ldpc_engine_slow.lib``). While
+those do not exist, a planning abstract of 97.2 x 97.2 um is written by
+``flow/outrigger/partition_abstract.py``. Its pins stand on the partition's
+planned sides and its timing arcs are the partition's port budgets (an input
+is due 120 ps after the clock and an output is valid 100 ps before the next
+one, the scan ports 530 and 670 ps), so every figure taken with it is an
+estimate.
+
+Placement runs global placement (timing and routability driven, target
+density 0.60), slew and fanout repair, legalization, setup repair and a
+second legalization, and reports timing at SS before and after the setup
+repair. It ends with a global route of the placed cells to read the
+congestion.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to
+the floorplan and scan targets of either level. It exits with 1 and a line
+``FAIL`` for each target that is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top
+     - partition
+   * - die
+     - 190 x 480 um within 5%
+     - near-square, aspect 0.9 to 1.1
+   * - utilization
+     - at most ``max_utilization`` of the settings (0.60)
+     - the flow plans 0.46, and the placed level lies between 44% and 56%
+   * - macros
+     - 4 partitions R0, 4 ingress macros MY, 2 egress macros R0, all fixed
+     - 6 column store macros R0, all fixed
+   * - halos
+     - no cell within 1.08 um of a macro, no macro outside the core or on another
+     - the same
+   * - channels
+     - partitions in one column, channels at most 12 um
+     - none at this level
+   * - pin sides
+     - as in the pin table above
+     - as in the partition port table of the interface document
+   * - layers
+     - signal pins and wires up to M7, supplies up to M9
+     - signals and supplies up to M6
+   * - scan
+     - 12 chains on ``clk``, 1 on ``tck``, 40 passed through the partitions, at most 400 flops, one clock a chain
+     - 10 chains on ``clk``, at most 400 flops
+
+The scan check traces every chain from its ``scan_in`` bit through the SI pin
+of each scan flop to a ``scan_out`` bit, and follows each flop's clock back
+to its port. A chain that does not reach a scan output fails, so the check
+fails on a netlist whose chains are not stitched yet.
+
+The cases in ``tests/cases/floorplan_bad/`` are written by ``make_cases.py``
+there: one good case of each level, and one case for each target that breaks
+it alone. ``make floorplan-check-cases`` runs them all and fails unless the
+good cases pass and every other case fails.
+
+Results
+-------
+
+The figures below come from run 15 of the record *Top placement on the
+partition's abstract*, a clean run of the flow on the partition's abstract of
+102.71 x 102.87 um and the project's functional constraints. The partition's
+timing view rests on typical-only SRAM models, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top's own cells after synthesis
+     - 18,697
+   * - top's registers
+     - 5,588
+   * - utilization, placed
+     - 58.3%
+   * - worst setup slack at SS, placed and repaired
+     - -135.9 ps (``u_dispatch.busy_count``)
+   * - total negative slack at SS, placed and repaired
+     - -5,036 ps over 121 endpoints
+   * - worst hold slack, ideal clocks
+     - +11.4 ps
+   * - SLVT share of the cells
+     - 11.0%
+   * - global route overflow
+     - 124 tracks (6.0% of the die above 100%)
+   * - floorplan check
+     - every target but the scan chains, which are not stitched yet
+
+Open points
+-----------
+
+* The specification gives the top 12 chains on ``clk`` of at most 400 flops,
+  but synthesis gives 5,588 registers, of which about 5,420 are on ``clk``.
+  Twelve chains then hold about 452 flops each, so the chain count must rise
+  to at least 14 (16 with room). The floorplan check holds the specification's
+  count and will fail until one of the two changes.
+* The top's scan flops are not swapped and its chains not stitched in this
+  flow.
+* Utilization is 58.3% against the limit of 60%, and the channels are down to
+  9.99 um. A partition taller than about 104 um no longer fits a die of
+  480 um with the north region and channels that the floorplan needs.
+* No static IR drop was computed on this grid. The sign-off run reads it from
+  the bump feed points.
+* The via cut pitch between M7 and M8 is the grid generator's default and
+  was not checked against the rules.

@@ -1,0 +1,74 @@
+# Top placement
+
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/outrigger/settings.tcl
+set out_dir $::env(OUTRIGGER_DIR)
+set reports $out_dir/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+read_physical $top_macros
+read_lef $::env(ENGINE_LEF)
+read_corner SS $top_macros
+read_liberty $::env(ENGINE_LIB)
+read_db $out_dir/pdn.odb
+read_constraints_strict $::env(SDC)
+check_stop
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICGx*DC*}
+
+# Place globally, with the regions beside the partitions held
+global_placement -timing_driven -routability_driven -density $place_density
+write_db $out_dir/global.odb
+write_def $out_dir/global.def
+
+# Repair slew and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out_dir/legal.odb
+write_def $out_dir/legal.def
+
+# Report timing before and after setup repair at the slow corner
+proc report_stage {stage} {
+    global reports
+    estimate_parasitics -placement
+    report_worst_slack -max > $reports/${stage}_wns.rpt
+    report_tns > $reports/${stage}_tns.rpt
+    report_worst_slack -min > $reports/${stage}_whs.rpt
+    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/${stage}_setup_paths.rpt
+    report_checks -path_delay max -format end -group_path_count 200 -endpoint_path_count 1 > $reports/${stage}_setup_ends.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold_paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
+    report_design_area > $reports/${stage}_area.rpt
+    foreach report {wns tns whs area} {
+        puts "place: $stage [string trim [exec cat $reports/${stage}_$report.rpt]]"
+    }
+}
+report_stage legal
+
+# Repair setup and legalize again
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+report_stage placed
+
+# Count cells by threshold, because SLVT is limited to a share of the cells
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+}
+set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+puts [format "place: cells by threshold LVT %d, RVT %d, SLVT %d (%.1f%%)" \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v
+
+# Read the congestion from a global route of the placed cells
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+write_guides $out_dir/route.guide
