@@ -1,0 +1,205 @@
+// Codeword dispatch and load registers
+
+module dispatch (
+  input  logic           clk,
+  input  logic           rst,
+
+  input  logic           iso_en,
+  input  logic           dispatch_hold,
+  input  logic           fifo_clear,
+
+  input  logic [3:0]     ld_req,
+  input  logic [3:0]     unload_done,
+  output logic [3:0]     engine_busy,
+
+  input  logic           read_phase,
+  input  logic           entry_valid,
+  output logic           entry_read,
+  input  logic [511:0]   entry_data,
+  input  logic           head_valid,
+  input  logic           head_config,
+  input  logic [15:0]    head_tag,
+  input  logic           head_done,
+  input  logic           head_frame_err,
+  output logic           head_pop,
+  output logic           cfg_write,
+
+  output logic [3:0]     ld_valid,
+  output logic [3:0]     ld_last,
+  output logic [4*128-1:0] ld_hard,
+  output logic [4*128-1:0] ld_flag,
+  output logic [4*16-1:0]  ld_tag,
+  output logic [3:0]     ld_frame_err
+);
+
+  localparam int CODEWORD_ENTRIES = 32;
+
+  // Load requests beside each partition
+  logic [3:0] request;
+  logic [3:0] served;
+  logic [3:0] candidate;
+  logic [3:0] choice;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      request <= 4'd0;
+    else
+      request <= ld_req;
+  end
+
+  assign candidate = request & ~served & {4{~iso_en}};
+
+  always_comb begin
+    choice = 4'd0;
+    if (candidate[0])
+      choice = 4'b0001;
+    else if (candidate[1])
+      choice = 4'b0010;
+    else if (candidate[2])
+      choice = 4'b0100;
+    else if (candidate[3])
+      choice = 4'b1000;
+  end
+
+  // Head of the FIFO
+  logic       streaming;
+  logic [4:0] entry_count;
+  logic [3:0] target;
+  logic       start;
+  logic       config_read;
+  logic       stream_read;
+  logic       last_read;
+
+  assign start = ~streaming & head_valid & ~head_config & entry_valid & read_phase & ~dispatch_hold & (candidate != 4'd0);
+  assign config_read = ~streaming & head_valid & head_config & entry_valid & read_phase;
+  assign stream_read = streaming & entry_valid & read_phase;
+  assign last_read = stream_read & (entry_count == 5'(CODEWORD_ENTRIES - 1));
+  assign entry_read = start | config_read | stream_read;
+  assign head_pop = config_read | last_read;
+
+  always_ff @(posedge clk) begin
+    if (rst | fifo_clear)
+      streaming <= 1'b0;
+    else if (start)
+      streaming <= 1'b1;
+    else if (last_read)
+      streaming <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      entry_count <= 5'd1;
+    else if (stream_read)
+      entry_count <= entry_count + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      target <= 4'd0;
+    else if (start)
+      target <= choice;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (rst)
+        served[e] <= 1'b0;
+      else if (start & choice[e])
+        served[e] <= 1'b1;
+      else if (!request[e])
+        served[e] <= 1'b0;
+    end
+  end
+
+  // Beat A in the cycle after the read data appears, beat B in the next
+  logic beat_a;
+  logic beat_b;
+  logic last_a;
+  logic last_b;
+  logic beat_send;
+  logic [255:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_a <= 1'b0;
+      beat_b <= 1'b0;
+      last_a <= 1'b0;
+      last_b <= 1'b0;
+      cfg_write <= 1'b0;
+    end else begin
+      beat_a <= start | stream_read;
+      beat_b <= beat_a;
+      last_a <= last_read;
+      last_b <= last_a;
+      cfg_write <= config_read;
+    end
+  end
+
+  assign beat_send = beat_a | beat_b;
+  assign beat_data = beat_a ? entry_data[255:0] : entry_data[511:256];
+
+  // Load registers of each engine
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (rst) begin
+        ld_valid[e] <= 1'b0;
+        ld_last[e] <= 1'b0;
+      end else begin
+        ld_valid[e] <= beat_send & target[e];
+        ld_last[e] <= beat_b & last_b & target[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (beat_send & target[e]) begin
+        ld_hard[128*e +: 128] <= beat_data[127:0];
+        ld_flag[128*e +: 128] <= beat_data[255:128];
+      end
+    end
+  end
+
+  // Tag from the assignment, framing error from the last entry
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (rst) begin
+        ld_tag[16*e +: 16] <= 16'd0;
+        ld_frame_err[e] <= 1'b0;
+      end else begin
+        if (start & choice[e])
+          ld_tag[16*e +: 16] <= head_tag;
+        if (last_read & target[e])
+          ld_frame_err[e] <= head_frame_err;
+      end
+    end
+  end
+
+  // Busy count of each engine
+  logic [1:0] busy_count [4];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (rst)
+        busy_count[e] <= 2'd0;
+      else
+        busy_count[e] <= busy_count[e] + {1'b0, start & choice[e]} - {1'b0, unload_done[e]};
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++)
+      engine_busy[e] = (busy_count[e] != 2'd0);
+  end
+
+  // Invariants
+  for (genvar e = 0; e < 4; e++) begin : g_check
+    a_one_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) (start & choice[e]) |-> !served[e] && request[e]);
+    a_busy_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (start & choice[e] & !unload_done[e]) |-> busy_count[e] != 2'd3);
+    a_busy_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (unload_done[e] & !(start & choice[e])) |-> busy_count[e] != 2'd0);
+  end
+
+  // The descriptor is complete no later than its last entry is written
+  a_done_at_last: assert property (@(posedge clk) disable iff (rst !== 1'b0) (last_read | config_read) |-> head_done);
+
+endmodule
