@@ -148,11 +148,11 @@ Top port budgets
      - ``clk``
      - output 420 ps max, 0 min
      - as ``func``
-   * - ``scan_in``, ``scan_out`` but bit 12
+   * - ``scan_in``, ``scan_out`` but bit 16
      - ``clk``
      - 330 ps in, 420 ps out
      - 2,000 ps in and out
-   * - ``tms``, ``tdi``, ``tdo``, ``scan_in[12]``, ``scan_out[12]``
+   * - ``tms``, ``tdi``, ``tdo``, ``scan_in[16]``, ``scan_out[16]``
      - ``tck``
      - 4,000 ps in and out (20% of the period)
      - 2,000 ps in and out

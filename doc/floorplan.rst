@@ -350,8 +350,8 @@ the floorplan and scan targets of either level. It exits with 1 and a line
      - signal pins and wires up to M7, supplies up to M9
      - signals and supplies up to M6
    * - scan
-     - 12 chains on ``clk``, 1 on ``tck``, 40 passed through the partitions, at most 400 flops, one clock a chain
-     - 10 chains on ``clk``, at most 400 flops
+     - 16 chains on ``clk``, 1 on ``tck``, 48 passed through the partitions, at most 400 flops, one clock a chain
+     - 12 chains on ``clk``, at most 400 flops
 
 The scan check traces every chain from its ``scan_in`` bit through the SI pin
 of each scan flop to a ``scan_out`` bit, and follows each flop's clock back
@@ -398,11 +398,6 @@ timing view rests on typical-only SRAM models, so they are estimates.
 Open points
 -----------
 
-* The specification gives the top 12 chains on ``clk`` of at most 400 flops,
-  but synthesis gives 5,588 registers, of which about 5,420 are on ``clk``.
-  Twelve chains then hold about 452 flops each, so the chain count must rise
-  to at least 14 (16 with room). The floorplan check holds the specification's
-  count and will fail until one of the two changes.
 * The top's scan flops are not swapped and its chains not stitched in this
   flow.
 * Utilization is 58.3% against the limit of 60%, and the channels are down to

@@ -115,9 +115,9 @@ Top ports
      - scan test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 53 each
+     - 65 each
      - clk, tck
-     - bits 11:0 top chains on ``clk``; bit 12 the TAP chain on ``tck``; bits 13 + 10e to 22 + 10e the
+     - bits 15:0 top chains on ``clk``; bit 16 the TAP chain on ``tck``; bits 17 + 12e to 28 + 12e the
        chains of engine e
 
 Ingress packets
@@ -435,7 +435,7 @@ between the levels is one flop-to-flop hop.
      - scan controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10 each
+     - 12 each
      - south, north
      - scan chains
 

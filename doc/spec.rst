@@ -442,10 +442,12 @@ Test
 Scan
 ~~~~
 
-Every flop is a scan flop. Each partition has 10 chains on ``clk``. The top
-has 12 chains on ``clk``, one chain of the TAP's flops on ``tck``, and passes
-the 40 partition chains through, so the top's ``scan_in`` and ``scan_out``
-are 53 bits wide. No chain holds more than 400 flops or crosses a clock. The
+Every flop is a scan flop. Each partition has 12 chains on ``clk``. The top
+has 16 chains on ``clk``, one chain of the TAP's flops on ``tck``, and passes
+the 48 partition chains through, so the top's ``scan_in`` and ``scan_out``
+are 65 bits wide. The counts come from the first synthesis with about 15% of
+room: the partition has 4,216 flops (351 a chain) and the top about 5,420 on
+``clk`` (339 a chain). No chain holds more than 400 flops or crosses a clock. The
 chains are stitched by location after the first global placement, and the
 RTL ties the scan outputs low. Clock gates take ``scan_en`` on their test
 enable.

@@ -1,6 +1,6 @@
 # Engine partition scan chains
 
-set chain_count 10
+set chain_count 12
 set chain_limit 400
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

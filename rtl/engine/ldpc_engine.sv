@@ -35,8 +35,8 @@ module ldpc_engine #(
 
   input  logic             scan_en,
   input  logic             scan_mode,
-  input  logic [9:0]       scan_in,
-  output logic [9:0]       scan_out
+  input  logic [11:0]      scan_in,
+  output logic [11:0]      scan_out
 );
 
   // Tie the chains off until they are stitched after placement

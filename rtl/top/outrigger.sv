@@ -29,8 +29,8 @@ module outrigger (
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [52:0]  scan_in,
-  output logic [52:0]  scan_out
+  input  logic [64:0]  scan_in,
+  output logic [64:0]  scan_out
 );
 
   // Reset
@@ -308,7 +308,7 @@ module outrigger (
   );
 
   // Top chains are stitched after placement
-  assign scan_out[12:0] = 13'd0;
+  assign scan_out[16:0] = 17'd0;
 
   // Engine 0
   logic        e0_ld_req;
@@ -322,7 +322,7 @@ module outrigger (
   logic        e0_bist_done;
   logic        e0_bist_fail;
   logic [71:0] e0_bist_log;
-  logic [9:0]  e0_scan_out;
+  logic [11:0] e0_scan_out;
   logic        e0_st_idle_clamped;
   logic        e0_bist_done_clamped;
   logic        e0_bist_fail_clamped;
@@ -362,18 +362,18 @@ module outrigger (
     .bist_log       (e0_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[13 +: 10]),
+    .scan_in        (scan_in[17 +: 12]),
     .scan_out       (e0_scan_out)
   );
 
-  iso_clamp #(.WIDTH(241)) u_clamp0 (
+  iso_clamp #(.WIDTH(243)) u_clamp0 (
     .data_in  ({e0_ld_req, e0_ul_req, e0_ul_valid, e0_ul_last, e0_ul_data, e0_ul_tag, e0_ul_status,
                 e0_st_idle, e0_bist_done, e0_bist_fail, e0_bist_log, e0_scan_out}),
     .isolate  (isolate),
     .data_out ({ld_req_clamped[0], ul_req_clamped[0], ul_valid_clamped[0], ul_last_clamped[0],
                 ul_data_clamped[128*0 +: 128], ul_tag_clamped[16*0 +: 16], ul_status_clamped[8*0 +: 8],
                 e0_st_idle_clamped, e0_bist_done_clamped, e0_bist_fail_clamped, e0_bist_log_clamped,
-                scan_out[13 +: 10]})
+                scan_out[17 +: 12]})
   );
 
   engine_edge u_edge0 (
@@ -405,7 +405,7 @@ module outrigger (
   logic        e1_bist_done;
   logic        e1_bist_fail;
   logic [71:0] e1_bist_log;
-  logic [9:0]  e1_scan_out;
+  logic [11:0] e1_scan_out;
   logic        e1_st_idle_clamped;
   logic        e1_bist_done_clamped;
   logic        e1_bist_fail_clamped;
@@ -445,18 +445,18 @@ module outrigger (
     .bist_log       (e1_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[23 +: 10]),
+    .scan_in        (scan_in[29 +: 12]),
     .scan_out       (e1_scan_out)
   );
 
-  iso_clamp #(.WIDTH(241)) u_clamp1 (
+  iso_clamp #(.WIDTH(243)) u_clamp1 (
     .data_in  ({e1_ld_req, e1_ul_req, e1_ul_valid, e1_ul_last, e1_ul_data, e1_ul_tag, e1_ul_status,
                 e1_st_idle, e1_bist_done, e1_bist_fail, e1_bist_log, e1_scan_out}),
     .isolate  (isolate),
     .data_out ({ld_req_clamped[1], ul_req_clamped[1], ul_valid_clamped[1], ul_last_clamped[1],
                 ul_data_clamped[128*1 +: 128], ul_tag_clamped[16*1 +: 16], ul_status_clamped[8*1 +: 8],
                 e1_st_idle_clamped, e1_bist_done_clamped, e1_bist_fail_clamped, e1_bist_log_clamped,
-                scan_out[23 +: 10]})
+                scan_out[29 +: 12]})
   );
 
   engine_edge u_edge1 (
@@ -488,7 +488,7 @@ module outrigger (
   logic        e2_bist_done;
   logic        e2_bist_fail;
   logic [71:0] e2_bist_log;
-  logic [9:0]  e2_scan_out;
+  logic [11:0] e2_scan_out;
   logic        e2_st_idle_clamped;
   logic        e2_bist_done_clamped;
   logic        e2_bist_fail_clamped;
@@ -528,18 +528,18 @@ module outrigger (
     .bist_log       (e2_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[33 +: 10]),
+    .scan_in        (scan_in[41 +: 12]),
     .scan_out       (e2_scan_out)
   );
 
-  iso_clamp #(.WIDTH(241)) u_clamp2 (
+  iso_clamp #(.WIDTH(243)) u_clamp2 (
     .data_in  ({e2_ld_req, e2_ul_req, e2_ul_valid, e2_ul_last, e2_ul_data, e2_ul_tag, e2_ul_status,
                 e2_st_idle, e2_bist_done, e2_bist_fail, e2_bist_log, e2_scan_out}),
     .isolate  (isolate),
     .data_out ({ld_req_clamped[2], ul_req_clamped[2], ul_valid_clamped[2], ul_last_clamped[2],
                 ul_data_clamped[128*2 +: 128], ul_tag_clamped[16*2 +: 16], ul_status_clamped[8*2 +: 8],
                 e2_st_idle_clamped, e2_bist_done_clamped, e2_bist_fail_clamped, e2_bist_log_clamped,
-                scan_out[33 +: 10]})
+                scan_out[41 +: 12]})
   );
 
   engine_edge u_edge2 (
@@ -571,7 +571,7 @@ module outrigger (
   logic        e3_bist_done;
   logic        e3_bist_fail;
   logic [71:0] e3_bist_log;
-  logic [9:0]  e3_scan_out;
+  logic [11:0] e3_scan_out;
   logic        e3_st_idle_clamped;
   logic        e3_bist_done_clamped;
   logic        e3_bist_fail_clamped;
@@ -611,18 +611,18 @@ module outrigger (
     .bist_log       (e3_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[43 +: 10]),
+    .scan_in        (scan_in[53 +: 12]),
     .scan_out       (e3_scan_out)
   );
 
-  iso_clamp #(.WIDTH(241)) u_clamp3 (
+  iso_clamp #(.WIDTH(243)) u_clamp3 (
     .data_in  ({e3_ld_req, e3_ul_req, e3_ul_valid, e3_ul_last, e3_ul_data, e3_ul_tag, e3_ul_status,
                 e3_st_idle, e3_bist_done, e3_bist_fail, e3_bist_log, e3_scan_out}),
     .isolate  (isolate),
     .data_out ({ld_req_clamped[3], ul_req_clamped[3], ul_valid_clamped[3], ul_last_clamped[3],
                 ul_data_clamped[128*3 +: 128], ul_tag_clamped[16*3 +: 16], ul_status_clamped[8*3 +: 8],
                 e3_st_idle_clamped, e3_bist_done_clamped, e3_bist_fail_clamped, e3_bist_log_clamped,
-                scan_out[43 +: 10]})
+                scan_out[53 +: 12]})
   );
 
   engine_edge u_edge3 (
