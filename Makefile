@@ -8,6 +8,8 @@ LAYOUT_COMMON = flow/common/platform.tcl flow/common/checks.tcl
 
 include tools/tools.mk
 -include tools/outrigger.mk
+-include tools/backend.mk
+-include tools/checks.mk
 
 .DELETE_ON_ERROR:
 
@@ -72,3 +74,31 @@ $(ENGINE_DIR)/proof/passed: $(ENGINE_DIR)/proof.inputs
 	$(call equivalence_job,$(ENGINE_DIR)/proof)
 	$(call equivalence_check,$(ENGINE_DIR)/proof)
 	touch $@
+
+# Floorplan and scan targets of the placed partition
+.PHONY: engine-check
+engine-check: $(ENGINE_DIR)/placed.odb
+	python3 scripts/check_floorplan.py --level partition --def $(ENGINE_DIR)/placed.def \
+		--settings flow/ldpc_engine/floorplan.tcl --settings flow/common/platform.tcl
+
+# Continuous integration: model, function sign-off, partition flow, early sign-off
+CI_DIR = build/ci
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-flow engine-check floorplan-check-cases checks-engine checks-bad-cases ci-early
+	@echo "ci: every step passed"
+
+ci-model:
+	@echo "ci: model tests"
+	python3 -m pytest -q tests/test_model.py
+
+ci-function:
+	@echo "ci: function checks of the partition and the top"
+	signoff run signoff/ldpc_engine.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-ldpc_engine
+	signoff run signoff/outrigger.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-outrigger
+
+ci-early: place-engine outrigger-synth
+	@echo "ci: early sign-off of both levels"
+	signoff run signoff/ldpc_engine.toml --early $(ENGINE_DIR)/placed.def --out $(CI_DIR)/early-ldpc_engine
+	signoff run signoff/outrigger.toml --early $(OUTRIGGER_DIR)/synth/outrigger.v --out $(CI_DIR)/early-outrigger

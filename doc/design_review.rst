@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, in
+three classes of failure: ordinary operation (O), limits, errors and mode
+changes (L), and budgets (B). A second set of cases (R-1 to R-6) was found
+later by reading the plan and the requirements. Every case below was worked
+through the plan, and the plan was fixed where it failed. The last column
+names the testbench run (``tb/outrigger_tb.sv``, plusarg ``test=``), the
+layout run or the check that covers the case. ``doc/testbench.rst`` maps each
+case to the check inside its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 8 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01 (O, L)
+     - A codeword that is valid after its load (k = 0) needs no decode. Behind a held egress, a second
+       k = 0 codeword on the same engine could be loaded into the slot of the first before the first
+       was sent, losing it and sending wrong data under its tag.
+     - serious
+     - A slot is free only when its unload has finished, ``ld_req`` waits for a free slot, and unloads
+       leave in decode order.
+     - ``test=backpressure``
+   * - DR-02 (L)
+     - FIFO entries hold only data, so a configuration packet between two codewords would be read as
+       codeword data and shift every later codeword by one entry.
+     - serious
+     - A descriptor FIFO of 16 entries holds type, tag, length and framing error. Packets are padded to
+       whole entries. The FIFO capacity is stated without queued configuration.
+     - ``test=config``, ``test=backpressure`` (FIFO full with a configuration queued)
+   * - DR-03 (L)
+     - ``iso_en`` is a scan flop, so during shift it would clamp the partitions' scan outputs half of
+       the time, and ``pmc_down_ack`` would toggle at the shift rate.
+     - serious
+     - The clamp control is ``iso_en`` AND NOT ``scan_mode``. The power controller outputs are held at 0
+       while ``scan_mode`` is 1. Case analysis sets both in ``scan_shift``.
+     - scan shift simulation of the final netlist (not built yet)
+   * - DR-04 (L)
+     - ``rst_n`` while the engines are off: a reset into the run state would pass unclamped X from the
+       dead engines, and a reset into isolation with the acknowledge low would wait forever.
+     - serious
+     - ``power_seq`` resets into ``OFF`` (isolated, in reset, acknowledged) and leaves only by a restore.
+       Isolated engines count as idle.
+     - ``test=power``
+   * - DR-05 (L)
+     - BIST started in traffic would overwrite queued codewords and leave pointers that decode zeros as
+       good results. With the engines off it would wait forever for their done.
+     - serious
+     - BIST starts only from a drained state, withholds the power-down acknowledge, reports isolated
+       engines as not tested, and clears pointers, descriptors and slots at the end.
+     - ``test=bist``
+   * - DR-06 (O)
+     - With one set of tag, status and configuration registers per engine, the next codeword's first
+       load beat would overwrite the tag of the codeword being unloaded.
+     - serious
+     - Tag, configuration, framing error, iteration count and decoded flag are kept per slot, and every
+       pipeline stage carries its slot bit.
+     - ``test=config``
+   * - DR-07 (O)
+     - A load path shorter than C0 to C3 would meet the last decode columns on the reverse rotators, the
+       syndrome and the x write port at the change from decode to load.
+     - serious
+     - Load columns pass the same four stages. The first load update replaces the syndrome one cycle
+       after the last decode update.
+     - ``test=limit``
+   * - DR-08 (O)
+     - At the change from load to decode, columns 0 and 1 read a syndrome without the last two load
+       columns, by an amount that depends on when the decode starts, so no per-codeword model could match.
+     - serious
+     - Columns 0 and 1 of iteration 1 are scored but never flip, in the RTL and the model.
+     - ``test=backpressure`` (one stream with and without stalls and gaps)
+   * - DR-09 (O)
+     - A registered handover at the egress would cost about five idle cycles per packet, so packets would
+       leave every 65 cycles.
+     - serious
+     - The arbiter passes the next grant early with its room reserved.
+     - ``test=workload`` (figure ``codeword_interval_cycles``)
+   * - DR-10 (B)
+     - At the limit, an unload starting some cycles after the decode would run past the 64-slot load
+       window and delay the next decode.
+     - serious
+     - ``ul_req`` rises ahead of a decode that ends at the limit, the status goes with the last beat, and
+       iteration 1 reads x from the y array, which gives the unload 128 slots.
+     - ``test=workload``
+   * - DR-11 (B)
+     - C2 held the whole scorer, the flip fan-out and a 7-stage rotator with paths of about 200 um.
+     - serious
+     - The count and threshold select move into C1, C2 holds a 3-bit compare, and the last reverse
+       rotator stages may move into C3.
+     - placed timing of the partition, worst slack of each loop stage in ``runs/``
+   * - DR-12 (B)
+     - Two macro pairs stacked in one column are 134.4 um tall, in a core of about 95 um.
+     - serious
+     - The y pair and the f pair stand side by side near the west edge with a pin-access channel between
+       them.
+     - floorplan check (``scripts/check_floorplan.py``) in CI
+   * - DR-13 (B)
+     - Port registers balanced to the partition's insertion would seem to leave too little of the period
+       for the output delay.
+     - not a fault
+     - The port budgets count from the mean clock arrival at the top's registers, so a common insertion
+       cancels. The port registers must lie within 5% of the period or 30 ps of that mean.
+     - sign-off ``clocks`` and ``sdc`` checks of the top
+   * - DR-14 (O)
+     - A one-beat configuration packet leaves half an entry, and pairing across packets would stall the
+       next codeword's last beat.
+     - minor
+     - Packets are padded at TLAST, at one cycle of back-pressure per configuration packet.
+     - ``test=config``
+   * - DR-15 (L)
+     - An iteration limit of 0 had no defined behaviour.
+     - minor
+     - It is taken as 1 and counted in the sticky status.
+     - ``test=config``
+   * - DR-16 (B)
+     - The synchronized ``rst_n`` acts a few cycles after the pin falls, so a transfer can complete in
+       those cycles.
+     - minor
+     - Outputs are not gated by the raw pin. The specification states the delay and the minimum length
+       with the clock running.
+     - ``test=reset``
+   * - DR-17 (B)
+     - At 400 flops a chain, the plan's chain counts would overfill.
+     - minor
+     - The chain counts are parameters set from the first synthesis with about 15% room.
+     - scan part of the floorplan check in CI
+   * - DR-18 (B)
+     - A packet with TLAST on beat 0 still takes 64 load slots, so the latency bound cannot hold for it.
+     - minor
+     - The bound applies to well-formed packets.
+     - ``test=latency``, ``test=framing``
+   * - DR-19 (B)
+     - The throughput line of the plan read "4 x 256 / 4 = 64".
+     - minor
+     - Restated as 256 slots per engine over four engines.
+     - none needed
+   * - R-1 (B)
+     - With the descriptor written at TLAST, dispatch could not start a codeword before its last beat
+       arrived, which puts the first output beat at about 64k + 81.
+     - serious
+     - Type and tag are written at the first beat. Dispatch streams entries to the engine as they arrive,
+       with gaps allowed, and sends the framing error with the last load beat.
+     - ``test=latency``
+   * - R-2 (O)
+     - Iteration 2 waits for the other slot's unload, so a late iteration 2 would see the flips of
+       columns 62 and 63 that a prompt one misses, and results would depend on egress back-pressure.
+     - serious
+     - Columns 0 and 1 of iteration 2 are scored but never flip, whether or not it waited, in the RTL
+       and the model.
+     - ``test=backpressure``
+   * - R-3 (L)
+     - With ``tck`` stopped, ``trst_n`` cannot reset the TAP's flops, and a random power-up state could
+       start BIST after every reset.
+     - serious
+     - The ``clk`` side ignores TAP requests while its copy of ``trst_n`` is low, and after it rises
+       accepts a start only once the request has been seen low.
+     - ``test=jtag``
+   * - R-4 (L)
+     - Power-down could isolate an engine that had just been given a codeword, which is not yet seen in
+       its ``st_idle``.
+     - serious
+     - A busy count per engine in the top rises at assignment and falls when the last unload beat
+       reaches the egress. Power-down and the BIST start wait for it.
+     - ``test=power``
+   * - R-5 (L)
+     - Starting BIST would discard codewords that the ingress had already accepted and cut the packet
+       in progress.
+     - serious
+     - On a start request the ingress takes the packet in progress to TLAST, dispatch continues until the
+       block is empty, and a start with the engines isolated and codewords queued is refused.
+     - ``test=bist``
+   * - R-6 (B)
+     - With a limit above 3, a codeword that converges in iteration 3 ends at a slot not known ahead,
+       so the load request follows the zero check and each such codeword costs about seven cycles more.
+     - serious
+     - Not fixed. The throughput target is specified and measured at the limit of 3. The cost at higher
+       limits is stated in the specification and measured.
+     - ``test=limit`` (figure ``codeword_interval_limit10_cycles``); listed as open

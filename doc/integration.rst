@@ -1,0 +1,98 @@
+Integration notes
+=================
+
+Outrigger-LDPC is delivered as one hardened top, ``outrigger``, that holds
+four copies of the hardened partition ``ldpc_engine``. The chip places the
+top as a macro, joins its ports to the channel interface, the buffer manager,
+the power controller and the chip's test access, and feeds its bumps from the
+package. This page lists what you need for that. The ports and the protocol
+at them are in :doc:`interface`.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - use
+   * - layout
+     - ``outrigger.gds``
+     - the merged GDS of the top with the four partitions
+   * - abstract
+     - ``outrigger.lef``, ``ldpc_engine.lef``
+     - placement and routing at the chip
+   * - timing
+     - ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib`` and the partition's
+     - static timing at the chip, one view per corner
+   * - netlist
+     - ``outrigger.v``, ``ldpc_engine.v``
+     - gate-level simulation and equivalence
+   * - parasitics
+     - ``outrigger_*.spef``, ``ldpc_engine_*.spef``
+     - flat timing at the chip
+   * - constraints
+     - ``outrigger_*.sdc``
+     - the block's modes, for the chip's own constraints
+   * - power intent
+     - ``outrigger.upf``
+     - the two supply domains and the isolation
+
+The timing views rest on the kit's fakeram and fakeregfile models, which
+have a typical view only, so every figure near a macro is an estimate.
+
+Clock and reset
+---------------
+
+``clk`` enters on the north edge. The top's registers are balanced to the
+partition's insertion delay, so the chip's tree must deliver ``clk`` to the
+pin with the skew that the chip allows at a macro pin, and its latency
+target at the pin is given by the top's timing view. ``tck`` is asynchronous
+to ``clk`` and runs at up to 50 MHz.
+
+``rst_n`` and ``trst_n`` are synchronized inside the block. Hold ``rst_n`` low
+for at least 8 ``clk`` cycles with the clock running, and ``trst_n`` for at
+least 4 ``tck`` cycles. After ``trst_n`` rises, hold TMS high for two ``tck``
+cycles before leaving Test-Logic-Reset, because the TAP's reset is
+synchronized.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - domain
+     - what it feeds
+   * - ``VDD``
+     - PD_TOP, always on
+     - the top's cells and macros, the clamps
+   * - ``VDD_DEC``
+     - PD_ENGINE, switched by the board
+     - the four partitions
+   * - ``VSS``
+     - common
+     - everything
+
+Both rails run at the same voltage, so no level shifter is used. The board
+may drop ``VDD_DEC`` only while ``pmc_down_ack`` is 1, and must raise
+``pmc_rail_ok`` only when the rail is stable. The power-down and restore
+handshake is in :doc:`spec`, section "Power sequencing". The bumps lie on a
+50 um grid: one column over the west region (``VDD`` and ``VSS``), two over
+the partition column (``VDD_DEC`` and ``VSS``) and one over the east region
+(``VDD`` and ``VSS``). Their coordinates are in ``flow/outrigger/bumps.tcl``.
+
+Test
+----
+
+The block has full scan with 65 chains (16 top chains on ``clk``, one TAP
+chain on ``tck``, 48 partition chains) and a JTAG TAP whose instructions are
+in :doc:`interface`. For a scan test hold ``scan_mode`` at 1 for the whole
+test and ``scan_en`` at 1 while shifting; the clamps are then transparent and
+``pmc_down_ack`` and ``pmc_idle`` stay at 0, so the power controller sees no
+request. Memory BIST runs from the TAP on every macro of the block and needs
+no tester pattern beyond the TAP sequence.

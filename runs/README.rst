@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table
+gives the main figures of each. Slack is at the SS corner (0.63 V, 100 C) with
+5% derates and 25 ps of setup uncertainty, with ideal clocks before the clock
+tree. Figures near a macro rest on the kit's typical-only SRAM views and are
+estimates. Area is the placed cell area with macros unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ldpc_engine synthesis 1 (``ldpc_engine-synth-1``)
+     - partition
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 19,661 cells
+   * - ldpc_engine placement 1, run 2 (``ldpc_engine-place-1``)
+     - partition
+     - placement, 10 chains over the limit
+     - +44.7
+     - 0
+     - -6.6 (ideal clocks)
+     -
+     -
+     - 22,133 cells, 51% of a 100.5 x 100.7 um core
+   * - ldpc_engine placement 2 (``ldpc_engine-place-2``)
+     - partition
+     - placement, 12 chains
+     - +35.5
+     - 0
+     - -9.9 (ideal clocks)
+     -
+     -
+     - 22,069 cells, 50.9% of the core
+   * - outrigger placement run 1 (``outrigger-place-1``)
+     - top
+     - global route
+     - -65.8
+     - -1,175
+     - -16.9
+     - 2,835
+     -
+     - 47,490 um2
+   * - outrigger placement run 4 (``outrigger-place-2``)
+     - top
+     - global route
+     - +38.7
+     - 0
+     - -18.1
+     - 0
+     -
+     - 47,502 um2 (planning abstract)
+   * - outrigger placement run 12 (``outrigger-place-3``)
+     - top
+     - global route
+     - -40.7
+     - -1,110
+     - +11.5
+     - 630
+     -
+     - 52,342 um2
+   * - outrigger placement run 15 (``outrigger-place-3``)
+     - top
+     - global route
+     - -135.9
+     - -5,036
+     - +11.4
+     - 124
+     -
+     - 52,266 um2
+
+Runs 1 to 8 of the top used provisional constraints and a planning abstract
+of the partition, so they decide only floorplan questions. No run has been
+routed in detail yet, so no DRC count is given.
