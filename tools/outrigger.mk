@@ -21,11 +21,11 @@ TOP_LAYOUT_ENV = OUTRIGGER_DIR=$(OUTRIGGER_DIR) THREADS=$(THREADS) ENGINE_LEF=$(
 define outrigger_stage
 	@echo "layout: outrigger $(1)"
 	@$(TOP_LAYOUT_ENV) $(LAYOUT) flow/outrigger/$(1).tcl > $(OUTRIGGER_DIR)/$(1).log 2>&1; status=$$?; \
-	grep -E "^(CHECK|(floorplan|pdn|place):)" $(OUTRIGGER_DIR)/$(1).log; \
+	grep -E "^(CHECK|(floorplan|scan|pdn|place):)" $(OUTRIGGER_DIR)/$(1).log; \
 	if [ $$status -ne 0 ]; then tail -30 $(OUTRIGGER_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: outrigger-synth outrigger-floorplan outrigger-pdn outrigger-place outrigger-check
+.PHONY: outrigger-synth outrigger-floorplan outrigger-scan outrigger-pdn outrigger-place outrigger-check
 
 $(PLANNED_ENGINE).lef $(PLANNED_ENGINE).lib: flow/outrigger/partition_abstract.py
 	python3 flow/outrigger/partition_abstract.py $(OUTRIGGER_DIR)/partition
@@ -42,14 +42,19 @@ $(OUTRIGGER_DIR)/floorplan.odb: $(OUTRIGGER_DIR)/synth/outrigger.v $(TOP_ENGINE_
 		flow/outrigger/settings.tcl flow/common/platform.tcl flow/common/checks.tcl
 	$(call outrigger_stage,floorplan)
 
-$(OUTRIGGER_DIR)/pdn.odb: $(OUTRIGGER_DIR)/floorplan.odb flow/outrigger/pdn.tcl flow/outrigger/bumps.tcl flow/outrigger/settings.tcl
+$(OUTRIGGER_DIR)/scan.odb: $(OUTRIGGER_DIR)/floorplan.odb flow/outrigger/scan_swap.tcl flow/outrigger/settings.tcl
+	$(call outrigger_stage,scan_swap)
+
+$(OUTRIGGER_DIR)/pdn.odb: $(OUTRIGGER_DIR)/scan.odb flow/outrigger/pdn.tcl flow/outrigger/bumps.tcl flow/outrigger/settings.tcl
 	$(call outrigger_stage,pdn)
 
-$(OUTRIGGER_DIR)/placed.odb: $(OUTRIGGER_DIR)/pdn.odb flow/outrigger/place.tcl flow/outrigger/settings.tcl
+$(OUTRIGGER_DIR)/placed.odb: $(OUTRIGGER_DIR)/pdn.odb flow/outrigger/place.tcl flow/outrigger/scan_stitch.tcl \
+		flow/outrigger/settings.tcl
 	$(call outrigger_stage,place)
 
 outrigger-synth: $(OUTRIGGER_DIR)/synth/outrigger.v
 outrigger-floorplan: $(OUTRIGGER_DIR)/floorplan.odb
+outrigger-scan: $(OUTRIGGER_DIR)/scan.odb
 outrigger-pdn: $(OUTRIGGER_DIR)/pdn.odb
 outrigger-place: $(OUTRIGGER_DIR)/placed.odb
 

@@ -27,6 +27,16 @@ if {![llength $engine_outputs] || [llength $clamp_cells] < [llength $engine_outp
 set_dont_touch $clamp_cells
 
 synthesize -stages $out_dir/stages
+
+# Check that every partition kept its own copy of the reset and the clamp control
+foreach copy {u_power_seq.eng_rst_n u_power_seq.engine_iso} {
+    set found [llength [get_cells -quiet $copy*]]
+    puts "synthesis: $found registers of $copy"
+    if {$found != 4} {
+        puts "synthesis: $copy needs one register for each partition"
+        exit 1
+    }
+}
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_delay max -group_count 10 > $out_dir/checks.rpt
