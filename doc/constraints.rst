@@ -206,7 +206,7 @@ Case analysis
    * - ``engines_off``
      -
      - as ``func``, and 1 on the ``A`` pin of the control inverter of every clamp (``u_clamp0`` to
-       ``u_clamp3``), so no path from a partition passes a clamp
+       ``u_clamp3`` and ``u_scan_clamp0`` to ``u_scan_clamp3``), so no path from a partition passes a clamp
    * - ``scan_shift``
      - ``scan_mode`` 1, ``scan_en`` 1
      - ``scan_mode`` 1, ``scan_en`` 1

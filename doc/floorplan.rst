@@ -106,10 +106,11 @@ keeps the named cells inside and every other cell outside.
      - master ``fakeregfile_128x64``
      - stacked 12.96 um east of the return regions, centred on the partition column, R0 (pins west)
    * - load registers of engine e
-     - start points of its ``ld_*`` and ``cfg_*`` pins, the clamp and end point of ``ld_req``
+     - start points of its ``rst_n``, ``ld_*`` and ``cfg_*`` pins, the clamp and end point of ``ld_req``
      - region 8.64 um wide, 3.24 um west of the partition, its full height
    * - clamps and return registers of engine e
-     - the gates and end points fed by its ``ul_*`` and ``st_idle`` pins, the start point of ``ul_grant``
+     - the gates and end points fed by its ``ul_*`` and ``st_idle`` pins, the start point of ``ul_grant``,
+       the register that drives its clamps
      - region 8.64 um wide, 3.24 um east of the partition, its full height
    * - BIST registers of engine e
      - start points of its ``bist_en``, ``bist_start`` and ``bist_sel`` pins, the gates and end points fed
@@ -125,10 +126,21 @@ in ``top_mbist``) are left out of the north region. Each compares the whole
 word of its macro, so in the north it pulled 640 read-data bits around the
 corner of ``u_engine3`` and overflowed the router there (see the run record
 *Top placement, first run*). Placed by their macros they take the short
-path. The per-engine configuration registers of ``config_regs`` stand in the
-load regions, because they drive the partitions' ``cfg_*`` pins within the
-120 ps that the partition leaves the top. The clamps of ``scan_out`` are
-placed freely, because the scan ports have budgets of their own.
+path. The register that selects the BIST record among the 30 logs
+(``record_pick``) is left out too, so that it stands between the logs and the
+record. The per-engine configuration registers of ``config_regs`` stand in
+the load regions, because they drive the partitions' ``cfg_*`` pins within the
+120 ps that the partition leaves the top.
+
+Each partition has its own copy of the engine reset
+(``u_power_seq.eng_rst_n``) in its load region and its own copy of the clamp
+control (``u_power_seq.engine_iso``) in its return region, so that no register
+drives wires to all four partitions. The clamps of the partition chains
+(``u_scan_clamp0`` to ``u_scan_clamp3``) take a fifth copy
+(``u_power_seq.scan_iso``) and are placed freely. In the functional mode
+``scan_out`` is held to the output budget of 420 ps like every other port, so
+the chains of ``u_engine0`` must cross about 370 um from their partition to
+the north edge within it.
 
 The load and return regions stand 3.24 um from their partition. Wires into
 the 362 west pins and 157 east pins then have 2.16 um of rows beside the row
@@ -157,11 +169,11 @@ Pins
      - east
      - M4
      - 120 um centred on the egress macros
-   * - ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_out[12:0]``
+   * - ``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_out[16:0]``
      - north
      - M5
      - west of the partition column
-   * - ``scan_out[52:13]``
+   * - ``scan_out[64:17]``
      - north
      - M5
      - over the partition column
@@ -169,11 +181,11 @@ Pins
      - north
      - M5
      - east of the partition column
-   * - ``scan_en``, ``scan_mode``, ``scan_in[12:0]``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[16:0]``
      - south
      - M5
      - west of the partition column
-   * - ``scan_in[52:13]``
+   * - ``scan_in[64:17]``
      - south
      - M5
      - over the partition column
@@ -286,10 +298,13 @@ Running the flow
      - ``synth/outrigger.v``, with ``ldpc_engine`` as a black box
    * - ``outrigger-floorplan``
      - ``floorplan.odb`` and ``floorplan.def``
+   * - ``outrigger-scan``
+     - ``scan.odb`` and ``scan.def``, every flop swapped for its scan twin
    * - ``outrigger-pdn``
      - ``pdn.odb``, ``pdn.def`` and ``power_sources.toml``
    * - ``outrigger-place``
-     - ``global.odb``, ``legal.odb``, ``placed.odb`` (each with its DEF), ``reports/``
+     - ``global.odb``, ``legal.odb``, ``placed.odb`` (each with its DEF), ``placed.v``,
+       ``scan_chains.txt``, ``reports/``
    * - ``outrigger-check``
      - the floorplan check on ``placed.def``
    * - ``floorplan-check-cases``
@@ -310,10 +325,34 @@ one, the scan ports 530 and 670 ps), so every figure taken with it is an
 estimate.
 
 Placement runs global placement (timing and routability driven, target
-density 0.60), slew and fanout repair, legalization, setup repair and a
-second legalization, and reports timing at SS before and after the setup
-repair. It ends with a global route of the placed cells to read the
+density 0.60), which also gives ``scan_en`` a buffer tree, stitches the scan
+chains, repairs slew and fanout (the scan ports too, which the functional
+constraints hold by case analysis), legalizes, repairs setup and legalizes
+again. Setup repair may swap pins and size cells but remaps no logic, because
+the UPF names the clamp gates, and the flow stops unless all 980 clamp cells
+are left. It reports timing at SS before and after the
+setup repair and ends with a global route of the placed cells to read the
 congestion.
+
+Scan chains
+-----------
+
+Every flop of the top is swapped for its scan twin (``SDFH`` or ``SDFL`` of
+the same drive and threshold) right after the floorplan, keeping its name,
+nets, place and region. After the first global placement the flops on
+``clk`` are cut by x into 16 strips of equal count, one chain each, and each
+strip is ordered from south to north, turning every 2.7 um. Each chain then
+starts by its ``scan_in`` pin on the south edge and ends in the north by the
+``scan_out`` pins. A synchronizer's first stage is never the last flop of a
+chain, because its output must feed only the second stage. The TAP's flops on
+``tck`` form the chain from ``scan_in[16]`` to ``scan_out[16]``, ordered the
+same way, with the falling-edge ``tdo`` flop last. The partition chains pass
+through the top by the RTL, from ``scan_in[17 + 12e + c]`` to the partition
+and through its scan clamp to ``scan_out[17 + 12e + c]``.
+
+The order is written to ``scan_chains.txt``, one flop a line after its chain
+number (the ``scan_in`` bit), in shift order. This is the list that the scan
+shift simulation reads.
 
 Floorplan check
 ---------------
@@ -355,7 +394,8 @@ the floorplan and scan targets of either level. It exits with 1 and a line
 
 The scan check traces every chain from its ``scan_in`` bit through the SI pin
 of each scan flop to a ``scan_out`` bit, and follows each flop's clock back
-to its port. A chain that does not reach a scan output fails, so the check
+to its port. It passes buffers and inverters, and a single gate on either
+input (a clamp), where no SI pin follows. A chain that does not reach a scan output fails, so the check
 fails on a netlist whose chains are not stitched yet.
 
 The cases in ``tests/cases/floorplan_bad/`` are written by ``make_cases.py``
@@ -366,10 +406,11 @@ good cases pass and every other case fails.
 Results
 -------
 
-The figures below come from run 15 of the record *Top placement on the
-partition's abstract*, a clean run of the flow on the partition's abstract of
-102.71 x 102.87 um and the project's functional constraints. The partition's
-timing view rests on typical-only SRAM models, so they are estimates.
+The figures below come from run 22 of the record *Top placement, clamps
+kept*, which run 24 repeated exactly. Both are clean runs of the flow on the
+partition's placed abstract of 102.71 x 102.87 um with 12 chains and the
+project's functional constraints. The partition's timing view rests on
+typical-only SRAM models, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -377,30 +418,44 @@ timing view rests on typical-only SRAM models, so they are estimates.
    * - figure
      - value
    * - top's own cells after synthesis
-     - 18,697
+     - 18,869
    * - top's registers
-     - 5,588
+     - 5,798
    * - utilization, placed
-     - 58.3%
+     - 59% (52,764 um2)
    * - worst setup slack at SS, placed and repaired
-     - -135.9 ps (``u_dispatch.busy_count``)
+     - -20.7 ps (``scan_out[26]``, a chain of ``u_engine0``)
    * - total negative slack at SS, placed and repaired
-     - -5,036 ps over 121 endpoints
+     - -91.9 ps over 8 endpoints
    * - worst hold slack, ideal clocks
-     - +11.4 ps
+     - +13.9 ps
    * - SLVT share of the cells
-     - 11.0%
+     - 7.1%
    * - global route overflow
-     - 124 tracks (6.0% of the die above 100%)
+     - 0 tracks (4.7% of the die above 100%)
+   * - scan chains
+     - 16 on ``clk`` of at most 353 flops, 1 on ``tck`` of 165, 48 passed through
    * - floorplan check
-     - every target but the scan chains, which are not stitched yet
+     - every target
 
 Open points
 -----------
 
-* The top's scan flops are not swapped and its chains not stitched in this
-  flow.
-* Utilization is 58.3% against the limit of 60%, and the channels are down to
+* Eight ``scan_out`` ports of the chains of ``u_engine0`` and ``u_engine1``
+  miss the functional output budget by up to 20.7 ps. Their wires cross about
+  370 um from the partition to the north edge.
+* With parasitics from the global route of the same placement, setup misses
+  by 70.7 ps, in the BIST record selection and the dispatch start. A change
+  of a few cells in the netlist moved the placed slack by tens of
+  picoseconds and brought back 811 tracks of overflow (run 23 of the same
+  record), so these margins are thin.
+* The case analysis of the ``engines_off`` mode and the UPF name the clamps
+  ``u_clamp0`` to ``u_clamp3`` and the single control ``isolate``. They do not
+  yet cover the scan clamps ``u_scan_clamp0`` to ``u_scan_clamp3``, their
+  control ``scan_isolate``, or the per-partition bits of ``isolate``.
+* The good cases in ``tests/cases/floorplan_bad/`` were written for 10 and 12
+  chains and fail the check's current counts of 12 and 16.
+* Utilization is 59% against the limit of 60%, and the channels are down to
   9.99 um. A partition taller than about 104 um no longer fits a die of
   480 um with the north region and channels that the floorplan needs.
 * No static IR drop was computed on this grid. The sign-off run reads it from

@@ -407,6 +407,7 @@ def check_scan(report, targets, design, lef):
         queue = [net]
         seen = set()
         found = []
+        followers = []
         while queue:
             current = queue.pop(0)
             if current in seen or current is None:
@@ -424,12 +425,11 @@ def check_scan(report, targets, design, lef):
                     found.append(("flop", component))
                 elif BUFFER.match(master(component)):
                     queue.append(output_net(component))
-        if not found:
-            # Follow a clamp or other single gate that carries the chain on
-            followers = [component for component, pin in loads.get(net, [])
-                         if component != "PIN" and pin == "A" and not lef.kind.get(master(component), "").startswith("BLOCK")]
-            if len(followers) == 1 and not BUFFER.match(master(followers[0])):
-                return next_hop(output_net(followers[0]))
+                elif pin in ("A", "B") and not kind.startswith("BLOCK"):
+                    followers.append(component)
+        if not found and len(followers) == 1:
+            # Follow a clamp or other single gate that carries the chain on, behind any buffers
+            return next_hop(output_net(followers[0]))
         return found
 
     chains = []

@@ -15,7 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Force the isolation on at the clamps' control inverters, so that no path
 # from a partition passes the clamps
-set_case_analysis 1 [get_pins -of_objects [get_cells -regexp {u_clamp[0-3]\.u_pass}] -filter "name == A"]
+set_case_analysis 1 [get_pins -of_objects [get_cells -regexp {u_(scan_)?clamp[0-3]\.u_pass}] -filter "name == A"]
 
 source $constraints/outrigger_drivers.sdc
 source $constraints/outrigger_ports.sdc

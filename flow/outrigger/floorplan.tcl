@@ -143,7 +143,7 @@ foreach inst $engines {
     set y0 [lindex $engine_y0 $index]
     set y1 [expr {$y0 + $engine_height}]
 
-    set load_pins [edge_pins $name {ld_valid ld_last ld_frame_err ld_hard* ld_flag* ld_tag* cfg_*}]
+    set load_pins [edge_pins $name {rst_n ld_valid ld_last ld_frame_err ld_hard* ld_flag* ld_tag* cfg_*}]
     set load_registers [get_fanin -to $load_pins -startpoints_only -only_cells -flat]
     set request_pins [edge_pins $name {ld_req}]
     set request_clamps [lsearch -all -inline -not -exact [get_fanout -from $request_pins -levels 1 -only_cells -flat] [get_cells $name]]
@@ -158,6 +158,12 @@ foreach inst $engines {
     set clamps [lsearch -all -inline -not -exact $clamps [get_cells $name]]
     set return_registers [get_fanout -from $return_pins -endpoints_only -only_cells -flat]
     lappend return_registers {*}[get_fanin -to [edge_pins $name {ul_grant}] -startpoints_only -only_cells -flat]
+
+    # Keep the partition's copy of the clamp control with its clamps
+    set clamp_control [get_fanin -to [get_pins u_clamp$index.u_pass/A] -startpoints_only -only_cells -flat]
+    check_report "clamp control of $name found" [expr {[llength $clamp_control] != 1}] \
+        "[llength $clamp_control] registers drive u_clamp$index"
+    lappend return_registers {*}$clamp_control
     set return_box [list [expr {$engine_x1 + $pin_gap}] $y0 [expr {$engine_x1 + $pin_gap + $return_width}] $y1]
     set found [guide return_e$index [concat $clamps $return_registers] $return_box]
     check_report "clamps and return registers of $name found" \
@@ -179,7 +185,9 @@ foreach inst $engines {
 
 # Keep the test and power control north, found by instance name, but leave each
 # memory's BIST log free to sit by its macro, because it compares the macro's whole
-# word, and leave the per-engine registers in the regions beside their partitions
+# word, and leave the per-engine registers in the regions beside their partitions.
+# The BIST record's selection register is left free too, so that it can stand
+# between the logs and the record.
 set north_cells {}
 foreach unit $north_units {
     set cells [get_cells -quiet -hierarchical $unit/*]

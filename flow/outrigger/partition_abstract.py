@@ -18,8 +18,8 @@ WEST = [("rst_n", 1), ("ld_req", 1), ("ld_valid", 1), ("ld_last", 1), ("ld_frame
 EAST = [("ul_req", 1), ("ul_grant", 1), ("ul_valid", 1), ("ul_last", 1), ("ul_status", 8),
         ("ul_tag", 16), ("ul_data", 128), ("st_idle", 1)]
 NORTH = [("bist_en", 1), ("bist_start", 1), ("bist_sel", 3), ("bist_done", 1), ("bist_fail", 1),
-         ("bist_log", 72), ("scan_out", 10)]
-SOUTH = [("scan_en", 1), ("scan_mode", 1), ("scan_in", 10)]
+         ("bist_log", 72), ("scan_out", 12)]
+SOUTH = [("scan_en", 1), ("scan_mode", 1), ("scan_in", 12)]
 OUTPUTS = {"ld_req", "ul_req", "ul_valid", "ul_last", "ul_status", "ul_tag", "ul_data", "st_idle",
            "bist_done", "bist_fail", "bist_log", "scan_out"}
 

@@ -11,7 +11,7 @@ read_physical $top_macros
 read_lef $::env(ENGINE_LEF)
 read_corner SS $top_macros
 read_liberty $::env(ENGINE_LIB)
-read_db $out_dir/floorplan.odb
+read_db $out_dir/scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -19,14 +19,21 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICGx*DC*}
 
-# Place globally, with the regions beside the partitions held
+# Place globally, with the regions beside the partitions held, then stitch the chains by location
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/outrigger/scan_stitch.tcl
 write_db $out_dir/global.odb
 write_def $out_dir/global.def
 
 # Repair slew and fanout, then legalize
+# The scan ports are held by case analysis in the functional mode, and repair leaves
+# such nets alone unless told. Timed global placement already gives scan_en a buffer
+# tree, and the check below stops the flow where no step did.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+set scan_enable_loads [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+puts "place: scan_en drives $scan_enable_loads pins after repair"
+check_report "scan_en buffered" [expr {$scan_enable_loads > 64}] "$scan_enable_loads loads on the port's net"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -52,7 +59,9 @@ proc report_stage {stage} {
 report_stage legal
 
 # Repair setup and legalize again
-repair_timing -setup -skip_pin_swap
+# Logic is not remapped, because the UPF names the clamp gates as the isolation
+# cells. Marking them dont_touch instead left their long output wires unbuffered.
+repair_timing -setup -skip_remap
 detailed_placement
 check_placement -verbose
 report_stage placed
@@ -72,3 +81,12 @@ write_verilog $out_dir/placed.v
 # Read the congestion from a global route of the placed cells
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 write_guides $out_dir/route.guide
+
+# Count the clamp gates, which must all stay under their own names
+set clamp_cells [get_cells -quiet {u_clamp* u_scan_clamp*}]
+puts "place: [llength $clamp_cells] clamp cells"
+check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (231 + 1) + 4 * (12 + 1)}] \
+    "[llength $clamp_cells] cells under u_clamp* and u_scan_clamp*"
+
+# Stop on a failed target once the results are written
+check_stop

@@ -36,11 +36,20 @@ module config_regs (
     end
   end
 
-  // Count limits of 0
+  // Count limits of 0 a cycle after the write, because the data comes straight from the FIFO macro
+  logic zero_written;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      zero_written <= 1'b0;
+    else
+      zero_written <= cfg_write & limit_zero;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       cfg_limit_zero <= 8'd0;
-    else if (cfg_write & limit_zero & (cfg_limit_zero != 8'hff))
+    else if (zero_written & (cfg_limit_zero != 8'hff))
       cfg_limit_zero <= cfg_limit_zero + 8'd1;
   end
 

@@ -160,14 +160,26 @@ module dispatch (
     end
   end
 
-  // Tag from the assignment, framing error from the last entry
+  // Tag a cycle after the assignment, framing error from the last entry
+  // The tag is loaded by the registered target, so that the choice among all four
+  // requests stays out of the paths into the load registers. It still reaches the
+  // partition with the first beat.
+  logic started;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      started <= 1'b0;
+    else
+      started <= start;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (rst) begin
         ld_tag[16*e +: 16] <= 16'd0;
         ld_frame_err[e] <= 1'b0;
       end else begin
-        if (start & choice[e])
+        if (started & target[e])
           ld_tag[16*e +: 16] <= head_tag;
         if (last_read & target[e])
           ld_frame_err[e] <= head_frame_err;
@@ -176,27 +188,38 @@ module dispatch (
   end
 
   // Busy count of each engine
+  // The assignment enters the count a cycle late, and the busy flag adds it back, so
+  // the flag is exactly that of a count taken in the cycle of the assignment.
   logic [1:0] busy_count [4];
+  logic [3:0] assigned;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      assigned <= 4'd0;
+    else
+      assigned <= {4{start}} & choice;
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (rst)
         busy_count[e] <= 2'd0;
       else
-        busy_count[e] <= busy_count[e] + {1'b0, start & choice[e]} - {1'b0, unload_done[e]};
+        busy_count[e] <= busy_count[e] + {1'b0, assigned[e]} - {1'b0, unload_done[e]};
     end
   end
 
   always_comb begin
     for (int e = 0; e < 4; e++)
-      engine_busy[e] = (busy_count[e] != 2'd0);
+      engine_busy[e] = (busy_count[e] != 2'd0) | assigned[e];
   end
 
   // Invariants
   for (genvar e = 0; e < 4; e++) begin : g_check
     a_one_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) (start & choice[e]) |-> !served[e] && request[e]);
-    a_busy_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (start & choice[e] & !unload_done[e]) |-> busy_count[e] != 2'd3);
-    a_busy_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (unload_done[e] & !(start & choice[e])) |-> busy_count[e] != 2'd0);
+    a_busy_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (assigned[e] & !unload_done[e]) |-> busy_count[e] != 2'd3);
+    a_busy_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (unload_done[e] & !assigned[e]) |-> busy_count[e] != 2'd0);
+    a_busy_sum: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(assigned[e] & busy_count[e] == 2'd3));
   end
 
   // The descriptor is complete no later than its last entry is written

@@ -17,6 +17,8 @@ module march_log #(
 );
 
   logic [DATA_BITS-1:0] mismatch;
+  logic [ADDR_BITS-1:0] mismatch_addr;
+  logic                 mismatch_any;
 
   // Register the failing bits of each read
   // The macro output arrives without a register, so it is compared before anything else.
@@ -28,16 +30,32 @@ module march_log #(
     end
   end
 
+  // Reduce the failing bits in a cycle of their own
+  // fail_bits follows every read until the first failure, so it already holds the failing
+  // word when the registered reduction stops it one cycle later. A passing read leaves 0.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      mismatch_any <= 1'b0;
+      mismatch_addr <= '0;
+    end else begin
+      mismatch_any <= |mismatch;
+      mismatch_addr <= log_addr;
+    end
+  end
+
   // Keep the first failing read
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       failed <= 1'b0;
       fail_addr <= '0;
       fail_bits <= '0;
-    end else if (!failed && (|mismatch)) begin
-      failed <= 1'b1;
-      fail_addr <= log_addr;
-      fail_bits <= mismatch;
+    end else if (!failed) begin
+      if (mismatch_any) begin
+        failed <= 1'b1;
+        fail_addr <= mismatch_addr;
+      end else begin
+        fail_bits <= mismatch;
+      end
     end
   end
 

@@ -30,6 +30,7 @@ module march_seq #(
   logic                 op_last;
   logic                 check_last;
   logic                 flush_last;
+  logic                 log_last;
 
   // Decode the operation of the current element
   // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0).
@@ -91,6 +92,7 @@ module march_seq #(
       log_addr <= '0;
       check_last <= 1'b0;
       flush_last <= 1'b0;
+      log_last <= 1'b0;
     end else begin
       check_valid <= op_read;
       check_expected <= op_data;
@@ -98,14 +100,15 @@ module march_seq #(
       log_addr <= check_addr;
       check_last <= op_last;
       flush_last <= check_last;
+      log_last <= flush_last;
     end
   end
 
-  // Raise done once the last read has reached the log
+  // Raise done once the last read has reached the log, whose reduction takes a cycle
   always_ff @(posedge clk) begin
     if (rst || start) begin
       done <= 1'b0;
-    end else if (flush_last) begin
+    end else if (log_last) begin
       done <= 1'b1;
     end
   end

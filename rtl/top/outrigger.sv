@@ -59,8 +59,11 @@ module outrigger (
 
   // Control and test units
   logic         iso_en;
-  logic         isolate;
-  logic         eng_rst_n;
+  logic [3:0]   engine_iso;
+  logic [3:0]   isolate;
+  logic         scan_iso;
+  logic         scan_isolate;
+  logic [3:0]   eng_rst_n;
   logic         dispatch_hold;
   logic [3:0]   engine_busy;
   logic         block_idle;
@@ -97,10 +100,22 @@ module outrigger (
   logic [7:0]   cfg_extra_beats;
   logic [7:0]   cfg_limit_zero;
 
-  // Clamp control, held off in scan so that shifted data cannot clamp the partition chains
-  assign isolate = iso_en & ~scan_mode;
+  // Clamp control of each partition from its own copy of iso_en, held off in scan so
+  // that shifted data cannot clamp the partition chains
+  assign isolate = engine_iso & ~{4{scan_mode}};
+  assign scan_isolate = scan_iso & ~scan_mode;
 
   logic [3:0] engine_idle;
+  logic [3:0] st_idle_clamped;
+
+  // Return the idle flags through a register beside each partition, with an isolated
+  // engine counted as idle
+  always_ff @(posedge clk) begin
+    if (rst)
+      engine_idle <= 4'hf;
+    else
+      engine_idle <= st_idle_clamped | engine_iso;
+  end
 
   // Count an isolated engine as idle
   assign block_idle = fifo_empty & (engine_busy == 4'd0) & egress_empty & (engine_idle == 4'hf);
@@ -115,6 +130,8 @@ module outrigger (
     .bist_active   (bist_active),
     .block_idle    (block_idle),
     .iso_en        (iso_en),
+    .engine_iso    (engine_iso),
+    .scan_iso      (scan_iso),
     .eng_rst_n     (eng_rst_n),
     .dispatch_hold (dispatch_hold),
     .pmc_down_ack  (pmc_down_ack),
@@ -331,11 +348,11 @@ module outrigger (
   logic        e0_bist_start;
   logic [2:0]  e0_bist_sel;
 
-  assign engine_idle[0] = e0_st_idle_clamped | iso_en;
+  assign st_idle_clamped[0] = e0_st_idle_clamped;
 
   ldpc_engine u_engine0 (
     .clk            (clk),
-    .rst_n          (eng_rst_n),
+    .rst_n          (eng_rst_n[0]),
     .ld_req         (e0_ld_req),
     .ld_valid       (ld_valid[0]),
     .ld_last        (ld_last[0]),
@@ -366,14 +383,19 @@ module outrigger (
     .scan_out       (e0_scan_out)
   );
 
-  iso_clamp #(.WIDTH(243)) u_clamp0 (
+  iso_clamp #(.WIDTH(231)) u_clamp0 (
     .data_in  ({e0_ld_req, e0_ul_req, e0_ul_valid, e0_ul_last, e0_ul_data, e0_ul_tag, e0_ul_status,
-                e0_st_idle, e0_bist_done, e0_bist_fail, e0_bist_log, e0_scan_out}),
-    .isolate  (isolate),
+                e0_st_idle, e0_bist_done, e0_bist_fail, e0_bist_log}),
+    .isolate  (isolate[0]),
     .data_out ({ld_req_clamped[0], ul_req_clamped[0], ul_valid_clamped[0], ul_last_clamped[0],
                 ul_data_clamped[128*0 +: 128], ul_tag_clamped[16*0 +: 16], ul_status_clamped[8*0 +: 8],
-                e0_st_idle_clamped, e0_bist_done_clamped, e0_bist_fail_clamped, e0_bist_log_clamped,
-                scan_out[17 +: 12]})
+                e0_st_idle_clamped, e0_bist_done_clamped, e0_bist_fail_clamped, e0_bist_log_clamped})
+  );
+
+  iso_clamp #(.WIDTH(12)) u_scan_clamp0 (
+    .data_in  (e0_scan_out),
+    .isolate  (scan_isolate),
+    .data_out (scan_out[17 +: 12])
   );
 
   engine_edge u_edge0 (
@@ -414,11 +436,11 @@ module outrigger (
   logic        e1_bist_start;
   logic [2:0]  e1_bist_sel;
 
-  assign engine_idle[1] = e1_st_idle_clamped | iso_en;
+  assign st_idle_clamped[1] = e1_st_idle_clamped;
 
   ldpc_engine u_engine1 (
     .clk            (clk),
-    .rst_n          (eng_rst_n),
+    .rst_n          (eng_rst_n[1]),
     .ld_req         (e1_ld_req),
     .ld_valid       (ld_valid[1]),
     .ld_last        (ld_last[1]),
@@ -449,14 +471,19 @@ module outrigger (
     .scan_out       (e1_scan_out)
   );
 
-  iso_clamp #(.WIDTH(243)) u_clamp1 (
+  iso_clamp #(.WIDTH(231)) u_clamp1 (
     .data_in  ({e1_ld_req, e1_ul_req, e1_ul_valid, e1_ul_last, e1_ul_data, e1_ul_tag, e1_ul_status,
-                e1_st_idle, e1_bist_done, e1_bist_fail, e1_bist_log, e1_scan_out}),
-    .isolate  (isolate),
+                e1_st_idle, e1_bist_done, e1_bist_fail, e1_bist_log}),
+    .isolate  (isolate[1]),
     .data_out ({ld_req_clamped[1], ul_req_clamped[1], ul_valid_clamped[1], ul_last_clamped[1],
                 ul_data_clamped[128*1 +: 128], ul_tag_clamped[16*1 +: 16], ul_status_clamped[8*1 +: 8],
-                e1_st_idle_clamped, e1_bist_done_clamped, e1_bist_fail_clamped, e1_bist_log_clamped,
-                scan_out[29 +: 12]})
+                e1_st_idle_clamped, e1_bist_done_clamped, e1_bist_fail_clamped, e1_bist_log_clamped})
+  );
+
+  iso_clamp #(.WIDTH(12)) u_scan_clamp1 (
+    .data_in  (e1_scan_out),
+    .isolate  (scan_isolate),
+    .data_out (scan_out[29 +: 12])
   );
 
   engine_edge u_edge1 (
@@ -497,11 +524,11 @@ module outrigger (
   logic        e2_bist_start;
   logic [2:0]  e2_bist_sel;
 
-  assign engine_idle[2] = e2_st_idle_clamped | iso_en;
+  assign st_idle_clamped[2] = e2_st_idle_clamped;
 
   ldpc_engine u_engine2 (
     .clk            (clk),
-    .rst_n          (eng_rst_n),
+    .rst_n          (eng_rst_n[2]),
     .ld_req         (e2_ld_req),
     .ld_valid       (ld_valid[2]),
     .ld_last        (ld_last[2]),
@@ -532,14 +559,19 @@ module outrigger (
     .scan_out       (e2_scan_out)
   );
 
-  iso_clamp #(.WIDTH(243)) u_clamp2 (
+  iso_clamp #(.WIDTH(231)) u_clamp2 (
     .data_in  ({e2_ld_req, e2_ul_req, e2_ul_valid, e2_ul_last, e2_ul_data, e2_ul_tag, e2_ul_status,
-                e2_st_idle, e2_bist_done, e2_bist_fail, e2_bist_log, e2_scan_out}),
-    .isolate  (isolate),
+                e2_st_idle, e2_bist_done, e2_bist_fail, e2_bist_log}),
+    .isolate  (isolate[2]),
     .data_out ({ld_req_clamped[2], ul_req_clamped[2], ul_valid_clamped[2], ul_last_clamped[2],
                 ul_data_clamped[128*2 +: 128], ul_tag_clamped[16*2 +: 16], ul_status_clamped[8*2 +: 8],
-                e2_st_idle_clamped, e2_bist_done_clamped, e2_bist_fail_clamped, e2_bist_log_clamped,
-                scan_out[41 +: 12]})
+                e2_st_idle_clamped, e2_bist_done_clamped, e2_bist_fail_clamped, e2_bist_log_clamped})
+  );
+
+  iso_clamp #(.WIDTH(12)) u_scan_clamp2 (
+    .data_in  (e2_scan_out),
+    .isolate  (scan_isolate),
+    .data_out (scan_out[41 +: 12])
   );
 
   engine_edge u_edge2 (
@@ -580,11 +612,11 @@ module outrigger (
   logic        e3_bist_start;
   logic [2:0]  e3_bist_sel;
 
-  assign engine_idle[3] = e3_st_idle_clamped | iso_en;
+  assign st_idle_clamped[3] = e3_st_idle_clamped;
 
   ldpc_engine u_engine3 (
     .clk            (clk),
-    .rst_n          (eng_rst_n),
+    .rst_n          (eng_rst_n[3]),
     .ld_req         (e3_ld_req),
     .ld_valid       (ld_valid[3]),
     .ld_last        (ld_last[3]),
@@ -615,14 +647,19 @@ module outrigger (
     .scan_out       (e3_scan_out)
   );
 
-  iso_clamp #(.WIDTH(243)) u_clamp3 (
+  iso_clamp #(.WIDTH(231)) u_clamp3 (
     .data_in  ({e3_ld_req, e3_ul_req, e3_ul_valid, e3_ul_last, e3_ul_data, e3_ul_tag, e3_ul_status,
-                e3_st_idle, e3_bist_done, e3_bist_fail, e3_bist_log, e3_scan_out}),
-    .isolate  (isolate),
+                e3_st_idle, e3_bist_done, e3_bist_fail, e3_bist_log}),
+    .isolate  (isolate[3]),
     .data_out ({ld_req_clamped[3], ul_req_clamped[3], ul_valid_clamped[3], ul_last_clamped[3],
                 ul_data_clamped[128*3 +: 128], ul_tag_clamped[16*3 +: 16], ul_status_clamped[8*3 +: 8],
-                e3_st_idle_clamped, e3_bist_done_clamped, e3_bist_fail_clamped, e3_bist_log_clamped,
-                scan_out[53 +: 12]})
+                e3_st_idle_clamped, e3_bist_done_clamped, e3_bist_fail_clamped, e3_bist_log_clamped})
+  );
+
+  iso_clamp #(.WIDTH(12)) u_scan_clamp3 (
+    .data_in  (e3_scan_out),
+    .isolate  (scan_isolate),
+    .data_out (scan_out[53 +: 12])
   );
 
   engine_edge u_edge3 (

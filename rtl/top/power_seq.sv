@@ -10,7 +10,9 @@ module power_seq (
   input  logic       bist_active,
   input  logic       block_idle,
   output logic       iso_en,
-  output logic       eng_rst_n,
+  output logic [3:0] engine_iso,
+  output logic       scan_iso,
+  output logic [3:0] eng_rst_n,
   output logic       dispatch_hold,
   output logic       pmc_down_ack,
   output logic       pmc_idle
@@ -118,16 +120,23 @@ module power_seq (
   end
 
   // Register the outputs from the next state
+  // Each partition gets its own copy of the reset and of the clamp control, placed beside
+  // it, so that no single register drives wires to all four. The clamps of the
+  // partitions' scan outputs take a copy of their own.
   always_ff @(posedge clk) begin
     if (rst) begin
       iso_en <= 1'b1;
-      eng_rst_n <= 1'b0;
+      engine_iso <= 4'hf;
+      scan_iso <= 1'b1;
+      eng_rst_n <= 4'h0;
       dispatch_hold <= 1'b1;
       ack <= 1'b1;
       idle <= 1'b0;
     end else begin
       iso_en <= (state_next != S_ON) && (state_next != S_DRAIN);
-      eng_rst_n <= (state_next == S_RELEASE) || (state_next == S_ON) || (state_next == S_DRAIN) || (state_next == S_ISOLATE);
+      engine_iso <= {4{(state_next != S_ON) && (state_next != S_DRAIN)}};
+      scan_iso <= (state_next != S_ON) && (state_next != S_DRAIN);
+      eng_rst_n <= {4{(state_next == S_RELEASE) || (state_next == S_ON) || (state_next == S_DRAIN) || (state_next == S_ISOLATE)}};
       dispatch_hold <= (state_next != S_ON);
       ack <= (state_next == S_OFF) || (state_next == S_WAKE) || (state_next == S_RELEASE);
       idle <= block_idle;
@@ -174,5 +183,7 @@ module power_seq (
 
   outputs_follow_state: assert property (@(posedge clk) disable iff (rst)
     !rst |-> iso_en == !(state inside {S_ON, S_DRAIN}) && dispatch_hold == (state != S_ON));
+  copies_follow_state: assert property (@(posedge clk) disable iff (rst)
+    !rst |-> engine_iso == {4{iso_en}} && scan_iso == iso_en && (eng_rst_n == 4'h0 || eng_rst_n == 4'hf));
 
 endmodule

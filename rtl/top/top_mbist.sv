@@ -108,6 +108,8 @@ module top_mbist (
   logic [4:0]   engine_base;
   logic [1:0]   engine_index;
   logic [136:0] record_next;
+  logic [136:0] record_pick;
+  logic         record_load;
   logic [71:0]  engine_log;
 
   // Synchronize the TAP requests
@@ -388,11 +390,25 @@ module top_mbist (
     endcase
   end
 
+  // Register the selection and the load a cycle ahead, because the logs stand by their
+  // macros and partitions across the die. Sources are static from count 2 on.
+  always_ff @(posedge clk) begin
+    record_pick <= record_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !trst_ok) begin
+      record_load <= 1'b0;
+    end else begin
+      record_load <= read_busy && read_count == 4'd10 && !read_start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_record <= '0;
-    end else if (read_busy && read_count == 4'd11 && !read_start) begin
-      read_record <= record_next;
+    end else if (record_load && !read_start) begin
+      read_record <= record_pick;
     end
   end
 
