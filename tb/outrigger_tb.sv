@@ -1,0 +1,1554 @@
+// Outrigger top-level testbench
+
+`timescale 1ns/1ps
+
+module outrigger_tb;
+
+  import ldpc_pkg::*;
+
+  localparam int IN_LINES = 40000;
+  localparam int EXP_LINES = 20000;
+  localparam int MAX_PACKETS = 1024;
+  localparam int CODEWORD_BEATS = 64;
+  localparam int OUTPUT_BEATS = 60;
+  localparam int MAX_ERRORS = 12;
+
+  localparam int DEFAULT_CONFIG = -1;
+  localparam int LONG_DEFAULT_CONFIG = -2;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_READ_SEL = 4'b1010;
+  localparam logic [3:0] IR_READ_DATA = 4'b1011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10DE_C001;
+
+  // Run options
+  string test_name;
+  string case_name;
+  int seed;
+  real period_ns;
+  int watchdog_cycles;
+  bit verbose;
+  string part;
+
+  // DUT ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  logic [255:0] s_axis_tdata = '0;
+  logic [16:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 1'b0;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  wire [127:0] m_axis_tdata;
+  wire [23:0] m_axis_tuser;
+  wire m_axis_tlast;
+  logic pmc_down_req = 1'b0;
+  logic pmc_rail_ok = 1'b1;
+  wire pmc_down_ack;
+  wire pmc_idle;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+  logic trst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [64:0] scan_in = '0;
+  wire [64:0] scan_out;
+
+  outrigger dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .pmc_down_req(pmc_down_req),
+    .pmc_rail_ok(pmc_rail_ok),
+    .pmc_down_ack(pmc_down_ack),
+    .pmc_idle(pmc_idle),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start tck at a phase that no clk edge shares; it stops low when tck_run falls.
+  bit tck_run = 1'b1;
+  initial begin
+    #7.31;
+    forever begin
+      #10.0;
+      if (tck_run || tck) tck = ~tck;
+    end
+  end
+
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Error reporting
+  int errors = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("[%0d] ERROR %s", cycle, message);
+    if (errors >= MAX_ERRORS && !finished) begin
+      finished = 1'b1;
+      $display("[%0d] too many errors, run stopped", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Random numbers
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (rand32() % 100) < percent;
+  endfunction
+
+  function automatic logic [255:0] rand256();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) value[32 * i +: 32] = rand32();
+    return value;
+  endfunction
+
+  // Vectors
+  logic [279:0] in_mem [IN_LINES];
+  logic [159:0] exp_mem [EXP_LINES];
+  int packet_count = 0;
+  int packet_base [MAX_PACKETS];
+  int packet_length [MAX_PACKETS];
+  bit packet_is_config [MAX_PACKETS];
+  int packet_tag [MAX_PACKETS];
+  int packet_exp [MAX_PACKETS];
+  int codeword_count = 0;
+  int exp_count = 0;
+  int exp_base [MAX_PACKETS];
+  int exp_tag [MAX_PACKETS];
+
+  task automatic load_vectors();
+    string in_file;
+    string exp_file;
+    int line;
+    int start;
+    logic [3:0] control;
+
+    in_file = {"tests/cases/", case_name, ".in.hex"};
+    exp_file = {"tests/cases/", case_name, ".exp.hex"};
+    for (int i = 0; i < IN_LINES; i++) in_mem[i] = {4'hE, 276'd0};
+    for (int i = 0; i < EXP_LINES; i++) exp_mem[i] = {4'hE, 156'd0};
+    $readmemh(in_file, in_mem);
+    $readmemh(exp_file, exp_mem);
+
+    // Split the input stream into packets
+    line = 0;
+    start = 0;
+    forever begin
+      control = in_mem[line][279:276];
+      if (control == 4'hF) break;
+      if (control != 4'h0 && control != 4'h1) begin
+        fail($sformatf("%s line %0d: control %h, or no end line", in_file, line + 1, control));
+        return;
+      end
+      if (control == 4'h1) begin
+        if (packet_count == MAX_PACKETS) begin
+          fail("too many packets in the input stream");
+          return;
+        end
+        packet_base[packet_count] = start;
+        packet_length[packet_count] = line - start + 1;
+        packet_is_config[packet_count] = in_mem[start][272];
+        packet_tag[packet_count] = int'(in_mem[start][271:256]);
+        packet_exp[packet_count] = packet_is_config[packet_count] ? -1 : codeword_count;
+        if (!packet_is_config[packet_count]) codeword_count++;
+        packet_count++;
+        start = line + 1;
+      end
+      line++;
+      if (line == IN_LINES) begin
+        fail($sformatf("%s has no end line within %0d lines", in_file, IN_LINES));
+        return;
+      end
+    end
+    if (start != line) fail($sformatf("%s ends inside a packet", in_file));
+
+    // Split the expected stream into packets of 60 beats
+    line = 0;
+    forever begin
+      control = exp_mem[line][159:156];
+      if (control == 4'hF) break;
+      if (exp_count == MAX_PACKETS || line + OUTPUT_BEATS > EXP_LINES) begin
+        fail($sformatf("%s: too long, or no end line", exp_file));
+        return;
+      end
+      exp_base[exp_count] = line;
+      exp_tag[exp_count] = int'(exp_mem[line][143:128]);
+      for (int b = 0; b < OUTPUT_BEATS; b++) begin
+        if (exp_mem[line + b][159:156] !== ((b == OUTPUT_BEATS - 1) ? 4'h1 : 4'h0))
+          fail($sformatf("%s line %0d: packet is not %0d beats", exp_file, line + b + 1, OUTPUT_BEATS));
+        if (int'(exp_mem[line + b][143:128]) != exp_tag[exp_count])
+          fail($sformatf("%s line %0d: tag differs within a packet", exp_file, line + b + 1));
+      end
+      exp_count++;
+      line += OUTPUT_BEATS;
+    end
+
+    // Pair codewords with expected packets in stream order
+    if (exp_count != codeword_count)
+      fail($sformatf("%0d codeword packets but %0d expected packets", codeword_count, exp_count));
+    for (int p = 0; p < packet_count; p++)
+      if (!packet_is_config[p] && packet_exp[p] < exp_count && exp_tag[packet_exp[p]] != packet_tag[p])
+        fail($sformatf("packet %0d: tag %h, expected packet has %h", p, packet_tag[p], exp_tag[packet_exp[p]]));
+    note($sformatf("case %s: %0d packets, %0d codewords", case_name, packet_count, codeword_count));
+  endtask
+
+  function automatic logic [255:0] default_config_beat();
+    logic [255:0] beat;
+    beat = '0;
+    beat[2:0] = DEFAULT_WEIGHT[2:0];
+    beat[6:4] = DEFAULT_WEIGHT[5:3];
+    beat[11:8] = DEFAULT_ITER_LIMIT;
+    beat[90:16] = DEFAULT_THRESHOLD;
+    return beat;
+  endfunction
+
+  // Live codewords, by tag as sent: expected packet, state, cycles and limit
+  int live_exp [int];
+  int live_state [int];
+  int live_in_cycle [int];
+  int live_limit [int];
+  bit live_well_formed [int];
+  int live_first_cycle [int];
+  int outstanding = 0;
+  int discarded = 0;
+  int delivered = 0;
+
+  // Figures per delivered packet, in output order
+  int out_first_cycle [$];
+  int out_last_cycle [$];
+  int out_limit [$];
+  int worst_overhead = -1000;
+  int overhead_count = 0;
+
+  // Expected sticky status
+  int expect_extra_beats = 0;
+  int expect_limit_zero = 0;
+  int current_limit = 0;
+
+  function automatic int effective_limit(input int limit);
+    return limit == 0 ? 1 : limit;
+  endfunction
+
+  task automatic discard_live();
+    foreach (live_state[tag]) if (live_state[tag] != 3) discarded++;
+    live_exp.delete();
+    live_state.delete();
+    live_in_cycle.delete();
+    live_limit.delete();
+    live_well_formed.delete();
+    live_first_cycle.delete();
+    outstanding = 0;
+  endtask
+
+  // Ingress source
+  int source_items [$];
+  int source_keys [$];
+  bit source_active = 1'b0;
+  int source_packet = 0;
+  int source_key = 0;
+  int source_beat = 0;
+  int source_length = 0;
+  bit source_flush = 1'b0;
+  bit source_hold = 1'b0;
+  int source_gap_percent = 0;
+  bit source_scramble = 1'b0;
+  int source_codewords_in = 0;
+  int codeword_start_cycle [$];
+
+  function automatic int item_length(input int item);
+    if (item == DEFAULT_CONFIG) return 1;
+    if (item == LONG_DEFAULT_CONFIG) return 2;
+    return packet_length[item];
+  endfunction
+
+  function automatic bit item_is_config(input int item);
+    return item < 0 || packet_is_config[item];
+  endfunction
+
+  task automatic queue_packet(input int item, input int key);
+    source_items.push_back(item);
+    source_keys.push_back(key);
+  endtask
+
+  task automatic queue_stream(input int key, input bit default_first);
+    if (default_first) queue_packet(DEFAULT_CONFIG, key);
+    for (int p = 0; p < packet_count; p++) queue_packet(p, key);
+  endtask
+
+  function automatic bit source_idle();
+    return !source_active && source_items.size() == 0;
+  endfunction
+
+  task automatic present_beat();
+    logic [279:0] line;
+    if (source_packet == DEFAULT_CONFIG || source_packet == LONG_DEFAULT_CONFIG) begin
+      s_axis_tdata <= source_beat == 0 ? default_config_beat() : rand256();
+      s_axis_tuser <= source_beat == 0 ? 17'h1_C0F0 : 17'h0;
+      s_axis_tlast <= source_beat == source_length - 1;
+    end
+    else begin
+      line = in_mem[packet_base[source_packet] + source_beat];
+      s_axis_tdata <= line[255:0];
+      if (source_beat == 0)
+        s_axis_tuser <= line[272:256] ^ 17'(packet_is_config[source_packet] ? 0 : source_key);
+      else
+        s_axis_tuser <= source_scramble ? 17'(rand32()) : line[272:256];
+      s_axis_tlast <= line[276];
+    end
+    s_axis_tvalid <= 1'b1;
+  endtask
+
+  task automatic record_accept();
+    int tag;
+    logic [255:0] beat;
+    if (item_is_config(source_packet)) begin
+      if (source_beat == 0) begin
+        beat = source_packet < 0 ? default_config_beat() : in_mem[packet_base[source_packet]][255:0];
+        current_limit = int'(beat[11:8]);
+        if (beat[11:8] == 4'd0 && expect_limit_zero < 255) expect_limit_zero++;
+        if (source_length > 1 && expect_extra_beats < 255) expect_extra_beats++;
+      end
+      return;
+    end
+    tag = packet_tag[source_packet] ^ source_key;
+    if (source_beat == 0) begin
+      codeword_start_cycle.push_back(cycle);
+      if (live_state.exists(tag)) fail($sformatf("bench: tag %h sent twice in one epoch", tag));
+      live_exp[tag] = packet_exp[source_packet];
+      live_state[tag] = 1;
+      live_limit[tag] = effective_limit(current_limit);
+      live_well_formed[tag] = source_length == CODEWORD_BEATS;
+    end
+    if (source_beat == source_length - 1) begin
+      live_state[tag] = 2;
+      live_in_cycle[tag] = cycle;
+      outstanding++;
+      source_codewords_in++;
+    end
+  endtask
+
+  always @(posedge clk) begin : source
+    bit accepted;
+    bit need_beat;
+    accepted = s_axis_tvalid && s_axis_tready === 1'b1 && rst_n;
+    need_beat = !s_axis_tvalid || accepted;
+    if (accepted && source_active) begin
+      record_accept();
+      source_beat++;
+      if (source_beat == source_length) source_active = 1'b0;
+    end
+    if (source_flush) begin
+      source_items.delete();
+      source_keys.delete();
+      source_active = 1'b0;
+      source_flush = 1'b0;
+      need_beat = 1'b1;
+    end
+    if (need_beat) begin
+      if (!source_active && source_items.size() > 0 && !source_hold) begin
+        source_packet = source_items.pop_front();
+        source_key = source_keys.pop_front();
+        source_length = item_length(source_packet);
+        source_beat = 0;
+        source_active = 1'b1;
+      end
+      if (source_active && !source_hold && !chance(source_gap_percent)) present_beat();
+      else begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= rand256();
+        s_axis_tuser <= 17'(rand32());
+        s_axis_tlast <= rand32() % 2;
+      end
+    end
+  end
+
+  // Egress ready patterns: 0 high, 1 random, 2 low, 3 long low stretches
+  int ready_mode = 0;
+  int ready_percent = 50;
+  int ready_stretch = 0;
+
+  always @(posedge clk) begin : egress_ready
+    case (ready_mode)
+      0: m_axis_tready <= 1'b1;
+      1: m_axis_tready <= chance(ready_percent);
+      2: m_axis_tready <= 1'b0;
+      default: begin
+        if (ready_stretch == 0) begin
+          ready_stretch = m_axis_tready ? rand_range(200, 900) : rand_range(60, 300);
+          m_axis_tready <= !m_axis_tready;
+        end
+        else ready_stretch--;
+      end
+    endcase
+  end
+
+  // Output monitor
+  int low_count = 0;
+  int high_count = 100;
+  int last_low = 0;
+  bit rules_on = 1'b1;
+  bit known_on = 1'b0;
+  bit tap_known = 1'b0;
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  logic [152:0] previous_beat = '0;
+  int packet_beat = 0;
+  int packet_tag_out = 0;
+  int packet_exp_out = -1;
+  int packet_first = 0;
+  bit packet_skip = 1'b0;
+  int outstanding_age = 0;
+  int ingress_stalls = 0;
+
+  task automatic take_output_beat();
+    int tag;
+    logic [159:0] expect_line;
+    logic [23:0] expect_user;
+    int status_k;
+    int overhead;
+    tag = int'(m_axis_tuser[15:0]);
+    if (packet_beat == 0) begin
+      packet_tag_out = tag;
+      packet_first = cycle;
+      packet_skip = 1'b0;
+      packet_exp_out = -1;
+      if (!live_state.exists(tag)) begin
+        fail($sformatf("output packet with unknown tag %h", tag));
+        packet_skip = 1'b1;
+      end
+      else if (live_state[tag] == 3) begin
+        fail($sformatf("output packet with tag %h a second time", tag));
+        packet_skip = 1'b1;
+      end
+      else packet_exp_out = live_exp[tag];
+    end
+    else if (tag != packet_tag_out) begin
+      fail($sformatf("beat %0d of packet %h carries tag %h", packet_beat, packet_tag_out, tag));
+    end
+    if (!packet_skip) begin
+      expect_line = exp_mem[exp_base[packet_exp_out] + packet_beat];
+      expect_user = {expect_line[151:144], 16'(packet_tag_out)};
+      if (m_axis_tdata !== expect_line[127:0])
+        fail($sformatf("packet %h beat %0d: data %h, expected %h", packet_tag_out, packet_beat,
+                       m_axis_tdata, expect_line[127:0]));
+      if (m_axis_tuser !== expect_user)
+        fail($sformatf("packet %h beat %0d: tuser %h, expected %h", packet_tag_out, packet_beat,
+                       m_axis_tuser, expect_user));
+    end
+    if (m_axis_tlast !== (packet_beat == OUTPUT_BEATS - 1))
+      fail($sformatf("packet %h: tlast %b on beat %0d", packet_tag_out, m_axis_tlast, packet_beat));
+    if (m_axis_tlast === 1'b1 || packet_beat == OUTPUT_BEATS - 1) begin
+      if (!packet_skip) begin
+        if (live_state[packet_tag_out] == 2) outstanding--;
+        live_state[packet_tag_out] = 3;
+        delivered++;
+        out_first_cycle.push_back(packet_first);
+        out_last_cycle.push_back(cycle);
+        out_limit.push_back(live_limit[packet_tag_out]);
+        live_first_cycle[packet_tag_out] = packet_first;
+        if (live_well_formed[packet_tag_out] && live_in_cycle.exists(packet_tag_out)) begin
+          status_k = int'(m_axis_tuser[19:16]);
+          overhead = packet_first - live_in_cycle[packet_tag_out] - 64 * status_k;
+          overhead_count++;
+          if (overhead > worst_overhead) worst_overhead = overhead;
+        end
+        if (verbose)
+          note($sformatf("packet %h delivered, beats %0d to %0d, status %h", packet_tag_out, packet_first, cycle,
+                         m_axis_tuser[23:16]));
+        else if (delivered % 16 == 0) note($sformatf("%0d packets delivered", delivered));
+      end
+      packet_beat = 0;
+    end
+    else packet_beat++;
+  endtask
+
+  always @(posedge clk) begin : monitor
+    bit in_reset_window;
+    // Track the reset pin as seen at this edge
+    if (!rst_n) begin
+      low_count++;
+      high_count = 0;
+    end
+    else begin
+      if (low_count > 0) last_low = low_count;
+      low_count = 0;
+      high_count++;
+    end
+
+    // Discard what the reset drops, once the outputs must be idle
+    if (low_count == 3) begin
+      discard_live();
+      packet_beat = 0;
+      expect_extra_beats = 0;
+      expect_limit_zero = 0;
+      current_limit = int'(DEFAULT_ITER_LIMIT);
+    end
+
+    in_reset_window = low_count >= 3 || (low_count == 0 && last_low >= 3 && high_count <= 2);
+    if (rules_on && in_reset_window && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail($sformatf("in reset: s_axis_tready %b, m_axis_tvalid %b (pin low for %0d edges, high for %0d)",
+                     s_axis_tready, m_axis_tvalid, low_count, high_count));
+
+    if (known_on && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tuser, m_axis_tlast,
+                                pmc_down_ack, pmc_idle, scan_out}))
+      fail("a top output is unknown");
+    if (known_on && tap_known && $isunknown(tdo)) fail("tdo is unknown");
+
+    // Hold the master to the stream rules
+    if (rules_on && low_count == 0 && high_count > 3 && previous_valid && !previous_ready) begin
+      if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell without a transfer");
+      else if ({m_axis_tdata, m_axis_tuser, m_axis_tlast} !== previous_beat)
+        fail("m_axis data changed while tready was low");
+    end
+    previous_valid = m_axis_tvalid === 1'b1;
+    previous_ready = m_axis_tready;
+    previous_beat = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
+
+    if (known_on && rst_n && m_axis_tvalid === 1'b1 && m_axis_tready) take_output_beat();
+
+    if (s_axis_tvalid && s_axis_tready === 1'b0) ingress_stalls++;
+
+    // An idle flag must not stand while codewords are in the block
+    if (outstanding > 0) outstanding_age++;
+    else outstanding_age = 0;
+    if (known_on && pmc_idle === 1'b1 && outstanding_age > 8)
+      fail($sformatf("pmc_idle is 1 with %0d codewords in the block", outstanding));
+  end
+
+  // Power controller
+  realtime last_edge_time = 0;
+  always @(posedge clk) last_edge_time = $realtime;
+
+  always @(pmc_down_ack or pmc_idle) begin
+    if (known_on && $realtime != last_edge_time)
+      fail($sformatf("pmc_down_ack or pmc_idle changed between clk edges at %0t", $realtime));
+  end
+
+  // ISOLATE and SLEEP take at least 18 cycles before the acknowledge, WAKE and RELEASE at least 20
+  // before it falls
+  localparam int DOWN_CYCLES = 18;
+  localparam int RESTORE_CYCLES = 20;
+  bit previous_ack = 1'b1;
+  bit previous_req = 1'b0;
+  int request_cycle = 0;
+  int restore_cycle = 0;
+  always @(posedge clk) begin : handshake
+    if (!rst_n) restore_cycle = cycle;
+    if (pmc_down_req && !previous_req) request_cycle = cycle;
+    if ((!pmc_down_req && previous_req) || !pmc_rail_ok) restore_cycle = cycle;
+    if (known_on) begin
+      if ($isunknown(pmc_down_ack) || $isunknown(pmc_idle)) fail("pmc_down_ack or pmc_idle unknown");
+      if (!pmc_rail_ok && pmc_down_ack !== 1'b1) fail("pmc_down_ack is 0 while the rail is down");
+      if (pmc_down_req && previous_ack && pmc_down_ack === 1'b0) fail("pmc_down_ack fell while pmc_down_req is 1");
+      if (pmc_down_req && !previous_ack && pmc_down_ack === 1'b1 && cycle - request_cycle < DOWN_CYCLES)
+        fail($sformatf("pmc_down_ack rose %0d cycles after pmc_down_req, before ISOLATE and SLEEP had passed",
+                       cycle - request_cycle));
+      if (previous_ack && pmc_down_ack === 1'b0 && cycle - restore_cycle < RESTORE_CYCLES)
+        fail($sformatf("pmc_down_ack fell %0d cycles after the restore began, before WAKE and RELEASE had passed",
+                       cycle - restore_cycle));
+    end
+    previous_ack = pmc_down_ack === 1'b1;
+    previous_req = pmc_down_req;
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ack(input logic level, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (pmc_down_ack !== level && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pmc_down_ack !== level) fail($sformatf("pmc_down_ack not %b after %0d cycles (%s)", level, limit, what));
+  endtask
+
+  task automatic power_down(input bit drop_rail);
+    note("power-down requested");
+    @(posedge clk);
+    #0.2 pmc_down_req = 1'b1;
+    wait_ack(1'b1, 20000, "power-down");
+    if (drop_rail) begin
+      wait_cycles(2);
+      pmc_rail_ok = 1'b0;
+      note("rail dropped");
+    end
+  endtask
+
+  task automatic power_up();
+    @(posedge clk);
+    #0.3 pmc_rail_ok = 1'b1;
+    wait_cycles(10);
+    #0.1 pmc_down_req = 1'b0;
+    wait_ack(1'b0, 200, "restore");
+    note("engines restored");
+  endtask
+
+  // Resets
+  task automatic pulse_rst(input int length);
+    @(posedge clk);
+    #(0.05 + 0.7 * period_ns * real'(rand32() % 100) / 100.0);
+    rst_n = 1'b0;
+    source_flush = 1'b1;
+    note($sformatf("rst_n low for %0d cycles", length));
+    wait_cycles(length);
+    #(0.05 + 0.7 * period_ns * real'(rand32() % 100) / 100.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_drain(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((!source_idle() || outstanding > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!source_idle() || outstanding > 0) begin
+      fail($sformatf("%s: %0d codewords not delivered after %0d cycles (%0d items unsent)", what,
+                     outstanding, limit, source_items.size()));
+      foreach (live_state[tag]) if (live_state[tag] == 2) note($sformatf("missing tag %h", tag));
+    end
+  endtask
+
+  task automatic wait_delivered(input int tag, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(live_state.exists(tag) && live_state[tag] == 3) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(live_state.exists(tag) && live_state[tag] == 3))
+      fail($sformatf("%s: codeword %h not delivered after %0d cycles", what, tag, limit));
+  endtask
+
+  // JTAG driver: TMS and TDI change on the falling edge, TDO is sampled on the rising edge
+  logic [3:0] current_ir = 4'hx;
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (6) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    current_ir = IR_IDCODE;
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    current_ir = code;
+  endtask
+
+  task automatic select_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    if (current_ir === code) return;
+    tap_ir(code, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  // Shift a data register and stop in Update-DR
+  task automatic tap_dr_shift(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  task automatic tap_idle();
+    bit unused;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    tap_dr_shift(length, data_in, data_out);
+    tap_idle();
+  endtask
+
+  task automatic check_idcode(input string when);
+    logic [255:0] value;
+    select_ir(IR_IDCODE);
+    tap_dr(32, '0, value);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE %h, expected %h", when, value[31:0], IDCODE_VALUE));
+    else note($sformatf("%s: IDCODE %h", when, value[31:0]));
+  endtask
+
+  task automatic read_status(output logic [7:0] status);
+    logic [255:0] value;
+    select_ir(IR_MBIST_STATUS);
+    tap_dr(8, '0, value);
+    status = value[7:0];
+  endtask
+
+  task automatic read_record(input int index, input int length, output logic [255:0] record);
+    logic [255:0] unused;
+    select_ir(IR_READ_SEL);
+    tap_dr(5, 256'(index), unused);
+    wait_cycles(24);
+    select_ir(IR_READ_DATA);
+    tap_dr(length, '0, record);
+  endtask
+
+  task automatic check_sticky(input string when);
+    logic [255:0] record;
+    logic [136:0] expected;
+    read_record(31, 137, record);
+    expected = '0;
+    expected[7:0] = 8'(expect_extra_beats);
+    expected[15:8] = 8'(expect_limit_zero);
+    if (record[136:0] !== expected)
+      fail($sformatf("%s: sticky status %h, expected cfg_extra_beats %0d, cfg_limit_zero %0d", when,
+                     record[15:0], expect_extra_beats, expect_limit_zero));
+    else note($sformatf("%s: sticky status cfg_extra_beats %0d, cfg_limit_zero %0d", when,
+                        expect_extra_beats, expect_limit_zero));
+  endtask
+
+  task automatic bist_request(input bit level);
+    logic [255:0] unused;
+    select_ir(IR_MBIST_CTRL);
+    tap_dr(1, 256'(level), unused);
+  endtask
+
+  // Poll MBIST_STATUS until done or refused
+  task automatic bist_wait(output logic [7:0] status, input int polls);
+    int count;
+    count = 0;
+    do begin
+      read_status(status);
+      count++;
+    end while (status[1] !== 1'b1 && status[3] !== 1'b1 && count < polls);
+    if (status[1] !== 1'b1 && status[3] !== 1'b1)
+      fail($sformatf("BIST neither done nor refused after %0d polls, status %b", polls, status));
+  endtask
+
+  task automatic bist_run(input logic [3:0] not_tested, input string when);
+    logic [7:0] status;
+    note($sformatf("%s: MBIST_CTRL start", when));
+    bist_request(1'b1);
+    bist_wait(status, 200);
+    read_status(status);
+    if (status !== {not_tested, 4'b0010})
+      fail($sformatf("%s: MBIST_STATUS %b, expected not tested %b, done, no fail, busy 0", when, status, not_tested));
+    else note($sformatf("%s: MBIST_STATUS %b", when, status));
+    bist_request(1'b0);
+  endtask
+
+  task automatic check_logs(input string when);
+    logic [255:0] record;
+    int indices [4] = '{0, 4, 6, 29};
+    foreach (indices[i]) begin
+      read_record(indices[i], 137, record);
+      if (record[0] !== 1'b0) fail($sformatf("%s: BIST log %0d reports a failure", when, indices[i]));
+      if (indices[i] >= 4 && record[136:73] !== '0)
+        fail($sformatf("%s: BIST log %0d sets bits beyond a 64-bit word", when, indices[i]));
+      if ($isunknown(record[136:0])) fail($sformatf("%s: BIST log %0d unknown", when, indices[i]));
+    end
+    note($sformatf("%s: BIST logs 0, 4, 6, 29 read", when));
+  endtask
+
+  // Boot
+  task automatic boot(input bit random_start);
+    rst_n = random_start;
+    trst_n = 1'b0;
+    tck_run = 1'b1;
+    if (random_start) begin
+      rules_on = 1'b0;
+      // Drive junk with both resets off so that the design leaves its start state
+      trst_n = 1'b1;
+      repeat (40) begin
+        @(posedge clk);
+        s_axis_tvalid <= rand32() % 2;
+        s_axis_tdata <= rand256();
+        s_axis_tuser <= 17'(rand32());
+        s_axis_tlast <= rand32() % 2;
+        tms = rand32() % 2;
+        tdi = rand32() % 2;
+      end
+      note("random start: rst_n at its minimum length");
+      fork
+        pulse_rst(8);
+        begin
+          @(negedge rst_n);
+          rules_on = 1'b1;
+        end
+      join
+      @(negedge tck);
+      trst_n = 1'b0;
+      repeat (4) @(posedge tck);
+      @(negedge tck);
+      trst_n = 1'b1;
+    end
+    else begin
+      repeat (5) @(posedge tck);
+      wait_cycles(4);
+      @(negedge tck);
+      trst_n = 1'b1;
+      @(posedge clk);
+      #0.1 rst_n = 1'b1;
+    end
+    wait_cycles(3);
+    known_on = 1'b1;
+    tap_reset();
+    tap_known = 1'b1;
+    wait_ack(1'b0, 200, "boot");
+    note("booted");
+  endtask
+
+  task automatic finish_run();
+    logic [7:0] unused;
+    wait_drain(40000, "end of run");
+    wait_cycles(40);
+    if (pmc_down_ack === 1'b0 && pmc_idle !== 1'b1) fail("pmc_idle is 0 with the block drained");
+    foreach (live_state[tag]) if (live_state[tag] == 1) fail($sformatf("codeword %h partly sent at the end", tag));
+    note($sformatf("%0d packets delivered, %0d codewords discarded by reset", delivered, discarded));
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int expected_k(input int codeword);
+    return int'(exp_mem[exp_base[codeword] + OUTPUT_BEATS - 1][147:144]);
+  endfunction
+
+  function automatic int codeword_packet(input int codeword);
+    for (int p = 0; p < packet_count; p++) if (packet_exp[p] == codeword) return p;
+    return -1;
+  endfunction
+
+  // Mean interval between first output beats of codewords first to last of one pass. Results leave
+  // in completion order, so the ends are two codewords with the same k, whose latencies are equal.
+  function automatic real stream_interval(input int first, input int last, input int key);
+    int tag_first;
+    int tag_last;
+    int end_codeword;
+    end_codeword = -1;
+    for (int c = last; c > first; c--) begin
+      if (expected_k(c) == expected_k(first)) begin
+        end_codeword = c;
+        break;
+      end
+    end
+    if (end_codeword < 0) return -1.0;
+    tag_first = packet_tag[codeword_packet(first)] ^ key;
+    tag_last = packet_tag[codeword_packet(end_codeword)] ^ key;
+    if (!live_first_cycle.exists(tag_first) || !live_first_cycle.exists(tag_last)) return -1.0;
+    note($sformatf("interval over codewords %0d to %0d of the stream, both with k = %0d", first, end_codeword,
+                   expected_k(first)));
+    return real'(live_first_cycle[tag_last] - live_first_cycle[tag_first]) / real'(end_codeword - first);
+  endfunction
+
+  // Workload
+  task automatic test_workload();
+    int first;
+    int last;
+    int idle_sum;
+    int idle_max;
+    int stalls;
+    real interval;
+    queue_stream(0, 1'b0);
+    while (delivered < 8) @(posedge clk);
+    stalls = ingress_stalls;
+    wait_drain(60000, "workload");
+    note($sformatf("ingress refused a beat in %0d cycles after the first 8 packets", ingress_stalls - stalls));
+    first = 8;
+    last = out_first_cycle.size() - 5;
+    if (last - first < 8) begin
+      fail($sformatf("workload: %0d packets are too few for a steady state", out_first_cycle.size()));
+      return;
+    end
+    idle_sum = 0;
+    idle_max = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      int idle;
+      idle = out_first_cycle[i] - out_last_cycle[i - 1] - 1;
+      idle_sum += idle;
+      if (idle > idle_max) idle_max = idle;
+    end
+    note($sformatf("egress idle cycles per handover over output packets %0d to %0d: mean %0.2f, worst %0d", first,
+                   last, real'(idle_sum) / real'(last - first), idle_max));
+    interval = stream_interval(8, codeword_count - 5, 0);
+    if (interval < 0) fail("workload: no pair of codewords with equal k to measure the interval");
+    else $display("FIGURE codeword_interval_cycles %0.2f", interval);
+  endtask
+
+  // Latency: one codeword at a time on an idle block
+  task automatic test_latency();
+    for (int p = 0; p < packet_count; p++) begin
+      queue_packet(p, 0);
+      if (!packet_is_config[p]) begin
+        wait_delivered(packet_tag[p], 5000, "latency");
+        wait_cycles(40);
+      end
+    end
+    if (overhead_count == 0) fail("latency: no well-formed codeword measured");
+    note($sformatf("%0d well-formed codewords measured", overhead_count));
+    $display("FIGURE latency_overhead_cycles %0d", worst_overhead);
+  endtask
+
+  // Configuration between codewords
+  task automatic test_config();
+    int key;
+    note("pass 1: full rate");
+    queue_stream(0, 1'b0);
+    wait_drain(60000, "config pass 1");
+    check_sticky("after pass 1");
+
+    note("pass 2: egress held so that the ingress fills with configuration packets queued");
+    ready_mode = 2;
+    key = 16'h0100;
+    queue_stream(key, 1'b1);
+    begin
+      int held;
+      held = 0;
+      while (held < 200 && key < 16'h0800) begin
+        @(posedge clk);
+        if (s_axis_tready === 1'b0) held++;
+        else held = 0;
+        if (source_items.size() < 2) begin
+          key += 16'h0100;
+          queue_stream(key, 1'b1);
+        end
+      end
+      note($sformatf("ingress held off for %0d cycles, %0d codewords in the block", held, outstanding));
+      if (held < 200) fail("config pass 2: the ingress never filled");
+    end
+    ready_mode = 0;
+    wait_drain(60000, "config pass 2");
+
+    note("pass 3: idle source after each configuration and codeword pair");
+    key += 16'h0100;
+    queue_packet(DEFAULT_CONFIG, key);
+    for (int p = 0; p < packet_count; p++) begin
+      while (source_items.size() > 1) @(posedge clk);
+      queue_packet(p, key);
+      if (!packet_is_config[p] && p > 0 && packet_is_config[p - 1]) begin
+        while (!source_idle()) @(posedge clk);
+        wait_delivered(packet_tag[p] ^ key, 3000, "codeword after a configuration with an idle source");
+      end
+    end
+    wait_drain(60000, "config pass 3");
+    check_sticky("after pass 3");
+  endtask
+
+  // Framing errors
+  task automatic test_framing();
+    note("pass 1: ingress gaps, random egress ready, junk TUSER after the first beat");
+    source_gap_percent = 30;
+    source_scramble = 1'b1;
+    ready_mode = 1;
+    ready_percent = 70;
+    queue_stream(0, 1'b0);
+    wait_drain(60000, "framing pass 1");
+    check_sticky("after pass 1");
+    note("pass 2: full rate");
+    source_gap_percent = 0;
+    ready_mode = 0;
+    queue_stream(16'h0100, 1'b1);
+    wait_drain(60000, "framing pass 2");
+    check_sticky("after pass 2");
+    // Hold the egress so that later codewords, malformed ones among them, load into the second slot
+    note("pass 3: egress held low for 1500 cycles");
+    ready_mode = 2;
+    queue_stream(16'h0200, 1'b1);
+    wait_cycles(1500);
+    ready_mode = 0;
+    wait_drain(60000, "framing pass 3");
+  endtask
+
+  // Back-pressure: the same stream with and without stalls
+  task automatic test_backpressure();
+    int held;
+    // The stream has no configuration packet, so a second pass needs none in front of it
+    note("pass 1: egress held low until the ingress refuses beats, then long low stretches");
+    source_scramble = 1'b1;
+    ready_mode = 2;
+    queue_stream(0, 1'b0);
+    queue_stream(16'h0100, 1'b0);
+    held = 0;
+    while (held < 300 && !source_idle()) begin
+      @(posedge clk);
+      if (s_axis_tvalid && s_axis_tready === 1'b0) held++;
+      else held = 0;
+    end
+    // Two packets in the egress FIFO, two slots in each engine and eight codewords in the ingress FIFO
+    note($sformatf("ingress refused beats for %0d cycles with %0d codewords taken", held, source_codewords_in));
+    if (source_codewords_in < 18)
+      fail($sformatf("the block took %0d codewords behind a held egress, expected 18", source_codewords_in));
+    source_gap_percent = 25;
+    ready_mode = 3;
+    wait_drain(80000, "backpressure pass 1");
+    note("pass 2: the same stream at full rate, egress always ready");
+    source_gap_percent = 0;
+    source_scramble = 1'b0;
+    ready_mode = 0;
+    queue_stream(16'h0200, 1'b1);
+    wait_drain(60000, "backpressure pass 2");
+
+    // Fill the back end, leave a codeword waiting at the FIFO head, and queue 13 configuration packets
+    // behind it, so that one more codeword takes the 15th of the 16 descriptors and must be taken whole
+    note("pass 3: descriptor FIFO filled to 15 entries behind a held egress");
+    ready_mode = 2;
+    for (int p = 0; p < 11; p++) queue_packet(p, 16'h0300);
+    while (!source_idle()) @(posedge clk);
+    wait_cycles(600);
+    repeat (13) queue_packet(DEFAULT_CONFIG, 16'h0300);
+    queue_packet(11, 16'h0300);
+    held = 0;
+    while (!source_idle() && held < 1000) begin
+      @(posedge clk);
+      held++;
+    end
+    if (!source_idle()) fail("a codeword that found a free descriptor was not taken whole behind a held egress");
+    else note($sformatf("%0d codewords in the block with 15 descriptors queued", outstanding));
+    ready_mode = 0;
+    wait_drain(60000, "backpressure pass 3");
+  endtask
+
+  // Iteration limit
+  task automatic test_limit();
+    int first;
+    int last;
+    real interval;
+    queue_stream(0, 1'b0);
+    wait_drain(80000, "limit");
+    first = -1;
+    last = -1;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_is_config[p]) begin
+        logic [255:0] beat;
+        beat = in_mem[packet_base[p]][255:0];
+        if (beat[11:8] == 4'd10 && first < 0) first = packet_exp[p + 1];
+      end
+      else if (first >= 0) last = packet_exp[p];
+    end
+    if (first < 0 || last - first < 4) begin
+      fail("limit: the case has no part at limit 10 of at least 5 codewords");
+      return;
+    end
+    note($sformatf("limit 10 part: codewords %0d to %0d", first, last));
+    interval = stream_interval(first + 2, last - 1, 0);
+    if (interval < 0) fail("limit: no pair of codewords with equal k at limit 10");
+    else $display("FIGURE codeword_interval_limit10_cycles %0.2f", interval);
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic test_reset();
+    int key;
+    source_gap_percent = 10;
+    ready_mode = 1;
+    ready_percent = 80;
+    key = 0;
+    queue_stream(key, 1'b0);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      case (attempt)
+        0: wait_cycles(rand_range(200, 1500));
+        1: begin
+          while (!(packet_beat > 20 && m_axis_tvalid === 1'b1)) @(posedge clk);
+          note("reset in the middle of an output packet");
+        end
+        2: begin
+          while (!(source_active && source_beat > 30 && !item_is_config(source_packet))) @(posedge clk);
+          note("reset in the middle of an input packet");
+        end
+        default: begin
+          while (!(s_axis_tvalid && s_axis_tlast && s_axis_tready === 1'b1)) @(posedge clk);
+          note("reset in the cycle after a last input beat");
+        end
+      endcase
+      pulse_rst_queued(8, key + 16'h0100);
+      key += 16'h0100;
+    end
+    wait_drain(80000, "reset");
+  endtask
+
+  // Reset with the next stream queued at once, so that TVALID is high when the reset ends
+  task automatic pulse_rst_queued(input int length, input int key);
+    fork
+      pulse_rst(length);
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        #0.01;
+        queue_stream(key, 1'b0);
+      end
+    join
+  endtask
+
+  // Power sequencing
+  task automatic test_power();
+    int key;
+    int next;
+    note("power-down in mid-traffic");
+    source_gap_percent = 5;
+    queue_stream(0, 1'b0);
+    while (source_codewords_in < codeword_count / 3) @(posedge clk);
+    power_down(1'b1);
+    begin
+      int delivered_before;
+      wait_cycles(150);
+      delivered_before = delivered;
+      wait_cycles(300);
+      if (delivered != delivered_before) fail("a packet left while the engines were off");
+    end
+    note("rst_n alone while the engines are off");
+    pulse_rst_queued(8, 16'h0100);
+    wait_cycles(100);
+    if (pmc_down_ack !== 1'b1) fail("pmc_down_ack fell after rst_n with the rail down");
+    power_up();
+    wait_drain(60000, "after restore");
+
+    note("pmc_down_req swept over the cycles after a codeword's first beat");
+    key = 16'h0200;
+    next = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      int p;
+      if (next == 0) queue_packet(DEFAULT_CONFIG, key);
+      p = next;
+      while (packet_is_config[p]) begin
+        queue_packet(p, key);
+        p++;
+      end
+      queue_packet(p, key);
+      while (!(source_active && source_packet == p && source_beat > 0)) @(posedge clk);
+      wait_cycles(offset);
+      #0.2 pmc_down_req = 1'b1;
+      wait_ack(1'b1, 20000, $sformatf("offset %0d", offset));
+      wait_cycles(5);
+      #0.1 pmc_down_req = 1'b0;
+      wait_ack(1'b0, 200, $sformatf("restore at offset %0d", offset));
+      wait_delivered(packet_tag[p] ^ key, 5000, $sformatf("power-down at offset %0d", offset));
+      next = p + 1;
+      while (next < packet_count && packet_is_config[next]) begin
+        queue_packet(next, key);
+        next++;
+      end
+      if (next >= packet_count) begin
+        next = 0;
+        key += 16'h0100;
+      end
+    end
+    key += 16'h0100;
+
+    note("power-down withdrawn after 1 to 40 cycles, in traffic");
+    queue_stream(key + 16'h0100, 1'b0);
+    for (int delay = 1; delay <= 40; delay += 3) begin
+      wait_cycles(rand_range(20, 120));
+      @(posedge clk);
+      #0.2 pmc_down_req = 1'b1;
+      wait_cycles(delay);
+      #0.1 pmc_down_req = 1'b0;
+      wait_ack(1'b0, 200, $sformatf("withdrawal after %0d cycles", delay));
+    end
+    wait_drain(60000, "withdrawals");
+  endtask
+
+  // Memory BIST through the TAP
+  task automatic test_bist();
+    logic [7:0] status;
+    int mid_packet;
+    int polls;
+    int key;
+    bist_run(4'b0000, "idle block");
+    check_logs("idle block");
+    check_sticky("idle block");
+
+    note("BIST start with 8 codewords in the block and a 9th mid-packet");
+    ready_mode = 2;
+    key = 16'h0100;
+    queue_stream(key, 1'b1);
+    while (!(source_codewords_in >= 8 && source_active && !item_is_config(source_packet) && source_beat >= 10)) begin
+      @(posedge clk);
+      if (source_items.size() < 2) begin
+        key += 16'h0100;
+        queue_stream(key, 1'b1);
+      end
+    end
+    source_hold = 1'b1;
+    mid_packet = source_codewords_in;
+    note($sformatf("%0d codewords in the block, the next one mid-packet", outstanding));
+    bist_request(1'b1);
+    wait_cycles(20);
+    source_hold = 1'b0;
+    ready_mode = 0;
+    // Poll until done; a further codeword taken before a poll that still reads busy is an error
+    polls = 0;
+    do begin
+      int poll_start;
+      poll_start = cycle;
+      read_status(status);
+      polls++;
+      if (status[0] === 1'b1 && codeword_start_cycle.size() > mid_packet + 1
+          && codeword_start_cycle[mid_packet + 1] < poll_start)
+        fail("the ingress took a further codeword while the BIST was busy");
+    end while (status[1] !== 1'b1 && polls < 200);
+    if (status !== 8'b0000_0010) fail($sformatf("BIST in traffic: MBIST_STATUS %b", status));
+    else note($sformatf("BIST in traffic: MBIST_STATUS %b after %0d polls", status, polls));
+    bist_request(1'b0);
+    wait_drain(60000, "after BIST in traffic");
+
+    note("BIST with the engines off and nothing queued");
+    power_down(1'b1);
+    bist_run(4'b1111, "engines off");
+    check_logs("engines off");
+
+    note("BIST with the engines off and codewords queued");
+    key += 16'h0100;
+    queue_packet(DEFAULT_CONFIG, key);
+    for (int p = 0; p < packet_count && p < 4; p++) queue_packet(p, key);
+    while (!source_idle()) @(posedge clk);
+    bist_request(1'b1);
+    bist_wait(status, 50);
+    if (status[3] !== 1'b1 || status[0] !== 1'b0) fail($sformatf("start not refused: MBIST_STATUS %b", status));
+    else note($sformatf("start refused: MBIST_STATUS %b", status));
+    bist_request(1'b0);
+    power_up();
+    wait_drain(60000, "after the refused start");
+  endtask
+
+  // JTAG and its resets
+  task automatic test_jtag();
+    logic [255:0] value;
+    logic [7:0] status;
+    int key;
+
+    note("trst_n low with tck stopped, rst_n pulsed, then traffic");
+    tck_run = 1'b0;
+    trst_n = 1'b0;
+    wait_cycles(20);
+    #0.1 rst_n = 1'b1;
+    wait_cycles(3);
+    known_on = 1'b1;
+    wait_ack(1'b0, 200, "boot");
+    queue_stream(0, 1'b0);
+    wait_cycles(400);
+    #0.1 trst_n = 1'b1;
+    wait_drain(60000, "traffic with the TAP never clocked");
+    tck_run = 1'b1;
+    note("trst_n at its minimum length of 4 tck cycles");
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_leave_reset();
+    tap_known = 1'b1;
+    check_idcode("after trst_n");
+    read_status(status);
+    if (status[1:0] !== 2'b00) fail($sformatf("a BIST ran with the TAP unclocked: MBIST_STATUS %b", status));
+
+    note("BYPASS");
+    select_ir(IR_BYPASS);
+    tap_dr(17, 256'h1_A5C3, value);
+    if (value[16:1] !== 16'hA5C3 || value[0] !== 1'b0)
+      fail($sformatf("BYPASS shifted out %h", value[16:0]));
+    tap_reset();
+    check_idcode("after Test-Logic-Reset by TMS");
+
+    note("trst_n alone in mid-traffic");
+    key = 16'h0100;
+    queue_stream(key, 1'b1);
+    repeat (3) begin
+      wait_cycles(rand_range(100, 600));
+      pulse_trst();
+      check_idcode("trst_n in traffic");
+    end
+    wait_drain(60000, "trst_n in traffic");
+
+    note("trst_n and rst_n together in mid-traffic");
+    key += 16'h0100;
+    queue_stream(key, 1'b1);
+    wait_cycles(rand_range(300, 900));
+    key += 16'h0100;
+    fork
+      pulse_rst_queued(8, key);
+      begin
+        wait_cycles(2);
+        pulse_trst();
+      end
+    join
+    check_idcode("after both resets");
+    wait_drain(60000, "both resets");
+
+    sweep_mbist();
+    bist_run(4'b0000, "after the sweeps");
+  endtask
+
+  task automatic pulse_trst();
+    @(negedge tck);
+    pulse_trst_now();
+  endtask
+
+  // Assert trst_n at once, hold it for 4 tck cycles and release it on a falling edge
+  task automatic pulse_trst_now();
+    #0.05 trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_leave_reset();
+  endtask
+
+  // Keep TMS high while the synchronized trst_n still holds the TAP, then go to Run-Test/Idle in the
+  // first tck cycle after it
+  task automatic tap_leave_reset();
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    current_ir = IR_IDCODE;
+  endtask
+
+  // Measure the clk cycles from the tck edge that enters Update-DR of MBIST_CTRL to the fall of an idle
+  // s_axis_tready, which is the first sign at the ports that the clk side has taken the start.
+  int start_latency = -1;
+
+  task automatic calibrate_start();
+    logic [255:0] value;
+    logic [7:0] status;
+    int entered;
+    if ($value$plusargs("start_latency=%d", start_latency)) return;
+    while (s_axis_tready !== 1'b1) @(posedge clk);
+    select_ir(IR_MBIST_CTRL);
+    tap_dr_shift(1, 256'd1, value);
+    entered = cycle;
+    fork
+      tap_idle();
+      begin
+        while (s_axis_tready === 1'b1 && cycle < entered + 200) @(posedge clk);
+        start_latency = cycle - entered;
+      end
+    join
+    if (start_latency >= 200) fail("MBIST_CTRL start never lowered s_axis_tready on an idle block");
+    note($sformatf("a start reaches the ingress %0d cycles after Update-DR is entered", start_latency));
+    bist_wait(status, 200);
+    bist_request(1'b0);
+  endtask
+
+  // Reset at each clk cycle around a READ_SEL request
+  task automatic sweep_read_sel();
+    logic [255:0] value;
+    int first;
+    int last;
+    calibrate_start();
+    first = start_latency > 14 ? start_latency - 14 : 0;
+    last = start_latency + 16;
+    note($sformatf("rst_n and trst_n at each cycle %0d to %0d after Update-DR of READ_SEL", first, last));
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = first; offset <= last; offset++) begin
+        select_ir(IR_READ_SEL);
+        tap_dr_shift(5, 256'd31, value);
+        fork
+          tap_idle();
+          begin
+            wait_cycles(offset);
+            if (which == 0) pulse_rst(8);
+            else pulse_trst_now();
+          end
+        join
+        if (which == 0) begin
+          wait_ack(1'b0, 200, "restore after rst_n");
+          // rst_n leaves the TAP alone, so READ_SEL is still selected
+          current_ir = IR_READ_SEL;
+        end
+        queue_packet(LONG_DEFAULT_CONFIG, 0);
+        while (!source_idle()) @(posedge clk);
+        wait_cycles(4);
+        select_ir(IR_READ_SEL);
+        tap_dr(5, 256'd31, value);
+        select_ir(IR_READ_DATA);
+        tap_dr(16, '0, value);
+        if (value[15:0] !== {8'(expect_limit_zero), 8'(expect_extra_beats)})
+          fail($sformatf("%s at offset %0d: READ_DATA %h, expected cfg_extra_beats %0d", which == 0 ? "rst_n" : "trst_n",
+                         offset, value[15:0], expect_extra_beats));
+      end
+    end
+    note("READ_SEL sweep done");
+  endtask
+
+  // Reset at each clk cycle around an MBIST_CTRL request. With rst_n the outcome follows from when the
+  // start reached the clk side (start_latency, L) and the pulse at offset d, which the synchronizer
+  // applies in cycles d + 2 to d + 9:
+  //   L <= d + 1: the BIST started and the reset cleared it, and the request, still high, starts nothing
+  //   d + 3 <= L <= d + 9: the reset forgot the request, which starts nothing
+  //   L >= d + 13: the request arrived after the reset, and a BIST runs to done
+  // Other offsets may go either way, but the BIST must not hang.
+  task automatic sweep_mbist();
+    logic [255:0] value;
+    logic [7:0] status;
+    int last;
+    if (start_latency < 0) calibrate_start();
+    last = start_latency + 4;
+    note($sformatf("rst_n and trst_n at each cycle 0 to %0d after Update-DR of MBIST_CTRL", last));
+    for (int which = 0; which < 2; which++) begin
+      for (int offset = 0; offset <= last; offset++) begin
+        select_ir(IR_MBIST_CTRL);
+        tap_dr_shift(1, 256'd1, value);
+        fork
+          tap_idle();
+          begin
+            wait_cycles(offset);
+            if (which == 0) pulse_rst(8);
+            else pulse_trst_now();
+          end
+        join
+        if (which == 0) begin
+          int polls;
+          bit expect_none;
+          bit expect_run;
+          current_ir = IR_MBIST_CTRL;
+          expect_none = start_latency <= offset + 1 || (start_latency >= offset + 3 && start_latency <= offset + 9);
+          expect_run = start_latency >= offset + 13;
+          wait_cycles(40);
+          polls = 0;
+          do begin
+            read_status(status);
+            polls++;
+          end while (status[0] === 1'b1 && polls < 200);
+          if (status[0] !== 1'b0 || status[2] !== 1'b0)
+            fail($sformatf("rst_n at offset %0d: MBIST_STATUS %b after %0d polls", offset, status, polls));
+          else if (expect_none && (status[1] !== 1'b0 || polls > 1))
+            fail($sformatf("rst_n at offset %0d: a BIST ran after the reset with the request still high (%0d polls, status %b)",
+                           offset, polls, status));
+          else if (expect_run && status[1] !== 1'b1)
+            fail($sformatf("rst_n at offset %0d: the start that came after the reset was lost (status %b)", offset, status));
+          bist_request(1'b0);
+          wait_ack(1'b0, 200, "restore after rst_n");
+        end
+        else begin
+          // A BIST that started before trst_n runs to its end
+          int polls;
+          polls = 0;
+          do begin
+            read_status(status);
+            polls++;
+          end while (status[0] === 1'b1 && polls < 200);
+          if (status[0] !== 1'b0 || status[2] !== 1'b0)
+            fail($sformatf("trst_n at offset %0d: MBIST_STATUS %b", offset, status));
+        end
+      end
+    end
+    note("MBIST_CTRL sweep done");
+    queue_stream(16'h0700, 1'b1);
+    wait_drain(60000, "traffic after the sweeps");
+  endtask
+
+  // Watchdog
+  initial begin
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 600000;
+    wait (cycle > 0);
+    wait (cycle >= watchdog_cycles);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("[%0d] watchdog: run not finished after %0d cycles", cycle, watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("part=%s", part)) part = "";
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0) rng_state = 1;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case (test_name)
+        "workload", "latency", "config", "framing", "backpressure", "limit": case_name = test_name;
+        default: case_name = "basic";
+      endcase
+    end
+    current_limit = int'(DEFAULT_ITER_LIMIT);
+    $display("outrigger_tb: test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
+    load_vectors();
+    if (errors > 0) finish_run();
+
+    if (test_name == "reset") boot(1'b1);
+    else if (test_name != "jtag" || part != "") boot(1'b0);
+    if (test_name != "jtag" && test_name != "bist" && test_name != "config" && test_name != "framing"
+        && test_name != "reset")
+      tck_run = 1'b0;
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "config": test_config();
+      "framing": test_framing();
+      "backpressure": test_backpressure();
+      "limit": test_limit();
+      "reset": test_reset();
+      "power": test_power();
+      "bist": test_bist();
+      "jtag": if (part == "read_sel") sweep_read_sel();  else test_jtag();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
