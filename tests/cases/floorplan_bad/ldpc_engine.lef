@@ -64,5 +64,17 @@ MACRO ldpc_engine
   PIN scan_out[9]
     DIRECTION OUTPUT ;
   END scan_out[9]
+  PIN scan_in[10]
+    DIRECTION INPUT ;
+  END scan_in[10]
+  PIN scan_out[10]
+    DIRECTION OUTPUT ;
+  END scan_out[10]
+  PIN scan_in[11]
+    DIRECTION INPUT ;
+  END scan_in[11]
+  PIN scan_out[11]
+    DIRECTION OUTPUT ;
+  END scan_out[11]
 END ldpc_engine
 END LIBRARY

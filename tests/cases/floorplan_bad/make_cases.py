@@ -101,19 +101,19 @@ def top(mutation=None):
     design.pin("scan_mode", "INPUT", 3.0, 0.0, "M5")
     clk_pins = []
     tck_pins = []
-    for bit in range(53):
+    for bit in range(65):
         design.pin(f"scan_in[{bit}]", "INPUT", 4.0 + bit * 2.0, 0.0, "M5")
         design.pin(f"scan_out[{bit}]", "OUTPUT", 4.0 + bit * 2.0, height, "M5")
-    for bit in range(13):
+    for bit in range(17):
         if mutation == "unstitched" and bit == 3:
             continue
-        design.chain(f"scan_in[{bit}]", f"scan_out[{bit}]", tck_pins if bit == 12 else clk_pins, 3)
+        design.chain(f"scan_in[{bit}]", f"scan_out[{bit}]", tck_pins if bit == 16 else clk_pins, 3)
     if mutation == "chain_clocks":
         moved = ("chain_0_1", "CLK")
         clk_pins.remove(moved)
         tck_pins.append(moved)
-    for bit in range(13, 53):
-        engine, chain = divmod(bit - 13, 10)
+    for bit in range(17, 65):
+        engine, chain = divmod(bit - 17, 12)
         clamp = f"u_clamp_{bit}"
         design.component(clamp, CLAMP, *design.place_flop())
         design.net(f"n_si_{bit}", [("PIN", f"scan_in[{bit}]"), (f"u_engine{engine}", f"scan_in[{chain}]")])
@@ -140,15 +140,15 @@ def partition(mutation=None):
     design.pin("scan_en", "INPUT", 2.0, 0.0, "M5")
     design.pin("scan_mode", "INPUT", 3.0, 0.0, "M5")
     clock = []
-    for bit in range(10):
+    for bit in range(12):
         design.pin(f"scan_in[{bit}]", "INPUT", 5.0 + bit * 2.0, 0.0, "M5")
         design.pin(f"scan_out[{bit}]", "OUTPUT", 5.0 + bit * 2.0, height, "M5")
     if mutation == "long_chain":
         design.chain("scan_in[0]", "scan_out[0]", clock, 416)
-        for bit in range(1, 10):
+        for bit in range(1, 12):
             design.chain(f"scan_in[{bit}]", f"scan_out[{bit}]", clock, 12)
     else:
-        for bit in range(10):
+        for bit in range(12):
             design.chain(f"scan_in[{bit}]", f"scan_out[{bit}]", clock, 52)
     design.net("clk", [("PIN", "clk")] + clock)
     return design
@@ -185,7 +185,7 @@ CASES = {
 
 def main():
     pins = ""
-    for bit in range(10):
+    for bit in range(12):
         pins += f"  PIN scan_in[{bit}]\n    DIRECTION INPUT ;\n  END scan_in[{bit}]\n"
         pins += f"  PIN scan_out[{bit}]\n    DIRECTION OUTPUT ;\n  END scan_out[{bit}]\n"
     with open(os.path.join(HERE, "ldpc_engine.lef"), "w") as handle:
