@@ -83,7 +83,8 @@ engine-check: $(ENGINE_DIR)/placed.odb
 
 # Continuous integration: model, function sign-off, partition flow, early sign-off
 CI_DIR = build/ci
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-model ci-function ci-early
 ci: ci-model ci-function ci-flow engine-check floorplan-check-cases checks-engine checks-bad-cases ci-early
@@ -95,10 +96,10 @@ ci-model:
 
 ci-function:
 	@echo "ci: function checks of the partition and the top"
-	signoff run signoff/ldpc_engine.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-ldpc_engine
-	signoff run signoff/outrigger.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-outrigger
+	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-ldpc_engine
+	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-outrigger
 
 ci-early: place-engine outrigger-synth
 	@echo "ci: early sign-off of both levels"
-	signoff run signoff/ldpc_engine.toml --early $(ENGINE_DIR)/placed.def --out $(CI_DIR)/early-ldpc_engine
-	signoff run signoff/outrigger.toml --early $(OUTRIGGER_DIR)/synth/outrigger.v --out $(CI_DIR)/early-outrigger
+	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES) --early $(ENGINE_DIR)/placed.def --out $(CI_DIR)/early-ldpc_engine
+	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) --early $(OUTRIGGER_DIR)/synth/outrigger.v --out $(CI_DIR)/early-outrigger

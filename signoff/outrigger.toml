@@ -26,3 +26,57 @@ name = "ldpc_engine"
 lef = "build/ldpc_engine/ldpc_engine.lef"
 gds = "build/ldpc_engine/ldpc_engine.gds"
 lib = { slow = "build/ldpc_engine/ldpc_engine_slow.lib", typical = "build/ldpc_engine/ldpc_engine_typical.lib", fast = "build/ldpc_engine/ldpc_engine_fast.lib" }
+
+# Modes, one SDC each
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/outrigger_func.sdc"]
+
+[[mode]]
+name = "engines_off"
+sdc = ["flow/constraints/outrigger_engines_off.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/constraints/outrigger_scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/outrigger_mbist.sdc"]
+
+# Scan shift budgets, drivers and loads (derived in the constraints document)
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tms"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["scan_shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
