@@ -99,7 +99,7 @@ ci-function:
 	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-ldpc_engine
 	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-outrigger
 
-ci-early: place-engine outrigger-synth
+ci-early: place-engine views-engine outrigger-synth
 	@echo "ci: early sign-off of both levels"
 	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES) --early $(ENGINE_DIR)/placed.def --out $(CI_DIR)/early-ldpc_engine
 	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) --early $(OUTRIGGER_DIR)/synth/outrigger.v --out $(CI_DIR)/early-outrigger

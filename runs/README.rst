@@ -83,6 +83,25 @@ estimates. Area is the placed cell area with macros unless noted.
      -
      - 52,266 um2
 
+   * - outrigger placement run 16 (``outrigger-place-4``)
+     - top
+     - global route, scan stitched
+     - -54.9
+     - -910
+     -
+     - 0
+     -
+     - 7.9% SLVT
+   * - outrigger placement run 22 (``outrigger-place-5``), repeated as run 24
+     - top
+     - global route, scan stitched
+     - -20.7
+     - -92
+     - +13.9
+     - 0
+     -
+     - 52,764 um2, 59% of the core, 18,869 cells of the top's own
+
 Runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. No run has been
 routed in detail yet, so no DRC count is given.
