@@ -534,11 +534,22 @@ stays four cycles either way.
 Cell and area budget
 ~~~~~~~~~~~~~~~~~~~~
 
-The partition holds about 3,500 flops (syndrome 512, C1 and C2 pipeline about
-1,700, edge registers about 700, slot and BIST state), 8 x 128 x 7 rotator
-muxes (7,168) and 128 scorers. That is about 15,000 cells at ``LANES`` = 128,
-below the planned 25,000, so ``LANES`` stays at 128 and the planned size is
-corrected to the first synthesis in ``runs/``.
+The partition holds the syndrome (512 flops), the C1 to C3 pipeline, the edge
+registers, the slot and BIST state, 8 x 128 x 7 rotator muxes (7,168) and 128
+scorers. The rotator selects are copied four times, one copy a quarter of
+the lanes, to keep their fan-out off the loop's worst paths. The first
+synthesis at ``LANES`` = 128 gave 19,661 cells (3,990 registers), and the
+current RTL gives 20,503 cells (4,216 registers, 2,961 um2 of cells and
+1,685 um2 of macros). That is below the planned 25,000, so ``LANES`` stays at
+128 and the partition's planned size is taken as the synthesized one (see
+``runs/ldpc_engine-synth-1.rst``). At 46% utilization the core is about
+4,650 / 0.46 = 10,100 um2, or about 100 um square.
+
+The top's own logic synthesizes to 18,869 cells (5,798 registers), above the
+16,000 of the first estimate and within the ceiling of 32,000. The clamps
+alone are 980 cells, and the ingress descriptor FIFO, the per-partition
+configuration, reset and clamp-control copies and the BIST logs make up most
+of the rest.
 
 Floorplan
 ---------

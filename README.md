@@ -1,0 +1,67 @@
+# Outrigger-LDPC
+
+Outrigger-LDPC is the hard-decision LDPC decoder of an SSD controller. It
+corrects 8,192-bit quasi-cyclic codewords (960 data bytes) read from NAND,
+using a gradient-descent bit-flipping algorithm that weighs each bit's assist
+flag. It is built in ASAP7 for a 1.2 GHz clock. Four identical engine
+partitions on the switchable decoder rail `VDD_DEC` sit under an always-on
+top that buffers the AXI4-Stream ingress, dispatches codewords, returns the
+results and sequences the rail with the chip's power controller.
+
+![Placed top](runs/outrigger-placed.png)
+
+The design is **not signed off**. Both levels are placed; routing, the full
+sign-off runs and the hand-off views are still open (see Status).
+
+## Targets
+
+Figures from placement are at SS with ideal clocks and rest on the kit's
+typical-only SRAM views, so they are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock, partition | 833 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | placed WNS +35.5 ps | `runs/ldpc_engine-place-2.rst` |
+| clock, top | as above | placed WNS -20.7 ps (within 5% of the period) | `runs/outrigger-place-5.rst` |
+| throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
+| throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 66.00 cycles (miss, open) | testbench `test=limit` |
+| latency | at most 64k + 20 cycles | 64k + 18 | testbench `test=latency` |
+| syndrome loop | at most 4 cycles | 4 cycles (C0 to C3) | `doc/spec.rst` |
+| partition cells | planned 25,000 | 20,503 at synthesis, 22,069 placed | `runs/ldpc_engine-place-2.rst` |
+| top cells of its own | planned 16,000 | 18,869 at synthesis | `runs/outrigger-place-5.rst` |
+| SLVT share | at most 28% | 11.6% partition, 7.1% top | placement runs above |
+| partition floorplan | near-square, 46% | 102.7 x 102.9 um, 50.9% after repair | `runs/ldpc_engine-place-2.rst` |
+| top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 9.99 um | `runs/outrigger-place-5.rst` |
+| scan chains | at most 400 flops | 352 partition, 353 top | placement runs above |
+| static IR drop | 3% per rail at 1.25 x peak | not yet run | |
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's tests, the function checks of both levels (lock, design
+and testbench runs), the partition's flow through placement with its
+equivalence proof, the floorplan, scan-shift, reset and SLVT checks with
+their bad cases, and the early sign-off of both levels. It needs the
+machine's tools: the sign-off command `signoff` (the project's sign-off,
+configured in `signoff/`), OpenROAD, Verilator, Python 3 with NumPy and
+pytest, and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, which also gives their versions and the step each runs.
+
+| command | what it does |
+|---|---|
+| `make vectors` | writes the testbench vectors from the reference model |
+| `make place-engine` | partition from RTL to a placed database |
+| `make outrigger-place` | top from RTL to a placed database (needs `make views-engine`) |
+| `make ci` | the CI checks |
+
+Documents are in `doc/`: the specification (`spec.rst`), the interface
+(`interface.rst`), the review table (`design_review.rst`), the verification
+plan, the testbench, the model, the constraints, the flow, the floorplan, the
+project's own checks and the integration notes. Run records and the table of
+runs are in `runs/`.
+
+## Status
+
+Open items stand in `signoff/pending` with their figures.
