@@ -99,7 +99,13 @@ ci-function:
 	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-ldpc_engine
 	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/function-outrigger
 
+# The top's early run takes the placed partition's views, since CI routes nothing
 ci-early: place-engine views-engine outrigger-synth
 	@echo "ci: early sign-off of both levels"
 	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES) --early $(ENGINE_DIR)/placed.def --out $(CI_DIR)/early-ldpc_engine
-	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) --early $(OUTRIGGER_DIR)/synth/outrigger.v --out $(CI_DIR)/early-outrigger
+	mkdir -p $(CI_DIR)/engine-views
+	cp $(ENGINE_DIR)/ldpc_engine.lef $(CI_DIR)/engine-views/ldpc_engine.lef
+	cp $(ENGINE_DIR)/ldpc_engine_slow.lib $(CI_DIR)/engine-views/ldpc_engine_SS.lib
+	cp $(ENGINE_DIR)/ldpc_engine_typical.lib $(CI_DIR)/engine-views/ldpc_engine_TT.lib
+	cp $(ENGINE_DIR)/ldpc_engine_fast.lib $(CI_DIR)/engine-views/ldpc_engine_FF.lib
+	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) -D engine_views=$(CI_DIR)/engine-views --early $(OUTRIGGER_DIR)/synth/outrigger.v --out $(CI_DIR)/early-outrigger

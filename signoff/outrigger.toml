@@ -1,10 +1,20 @@
 include = "signoff/outrigger.limits.toml"
 design = "design.json"
 
+[vars]
+engine_views = "build/ldpc_engine/final"
+
 [files]
-synth = "build/outrigger/synth.v"
-def = "build/outrigger/final.def"
-gds = "build/outrigger/final.gds"
+synth = "build/outrigger/synth/outrigger.v"
+def = "build/outrigger/final/outrigger.def"
+gds = "build/outrigger/final/outrigger.gds"
+
+# Top chains are stitched after placement; the RTL ties their scan outputs low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Ingress FIFO
 [[macro]]
@@ -23,9 +33,9 @@ model = ["models/fakeregfile_128x64.v"]
 # Engine partition, hardened once and placed four times
 [[macro]]
 name = "ldpc_engine"
-lef = "build/ldpc_engine/ldpc_engine.lef"
-gds = "build/ldpc_engine/ldpc_engine.gds"
-lib = { slow = "build/ldpc_engine/ldpc_engine_slow.lib", typical = "build/ldpc_engine/ldpc_engine_typical.lib", fast = "build/ldpc_engine/ldpc_engine_fast.lib" }
+lef = "$engine_views/ldpc_engine.lef"
+gds = "$engine_views/ldpc_engine.gds"
+lib = { slow = "$engine_views/ldpc_engine_SS.lib", typical = "$engine_views/ldpc_engine_TT.lib", fast = "$engine_views/ldpc_engine_FF.lib" }
 
 # Modes, one SDC each
 [[mode]]
@@ -80,3 +90,26 @@ output_ns = [0.0, 0.42]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# BIST with the stuck cell in engine 0 alone, where only the engines' fail flag can set the status
+[[extra_bench]]
+top = "outrigger_tb"
+files = ["tb/outrigger_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=1 +stuck_scope=u_engine0"]
+
+# Code that no input of the top reaches
+[[coverage.exclude]]
+module = "eng_ctrl"
+text = ["cfg_iter_limit_q == 4'd0 ? 4'd1"]
+reason = "config_regs writes an iteration limit of 0 as 1, so no partition receives a limit of 0 from the top"
+
+[[coverage.exclude]]
+module = "power_seq"
+text = ["default: begin"]
+reason = "the state register holds one of the seven codes of its enumeration from reset on, and no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "top_mbist"
+text = ["default: begin"]
+reason = "the session state holds one of its five codes from reset on, and no input leads to the other three"
