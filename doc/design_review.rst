@@ -33,7 +33,7 @@ case to the check inside its run.
      - serious
      - A descriptor FIFO of 16 entries holds type, tag, length and framing error. Packets are padded to
        whole entries. The FIFO capacity is stated without queued configuration.
-     - ``test=config``, ``test=backpressure`` (FIFO full with a configuration queued)
+     - ``test=config`` (both, the FIFO filled with a configuration queued in its second pass)
    * - DR-03 (L)
      - ``iso_en`` is a scan flop, so during shift it would clamp the partitions' scan outputs half of
        the time, and ``pmc_down_ack`` would toggle at the shift rate.
