@@ -75,7 +75,7 @@
       "+test=power",
       "+test=bist",
       "+test=jtag",
-      "+test=jtag +part=read_sel",
+      "+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0",
       "+test=reset +seed=2"
     ]
   },

@@ -37,6 +37,18 @@ Each run is chosen by plusargs:
    * - ``+part=read_sel``
      - with ``test=jtag``, the READ_SEL request sweep alone
      -
+   * - ``+stuck_addr=N``
+     - every macro model reads one cell stuck at this address, taken modulo its word count
+     - no fault
+   * - ``+stuck_bit=N``
+     - the stuck bit of that word, taken modulo the word width
+     - 0
+   * - ``+stuck_value=V``
+     - the value that the stuck cell reads (0 or 1)
+     - 0
+   * - ``+stuck_scope=u_engineE``
+     - only the macros of engine E hold the stuck cell
+     - every macro
    * - ``+watchdog=N``
      - ``clk`` cycles after which the run fails
      - 600000
@@ -55,11 +67,14 @@ cells, so add the platform's standard-cell models
 files) in front of them::
 
     verilator --binary --timing --timescale 1ns/1ps --top-module outrigger_tb \
+        -j 4 --build-jobs 4 --output-groups 4 --output-split-cfuncs 1000 \
         -Mdir build/bench/obj -f build/bench/files.f
     build/bench/obj/Voutrigger_tb +test=reset +seed=2
 
-The build takes about 2.5 minutes on 4 threads, and the twelve runs about
-10 seconds together.
+The build takes about 4 minutes on 4 threads, and the twelve runs about
+20 seconds together. Keep the two split options: without them the bench's
+inlined JTAG tasks land in one source file that the compiler took more than
+7 minutes over.
 
 The four-state simulator takes the same file list and plusargs. Run it once
 from a random start state of ``outrigger`` as well, because Verilator starts
@@ -102,6 +117,18 @@ Power controller
     waits for ``pmc_down_ack`` and may then drop ``pmc_rail_ok``. A restore
     raises ``pmc_rail_ok``, waits 10 cycles and lowers ``pmc_down_req``.
 
+Macro fault
+    The project's macro models (``models/fakeram_256x128.v`` and
+    ``models/fakeregfile_128x64.v``) read the plusargs ``+stuck_addr``,
+    ``+stuck_bit``, ``+stuck_value`` and ``+stuck_scope`` themselves. With
+    ``+stuck_addr`` given, every instance reads that bit of that word as the
+    stuck value, whatever was written, so the bench injects the fault without
+    reaching into ``dut``. ``+stuck_scope`` limits the fault to the instances
+    whose path holds its text. Without it the models behave as before. March C- first
+    reads such a cell wrong at its own address (in ``up(r0,w1)`` for a cell
+    stuck at 1, in ``up(r1,w0)`` for one stuck at 0), so every log must name
+    that address and that single bit.
+
 Checkers
 --------
 
@@ -135,10 +162,14 @@ Checkers
    * - power sequence length
      - ``pmc_down_ack`` rises no earlier than 18 cycles after ``pmc_down_req`` (``ISOLATE`` and
        ``SLEEP``), and falls no earlier than 20 cycles after the later of the request's fall, the
-       rail's rise and the end of ``rst_n`` (``WAKE`` and ``RELEASE``)
+       rail's rise and the end of ``rst_n`` (``WAKE`` and ``RELEASE``). When it rose only after the
+       request fell (a request withdrawn in ``ISOLATE`` or ``SLEEP``), it stays high for at least 4
+       cycles (``RELEASE``)
    * - ingress capacity
      - behind a held egress the block takes at least 18 whole codewords (two packets in the egress FIFO,
-       two slots in each engine, eight codewords in the ingress FIFO) before it refuses beats
+       two slots in each engine, eight codewords in the ingress FIFO) before it refuses beats. With
+       codewords that are valid after their load, which never keep an engine decoding, the first 18
+       from an idle block go in at full rate without a single refused beat
    * - idle flag
      - ``pmc_idle`` is 0 when a codeword has been in the block for more than 8 cycles, and 1 at the end
        of a run once the block has drained with the engines on
@@ -148,6 +179,13 @@ Checkers
    * - BIST
      - MBIST_STATUS reads done, no fail, not refused and the expected not-tested bits; logs 0, 4, 6 and
        29 read not failed and known
+   * - BIST with a stuck cell
+     - MBIST_STATUS reads done and fail; the log of every macro that holds the stuck cell reads
+       failed, the stuck address as its first failing address and the stuck bit alone as its failing
+       bits, with every other bit of the 137 at 0, and every other log reads 0. With the engines off the
+       status also reads not tested for all four, fail only if a top macro holds the cell, and the
+       engines' logs read 0 (the specification is silent on the log of an engine that was not tested;
+       an empty log is what its clamped outputs give)
 
 The reset window rule reads "from two cycles after ``rst_n`` falls until the
 cycle after the synchronized reset ends" in the specification's section
@@ -155,13 +193,28 @@ Resets as follows. If the pin falls in cycle p, the ports are 0 from cycle
 p + 2. If it rises in cycle q, the two-stage synchronizer holds the reset
 through cycle q + 1, and the ports may accept from cycle q + 2.
 
+The specification names every cause of ingress back-pressure: a full data or
+descriptor FIFO, the padding of a packet with an odd number of beats, the
+fill of a short codeword and a BIST start. The stricter capacity check takes
+a beat refused with none of these as an error.
+
 Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the ten below, ``test=jtag +part=read_sel`` (the
-READ_SEL sweep) and ``test=reset +seed=2``. Together they must stay under 40
-seconds in Verilator.
+``+period_ns`` added: the eleven below and ``test=reset +seed=2``. The
+faulty-macro run is ``test=bist_fault +stuck_addr=179 +stuck_bit=101
++stuck_value=0``. Address 179 has the top address bit of the ingress FIFO
+macros set and is word 51 of the 128-word macros, and bit 101 lies in the
+upper half of an ingress word and is bit 37 of the 64-bit macros. Together
+the runs must stay under 40 seconds in Verilator.
+
+Both sign-off configurations add one run of the same bench as an extra
+bench, ``test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=1
++stuck_scope=u_engine0``, in which only the macros of engine 0 hold the
+stuck cell. MBIST_STATUS must then read fail with the engines on and no fail
+with them off, engine 0's six logs must read the failure and the other 24
+must read 0. It took 6.1 seconds on a quiet machine.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +237,8 @@ seconds in Verilator.
      - ``config``
      - pass 1 at full rate; pass 2 with the egress held low until the ingress has refused beats for 200
        cycles, repeating the stream until it does; pass 3 with an idle source after every configuration
-       and codeword pair until that codeword has left (at most 3000 cycles); sticky status after passes
-       1 and 3
+       and codeword pair until that codeword has left (at most 3000 cycles); pass 4, the threshold sweep
+       (below); sticky status after passes 1, 3 and 4
    * - ``test=framing``
      - ``framing``
      - pass 1 with 30% ingress gaps, junk TUSER after the first beat and 70% egress ready; pass 2 at
@@ -198,7 +251,9 @@ seconds in Verilator.
        gaps; pass 2 sends the same stream at full rate with the egress always ready; pass 3 holds the
        egress again, sends 11 codewords so that one waits at the FIFO head, then 13 configuration
        packets and one more codeword, which holds the 15th of the 16 descriptors and must be taken
-       whole within 1000 cycles. The stream has no configuration packet, so its second copy in pass 1
+       whole within 1000 cycles; pass 4 sends the stream's codewords that are valid after their load,
+       five times over, at full rate to an idle block behind a held egress, and the first 18 must go in
+       without a refused beat. The stream has no configuration packet, so its second copy in pass 1
        needs none in front of it
    * - ``test=limit``
      - ``limit``
@@ -216,7 +271,9 @@ seconds in Verilator.
      - power-down in mid-traffic with the rail dropped, ``rst_n`` alone while the engines are off, restore
        and traffic; ``pmc_down_req`` raised 0 to 13 cycles after the first beat of a codeword on an idle
        block, each followed by a restore and a check that the codeword left once; power-downs withdrawn
-       after 1 to 40 cycles in traffic
+       after 1 to 40 cycles in traffic; power-downs withdrawn after 1 to 30 cycles on an idle block,
+       where the sequencer passes ``DRAIN`` at once and the withdrawal lands in ``ISOLATE``, ``SLEEP``
+       or ``OFF``, then traffic
    * - ``test=bist``
      - ``basic``
      - BIST on an idle block with logs and sticky status; BIST started with 8 codewords in the block and
@@ -226,8 +283,34 @@ seconds in Verilator.
      - ``basic``
      - ``trst_n`` low with ``tck`` stopped while ``rst_n`` is pulsed, then traffic, and MBIST_STATUS
        later shows that no BIST ran; ``trst_n`` at its minimum of 4 ``tck`` cycles, IDCODE, BYPASS and
-       Test-Logic-Reset by TMS; ``trst_n`` alone in traffic; ``trst_n`` and ``rst_n`` together in
-       traffic; the request sweeps (below); a final BIST
+       Test-Logic-Reset by TMS; an IR scan and BYPASS and IDCODE scans with two cycles in Pause-IR or
+       Pause-DR halfway, and IR and DR scans that go from Capture through Pause to Update without a
+       shift (the IR then holds the captured ``0001``, IDCODE); ``trst_n`` alone in traffic;
+       ``trst_n`` and ``rst_n`` together in traffic, then READ_DATA before any READ_SEL, which must
+       shift known bits; both request sweeps (below); a final BIST
+   * - ``test=bist_fault``
+     - ``basic``
+     - with a stuck cell in every macro model (Macro fault, above): BIST on an idle block, MBIST_STATUS
+       and all 30 logs; the sticky status; BIST with the engines off, MBIST_STATUS and logs 0, 3, 4, 5,
+       6 and 29; READ_SEL index 30, which selects no record, must give known bits. No traffic runs,
+       because the stuck cell would corrupt it
+
+Threshold sweep
+~~~~~~~~~~~~~~~
+
+Pass 4 of ``test=config`` needs no vectors from the model. For each limit L
+from 0 to 15 the bench builds a configuration with w[0] = w[1] = 7, every
+T[k] = 15 except T[max(L, 1)] = -16, and a copy of the first codeword of the
+case that needs an iteration. With the read agreeing, a score is 2u - 7, at
+most 1, so nothing flips before iteration max(L, 1), and in that iteration
+every score reaches -16, so every bit flips except those of columns 0 and 1
+in iterations 1 and 2. Every check has weight 64, so the syndrome stays that
+of the hard read, which is not zero. The expected packet is therefore the
+hard read inverted (columns 0 and 1 kept for L <= 2) with status k =
+max(L, 1), not decoded. Each configuration is followed by four copies of the
+codeword on an idle block, so that they load into engines 0 to 3 in turn and
+every engine decodes with each T[k] negative. The limit of 0 also adds to
+``cfg_limit_zero``.
 
 Request sweeps
 ~~~~~~~~~~~~~~
@@ -238,10 +321,10 @@ with ``trst_n`` (4 ``tck`` cycles, asserted at once rather than on a ``tck``
 edge). The offsets are set from a calibration at the start of the sweep.
 An MBIST_CTRL start on an idle block lowers ``s_axis_tready``, and the
 number of cycles L from the Update-DR edge to that fall is the latency of the
-request to the ``clk`` side. The MBIST_CTRL sweep (``test=jtag``) covers
-offsets 0 to L + 4, and the READ_SEL sweep (``test=jtag +part=read_sel``)
-covers L - 14 to L + 16 (from 0), which spans the synchronizer and the
-record load of about 12 cycles. After each try:
+request to the ``clk`` side. The MBIST_CTRL sweep covers offsets 0 to L + 4,
+and the READ_SEL sweep covers L - 14 to L + 16 (from 0), which spans the
+synchronizer and the record load of about 12 cycles. ``test=jtag`` runs both,
+and ``+part=read_sel`` runs the READ_SEL sweep alone. After each try:
 
 * READ_SEL with ``rst_n``: the TAP keeps its instruction, so a DR scan of
   READ_SEL without a new IR scan, then READ_DATA, must return the sticky
@@ -333,9 +416,14 @@ Results
 
 The figures below come from the runs named in the table, in Verilator. The
 three ``FIGURE`` lines are also what ``signoff run signoff/outrigger.toml
---only lock,design,bench`` and the same run of ``signoff/ldpc_engine.toml``
-recorded (both SIGNOFF PARTIAL with lock, design and bench passed), and the
-other rows are lines that the runs print.
+--only lock,design,bench,mutants`` and the same run of
+``signoff/ldpc_engine.toml`` recorded (both SIGNOFF PARTIAL with lock,
+design, bench and mutants passed), and the other rows are lines that the
+runs print. In the build of Running it the twelve runs took 17.2 seconds
+together on a quiet machine and 22.8 on a loaded one, of which
+``test=bist_fault`` took 6.0 and 8.4 and ``test=jtag`` 4.4 and 5.9. The sign-off command's bench check measured 25.6 seconds
+(``rtl_simulation_s``) at the top and 23.8 at the partition, where its build
+differs.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +456,14 @@ other rows are lines that the runs print.
      - ``test=backpressure``
      - 18
      - at least 18
+   * - codewords valid after their load taken before the first refused beat
+     - ``test=backpressure`` pass 4
+     - 18 in 1153 cycles, none refused
+     - 18 without a refused beat
+   * - logs read as expected with a stuck cell
+     - ``test=bist_fault``
+     - 30 of 30 with the engines on, 6 of 6 with them off
+     - all
 
 In ``test=workload`` the ingress refused no beat after the first 8 packets,
 so the block kept up with the line rate. Results leave in completion order,
@@ -375,72 +471,160 @@ so the interval is taken between two codewords of equal k, whose latencies
 are equal, and divided by the number of codewords between them in stream
 order.
 
-In the four-state simulator, with every register starting unknown, all
-twelve runs end with ``BENCH PASS``. Ten exit with status 0. The two
-``test=reset`` runs exit with status 1, because assertions inside the RTL
-(in ``march_seq`` and ``top_mbist``) fail in the 40 cycles of junk input
-before the first reset. From a random two-state start of ``outrigger``
-(seed 5, ``test=reset`` and ``test=jtag``) every bench check passes, and
-assertions in ``eng_ctrl``, ``dispatch`` and ``egress`` fail in the first two
-``clk`` cycles, before the synchronized reset has acted, so these runs exit
-with status 1 as well. They stay a listed miss (``tb/pending``) until the
-RTL's assertions are held off until the first reset.
+In the four-state simulator, with every register starting unknown, the
+twelve runs and the extra bench's run all end with ``BENCH PASS`` and exit
+with status 0. The assertions in ``march_seq`` and ``top_mbist`` that used to
+fail in the 40 cycles of junk input before the first reset of ``test=reset``
+now wait until the registers that they check are known, which such a run
+reaches only at the first reset. From a random two-state start of
+``outrigger`` (seed 5, ``test=reset`` and ``test=jtag``) every bench check
+passes, but assertions in ``eng_ctrl``, ``dispatch`` and ``egress`` still
+fail at the first two ``clk`` edges, before any reset has reached them, so
+these two runs exit with status 1. Verilator accepts no unbounded sequence,
+goto repetition or gated ``$past``, so no assertion statement that it also
+reads can remember a past reset. They stay a listed miss (``tb/pending``).
+The sign-off gate-level simulation has not been run with the faulty-macro
+run, the threshold sweep or the new passes, and the random two-state start
+was tried only with ``test=reset`` and ``test=jtag``.
 
 To see the checkers fail, two copies of the ``basic`` vectors were changed
 under the build folder and run with ``test=latency``: one data bit of
 packet ``0x6002`` (reported at beat 10) and the iteration count of packet
 ``0x6005`` (reported as a TUSER mismatch at beat 59). Both runs end with
-``BENCH FAIL``.
+``BENCH FAIL``. ``test=bist`` with the stuck cell of ``test=bist_fault`` ends
+with ``BENCH FAIL`` (MBIST_STATUS and logs 0, 4 and 6 report the failure),
+as do ``test=bist_fault`` without ``+stuck_addr`` and with a scope other
+than an engine. Before the idle withdrawals of ``test=power`` waited for the
+restore to end, the power handshake checker reported the acknowledge falling
+while a new request was high. The new checks of the faulty-macro run, the
+threshold sweep and pass 4 of ``test=backpressure`` each failed on the
+mutants listed below as caught by them.
 
 Mutants
 ~~~~~~~
 
-With the bench as it stood before the last pass of ``test=backpressure``
-was added, ``signoff run signoff/ldpc_engine.toml --only mutants`` passed
-with 27 of 30
-mutants caught over all modules and 14 of 20 in control logic (bars 26 and
-14), and the same run on ``signoff/outrigger.toml`` passed with 27 of 30 and
-16 of 20. Two of the catches came from stimuli added for earlier survivors:
-the third pass of ``test=framing`` (a framing error lost in the second slot)
-and the power sequence length check (``ISOLATE`` skipped). The survivors and
-the test that would catch each:
+``signoff run signoff/ldpc_engine.toml --only lock,design,bench,mutants``
+and the same run of ``signoff/outrigger.toml`` passed with the counts below
+(bars 26 of 30 over all modules and 14 of 20 in control logic). The column
+"before" is the bench before the faulty-macro run, the threshold sweep and
+pass 4 of ``test=backpressure``. The partition's last column adds the extra
+bench of each configuration (``test=bist_fault`` with a cell stuck at 1 in
+the macros of ``u_engine0`` alone, the instance that the partition's mutants
+change), which counts for mutants and coverage but not at a
+release. The extra bench caught no further mutant, and it stays because it
+is the only run in which the status fail bit comes from an engine alone and
+faultless logs stand beside failing ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before
+     - design's runs
+     - with the extra bench
+   * - partition
+     - 27 of 30, 14 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - top
+     - 27 of 30, 16 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The faulty-macro run caught the ``eng_mbist`` mutants that never record a
+failure, invert the log condition or end March C- after its first element,
+and the ``march_log`` mutants of ingress macros 0 and 2. The threshold sweep
+caught the sign of T[6] stuck at 0 in one engine's copy of the
+configuration, and pass 4 of ``test=backpressure`` caught the ingress taking
+every accepted beat as a first beat, which costs one cycle of back-pressure
+when the seventh codeword of the FIFO completes. The survivors left:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - survivor
-     - test that would catch it
+     - why no port-level test catches it
    * - partition
      - load clock gate enable stuck at 1; read enable of a column store macro stuck at 1; level 5 of
        the scorer read as 7
-     - none at the ports: the first two only add clocks or reads, and no count u reaches 5 or 7
+     - the first two only add clocks or reads that nothing uses, and levels 5 and 7 both mean that
+       no count u (at most 4) flips the bit
    * - partition
-     - ``eng_mbist``: fail flag held in reset, failure never recorded, log condition inverted, address
-       order of the last element inverted, ``bist_done`` inverted outside a session
-     - a BIST run with a faulty macro model (a stuck data bit at one address), which checks
-       ``fail``, the failing engine's log, its first failing address and bits; the last one shows
-       only at the partition's ``bist_done`` port
+     - ``eng_mbist``: ``bist_done`` inverted outside a session
+     - the top reads the engines' done only in the run state, after the ingress March of 2,560
+       cycles, long after a new start has cleared it; it shows only at the partition's
+       ``bist_done`` port
+   * - partition
+     - ``eng_mbist``: reset of ``bist_fail`` and ``bist_log`` lost
+     - both are loaded in every cycle from registers that are reset, so they differ only in the
+       first cycle of a reset, and the engine reset comes only from ``power_seq``, whose clamps are
+       already on by then. The earlier list took it for a fail flag held in reset, which the
+       faulty-macro runs would have caught
    * - partition
      - ``fetch_last_q`` set by the engine's clear
-     - a partition bench that checks ``ul_last`` and ``ul_status`` are 0 without ``ul_valid``; at the
-       top the pulse falls while the clamps are on
-   * - top
-     - bit 29 of ``cfg_threshold`` (the sign of T[6]) stuck at 0
-     - a configuration case with a negative T[6] and codewords that reach iteration 6, made by the
-       model
+     - the pulse of ``ul_last`` and ``ul_status`` after a clear comes without ``ul_valid``, and the
+       top's egress takes both only with ``ul_valid``; a partition bench that checks them without
+       ``ul_valid`` would catch it
    * - top
      - test pin of a clock gate inverted; engine 0 given ``bist_en`` while isolated; a reset of engine
        3's input registers lost
-     - none at the ports: the gate only runs more often, the isolated engine is held in reset and
-       clamped, and the input registers follow their inputs one cycle after the start
+     - the gate only runs more often, the isolated engine is held in reset and clamped, and the input
+       registers follow their inputs one cycle after the start
+
+Coverage
+~~~~~~~~
+
+``signoff run CONFIG --only coverage`` counts the lines and branches of the
+RTL that all runs, the extra bench included, reach. Before is the bench
+without the faulty-macro runs, the threshold sweep, pass 4 of
+``test=backpressure``, the idle withdrawals and the paused and empty scans.
+After is the bench as it stands, with the exclusions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines before
+     - branches before
+     - lines after
+     - branches after
+   * - partition
+     - 98.38% (303 of 308)
+     - 97.54% (119 of 122)
+     - 100% (308 of 308)
+     - 100% (120 of 120)
    * - top
-     - ``march_log`` mismatch detection of ingress macros 0 and 2 stuck at 0
-     - the faulty macro run above, on a ``fakeram_256x128``
-   * - top
-     - ``axis_ingress``: every accepted beat taken as a first beat in the room check
-     - not found. Pass 3 of ``test=backpressure`` (15 descriptors in use) was added for it and does not
-       catch it, nor does the same pass with 16 descriptors in use
+     - 97.91% (1077 of 1100)
+     - 94.99% (512 of 539)
+     - 100% (1095 of 1095)
+     - 100% (534 of 534)
+
+The faulty-macro run reached the failure paths of ``eng_mbist`` and
+``march_log`` and the engine log decode of READ_SEL, the paused and empty
+scans reached the Pause and Exit2 states of the TAP, READ_DATA before any
+READ_SEL reached its capture of an empty record, and the idle withdrawals
+reached ``ISOLATE`` to ``RELEASE`` and ``SLEEP`` to ``WAKE``. Before the
+exclusions the top stood at 99.64% of lines (1096 of 1100) and 99.44% of
+branches (536 of 539). The exclusions, in ``[[coverage.exclude]]`` of each
+configuration, cover code that no input reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - code
+     - reason
+   * - ``eng_ctrl``
+     - the guard that takes an iteration limit of 0 as 1
+     - ``config_regs`` already writes a limit of 0 as 1, so no partition receives 0 from the top
+       (both levels)
+   * - ``power_seq``
+     - the ``default`` item of the next-state case
+     - the state holds one of its seven codes from reset on
+   * - ``top_mbist``
+     - the ``default`` item of the session case
+     - the state holds one of its five codes from reset on
 
 Limits of the bench
 -------------------
@@ -448,6 +632,12 @@ Limits of the bench
 * The bench cannot make an engine's outputs unknown, because it does not
   reach inside ``dut``. The four-state simulation of the final netlist with
   the engines off covers that case.
+* The macro models hold one stuck cell, read wrong at every access. Address
+  decoder, coupling and transition faults are not modelled, so no run shows
+  a failure that only the down-order elements or the final ``up(r0)`` of
+  March C- could find. The engine-only fault is chosen by the text of the
+  instance path (``u_engine0`` to ``u_engine3``, the names that the
+  specification gives the partitions).
 * Dispatch is not visible at the ports, so the power-down sweep counts from
   the first input beat of the codeword, which is taken a few cycles before
   its dispatch, and spans 14 cycles to cover cycles 0 to 6 after dispatch.

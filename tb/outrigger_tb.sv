@@ -163,6 +163,8 @@ module outrigger_tb;
   int exp_count = 0;
   int exp_base [MAX_PACKETS];
   int exp_tag [MAX_PACKETS];
+  int in_lines_used = 0;
+  int exp_lines_used = 0;
 
   task automatic load_vectors();
     string in_file;
@@ -183,7 +185,10 @@ module outrigger_tb;
     start = 0;
     forever begin
       control = in_mem[line][279:276];
-      if (control == 4'hF) break;
+      if (control == 4'hF) begin
+        in_lines_used = line + 1;
+        break;
+      end
       if (control != 4'h0 && control != 4'h1) begin
         fail($sformatf("%s line %0d: control %h, or no end line", in_file, line + 1, control));
         return;
@@ -214,7 +219,10 @@ module outrigger_tb;
     line = 0;
     forever begin
       control = exp_mem[line][159:156];
-      if (control == 4'hF) break;
+      if (control == 4'hF) begin
+        exp_lines_used = line + 1;
+        break;
+      end
       if (exp_count == MAX_PACKETS || line + OUTPUT_BEATS > EXP_LINES) begin
         fail($sformatf("%s: too long, or no end line", exp_file));
         return;
@@ -573,13 +581,16 @@ module outrigger_tb;
   end
 
   // ISOLATE and SLEEP take at least 18 cycles before the acknowledge, WAKE and RELEASE at least 20
-  // before it falls
+  // before it falls. A request withdrawn in ISOLATE or SLEEP raises the acknowledge in RELEASE or WAKE,
+  // and it must then stay high for RELEASE at least.
   localparam int DOWN_CYCLES = 18;
   localparam int RESTORE_CYCLES = 20;
+  localparam int RELEASE_CYCLES = 4;
   bit previous_ack = 1'b1;
   bit previous_req = 1'b0;
   int request_cycle = 0;
   int restore_cycle = 0;
+  int ack_rise_cycle = 0;
   always @(posedge clk) begin : handshake
     if (!rst_n) restore_cycle = cycle;
     if (pmc_down_req && !previous_req) request_cycle = cycle;
@@ -591,10 +602,18 @@ module outrigger_tb;
       if (pmc_down_req && !previous_ack && pmc_down_ack === 1'b1 && cycle - request_cycle < DOWN_CYCLES)
         fail($sformatf("pmc_down_ack rose %0d cycles after pmc_down_req, before ISOLATE and SLEEP had passed",
                        cycle - request_cycle));
-      if (previous_ack && pmc_down_ack === 1'b0 && cycle - restore_cycle < RESTORE_CYCLES)
-        fail($sformatf("pmc_down_ack fell %0d cycles after the restore began, before WAKE and RELEASE had passed",
-                       cycle - restore_cycle));
+      if (previous_ack && pmc_down_ack === 1'b0) begin
+        if (ack_rise_cycle > restore_cycle) begin
+          if (cycle - ack_rise_cycle < RELEASE_CYCLES)
+            fail($sformatf("pmc_down_ack high for %0d cycles in a withdrawn power-down, shorter than RELEASE",
+                           cycle - ack_rise_cycle));
+        end
+        else if (cycle - restore_cycle < RESTORE_CYCLES)
+          fail($sformatf("pmc_down_ack fell %0d cycles after the restore began, before WAKE and RELEASE had passed",
+                         cycle - restore_cycle));
+      end
     end
+    if (!previous_ack && pmc_down_ack === 1'b1) ack_rise_cycle = cycle;
     previous_ack = pmc_down_ack === 1'b1;
     previous_req = pmc_down_req;
   end
@@ -721,6 +740,42 @@ module outrigger_tb;
 
   task automatic tap_idle();
     bit unused;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift a register in two parts with two cycles in Pause between them, then update and return to
+  // Run-Test/Idle
+  task automatic tap_scan_paused(input bit ir, input int length, input int first_part, input logic [255:0] data_in,
+                                 output logic [255:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (ir) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == first_part - 1 || i == length - 1, data_in[i], data_out[i]);
+      if (i == first_part - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Go from Capture straight to Exit1, through Pause and Exit2 to Update, without a shift
+  task automatic tap_scan_empty(input bit ir);
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    if (ir) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
   endtask
 
@@ -953,6 +1008,92 @@ module outrigger_tb;
     $display("FIGURE latency_overhead_cycles %0d", worst_overhead);
   endtask
 
+  // Threshold sweep: for each limit L of 0 to 15 a configuration with w[0] = w[1] = 7, T[k] = 15 but
+  // T[max(L, 1)] = -16, and a codeword of the case that is not valid after its load. No score reaches 15 and
+  // every score reaches -16, so the codeword keeps its hard read until iteration max(L, 1), which flips every
+  // bit but those of columns 0 and 1 in iterations 1 and 2. Every check has an even weight, so the syndrome
+  // stays that of the hard read, and the status is k = max(L, 1), not decoded.
+  int sweep_config [16];
+  int sweep_codeword [16];
+
+  task automatic build_threshold_sweep();
+    int source;
+    int line;
+    int exp_line;
+    int p;
+    int e;
+    source = -1;
+    for (int q = 0; q < packet_count && source < 0; q++)
+      if (!packet_is_config[q] && packet_length[q] == CODEWORD_BEATS && expected_k(packet_exp[q]) != 0) source = q;
+    if (source < 0) begin
+      fail("threshold sweep: the case has no well-formed codeword that needs an iteration");
+      return;
+    end
+    line = in_lines_used;
+    exp_line = exp_lines_used;
+    p = packet_count;
+    e = exp_count;
+    if (line + 16 * (CODEWORD_BEATS + 1) > IN_LINES || exp_line + 16 * OUTPUT_BEATS > EXP_LINES
+        || p + 32 > MAX_PACKETS) begin
+      fail("threshold sweep: no room beside the case");
+      return;
+    end
+    for (int limit = 0; limit < 16; limit++) begin
+      add_sweep_limit(limit, source, line, exp_line, p, e);
+      line += packet_length[source] + 1;
+      exp_line += OUTPUT_BEATS;
+      p += 2;
+      e++;
+    end
+    note($sformatf("threshold sweep built from codeword packet %0d", source));
+  endtask
+
+  // Kept apart from the loop over limits, so that the simulator does not unroll its copies
+  task automatic add_sweep_limit(input int limit, input int source, input int line, input int exp_line, input int p,
+                                 input int e);
+    logic [255:0] beat;
+    logic [127:0] hard;
+    logic [7:0] status;
+    int k;
+    int beats;
+    int outputs;
+    k = effective_limit(limit);
+    beats = packet_length[source];
+    outputs = beats - (BLOCK_COLS - DATA_COLS);
+
+    // Add the configuration packet
+    beat = '0;
+    beat[2:0] = 3'd7;
+    beat[6:4] = 3'd7;
+    beat[11:8] = 4'(limit);
+    for (int j = 1; j <= 15; j++) beat[16 + 5 * (j - 1) +: 5] = j == k ? 5'b10000 : 5'b01111;
+    in_mem[line] = {4'h1, 3'b000, 17'h1_7B00 + 17'(limit), beat};
+    packet_base[p] = line;
+    packet_length[p] = 1;
+    packet_is_config[p] = 1'b1;
+    packet_tag[p] = 16'h7B00 + limit;
+    packet_exp[p] = -1;
+    sweep_config[limit] = p;
+
+    // Add the codeword packet and its expected output
+    for (int b = 0; b < beats; b++) in_mem[line + 1 + b] = in_mem[packet_base[source] + b];
+    in_mem[line + 1][272:256] = 17'h0_7A00 + 17'(limit);
+    packet_base[p + 1] = line + 1;
+    packet_length[p + 1] = beats;
+    packet_is_config[p + 1] = 1'b0;
+    packet_tag[p + 1] = 16'h7A00 + limit;
+    packet_exp[p + 1] = e;
+    status = 8'(k);
+    for (int b = 0; b < outputs; b++) begin
+      hard = in_mem[line + 1 + b][127:0];
+      exp_mem[exp_line + b] = {b == outputs - 1 ? 4'h1 : 4'h0, 4'h0, b == outputs - 1 ? status : 8'h00,
+                               16'h7A00 + 16'(limit), k <= 2 && b < 2 ? hard : ~hard};
+    end
+    exp_base[e] = exp_line;
+    exp_tag[e] = 16'h7A00 + limit;
+    sweep_codeword[limit] = p + 1;
+  endtask
+
   // Configuration between codewords
   task automatic test_config();
     int key;
@@ -996,6 +1137,16 @@ module outrigger_tb;
     end
     wait_drain(60000, "config pass 3");
     check_sticky("after pass 3");
+
+    // Send each group to an idle block, so that its four codewords go to engines 0 to 3 in turn
+    note("pass 4: threshold sweep, every limit with a negative threshold on each engine");
+    build_threshold_sweep();
+    for (int limit = 0; limit < 16; limit++) begin
+      queue_packet(sweep_config[limit], 0);
+      for (int engine = 0; engine < 4; engine++) queue_packet(sweep_codeword[limit], 16'h0100 * engine);
+      wait_drain(6000, $sformatf("threshold sweep at limit %0d", limit));
+    end
+    check_sticky("after pass 4");
   endtask
 
   // Framing errors
@@ -1070,6 +1221,47 @@ module outrigger_tb;
     else note($sformatf("%0d codewords in the block with 15 descriptors queued", outstanding));
     ready_mode = 0;
     wait_drain(60000, "backpressure pass 3");
+
+    // Codewords that are valid after their load never keep an engine decoding, so from an idle block the data
+    // FIFO starts to fill only once both slots of every engine and the egress FIFO are full. The first 18 must
+    // then go in at full rate without a refused beat.
+    note("pass 4: codewords valid after their load, at full rate behind a held egress");
+    begin
+      int valid_codewords [$];
+      int taken_before;
+      int refused;
+      int waited;
+      for (int p = 0; p < packet_count; p++)
+        if (!packet_is_config[p] && packet_length[p] == CODEWORD_BEATS && expected_k(packet_exp[p]) == 0)
+          valid_codewords.push_back(p);
+      if (valid_codewords.size() == 0) fail("backpressure pass 4: the case has no codeword valid after its load");
+      else begin
+        ready_mode = 2;
+        taken_before = source_codewords_in;
+        for (int copy = 0; copy * valid_codewords.size() < 20; copy++)
+          foreach (valid_codewords[i]) queue_packet(valid_codewords[i], 16'h0400 + 16'h0100 * copy);
+        refused = 0;
+        waited = 0;
+        while (source_codewords_in - taken_before < 18 && waited < 3000) begin
+          @(posedge clk);
+          if (s_axis_tvalid && s_axis_tready === 1'b0 && source_codewords_in - taken_before < 18) begin
+            if (refused == 0)
+              note($sformatf("first refused beat: beat %0d of codeword %0d", source_beat,
+                             source_codewords_in - taken_before + 1));
+            refused++;
+          end
+          waited++;
+        end
+        if (source_codewords_in - taken_before < 18)
+          fail($sformatf("backpressure pass 4: %0d codewords taken after %0d cycles", source_codewords_in - taken_before,
+                         waited));
+        else if (refused != 0)
+          fail($sformatf("backpressure pass 4: the ingress refused %0d beats before 18 codewords were taken", refused));
+        else note($sformatf("18 codewords taken in %0d cycles without a refused beat", waited));
+        ready_mode = 0;
+        wait_drain(60000, "backpressure pass 4");
+      end
+    end
   endtask
 
   // Iteration limit
@@ -1208,6 +1400,22 @@ module outrigger_tb;
       wait_ack(1'b0, 200, $sformatf("withdrawal after %0d cycles", delay));
     end
     wait_drain(60000, "withdrawals");
+
+    // On an idle block the sequencer passes DRAIN at once, so these withdrawals land in ISOLATE and SLEEP
+    note("power-down withdrawn after 1 to 30 cycles on an idle block");
+    for (int delay = 1; delay <= 30; delay++) begin
+      wait_cycles(30);
+      @(posedge clk);
+      #0.2 pmc_down_req = 1'b1;
+      wait_cycles(delay);
+      #0.1 pmc_down_req = 1'b0;
+      // Let a restore that passes WAKE and RELEASE end before the next request
+      wait_cycles(45);
+      wait_ack(1'b0, 200, $sformatf("idle withdrawal after %0d cycles", delay));
+    end
+    key += 16'h0200;
+    queue_stream(key, 1'b1);
+    wait_drain(60000, "after the idle withdrawals");
   endtask
 
   // Memory BIST through the TAP
@@ -1273,6 +1481,101 @@ module outrigger_tb;
     wait_drain(60000, "after the refused start");
   endtask
 
+  // BIST with a stuck cell in every macro model (+stuck_addr, +stuck_bit, +stuck_value), or with
+  // +stuck_scope=u_engineE in the macros of engine E alone. Each model takes the address and bit modulo its
+  // own size, and March C- first reads the cell wrong at that address.
+  int stuck_addr = -1;
+  int stuck_bit = 0;
+  int stuck_value = 0;
+  int stuck_engine = -1;
+
+  function automatic logic [136:0] expected_log(input int index, input bit engines_tested);
+    if (stuck_engine < 0) return index < 6 || engines_tested ? fault_record(index) : '0;
+    return engines_tested && index >= 6 + 6 * stuck_engine && index < 12 + 6 * stuck_engine ? fault_record(index) : '0;
+  endfunction
+
+  function automatic logic [136:0] fault_record(input int index);
+    logic [136:0] record;
+    record = '0;
+    record[0] = 1'b1;
+    if (index < 4) begin
+      record[8:1] = 8'(stuck_addr % 256);
+      record[9 + stuck_bit % 128] = 1'b1;
+    end
+    else begin
+      record[7:1] = 7'(stuck_addr % 128);
+      record[9 + stuck_bit % 64] = 1'b1;
+    end
+    return record;
+  endfunction
+
+  // Read the log of each macro in the list; the engines' logs are empty when they were not tested
+  task automatic check_fault_logs(input string when, input bit engines_tested, input int indices [$]);
+    logic [255:0] record;
+    logic [136:0] expected;
+    int failed;
+    failed = 0;
+    foreach (indices[i]) begin
+      read_record(indices[i], 137, record);
+      expected = expected_log(indices[i], engines_tested);
+      if (record[136:0] !== expected) begin
+        fail($sformatf("%s: BIST log %0d reads %h, expected %h", when, indices[i], record[136:0], expected));
+        failed++;
+      end
+    end
+    note($sformatf("%s: %0d BIST logs read, %0d as expected", when, indices.size(), indices.size() - failed));
+  endtask
+
+  task automatic bist_fault_run(input logic [7:0] expected, input string when);
+    logic [7:0] status;
+    note($sformatf("%s: MBIST_CTRL start", when));
+    bist_request(1'b1);
+    bist_wait(status, 200);
+    read_status(status);
+    if (status !== expected) fail($sformatf("%s: MBIST_STATUS %b, expected %b", when, status, expected));
+    else note($sformatf("%s: MBIST_STATUS %b", when, status));
+    bist_request(1'b0);
+  endtask
+
+  task automatic test_bist_fault();
+    int all_logs [$];
+    string scope;
+    if (!$value$plusargs("stuck_addr=%d", stuck_addr) || stuck_addr < 0) begin
+      fail("test=bist_fault needs +stuck_addr=N with N >= 0");
+      return;
+    end
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+    if ($value$plusargs("stuck_scope=%s", scope)) begin
+      if ($sscanf(scope, "u_engine%d", stuck_engine) != 1 || stuck_engine < 0 || stuck_engine > 3) begin
+        fail($sformatf("test=bist_fault takes +stuck_scope=u_engineE alone, not %s", scope));
+        return;
+      end
+    end
+    note($sformatf("%s reads bit %0d of address %0d stuck at %0d",
+                   stuck_engine < 0 ? "every macro model" : $sformatf("every macro of engine %0d", stuck_engine),
+                   stuck_bit, stuck_addr, stuck_value));
+    bist_fault_run(8'b0000_0110, "engines on");
+    for (int index = 0; index < 30; index++) all_logs.push_back(index);
+    check_fault_logs("engines on", 1'b1, all_logs);
+    check_sticky("after BIST");
+
+    note("BIST with the engines off");
+    power_down(1'b1);
+    // A fault in the engines alone is not seen with the engines off
+    bist_fault_run({4'b1111, 1'b0, stuck_engine < 0, 2'b10}, "engines off");
+    all_logs = '{0, 3, 4, 5, 6, 29};
+    check_fault_logs("engines off", 1'b0, all_logs);
+    power_up();
+
+    // Index 30 selects no record, and READ_DATA must still shift known bits
+    begin
+      logic [255:0] record;
+      read_record(30, 137, record);
+      if ($isunknown(record[136:0])) fail("READ_DATA unknown for READ_SEL index 30");
+    end
+  endtask
+
   // JTAG and its resets
   task automatic test_jtag();
     logic [255:0] value;
@@ -1312,6 +1615,20 @@ module outrigger_tb;
     tap_reset();
     check_idcode("after Test-Logic-Reset by TMS");
 
+    // An empty IR scan updates the captured 0001, which is IDCODE
+    note("scans through Pause-IR and Pause-DR, and scans without a shift");
+    tap_scan_paused(1'b1, 4, 2, 256'(IR_BYPASS), value);
+    current_ir = IR_BYPASS;
+    if (value[3:0] !== 4'b0001) fail($sformatf("paused IR scan captured %b, expected 0001", value[3:0]));
+    tap_scan_paused(1'b0, 17, 9, 256'h1_5AA5, value);
+    if (value[16:1] !== 16'h5AA5 || value[0] !== 1'b0) fail($sformatf("paused BYPASS scan shifted out %h", value[16:0]));
+    tap_scan_empty(1'b1);
+    current_ir = IR_IDCODE;
+    tap_scan_empty(1'b0);
+    tap_scan_paused(1'b0, 32, 13, '0, value);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("paused IDCODE scan read %h", value[31:0]));
+    else note("paused and empty scans read IDCODE and BYPASS as expected");
+
     note("trst_n alone in mid-traffic");
     key = 16'h0100;
     queue_stream(key, 1'b1);
@@ -1335,9 +1652,14 @@ module outrigger_tb;
       end
     join
     check_idcode("after both resets");
+    // No record has been loaded since the resets, and READ_DATA must still shift known bits
+    select_ir(IR_READ_DATA);
+    tap_dr(137, '0, value);
+    if ($isunknown(value[136:0])) fail("READ_DATA unknown before any READ_SEL");
     wait_drain(60000, "both resets");
 
     sweep_mbist();
+    sweep_read_sel();
     bist_run(4'b0000, "after the sweeps");
   endtask
 
@@ -1395,7 +1717,7 @@ module outrigger_tb;
     logic [255:0] value;
     int first;
     int last;
-    calibrate_start();
+    if (start_latency < 0) calibrate_start();
     first = start_latency > 14 ? start_latency - 14 : 0;
     last = start_latency + 16;
     note($sformatf("rst_n and trst_n at each cycle %0d to %0d after Update-DR of READ_SEL", first, last));
@@ -1531,8 +1853,8 @@ module outrigger_tb;
 
     if (test_name == "reset") boot(1'b1);
     else if (test_name != "jtag" || part != "") boot(1'b0);
-    if (test_name != "jtag" && test_name != "bist" && test_name != "config" && test_name != "framing"
-        && test_name != "reset")
+    if (test_name != "jtag" && test_name != "bist" && test_name != "bist_fault" && test_name != "config"
+        && test_name != "framing" && test_name != "reset")
       tck_run = 1'b0;
 
     case (test_name)
@@ -1545,6 +1867,7 @@ module outrigger_tb;
       "reset": test_reset();
       "power": test_power();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "jtag": if (part == "read_sel") sweep_read_sel();  else test_jtag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -114,9 +114,9 @@ module march_seq #(
   end
 
   // Check that reads and writes never overlap
-  // The antecedent repeats the reset so that the check stays vacuous while the
-  // synchronized reset is still unknown in a four-state simulation.
-  one_operation: assert property (@(posedge clk) disable iff (rst)
-    !rst |-> !(op_read && op_write) && (op_enable == (op_read || op_write)));
+  // The check waits until the operation registers are known, which a four-state
+  // run from an unknown state reaches only at the first reset.
+  one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !$isunknown({op_enable, op_read, op_write}) |-> !(op_read && op_write) && (op_enable == (op_read || op_write)));
 
 endmodule

@@ -423,7 +423,9 @@ module top_mbist (
     !rst && (bist_run || fifo_clear) |-> bist_active);
   start_inside_enable: assert property (@(posedge clk) disable iff (rst)
     !rst && eng_bist_start |-> eng_bist_en);
-  done_and_busy_exclusive: assert property (@(posedge clk) disable iff (rst)
-    !rst |-> !(done && bist_active));
+  // This one waits until both flags are known, which a four-state run from an unknown
+  // state reaches only at the first reset.
+  done_and_busy_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !$isunknown({done, bist_active}) |-> !(done && bist_active));
 
 endmodule
