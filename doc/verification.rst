@@ -114,6 +114,9 @@ Runs
      - BIST through the TAP on an idle block, during traffic and with the engines off
    * - ``test=jtag``
      - IDCODE and BYPASS, ``trst_n`` alone and with ``rst_n``, ``trst_n`` with ``tck`` stopped, resets in each
-       cycle of the TAP to ``clk`` handshake
+       cycle of the TAP to ``clk`` handshake, the READ_SEL request sweep
+   * - ``test=bist_fault``
+     - BIST through the TAP with one stuck cell in every macro model (``+stuck_addr``, ``+stuck_bit``,
+       ``+stuck_value``), every macro's log read back and compared bit for bit
    * - ``test=limit``
      - back-to-back codewords at the limit, and a limit of 10 with codewords that converge in iteration 3
