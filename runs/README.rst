@@ -46,6 +46,33 @@ estimates. Area is the placed cell area with macros unless noted.
      -
      -
      - 22,069 cells, 50.9% of the core
+   * - ldpc_engine route 2, after the tree (``ldpc_engine-route-2``)
+     - partition
+     - clock tree, repair
+     - +18.5
+     - 0
+     - +7.7
+     -
+     -
+     - 5,377 um2 of cells
+   * - ldpc_engine route 2, global route (``ldpc_engine-route-2``)
+     - partition
+     - global route
+     - +10.8
+     - 0
+     - +6.9
+     - 0
+     -
+     - 5,408 um2 of cells
+   * - ldpc_engine route 2, detailed route (``ldpc_engine-route-2``)
+     - partition
+     - detailed route, GDS, views; whole sign-off FAIL (22 passed, 6 failed)
+     - +27.3 (sign-off +30.5)
+     - 0
+     - +1.1 (sign-off +8.3)
+     - 0
+     - 0
+     - 53.4% utilization, IR drop 0.46% of 0.6%
    * - outrigger placement run 1 (``outrigger-place-1``)
      - top
      - global route
@@ -103,5 +130,4 @@ estimates. Area is the placed cell area with macros unless noted.
      - 52,764 um2, 59% of the core, 18,869 cells of the top's own
 
 Runs 1 to 8 of the top used provisional constraints and a planning abstract
-of the partition, so they decide only floorplan questions. No run has been
-routed in detail yet, so no DRC count is given.
+of the partition, so they decide only floorplan questions. Only the partition has been routed in detail so far.
