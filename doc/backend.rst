@@ -51,6 +51,14 @@ Every stage prints its figures as ``timing:`` lines and its checks as
 ``CHECK PASS`` or ``CHECK FAIL`` lines, and stops on the first failed check.
 Reports go to ``reports/`` in the build folder.
 
+The port buffers of the placement stage (see the flow's placement section)
+are marked ``set_dont_touch``, so that no repair of the back end removes or
+resizes them. The clock tree, global routing and detailed routing stages each
+check again that every port but ``clk`` meets only buffers or inverters, and
+fail otherwise. To run the check on a saved layout, source
+``flow/common/checks.tcl`` in a session that has read the libraries and the
+database, and call ``check_port_buffers {clk}``.
+
 Timing scenes
 -------------
 
@@ -233,6 +241,7 @@ Known limits
 * The macro pin-access strips, the router seed and the rerouting rounds were
   found by trial on two placements. A new floorplan or placement may need
   them again.
-* Four to thirteen ports still meet a flop or gate with no buffer (the
-  ``port_buffers`` item of sign-off). Buffers put on them after the tree are
-  removed again by setup repair unless they are marked ``set_dont_touch``.
+* The port buffers cannot be resized by repair, because they are marked
+  ``set_dont_touch``. The scan outputs, which leave from late registers into
+  a budget of 690 ps, have the least setup slack of the partition in the
+  functional mode, and their buffers are SLVT for that reason.

@@ -22,7 +22,7 @@ Run every command from the root of the checkout.
    * - ``make floorplan-engine``
      - floorplan, scan flops and power grid
    * - ``make place-engine``
-     - global placement, scan stitching, repair, detailed placement and the placed timing report
+     - global placement, scan stitching, port buffers, repair, detailed placement and the placed timing report
    * - ``make views-engine``
      - LEF abstract and Liberty views of the placed partition, one corner a session
    * - ``make equiv-engine``
@@ -155,8 +155,21 @@ south to north, turning at every 2.7 um, from ``scan_in[i]`` to
 ``scan_out[i]``. The ties that held the scan outputs low are removed.
 ``scan_chains.txt`` lists each chain in shift order,
 from the flop next to ``scan_in``. Each flop's ``QN`` feeds the next ``SI``,
-so the shifted data inverts at every flop of a chain. The design is then
-repaired (long nets, the ``scan_en`` tree, setup) and legalized.
+so the shifted data inverts at every flop of a chain.
+
+Every port but ``clk`` then gets a buffer of its own at its pin, so that no
+port meets a flop or gate directly. This is done after stitching, so that the
+scan outputs are buffered too. Inputs get ``BUFx4_ASAP7_75t_R`` and outputs
+``BUFx6f_ASAP7_75t_SL``. The faster output buffer is needed because the scan
+outputs leave from registers late in the clock tree into a budget of 690 ps,
+where an RVT buffer missed setup by about 13 ps. A port that nothing reads
+(``scan_mode``) gets none. The port buffers are marked ``set_dont_touch``,
+because setup repair otherwise removes them again. Hold buffers that repair
+adds on a port's own net are allowed, since sign-off and the flow's check
+accept any buffer or inverter there.
+
+The design is then repaired (long nets, the ``scan_en`` tree, setup) and
+legalized.
 
 The placed timing at SS uses ideal clocks, the scan flops and clock gates, the
 derates and the setup uncertainty. The report gives WNS, TNS and the worst
@@ -208,11 +221,15 @@ The flow stops with an error, and prints ``CHECK FAIL``, on any of these:
      - power grid, placement (after repair)
    * - a chain of more than 400 flops
      - placement
+   * - a port, ``clk`` aside, whose net meets a cell other than a buffer or inverter
+     - placement (before and after repair), clock tree, global routing, detailed routing
    * - SLVT over 28% of the cells
      - placement
 
 Each check was seen to fail on a bad input (see the run record of the first
-placement).
+placement). The port buffer check was seen to fail on the routed layout of
+the run record ldpc_engine route 2, where 14 ports meet logic directly (see the run
+record ldpc_engine route 3).
 
 Equivalence
 -----------

@@ -91,3 +91,29 @@ proc check_supplies {} {
     }
     check_report "every supply pin connected" $open "$open open, first $example"
 }
+
+# Fail on any port that meets a flop or gate with no buffer between. Clock
+# ports are left to the tree, and a port that nothing drives or reads is skipped.
+proc check_port_buffers {clock_ports} {
+    set block [ord::get_db_block]
+    set checked 0
+    set bare {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$name in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set met {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+            if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} continue
+            lappend met "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![llength [$net getITerms]]} continue
+        incr checked
+        if {[llength $met]} { lappend bare "$name ([lindex $met 0])" }
+    }
+    puts "timing: [llength $bare] of $checked ports meet a flop or gate directly"
+    foreach port $bare { puts "timing: bare port $port" }
+    check_report "a buffer at every port" [llength $bare] "[llength $bare] ports unbuffered, first [lindex $bare 0]"
+}

@@ -137,6 +137,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 check_supplies
+check_port_buffers {clk}
 
 # Report the tree and timing after repair
 report_stage_figures cts

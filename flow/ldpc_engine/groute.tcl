@@ -73,6 +73,7 @@ check_report "global routing without overflow" [expr {$failed || $overflow > 0}]
 global_connect
 check_placement -verbose
 check_supplies
+check_port_buffers {clk}
 
 # Report timing on the repaired routes
 estimate_parasitics -global_routing

@@ -20,6 +20,35 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC*}
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 source flow/ldpc_engine/scan_stitch.tcl
 
+# Put a buffer at the pin of every port but the clock, the scan outputs
+# included now that they are stitched. Mark the buffers dont_touch, because
+# setup repair removes port buffers again to win a few picoseconds. Outputs
+# get a fast SLVT buffer, because the scan outputs leave from late leaves of
+# the tree into a 690 ps budget, and an RVT buffer there missed by 13 ps.
+set input_buffer_cell BUFx4_ASAP7_75t_R
+set output_buffer_cell BUFx6f_ASAP7_75t_SL
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name eq "clk" || $net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell $input_buffer_cell -net [sta::find_net [$net getName]] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    } else {
+        set buffer [insert_buffer -buffer_cell $output_buffer_cell -load_pins [get_ports $name] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    }
+    lappend port_buffers [get_full_name $buffer]
+}
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers, kept from repair"
+check_port_buffers {clk}
+
 # Check the placed design before repair
 estimate_parasitics -placement
 check_constrained
@@ -38,6 +67,7 @@ check_placement -verbose
 optimize_mirroring
 estimate_parasitics -placement
 check_supplies
+check_port_buffers {clk}
 check_stop
 
 # Report placed timing

@@ -95,6 +95,7 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 check_supplies
+check_port_buffers {clk}
 check_stop
 
 # Write the layout before extraction, which drops the router's patches
