@@ -11,7 +11,10 @@ at them are in :doc:`interface`.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/``.
+The partition's views are built by ``make final-views-engine`` into
+``build/ldpc_engine/final/``. The top's views are not built yet, because the
+top is placed but not routed (see ``signoff/pending``). The table lists the
+views that the hand-off will hold.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +50,12 @@ have a typical view only, so every figure near a macro is an estimate.
 Clock and reset
 ---------------
 
-``clk`` enters on the north edge. The top's registers are balanced to the
-partition's insertion delay, so the chip's tree must deliver ``clk`` to the
-pin with the skew that the chip allows at a macro pin, and its latency
-target at the pin is given by the top's timing view. ``tck`` is asynchronous
+``clk`` enters on the north edge. The partition's clock insertion delay at its
+``clk`` pin is 163.5, 121.6 and 98.2 ps at SS, TT and FF (run record
+``ldpc_engine-route-2``), and the top's registers are balanced to it. The
+chip's tree must deliver ``clk`` to the top's pin with the skew that the chip
+allows at a macro pin; the top's own insertion will be stated in its timing
+view once the top is routed. ``tck`` is asynchronous
 to ``clk`` and runs at up to 50 MHz.
 
 ``rst_n`` and ``trst_n`` are synchronized inside the block. Hold ``rst_n`` low
