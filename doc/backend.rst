@@ -197,8 +197,8 @@ measurements of each pin are in ``reports/clock_CORNER_clock.rpt``.
 Results
 -------
 
-The figures below are those of layout B in the run record ldpc_engine
-route 2, on placement 2.
+The figures below are those of the run record ldpc_engine route 3, on the
+placement with port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -209,20 +209,20 @@ route 2, on placement 2.
      - register skew
      - worst clock slew
    * - SS
-     - 163.5 ps
-     - 185.2 ps
-     - 24.8 ps
-     - 58.0 ps
+     - 177.5 ps
+     - 187.3 ps
+     - 13.1 ps
+     - 45.4 ps
    * - TT
-     - 121.6 ps
-     - 134.6 ps
-     - 18.6 ps
-     - 43.8 ps
+     - 132.2 ps
+     - 138.6 ps
+     - 10.6 ps
+     - 35.1 ps
    * - FF
-     - 98.2 ps
-     - 107.0 ps
-     - 15.8 ps
-     - 37.7 ps
+     - 106.8 ps
+     - 111.3 ps
+     - 10.5 ps
+     - 32.3 ps
 
 The insertion at the views is the figure that the top balances to. It counts
 from the ``clk`` pin with no driver, as the timing model does, and it is
@@ -231,17 +231,21 @@ written into each corner's Liberty as the clock tree path of ``clk``.
 Known limits
 ------------
 
-* Hold repair adds about 2,100 buffers, nearly all on the edge registers of
-  the input ports and on the scan inputs. Their minimum input delay of 0 ps
-  against the mean clock arrival leaves about 45 ps to pad at SS, because the
-  5% derates on a tree of about 190 ps are not cancelled by a common path.
-* The slew at the inputs of the macro clock buffers is the worst of the
-  tree, 58 ps at SS, close to the limit. A second stage of buffering on the
-  longest feeds would give room.
+* Hold repair adds about 2,000 buffers (2,146 in route 2, 1,933 in route 3).
+  In route 2 nearly all were on the edge registers of the input ports and on
+  the scan inputs. Their minimum input delay of 0 ps against the mean clock
+  arrival leaves about 45 ps to pad at SS, because the 5% derates on a tree
+  of about 190 ps are not cancelled by a common path.
+* The slew at the inputs of the macro clock buffers depends on how far the
+  buffers lie from their leaf. It was the worst of the tree in route 2
+  (58 ps at SS, close to the limit) and at most 45.4 ps in route 3. A second
+  stage of buffering on the longest feeds would give room.
 * The macro pin-access strips, the router seed and the rerouting rounds were
-  found by trial on two placements. A new floorplan or placement may need
-  them again.
+  found by trial on two placements. The placement of route 3 routed without
+  a marker in the first pass, but a new floorplan or placement may need them
+  again.
 * The port buffers cannot be resized by repair, because they are marked
-  ``set_dont_touch``. The scan outputs, which leave from late registers into
-  a budget of 690 ps, have the least setup slack of the partition in the
-  functional mode, and their buffers are SLVT for that reason.
+  ``set_dont_touch``. The scan ports have the least setup slack of the
+  partition in the functional mode (about 20 ps after routing), because
+  their budgets are 580 ps in and 690 ps out. The output buffers are SLVT
+  for that reason.

@@ -51,8 +51,8 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the north edge. The partition's clock insertion delay at its
-``clk`` pin is 163.5, 121.6 and 98.2 ps at SS, TT and FF (run record
-``ldpc_engine-route-2``), and the top's registers are balanced to it. The
+``clk`` pin is 177.5, 132.2 and 106.8 ps at SS, TT and FF (run record
+``ldpc_engine-route-3``), and the top's registers are balanced to it. The
 chip's tree must deliver ``clk`` to the top's pin with the skew that the chip
 allows at a macro pin; the top's own insertion will be stated in its timing
 view once the top is routed. ``tck`` is asynchronous

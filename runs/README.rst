@@ -73,6 +73,15 @@ estimates. Area is the placed cell area with macros unless noted.
      - 0
      - 0
      - 53.4% utilization, IR drop 0.46% of 0.6%
+   * - ldpc_engine route 3, detailed route (``ldpc_engine-route-3``)
+     - partition
+     - ports buffered, detailed route, GDS, views; whole sign-off FAIL (26 passed; gatesim, record)
+     - +19.9 (sign-off +23.9)
+     - 0
+     - +3.9 (sign-off +5.0)
+     - 0
+     - 0
+     - 5,457 um2 of cells, 53.9% utilization, IR drop 0.40% of 0.6%
    * - outrigger placement run 1 (``outrigger-place-1``)
      - top
      - global route
