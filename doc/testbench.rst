@@ -482,7 +482,7 @@ passes, but assertions in ``eng_ctrl``, ``dispatch`` and ``egress`` still
 fail at the first two ``clk`` edges, before any reset has reached them, so
 these two runs exit with status 1. Verilator accepts no unbounded sequence,
 goto repetition or gated ``$past``, so no assertion statement that it also
-reads can remember a past reset. They stay a listed miss (``tb/pending``).
+reads can remember a past reset. They stay a listed miss (``signoff/pending``).
 The sign-off gate-level simulation has not been run with the faulty-macro
 run, the threshold sweep or the new passes, and the random two-state start
 was tried only with ``test=reset`` and ``test=jtag``.
