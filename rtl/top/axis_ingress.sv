@@ -367,14 +367,14 @@ module axis_ingress (
 
   assign fifo_empty = (reserved == 9'd0) & (desc_used == 5'd0) & (port_index == 7'd0) & ~in_valid & ~pending & (fill_count == 5'd0);
 
-  // Invariants; the bounds hold once the counters are known, which a four-state run from an unknown
-  // state reaches only at the first reset
+  // Invariants; a bound is checked as a step from a legal count, because a
+  // random power-up count is out of bounds until the first reset
   a_no_accept_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) in_hold |-> !accept);
   a_pair_in_write_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_pair |-> !phase && !pending);
   a_defer_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) defer_pad |-> !(phase && pending));
   a_no_write_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_now |-> stored < 9'(ENTRIES));
-  a_reserve_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$isunknown(reserved) |-> reserved <= 9'(ENTRIES));
-  a_desc_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$isunknown(desc_used) |-> desc_used <= 5'(DESCRIPTORS));
+  a_reserve_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(reserved) <= 9'(ENTRIES) |-> reserved <= 9'(ENTRIES));
+  a_desc_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(desc_used) <= 5'(DESCRIPTORS) |-> desc_used <= 5'(DESCRIPTORS));
   a_read_stored: assert property (@(posedge clk) disable iff (rst !== 1'b0) entry_read |-> phase && stored != 0);
   a_pop_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_pop |-> head_valid);
 

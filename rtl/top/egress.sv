@@ -382,7 +382,7 @@ module egress (
   a_no_write_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_write |-> fifo_count < 8'(FIFO_ENTRIES));
   a_beat_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_in |-> reserved != 7'd0);
   a_skid_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) (arrive & !take) |-> !skid_valid);
-  a_side_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) !$isunknown(side_used) |-> side_used <= 3'd4);
+  a_side_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(side_used) <= 3'd4 |-> side_used <= 3'd4);
   a_last_matches: assert property (@(posedge clk) disable iff (rst !== 1'b0) bypass |-> beat_last == arrive_last);
   a_grant_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(eligible));
   a_stable_while_stalled: assert property (@(posedge clk) disable iff (rst !== 1'b0) (m_axis_tvalid & !m_axis_tready) |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tuser) && $stable(m_axis_tlast));
