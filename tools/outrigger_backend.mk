@@ -1,0 +1,50 @@
+# Top back end: clock tree, routing, GDS
+
+ENGINE_VIEWS ?= $(ENGINE_DIR)/final
+OUTRIGGER_FINAL = $(OUTRIGGER_DIR)/final
+PYTHON_EXE ?= python3
+TOP_ASAP7 = $(FLOW_HOME)/platforms/asap7
+TOP_LEF = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_ASAP7)/lef/fakeram_256x128.lef $(TOP_ASAP7)/lef/fakeregfile_128x64.lef $(TOP_ENGINE_LEF)
+TOP_CELL_GDS = $(foreach vt,L R SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ENGINE_VIEWS)/ldpc_engine.gds
+TOP_BACKEND_COMMON = flow/common/platform.tcl flow/common/checks.tcl flow/outrigger/settings.tcl flow/outrigger/scenes.tcl \
+	$(OUTRIGGER_SDCS) $(TOP_ENGINE_LEF) $(ENGINE_VIEWS)/ldpc_engine_SS.lib $(ENGINE_VIEWS)/ldpc_engine_FF.lib
+
+# Run one top back-end stage: $(1) stage name
+define outrigger_backend_stage
+	@echo "layout: outrigger $(1)"
+	@$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) $(LAYOUT) flow/outrigger/$(1).tcl > $(OUTRIGGER_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E "^(CHECK|timing:|route:|final:)" $(OUTRIGGER_DIR)/$(1).log; \
+	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|timing:|route:|final:)" $(OUTRIGGER_DIR)/$(1).log | tail -20; exit $$status; fi
+endef
+
+.PHONY: outrigger-cts outrigger-groute outrigger-route outrigger-final outrigger-gds
+
+$(OUTRIGGER_DIR)/cts.odb: $(OUTRIGGER_DIR)/placed.odb flow/outrigger/cts.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+	$(call outrigger_backend_stage,cts)
+
+$(OUTRIGGER_DIR)/groute.odb: $(OUTRIGGER_DIR)/cts.odb flow/outrigger/groute.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+	$(call outrigger_backend_stage,groute)
+
+$(OUTRIGGER_DIR)/route.odb: $(OUTRIGGER_DIR)/groute.odb flow/outrigger/route.tcl $(TOP_BACKEND_COMMON)
+	$(call outrigger_backend_stage,route)
+
+$(OUTRIGGER_FINAL)/outrigger.def: $(OUTRIGGER_DIR)/route.odb flow/outrigger/final.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+	$(call outrigger_backend_stage,final)
+
+# Merge the routed DEF with the cells' and partition's layouts, then draw it.
+# The kit's FIFO macros have no layout and stay empty.
+$(OUTRIGGER_FINAL)/outrigger.gds: $(OUTRIGGER_FINAL)/outrigger.def flow/common/gds_merge.py flow/ldpc_engine/picture.py
+	@echo "gds: merging $(OUTRIGGER_FINAL)/outrigger.def"
+	$(PIN_CPUS) $(PYTHON_EXE) flow/common/gds_merge.py --def $(OUTRIGGER_FINAL)/outrigger.def \
+	    --tech $(TOP_ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_LEF)) $(addprefix --gds ,$(TOP_CELL_GDS)) \
+	    --allow-empty 'fake.*' --top outrigger --out $(OUTRIGGER_FINAL)/outrigger.partial.gds > $(OUTRIGGER_DIR)/gds.log 2>&1 || { tail -20 $(OUTRIGGER_DIR)/gds.log; exit 1; }
+	mv $(OUTRIGGER_FINAL)/outrigger.partial.gds $@
+	$(PIN_CPUS) $(PYTHON_EXE) flow/ldpc_engine/picture.py --gds $@ --lyp $(TOP_ASAP7)/KLayout/asap7.lyp --show 20,30,40,50,60,70 --out $(OUTRIGGER_FINAL)/outrigger.png >> $(OUTRIGGER_DIR)/gds.log 2>&1 || { tail -20 $(OUTRIGGER_DIR)/gds.log; exit 1; }
+	@grep "^gds:\|^picture:" $(OUTRIGGER_DIR)/gds.log
+
+outrigger-cts: $(OUTRIGGER_DIR)/cts.odb
+outrigger-groute: $(OUTRIGGER_DIR)/groute.odb
+outrigger-route: $(OUTRIGGER_DIR)/route.odb
+outrigger-final: $(OUTRIGGER_FINAL)/outrigger.def
+outrigger-gds: $(OUTRIGGER_FINAL)/outrigger.gds
