@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tools/outrigger.mk
 -include tools/backend.mk
 -include tools/checks.mk
+-include tools/outrigger_backend.mk
 
 .DELETE_ON_ERROR:
 

@@ -138,5 +138,24 @@ estimates. Area is the placed cell area with macros unless noted.
      -
      - 52,764 um2, 59% of the core, 18,869 cells of the top's own
 
+   * - outrigger route 1, clock tree (``outrigger-route-1``)
+     - top
+     - clock tree, repair
+     - -54.7
+     - -678
+     - +6.2
+     -
+     -
+     - 52,869 um2
+   * - outrigger route 1, global route (``outrigger-route-1``)
+     - top
+     - global route, repair
+     - -154.9
+     - -1,974
+     - +3.0
+     - 9 congested gcells
+     -
+     - 53,992 um2
+
 Runs 1 to 8 of the top used provisional constraints and a planning abstract
-of the partition, so they decide only floorplan questions. Only the partition has been routed in detail so far.
+of the partition, so they decide only floorplan questions. Only the partition has been routed in detail so far; the top stops at global route.

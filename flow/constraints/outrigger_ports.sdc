@@ -34,7 +34,8 @@ set_output_delay {*}$outside_tck -min 0 $tck_outputs
 
 # Bound the asynchronous inputs to their synchronizers. Each is sampled by
 # two stages, so only the wire is bounded and no hold is checked. The input
-# delay on clk only gives their paths a start clock.
-set_input_delay {*}$outside_clk 0 $async_inputs
+# delay on clk only gives their paths a start clock; it counts from the clock
+# edge, not the mean arrival, because the bound ignores clock latency.
+set_input_delay -clock clk 0 $async_inputs
 set_max_delay 500 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
