@@ -10,8 +10,11 @@ results and sequences the rail with the chip's power controller.
 
 ![Placed top](runs/outrigger-placed.png)
 
-The design is **not signed off**. Both levels are placed; routing, the full
-sign-off runs and the hand-off views are still open (see Status).
+The design is **not signed off**. The partition is routed to a DRC-clean GDS
+with its views, and its whole sign-off passes every check but the gate-level
+simulation and the record. The top is placed and runs through its clock tree
+and global routing, which still misses setup; its detailed routing, sign-off
+and hand-off views are open (see Status).
 
 ## Targets
 
@@ -20,8 +23,8 @@ typical-only SRAM views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 833 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | placed WNS +35.5 ps | `runs/ldpc_engine-place-2.rst` |
-| clock, top | as above | placed WNS -20.7 ps (within 5% of the period) | `runs/outrigger-place-5.rst` |
+| clock, partition | 833 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off setup +23.9 ps, hold +5.0 ps | `runs/ldpc_engine-route-3.rst` |
+| clock, top | as above | placed WNS -20.7 ps; -154.9 ps at global route | `runs/outrigger-place-5.rst`, `runs/outrigger-route-1.rst` |
 | throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
 | throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 66.00 cycles (miss, open) | testbench `test=limit` |
 | latency | at most 64k + 20 cycles | 64k + 18 | testbench `test=latency` |
@@ -32,7 +35,8 @@ typical-only SRAM views, so they are estimates.
 | partition floorplan | near-square, 46% | 102.7 x 102.9 um, 50.9% after repair | `runs/ldpc_engine-place-2.rst` |
 | top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 9.99 um | `runs/outrigger-place-5.rst` |
 | scan chains | at most 400 flops | 352 partition, 353 top | placement runs above |
-| static IR drop | 3% per rail at 1.25 x peak | not yet run | |
+| static IR drop, partition share | 0.6% at peak | 0.40% | `runs/ldpc_engine-route-3.rst` |
+| static IR drop, top share | 1.8% at peak | not yet run | |
 
 ## Using the repository
 
@@ -64,4 +68,11 @@ runs are in `runs/`.
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures.
+| level | stage reached | sign-off |
+|---|---|---|
+| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run: 26 checks pass; gatesim and record fail |
+| `outrigger` | clock tree and global route | function checks and early run pass; no whole run yet |
+
+Open items stand in `signoff/pending` with their figures and reasons. The
+testbench passes all twelve runs on the RTL, the mutant draw passes at both
+levels, and coverage is 100% of lines and branches.
