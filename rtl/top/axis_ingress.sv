@@ -139,16 +139,20 @@ module axis_ingress (
 
   // Entry writes, in write cycles only
   logic write_pair;
+  logic defer_pair;
   logic write_pad;
   logic defer_pad;
   logic write_pending;
   logic write_fill;
   logic write_now;
   logic [255:0] hold_beat;
+  logic [255:0] pending_low;
+  logic [255:0] pending_high;
   logic [255:0] low_beat;
   logic [255:0] high_beat;
 
-  assign write_pair = take_beat & in_pair;
+  assign write_pair = take_beat & in_pair & ~phase;
+  assign defer_pair = take_beat & in_pair & phase;
   assign write_pad = take_beat & in_pad & ~phase & ~pending;
   assign defer_pad = take_beat & in_pad & (phase | pending);
   assign write_pending = pending & ~phase;
@@ -160,14 +164,27 @@ module axis_ingress (
       hold_beat <= in_data;
   end
 
-  // Defer a single-beat entry that meets a read cycle or a pending entry
+  // Defer an entry that meets a read cycle, or a single-beat entry that meets
+  // a pending one. A packet that starts in the other phase then has every pair
+  // written a cycle late, so no beat is refused for the phase.
   always_ff @(posedge clk) begin
     if (rst | fifo_clear)
       pending <= 1'b0;
-    else if (defer_pad)
+    else if (defer_pad | defer_pair)
       pending <= 1'b1;
     else if (write_pending)
       pending <= 1'b0;
+  end
+
+  // Keep a deferred entry apart from the beat that waits for its pair
+  always_ff @(posedge clk) begin
+    if (defer_pair) begin
+      pending_low <= hold_beat;
+      pending_high <= in_data;
+    end else if (defer_pad) begin
+      pending_low <= in_data;
+      pending_high <= FILL_BEAT;
+    end
   end
 
   // Fill a short codeword up to 32 entries
@@ -189,7 +206,7 @@ module axis_ingress (
   // Select the data from registers alone; it counts only where a write is made
   always_comb begin
     if (pending)
-      low_beat = hold_beat;
+      low_beat = pending_low;
     else if (fill_count != 5'd0)
       low_beat = FILL_BEAT;
     else if (in_valid & in_pad)
@@ -198,7 +215,14 @@ module axis_ingress (
       low_beat = hold_beat;
   end
 
-  assign high_beat = (in_valid & in_pair) ? in_data : FILL_BEAT;
+  always_comb begin
+    if (pending)
+      high_beat = pending_high;
+    else if (in_valid & in_pair)
+      high_beat = in_data;
+    else
+      high_beat = FILL_BEAT;
+  end
 
   // FIFO pointers and occupancy
   logic [7:0] write_ptr;
@@ -326,7 +350,6 @@ module axis_ingress (
   logic       room_ok;
   logic       desc_ok;
   logic       next_first;
-  logic       next_pair;
   logic       ready_next;
 
   assign room = 9'(ENTRIES) - reserved - ((in_valid & in_first) ? reserve_size : 9'd0);
@@ -344,16 +367,13 @@ module axis_ingress (
 
   assign desc_ok = port_first_taken ? (desc_room >= 5'd2) : (desc_room >= 5'd1);
   assign next_first = (port_index_next == 7'd0);
-  assign next_pair = ~port_config_next & port_index_next[0] & ~port_index_next[6];
 
-  // Take the second beat of an entry only where it lands in a write cycle
+  // Hold the port for a short codeword's fill and for a deferred single beat
   always_comb begin
     if ((fill_count_next != 5'd0) | defer_pad)
       ready_next = 1'b0;
     else if (next_first)
       ready_next = room_ok & desc_ok & ~ingress_stop;
-    else if (next_pair)
-      ready_next = ~phase;
     else
       ready_next = 1'b1;
   end
@@ -372,6 +392,7 @@ module axis_ingress (
   a_no_accept_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) in_hold |-> !accept);
   a_pair_in_write_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_pair |-> !phase && !pending);
   a_defer_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) defer_pad |-> !(phase && pending));
+  a_defer_pair_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) defer_pair |-> !pending);
   a_no_write_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_now |-> stored < 9'(ENTRIES));
   a_reserve_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(reserved) <= 9'(ENTRIES) |-> reserved <= 9'(ENTRIES));
   a_desc_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(desc_used) <= 5'(DESCRIPTORS) |-> desc_used <= 5'(DESCRIPTORS));

@@ -21,7 +21,7 @@ module config_regs (
   assign limit_zero = (cfg_data[9:6] == 4'd0);
   assign iter_limit = limit_zero ? 4'd1 : cfg_data[9:6];
 
-  // Keep one copy beside each partition, loaded straight from the FIFO head
+  // Keep one copy beside each partition, loaded from the entry register
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (rst) begin
@@ -36,7 +36,7 @@ module config_regs (
     end
   end
 
-  // Count limits of 0 a cycle after the write, because the data comes straight from the FIFO macro
+  // Count limits of 0 a cycle after the write, away from the paths into the copies
   logic zero_written;
 
   always_ff @(posedge clk) begin

@@ -23,6 +23,7 @@ module dispatch (
   input  logic           head_frame_err,
   output logic           head_pop,
   output logic           cfg_write,
+  output logic [511:0]   entry_head,
 
   output logic [3:0]     ld_valid,
   output logic [3:0]     ld_last,
@@ -62,20 +63,52 @@ module dispatch (
   end
 
   // Head of the FIFO
+  // The first entry of the head packet is read ahead into the entry register
+  // beside the macros, so that no path runs from a macro across the die and the
+  // first beat still leaves in the cycle after the assignment.
   logic       streaming;
+  logic       ahead;
+  logic       fetch;
+  logic       config_fetched;
+  logic       read_q;
   logic [4:0] entry_count;
   logic [3:0] target;
   logic       start;
-  logic       config_read;
   logic       stream_read;
+  logic       stream_read_q;
   logic       last_read;
+  logic       last_read_q;
 
-  assign start = ~streaming & head_valid & ~head_config & entry_valid & read_phase & ~dispatch_hold & (candidate != 4'd0);
-  assign config_read = ~streaming & head_valid & head_config & entry_valid & read_phase;
+  assign fetch = ~streaming & ~ahead & head_valid & entry_valid & read_phase;
+  assign start = ~streaming & ahead & ~head_config & ~read_phase & ~dispatch_hold & (candidate != 4'd0);
   assign stream_read = streaming & entry_valid & read_phase;
   assign last_read = stream_read & (entry_count == 5'(CODEWORD_ENTRIES - 1));
-  assign entry_read = start | config_read | stream_read;
-  assign head_pop = config_read | last_read;
+  assign entry_read = fetch | stream_read;
+  assign head_pop = (fetch & head_config) | last_read;
+
+  always_ff @(posedge clk) begin
+    if (rst | fifo_clear) begin
+      ahead <= 1'b0;
+      config_fetched <= 1'b0;
+      read_q <= 1'b0;
+      stream_read_q <= 1'b0;
+      last_read_q <= 1'b0;
+      cfg_write <= 1'b0;
+    end else begin
+      ahead <= (ahead | (fetch & ~head_config)) & ~start;
+      config_fetched <= fetch & head_config;
+      read_q <= entry_read;
+      stream_read_q <= stream_read;
+      last_read_q <= last_read;
+      cfg_write <= config_fetched;
+    end
+  end
+
+  // Load the entry register in the cycle after each read
+  always_ff @(posedge clk) begin
+    if (read_q)
+      entry_head <= entry_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst | fifo_clear)
@@ -111,7 +144,7 @@ module dispatch (
     end
   end
 
-  // Beat A in the cycle after the read data appears, beat B in the next
+  // Beat A in the cycle after the entry register is loaded, beat B in the next
   logic beat_a;
   logic beat_b;
   logic last_a;
@@ -120,23 +153,21 @@ module dispatch (
   logic [255:0] beat_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | fifo_clear) begin
       beat_a <= 1'b0;
       beat_b <= 1'b0;
       last_a <= 1'b0;
       last_b <= 1'b0;
-      cfg_write <= 1'b0;
     end else begin
-      beat_a <= start | stream_read;
+      beat_a <= start | stream_read_q;
       beat_b <= beat_a;
-      last_a <= last_read;
+      last_a <= last_read_q;
       last_b <= last_a;
-      cfg_write <= config_read;
     end
   end
 
   assign beat_send = beat_a | beat_b;
-  assign beat_data = beat_a ? entry_data[255:0] : entry_data[511:256];
+  assign beat_data = beat_a ? entry_head[255:0] : entry_head[511:256];
 
   // Load registers of each engine
   always_ff @(posedge clk) begin
@@ -223,6 +254,10 @@ module dispatch (
   end
 
   // The descriptor is complete no later than its last entry is written
-  a_done_at_last: assert property (@(posedge clk) disable iff (rst !== 1'b0) (last_read | config_read) |-> head_done);
+  a_done_at_last: assert property (@(posedge clk) disable iff (rst !== 1'b0) (last_read | (fetch & head_config)) |-> head_done);
+
+  // The entry register is never reloaded while its second beat is still to leave
+  a_entry_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) read_q |-> !beat_a);
+  a_read_ahead_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch |-> !ahead && !streaming);
 
 endmodule

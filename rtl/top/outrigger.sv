@@ -203,6 +203,7 @@ module outrigger (
   logic         head_frame_err;
   logic         head_pop;
   logic         cfg_write;
+  logic [511:0] entry_head;
 
   axis_ingress u_ingress (
     .clk             (clk),
@@ -268,6 +269,7 @@ module outrigger (
     .head_frame_err (head_frame_err),
     .head_pop       (head_pop),
     .cfg_write      (cfg_write),
+    .entry_head     (entry_head),
     .ld_valid       (ld_valid),
     .ld_last        (ld_last),
     .ld_hard        (ld_hard),
@@ -280,7 +282,7 @@ module outrigger (
     .clk            (clk),
     .rst            (rst),
     .cfg_write      (cfg_write),
-    .cfg_data       ({entry_data[90:16], entry_data[11:8], entry_data[6:4], entry_data[2:0]}),
+    .cfg_data       ({entry_head[90:16], entry_head[11:8], entry_head[6:4], entry_head[2:0]}),
     .cfg_weight     (cfg_weight),
     .cfg_threshold  (cfg_threshold),
     .cfg_iter_limit (cfg_iter_limit),

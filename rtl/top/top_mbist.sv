@@ -412,6 +412,10 @@ module top_mbist (
     end
   end
 
+  // The record selection is timed as a four-cycle path
+  a_record_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    read_busy && read_count >= 4'd3 && read_count <= 4'd10 |-> $stable(record_next));
+
   // Check the session invariants
   // Each antecedent repeats the reset so that a check stays vacuous while the
   // synchronized reset is still unknown in a four-state simulation.
