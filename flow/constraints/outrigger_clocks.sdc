@@ -20,3 +20,10 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks c
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# Give the BIST record selection four cycles. Its sources are static from the
+# third cycle of a read and the record is taken in the eleventh, which the
+# assertion a_record_stable in top_mbist checks.
+set record_pick [get_pins -of_objects [get_cells -regexp {u_top_mbist\.record_pick.*}] -filter "name == D"]
+set_multicycle_path -setup 4 -to $record_pick
+set_multicycle_path -hold 3 -to $record_pick
