@@ -3,7 +3,9 @@
 # Bump columns and the power net that each carries beside VSS
 set bump_columns {{20.0 VDD} {70.0 VDD_DEC} {120.0 VDD_DEC} {170.0 VDD}}
 
-# Bumps at 50 um pitch, power and VSS alternating along each row and column
+# Bumps at 50 um pitch, power and VSS alternating along each row and column.
+# The rows at 115 and 465 um lie over the channel below u_engine1 and over the
+# north region, so their partition column carries VSS in place of VDD_DEC.
 set bumps {
     {B00 VDD       20.0   15.0}
     {B01 VSS       70.0   15.0}
@@ -15,8 +17,8 @@ set bumps {
     {B13 VDD      170.0   65.0}
     {B20 VDD       20.0  115.0}
     {B21 VSS       70.0  115.0}
-    {B22 VDD_DEC  120.0  115.0}
-    {B23 VSS      170.0  115.0}
+    {B22 VSS      120.0  115.0}
+    {B23 VDD      170.0  115.0}
     {B30 VSS       20.0  165.0}
     {B31 VDD_DEC   70.0  165.0}
     {B32 VSS      120.0  165.0}
@@ -41,8 +43,8 @@ set bumps {
     {B81 VSS       70.0  415.0}
     {B82 VDD_DEC  120.0  415.0}
     {B83 VSS      170.0  415.0}
-    {B90 VSS       20.0  465.0}
-    {B91 VDD_DEC   70.0  465.0}
+    {B90 VDD       20.0  465.0}
+    {B91 VSS       70.0  465.0}
     {B92 VSS      120.0  465.0}
     {B93 VDD      170.0  465.0}
 }

@@ -145,9 +145,12 @@ foreach inst $engines {
 
     set load_pins [edge_pins $name {rst_n ld_valid ld_last ld_frame_err ld_hard* ld_flag* ld_tag* cfg_*}]
     set load_registers [get_fanin -to $load_pins -startpoints_only -only_cells -flat]
+    # Keep the load request's clamp here but leave its register free, so that it
+    # stands by the assignment logic and the wire across the die lies on the
+    # hop from the partition, which has no logic on it
     set request_pins [edge_pins $name {ld_req}]
     set request_clamps [lsearch -all -inline -not -exact [get_fanout -from $request_pins -levels 1 -only_cells -flat] [get_cells $name]]
-    lappend load_registers {*}$request_clamps {*}[get_fanout -from $request_pins -endpoints_only -only_cells -flat]
+    lappend load_registers {*}$request_clamps
     set load_box [list [expr {$engine_x0 - $pin_gap - $load_width}] $y0 [expr {$engine_x0 - $pin_gap}] $y1]
     set found [guide load_e$index $load_registers $load_box]
     check_report "load registers of $name found" [expr {$found < [llength $load_pins]}] \
