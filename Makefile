@@ -82,13 +82,66 @@ engine-check: $(ENGINE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --level partition --def $(ENGINE_DIR)/placed.def \
 		--settings flow/ldpc_engine/floorplan.tcl --settings flow/common/platform.tcl
 
+# Bump map of the top against its floorplan and the grid's feed points
+BUMP_CASES = tests/cases/bumps_bad
+BUMP_CASES_DIR = build/bump_cases
+CHECK_BUMPS = python3 scripts/check_bumps.py --settings flow/outrigger/settings.tcl
+
+.PHONY: bump-check bump-check-cases
+bump-check: $(OUTRIGGER_DIR)/pdn.odb
+	$(CHECK_BUMPS) --bumps flow/outrigger/bumps.tcl --def $(OUTRIGGER_DIR)/pdn.def $(addprefix --lef ,$(TOP_ENGINE_LEF)) \
+		--sources $(OUTRIGGER_DIR)/power_sources.toml
+
+# Run one bump case: $(1) name, $(2) map, $(3) DEF, $(4) feed points, $(5) pattern of the last line after "check_bumps: "
+define bump_case
+	@$(CHECK_BUMPS) --bumps $(BUMP_CASES)/$(2).tcl --def $(BUMP_CASES)/$(3).def --lef $(BUMP_CASES)/ldpc_engine.lef \
+		--sources $(BUMP_CASES)/$(4).toml > $(BUMP_CASES_DIR)/$(1).log 2>&1; status=$$?; \
+	case "$(5)" in PASS) want=0 ;; *) want=1 ;; esac; \
+	if [ $$status -eq $$want ] && tail -n 1 $(BUMP_CASES_DIR)/$(1).log | grep -q -x -E 'check_bumps: $(5)'; then \
+		echo "case $(1): exit $$status as expected: $$(grep -m1 '^FAIL' $(BUMP_CASES_DIR)/$(1).log || tail -n 1 $(BUMP_CASES_DIR)/$(1).log)"; \
+	else \
+		echo "case $(1): exit $$status, expected $$want and 'check_bumps: $(5)' (log $(BUMP_CASES_DIR)/$(1).log)"; \
+		echo $(1) >> $(BUMP_CASES_DIR)/unexpected; \
+	fi
+endef
+
+bump-check-cases:
+	rm -rf $(BUMP_CASES_DIR) && mkdir -p $(BUMP_CASES_DIR)
+	python3 $(BUMP_CASES)/make_cases.py --out $(BUMP_CASES_DIR)/generated > /dev/null
+	diff -r -q -x make_cases.py -x __pycache__ $(BUMP_CASES) $(BUMP_CASES_DIR)/generated
+	$(call bump_case,good,good,good,good,PASS)
+	$(call bump_case,pitch_x,pitch_x,good,pitch_x,FAIL in 1 of 9 checks: bump pitch)
+	$(call bump_case,pitch_y,pitch_y,good,pitch_y,FAIL in 1 of 9 checks: bump pitch)
+	$(call bump_case,stacked_bump,stacked_bump,good,stacked_bump,FAIL in 1 of 9 checks: bump pitch)
+	$(call bump_case,pads_east,pads_east,good,pads_east,FAIL in 1 of 9 checks: pads on the die)
+	$(call bump_case,die_short,good,die_short,good,FAIL in 1 of 9 checks: pads on the die)
+	$(call bump_case,channel_decoder,channel_decoder,good,channel_decoder,FAIL in 1 of 9 checks: decoder bumps over partitions)
+	$(call bump_case,north_decoder,north_decoder,good,north_decoder,FAIL in 1 of 9 checks: decoder bumps over partitions)
+	$(call bump_case,engine_shifted,good,engine_shifted,good,FAIL in 1 of 9 checks: decoder bumps over partitions)
+	$(call bump_case,always_on_over_engine,always_on_over_engine,good,always_on_over_engine,FAIL in 1 of 9 checks: always-on bumps off partitions)
+	$(call bump_case,engine_no_decoder,engine_no_decoder,good,engine_no_decoder,FAIL in 1 of 9 checks: every partition fed)
+	$(call bump_case,engine_no_ground,engine_no_ground,good,engine_no_ground,FAIL in 1 of 9 checks: every partition fed)
+	$(call bump_case,west_no_ground,west_no_ground,good,west_no_ground,FAIL in 1 of 9 checks: side regions fed)
+	$(call bump_case,ground_heavy,ground_heavy,good,ground_heavy,FAIL in 1 of 9 checks: power and ground counts)
+	$(call bump_case,duplicate_name,duplicate_name,good,duplicate_name,FAIL in 1 of 9 checks: bump names and nets)
+	$(call bump_case,unknown_net,unknown_net,good,unknown_net,FAIL in 2 of 9 checks: bump names and nets; power and ground counts)
+	$(call bump_case,sources_missing_bump,good,good,sources_missing_bump,FAIL in 1 of 9 checks: power sources match the map)
+	$(call bump_case,sources_stray_point,good,good,sources_stray_point,FAIL in 1 of 9 checks: power sources match the map)
+	$(call bump_case,sources_missing_net,good,good,sources_missing_net,FAIL in 1 of 9 checks: power sources match the map)
+	$(call bump_case,sources_unparsed,good,good,sources_unparsed,cannot read power sources .*)
+	$(call bump_case,sources_missing_file,good,good,no_such_file,missing power sources .*)
+	$(call bump_case,map_unparsed,map_unparsed,good,good,unparsed bump entry .*)
+	@if [ -f $(BUMP_CASES_DIR)/unexpected ]; then \
+		echo "bump-check-cases: $$(wc -l < $(BUMP_CASES_DIR)/unexpected) case(s) did not end as expected"; exit 1; fi
+	@echo "bump-check-cases: every case ended as expected"
+
 # Continuous integration: model, function sign-off, partition flow, early sign-off
 CI_DIR = build/ci
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow engine-check floorplan-check-cases checks-engine checks-bad-cases ci-early
+ci: ci-model ci-function ci-flow engine-check floorplan-check-cases bump-check-cases checks-engine checks-bad-cases ci-early
 	@echo "ci: every step passed"
 
 ci-model:

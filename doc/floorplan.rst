@@ -261,8 +261,11 @@ Bumps
 The bump map is ``flow/outrigger/bumps.tcl``: 40 bumps in 10 rows and 4
 columns at 50 um pitch. Along every row and column the power bumps alternate
 with ``VSS``. The west and east columns carry ``VDD`` and the two columns over
-the partitions carry ``VDD_DEC``. The bump of a partition column in the
-northmost row lies over the north region, and it still carries ``VDD_DEC``.
+the partitions carry ``VDD_DEC``. Two rows lie over no partition: the row at
+115 um meets the partition column in the channel between ``u_engine0`` and
+``u_engine1``, and the row at 465 um lies over the north region. Their
+partition-column sites carry ``VSS``, and their outer columns ``VDD``, so
+that every ``VDD_DEC`` bump stands over a partition.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +312,10 @@ Running the flow
      - the floorplan check on ``placed.def``
    * - ``floorplan-check-cases``
      - the floorplan check on every case in ``tests/cases/floorplan_bad/``
+   * - ``bump-check``
+     - the bump check on ``pdn.def`` and ``power_sources.toml``
+   * - ``bump-check-cases``
+     - the bump check on every case in ``tests/cases/bumps_bad/``
    * - ``outrigger-picture``
      - ``placed.png``, a picture of the placed top drawn by OpenROAD
 
@@ -403,6 +410,66 @@ there: one good case of each level, and one case for each target that breaks
 it alone. ``make floorplan-check-cases`` runs them all and fails unless the
 good cases pass and every other case fails.
 
+Bump check
+----------
+
+``scripts/check_bumps.py`` holds the bump map to the supply plan. It reads
+the map from ``flow/outrigger/bumps.tcl``, the die and the partitions' places
+from the top's DEF, the partition's size from its LEF, the pad size
+``bump_pad`` from ``flow/outrigger/settings.tcl`` and the feed points that
+the grid stage wrote. You run it with ``make bump-check``, which takes
+``pdn.def`` and ``power_sources.toml`` from ``OUTRIGGER_DIR``. It prints a
+line for each check and exits with 1 when any of them fails.
+
+A bump lies over a partition when its centre is inside the partition's placed
+outline. The west region runs from the west edge of the die to the partition
+column, and the east region from the column to the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - bump names and nets
+     - a name is used twice, or a bump is on a net other than ``VDD``,
+       ``VDD_DEC`` and ``VSS``
+   * - bump pitch
+     - neighbouring columns or rows are not 50 um apart, or a site of the
+       grid holds no bump or more than one
+   * - pads on the die
+     - a pad reaches past an edge of the die
+   * - decoder bumps over partitions
+     - a ``VDD_DEC`` bump lies over no partition
+   * - always-on bumps off partitions
+     - a ``VDD`` bump lies over a partition
+   * - every partition fed
+     - a partition has no ``VDD_DEC`` or no ``VSS`` bump over it
+   * - side regions fed
+     - the west or the east region has no ``VDD`` or no ``VSS`` bump
+   * - power and ground counts
+     - the power bumps (``VDD`` and ``VDD_DEC``) and the ``VSS`` bumps differ
+       in number by more than the number of sites modulo 2
+   * - power sources match the map
+     - a net of the map has no feed points, a feed point lies under no pad of
+       its net at that bump's y, or a bump has no feed point
+
+The count rule follows from the alternation of power and ``VSS`` along every
+row and column, which splits a full grid evenly but for one odd site. A map
+that can't be read, a missing file and unreadable feed points also fail.
+
+The cases in ``tests/cases/bumps_bad/`` are written by ``make_cases.py``
+there, on the floorplan of the partition's abstract (102.71 x 102.87 um). The
+good case is the flow's map, which keeps the alternation except in the two
+rows over no partition (y = 115 and 465 um), where the outer columns carry
+``VDD`` and the middle ones ``VSS``. Each bad case breaks a single check. The exception is
+``unknown_net``, whose bump is neither power nor ground and therefore also
+breaks the count. The cases ``channel_decoder`` and ``north_decoder`` put
+``VDD_DEC`` back at those two sites, and three cases stop
+before the checks (a bump entry without its y, unreadable feed points and a
+missing feed point file). ``make bump-check-cases`` writes the cases again
+and stops if they differ from the committed ones, then runs each case and
+fails unless its exit code and last line are the expected ones.
+
 Results
 -------
 
@@ -460,5 +527,9 @@ Open points
   480 um with the north region and channels that the floorplan needs.
 * No static IR drop was computed on this grid. The sign-off run reads it from
   the bump feed points.
+* The bump check failed on the map of the record *Top route 1*
+  (``build/topback/run1``), because ``B22`` at (120, 115) um and ``B91`` at
+  (70, 465) um carried ``VDD_DEC`` over no partition. The map now carries
+  ``VSS`` at both sites and ``VDD`` at ``B23`` and ``B90``.
 * The via cut pitch between M7 and M8 is the grid generator's default and
   was not checked against the rules.
