@@ -4,7 +4,7 @@ ENGINE_FINAL = $(ENGINE_DIR)/final
 BACKEND_COMMON = $(LAYOUT_COMMON) flow/ldpc_engine/scenes.tcl
 PYTHON_EXE ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
-ENGINE_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeregfile_128x64.lef
+ENGINE_GDS_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeregfile_128x64.lef
 ENGINE_CELL_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: cts-engine groute-engine route-engine gds-engine final-views-engine
@@ -35,7 +35,7 @@ $(ENGINE_DIR)/gds.inputs: $(ENGINE_DIR)/route.odb flow/common/gds_merge.py flow/
 $(ENGINE_FINAL)/ldpc_engine.gds: $(ENGINE_DIR)/gds.inputs
 	@echo "gds: merging $(ENGINE_FINAL)/ldpc_engine.def"
 	$(PIN_CPUS) $(PYTHON_EXE) flow/common/gds_merge.py --def $(ENGINE_FINAL)/ldpc_engine.def \
-	    --tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ENGINE_LEF)) $(addprefix --gds ,$(ENGINE_CELL_GDS)) \
+	    --tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ENGINE_GDS_LEF)) $(addprefix --gds ,$(ENGINE_CELL_GDS)) \
 	    --allow-empty 'fakeregfile.*' --top ldpc_engine --out $(ENGINE_FINAL)/ldpc_engine.partial.gds > $(ENGINE_DIR)/gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/gds.log; exit 1; }
 	mv $(ENGINE_FINAL)/ldpc_engine.partial.gds $@
 	$(PIN_CPUS) $(PYTHON_EXE) flow/ldpc_engine/picture.py --gds $@ --lyp $(ASAP7)/KLayout/asap7.lyp --out $(ENGINE_FINAL)/ldpc_engine.png >> $(ENGINE_DIR)/gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/gds.log; exit 1; }
