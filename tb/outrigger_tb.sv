@@ -57,8 +57,8 @@ module outrigger_tb;
   logic trst_n = 1'b0;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [64:0] scan_in = '0;
-  wire [64:0] scan_out;
+  logic [68:0] scan_in = '0;
+  wire [68:0] scan_out;
 
   outrigger dut (
     .clk(clk),

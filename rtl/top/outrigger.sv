@@ -1,6 +1,8 @@
 // Outrigger-LDPC top
 
-module outrigger (
+module outrigger #(
+  parameter int TOP_CHAINS = 20
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -29,8 +31,8 @@ module outrigger (
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [64:0]  scan_in,
-  output logic [64:0]  scan_out
+  input  logic [TOP_CHAINS+48:0] scan_in,
+  output logic [TOP_CHAINS+48:0] scan_out
 );
 
   // Reset
@@ -326,8 +328,8 @@ module outrigger (
     .bist_rdata    (eg_bist_rdata)
   );
 
-  // Top chains are stitched after placement
-  assign scan_out[16:0] = 17'd0;
+  // Top chains and the TAP chain are stitched after placement
+  assign scan_out[TOP_CHAINS:0] = '0;
 
   // Engine 0
   logic        e0_ld_req;
@@ -381,7 +383,7 @@ module outrigger (
     .bist_log       (e0_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[17 +: 12]),
+    .scan_in        (scan_in[TOP_CHAINS + 1 +: 12]),
     .scan_out       (e0_scan_out)
   );
 
@@ -397,7 +399,7 @@ module outrigger (
   iso_clamp #(.WIDTH(12)) u_scan_clamp0 (
     .data_in  (e0_scan_out),
     .isolate  (scan_isolate),
-    .data_out (scan_out[17 +: 12])
+    .data_out (scan_out[TOP_CHAINS + 1 +: 12])
   );
 
   engine_edge u_edge0 (
@@ -469,7 +471,7 @@ module outrigger (
     .bist_log       (e1_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[29 +: 12]),
+    .scan_in        (scan_in[TOP_CHAINS + 1 + 12 +: 12]),
     .scan_out       (e1_scan_out)
   );
 
@@ -485,7 +487,7 @@ module outrigger (
   iso_clamp #(.WIDTH(12)) u_scan_clamp1 (
     .data_in  (e1_scan_out),
     .isolate  (scan_isolate),
-    .data_out (scan_out[29 +: 12])
+    .data_out (scan_out[TOP_CHAINS + 1 + 12 +: 12])
   );
 
   engine_edge u_edge1 (
@@ -557,7 +559,7 @@ module outrigger (
     .bist_log       (e2_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[41 +: 12]),
+    .scan_in        (scan_in[TOP_CHAINS + 1 + 24 +: 12]),
     .scan_out       (e2_scan_out)
   );
 
@@ -573,7 +575,7 @@ module outrigger (
   iso_clamp #(.WIDTH(12)) u_scan_clamp2 (
     .data_in  (e2_scan_out),
     .isolate  (scan_isolate),
-    .data_out (scan_out[41 +: 12])
+    .data_out (scan_out[TOP_CHAINS + 1 + 24 +: 12])
   );
 
   engine_edge u_edge2 (
@@ -645,7 +647,7 @@ module outrigger (
     .bist_log       (e3_bist_log),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (scan_in[53 +: 12]),
+    .scan_in        (scan_in[TOP_CHAINS + 1 + 36 +: 12]),
     .scan_out       (e3_scan_out)
   );
 
@@ -661,7 +663,7 @@ module outrigger (
   iso_clamp #(.WIDTH(12)) u_scan_clamp3 (
     .data_in  (e3_scan_out),
     .isolate  (scan_isolate),
-    .data_out (scan_out[53 +: 12])
+    .data_out (scan_out[TOP_CHAINS + 1 + 36 +: 12])
   );
 
   engine_edge u_edge3 (
