@@ -24,7 +24,7 @@ TARGETS = {
             (r"s_axis_", "W"), (r"m_axis_", "E"), (r"(tck|tms|tdi|tdo|trst_n)$", "N"),
             (r"pmc_", "N"), (r"clk$", "N"), (r"scan_out\[", "N"), (r"scan_(in\[|en$|mode$)", "S"),
         ],
-        "chains": {"clk": 16, "tck": 1},
+        "chains": {"clk": 20, "tck": 1},
         "passed_chains": 48,
         "max_chain": 400,
         "row_halo": 1.08,

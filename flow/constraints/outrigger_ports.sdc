@@ -1,10 +1,10 @@
 # Top port loads and budgets
 
 set async_inputs [get_ports {rst_n trst_n pmc_down_req pmc_rail_ok}]
-set tck_inputs [get_ports {tms tdi scan_in[16]}]
-set tck_outputs [get_ports {tdo scan_out[16]}]
-set scan_inputs [get_ports -filter "name =~ scan_in* && name != scan_in\[16\]"]
-set scan_outputs [get_ports -filter "name =~ scan_out* && name != scan_out\[16\]"]
+set tck_inputs [get_ports {tms tdi scan_in[20]}]
+set tck_outputs [get_ports {tdo scan_out[20]}]
+set scan_inputs [get_ports -filter "name =~ scan_in* && name != scan_in\[20\]"]
+set scan_outputs [get_ports -filter "name =~ scan_out* && name != scan_out\[20\]"]
 set clk_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
 set clk_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tuser* m_axis_tlast pmc_down_ack pmc_idle}]
 

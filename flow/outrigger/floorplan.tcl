@@ -247,8 +247,8 @@ set scan_in_top {}
 set scan_out_top {}
 set scan_in_engine {}
 set scan_out_engine {}
-for {set bit 0} {$bit < 65} {incr bit} {
-    if {$bit < 17} {
+for {set bit 0} {$bit < 69} {incr bit} {
+    if {$bit < 21} {
         lappend scan_in_top "scan_in\[$bit\]"
         lappend scan_out_top "scan_out\[$bit\]"
     } else {

@@ -1,8 +1,8 @@
 # Top scan chains
 
-set chain_count 16
+set chain_count 20
 set chain_limit 400
-set tap_chain 16
+set tap_chain 20
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

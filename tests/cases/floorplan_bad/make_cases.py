@@ -101,19 +101,19 @@ def top(mutation=None):
     design.pin("scan_mode", "INPUT", 3.0, 0.0, "M5")
     clk_pins = []
     tck_pins = []
-    for bit in range(65):
+    for bit in range(69):
         design.pin(f"scan_in[{bit}]", "INPUT", 4.0 + bit * 2.0, 0.0, "M5")
         design.pin(f"scan_out[{bit}]", "OUTPUT", 4.0 + bit * 2.0, height, "M5")
-    for bit in range(17):
+    for bit in range(21):
         if mutation == "unstitched" and bit == 3:
             continue
-        design.chain(f"scan_in[{bit}]", f"scan_out[{bit}]", tck_pins if bit == 16 else clk_pins, 3)
+        design.chain(f"scan_in[{bit}]", f"scan_out[{bit}]", tck_pins if bit == 20 else clk_pins, 3)
     if mutation == "chain_clocks":
         moved = ("chain_0_1", "CLK")
         clk_pins.remove(moved)
         tck_pins.append(moved)
-    for bit in range(17, 65):
-        engine, chain = divmod(bit - 17, 12)
+    for bit in range(21, 69):
+        engine, chain = divmod(bit - 21, 12)
         clamp = f"u_clamp_{bit}"
         design.component(clamp, CLAMP, *design.place_flop())
         design.net(f"n_si_{bit}", [("PIN", f"scan_in[{bit}]"), (f"u_engine{engine}", f"scan_in[{chain}]")])
