@@ -51,8 +51,8 @@ only, so their cell delays are derated by 10% instead. Figures that rest on
 these macro views are estimates.
 
 The partition has one clock and no exception. The top has two asynchronous
-clocks, and its only exceptions are the bounds of `Crossings and asynchronous
-inputs`_.
+clocks. Its exceptions are the bounds of `Crossings and asynchronous
+inputs`_ and the two multicycle paths of `Multicycle paths`_.
 
 Partition port budgets
 ----------------------
@@ -148,11 +148,11 @@ Top port budgets
      - ``clk``
      - output 420 ps max, 0 min
      - as ``func``
-   * - ``scan_in``, ``scan_out`` but bit 16
+   * - ``scan_in``, ``scan_out`` but bit 20
      - ``clk``
      - 330 ps in, 420 ps out
      - 2,000 ps in and out
-   * - ``tms``, ``tdi``, ``tdo``, ``scan_in[16]``, ``scan_out[16]``
+   * - ``tms``, ``tdi``, ``tdo``, ``scan_in[20]``, ``scan_out[20]``
      - ``tck``
      - 4,000 ps in and out (20% of the period)
      - 2,000 ps in and out
@@ -237,6 +237,34 @@ bounded to 500 ps and have no hold check. They carry an input delay of 0 on
 
 Inside the partition ``rst_n`` is synchronous to ``clk`` (it comes from a
 ``power_seq`` register) and is budgeted like every other hop.
+
+Multicycle paths
+----------------
+
+Two groups of top paths on ``clk`` get more than one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - modes
+     - setup, hold
+     - reason and proof
+   * - from the ``clk`` scan inputs and to the ``clk`` scan outputs
+     - ``func``, ``engines_off``, ``mbist``
+     - 2, 1
+     - with ``scan_en`` held at 0 a scan input reaches only the scan inputs of
+       flops, which are then unread, and a scan output carries no function.
+       The equivalence proof of each level holds ``scan_en`` at 0 and takes
+       the scan outputs off. A false path would leave the partitions' scan
+       inputs unconstrained. In ``scan_shift`` the ports keep their budgets.
+   * - into ``u_top_mbist.record_pick`` (the BIST record selection)
+     - every mode
+     - 4, 3
+     - the selection and its sources are static from the third cycle of a
+       read, and the record is taken in the eleventh. The RTL assertion
+       ``a_record_stable`` checks that the selection does not change from the
+       third to the eleventh cycle.
 
 Timing views
 ------------

@@ -347,15 +347,15 @@ Scan chains
 Every flop of the top is swapped for its scan twin (``SDFH`` or ``SDFL`` of
 the same drive and threshold) right after the floorplan, keeping its name,
 nets, place and region. After the first global placement the flops on
-``clk`` are cut by x into 16 strips of equal count, one chain each, and each
+``clk`` are cut by x into 20 strips of equal count, one chain each, and each
 strip is ordered from south to north, turning every 2.7 um. Each chain then
 starts by its ``scan_in`` pin on the south edge and ends in the north by the
 ``scan_out`` pins. A synchronizer's first stage is never the last flop of a
 chain, because its output must feed only the second stage. The TAP's flops on
-``tck`` form the chain from ``scan_in[16]`` to ``scan_out[16]``, ordered the
+``tck`` form the chain from ``scan_in[20]`` to ``scan_out[20]``, ordered the
 same way, with the falling-edge ``tdo`` flop last. The partition chains pass
-through the top by the RTL, from ``scan_in[17 + 12e + c]`` to the partition
-and through its scan clamp to ``scan_out[17 + 12e + c]``.
+through the top by the RTL, from ``scan_in[21 + 12e + c]`` to the partition
+and through its scan clamp to ``scan_out[21 + 12e + c]``.
 
 The order is written to ``scan_chains.txt``, one flop a line after its chain
 number (the ``scan_in`` bit), in shift order. This is the list that the scan

@@ -94,7 +94,7 @@ the partition column (``VDD_DEC`` and ``VSS``) and one over the east region
 Test
 ----
 
-The block has full scan with 65 chains (16 top chains on ``clk``, one TAP
+The block has full scan with 69 chains (20 top chains on ``clk``, one TAP
 chain on ``tck``, 48 partition chains) and a JTAG TAP whose instructions are
 in :doc:`interface`. For a scan test hold ``scan_mode`` at 1 for the whole
 test and ``scan_en`` at 1 while shifting; the clamps are then transparent and

@@ -115,9 +115,9 @@ Top ports
      - scan test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 65 each
+     - 69 each
      - clk, tck
-     - bits 15:0 top chains on ``clk``; bit 16 the TAP chain on ``tck``; bits 17 + 12e to 28 + 12e the
+     - bits 19:0 top chains on ``clk``; bit 20 the TAP chain on ``tck``; bits 21 + 12e to 32 + 12e the
        chains of engine e
 
 Ingress packets

@@ -229,7 +229,11 @@ The data FIFO is four single-port ``fakeram_256x128`` macros behind
 ``sram_1p_256x128`` wrappers, forming 256 entries of 512 bits. An entry holds
 the hard and flag halves of two consecutive beats. The macros are written
 only in even cycles and read only in odd cycles of a free-running parity
-bit, so one single port serves line rate in both directions. A packet always
+bit, so one single port serves line rate in both directions. The two beats of an
+entry are written together. When a packet starts so that an entry is
+complete in a read cycle, the entry waits one cycle in a pending register and
+every later entry of the packet is written a cycle late, so no beat is
+refused for the phase. A packet always
 ends on a whole entry, so a packet with an odd number of beats is padded at
 TLAST, which costs one cycle of back-pressure for each one-beat configuration
 packet. The data FIFO holds eight codewords when no configuration packet is
@@ -260,6 +264,13 @@ entries are streamed to that engine as they arrive in the FIFO. The
 configuration path from the FIFO head to the partition edge has no more
 register stages than the load path, so every codeword decodes with the
 configuration that preceded it in the stream.
+
+The first entry of the head packet is read ahead into a 512-bit entry
+register beside the macros, and every load beat and configuration word is
+sent from that register, so that no macro output drives a path across the
+die. A configuration packet is applied from the register two cycles after its
+read. A codeword can be assigned in the cycle after its first entry is read,
+and the first beat leaves in the cycle after the assignment.
 
 The dispatch latency is fixed. When the head codeword's first entry is in the
 FIFO, the first load beat reaches the partition port three cycles after the
@@ -443,11 +454,11 @@ Scan
 ~~~~
 
 Every flop is a scan flop. Each partition has 12 chains on ``clk``. The top
-has 16 chains on ``clk``, one chain of the TAP's flops on ``tck``, and passes
-the 48 partition chains through, so the top's ``scan_in`` and ``scan_out``
-are 65 bits wide. The counts come from the first synthesis with about 15% of
-room: the partition has 4,216 flops (351 a chain) and the top about 5,420 on
-``clk`` (339 a chain). No chain holds more than 400 flops or crosses a clock. The
+has 20 chains on ``clk`` (the parameter ``TOP_CHAINS``), one chain of the TAP's
+flops on ``tck``, and passes the 48 partition chains through, so the top's
+``scan_in`` and ``scan_out`` are 69 bits wide. The counts come from synthesis
+with about 15% of room: the partition has 4,216 flops (351 a chain) and the
+top 6,662 on ``clk`` (333 a chain). No chain holds more than 400 flops or crosses a clock. The
 chains are stitched by location after the first global placement, and the
 RTL ties the scan outputs low. Clock gates take ``scan_en`` on their test
 enable.
@@ -508,7 +519,7 @@ contention. With ``LANES`` = 128 it divides as follows.
    * - step
      - cycles
    * - last input beat at the port to the last load column in C0
-     - at most 7
+     - at most 8
    * - decode, column 0 of iteration 1 to column 63 of iteration k in C0
      - 64k
    * - last update and zero check
@@ -516,7 +527,7 @@ contention. With ``LANES`` = 128 it divides as follows.
    * - unload request and grant, first read, return to ``m_axis``
      - at most 8
    * - total overhead
-     - at most 19 of 20
+     - at most 20 of 20
 
 At the limit the unload request is raised ahead, so the overhead there is
 about 12 cycles.

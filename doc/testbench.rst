@@ -442,7 +442,8 @@ differs.
      - reported only
    * - ``latency_overhead_cycles``
      - ``test=latency``
-     - 18 (12 well-formed codewords)
+     - 20 (12 well-formed codewords); 18 before the entry register and the
+       pending entry of the ingress
      - at most 20
    * - ``codeword_interval_limit10_cycles``
      - ``test=limit``
