@@ -106,6 +106,21 @@ module axis_ingress (
       in_valid <= accept | in_hold;
   end
 
+  // Classify the beat as it is taken, so that the write selects come from registers
+  logic in_first;
+  logic in_keep;
+  logic in_pair;
+  logic in_pad;
+  logic in_complete;
+  logic in_frame_err;
+  logic port_keep;
+  logic take_beat;
+  logic [4:0] fill_count;
+  logic [4:0] fill_count_next;
+  logic pending;
+
+  assign port_keep = beat_config ? port_first : ~port_index[6];
+
   always_ff @(posedge clk) begin
     if (!in_hold) begin
       in_data <= s_axis_tdata;
@@ -113,27 +128,15 @@ module axis_ingress (
       in_last <= s_axis_tlast;
       in_index <= port_index;
       in_config <= beat_config;
+      in_first <= port_first;
+      in_keep <= port_keep;
+      in_pair <= port_keep & port_index[0];
+      in_pad <= port_keep & ~port_index[0] & (beat_config | s_axis_tlast);
+      in_complete <= beat_config ? port_first : port_keep & (s_axis_tlast | (port_index == 7'd63));
+      in_frame_err <= ~beat_config & ~(s_axis_tlast & (port_index == 7'd63));
     end
   end
 
-  // Classify the beat in the input register
-  logic in_first;
-  logic in_keep;
-  logic in_pair;
-  logic in_pad;
-  logic in_complete;
-  logic in_frame_err;
-  logic take_beat;
-  logic [4:0] fill_count;
-  logic [4:0] fill_count_next;
-  logic pending;
-
-  assign in_first = (in_index == 7'd0);
-  assign in_keep = in_config ? in_first : ~in_index[6];
-  assign in_pair = in_keep & in_index[0];
-  assign in_pad = in_keep & ~in_index[0] & (in_config | in_last);
-  assign in_complete = in_config ? in_first : in_keep & (in_last | (in_index == 7'd63));
-  assign in_frame_err = ~in_config & ~(in_last & (in_index == 7'd63));
   assign in_hold = in_valid & (fill_count != 5'd0);
   assign take_beat = in_valid & ~in_hold;
 
