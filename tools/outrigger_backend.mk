@@ -48,3 +48,17 @@ outrigger-groute: $(OUTRIGGER_DIR)/groute.odb
 outrigger-route: $(OUTRIGGER_DIR)/route.odb
 outrigger-final: $(OUTRIGGER_FINAL)/outrigger.def
 outrigger-gds: $(OUTRIGGER_FINAL)/outrigger.gds
+
+# Abstract, timing model and parasitics of each corner, each in a session of its own
+$(OUTRIGGER_FINAL)/views.done: $(OUTRIGGER_FINAL)/outrigger.def flow/outrigger/views.tcl flow/constraints/outrigger_views.sdc \
+		$(TOP_BACKEND_COMMON) $(ENGINE_VIEWS)/ldpc_engine_TT.lib
+	@for corner in SS TT FF; do \
+		echo "layout: outrigger views $$corner"; \
+		$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) VIEW_CORNER=$$corner $(LAYOUT) flow/outrigger/views.tcl \
+			> $(OUTRIGGER_DIR)/views_$$corner.log 2>&1 || { tail -20 $(OUTRIGGER_DIR)/views_$$corner.log; exit 1; }; \
+		grep -E "^(CHECK|views:)" $(OUTRIGGER_DIR)/views_$$corner.log; \
+	done
+	touch $@
+
+.PHONY: outrigger-views
+outrigger-views: $(OUTRIGGER_FINAL)/views.done
