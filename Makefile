@@ -163,3 +163,54 @@ ci-early: place-engine views-engine outrigger-synth
 	cp $(ENGINE_DIR)/ldpc_engine_typical.lib $(CI_DIR)/engine-views/ldpc_engine_TT.lib
 	cp $(ENGINE_DIR)/ldpc_engine_fast.lib $(CI_DIR)/engine-views/ldpc_engine_FF.lib
 	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES) -D engine_views=$(CI_DIR)/engine-views --early $(OUTRIGGER_DIR)/synth/outrigger.v --out $(CI_DIR)/early-outrigger
+
+# Full build of both levels to GDS, hand-off views and sign-off
+TOP_DIR = build/outrigger
+ENGINE_VIEWS_DIR = $(ENGINE_DIR)/final
+TOP_FINAL = $(TOP_DIR)/final
+TOP_VARS = OUTRIGGER_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) \
+	ENGINE_LEF=$(ENGINE_VIEWS_DIR)/ldpc_engine.lef ENGINE_LIB=$(ENGINE_VIEWS_DIR)/ldpc_engine_SS.lib
+FINAL_CHECK_VARS = ENGINE_NETLIST=$(ENGINE_VIEWS_DIR)/ldpc_engine.v ENGINE_LAYOUT=$(ENGINE_VIEWS_DIR)/ldpc_engine.def \
+	OUTRIGGER_NETLIST=$(TOP_FINAL)/outrigger.v OUTRIGGER_LAYOUT=$(TOP_FINAL)/outrigger.def OUTRIGGER_DIR=$(TOP_DIR) \
+	ENGINE_LEF=$(ENGINE_VIEWS_DIR)/ldpc_engine.lef
+HANDOFF_DIR = build/handoff
+SIGNOFF_LOGS = build/signoff-logs
+
+.PHONY: engine-final top-final handoff signoff signoff-scripts
+
+engine-final: gds-engine final-views-engine
+
+top-final: engine-final
+	$(MAKE) $(TOP_VARS) outrigger-gds outrigger-views
+
+# Collect the views that chip integration takes
+handoff: top-final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/outrigger $(HANDOFF_DIR)/ldpc_engine
+	cp $(TOP_FINAL)/outrigger.gds $(TOP_FINAL)/outrigger.lef $(TOP_FINAL)/outrigger.v $(HANDOFF_DIR)/outrigger/
+	cp $(foreach corner,SS TT FF,$(TOP_FINAL)/outrigger_$(corner).lib $(TOP_FINAL)/outrigger_$(corner).spef) $(HANDOFF_DIR)/outrigger/
+	cp flow/constraints/outrigger_*.sdc upf/outrigger.upf $(HANDOFF_DIR)/outrigger/
+	cp $(ENGINE_VIEWS_DIR)/ldpc_engine.gds $(ENGINE_VIEWS_DIR)/ldpc_engine.lef $(ENGINE_VIEWS_DIR)/ldpc_engine.v $(HANDOFF_DIR)/ldpc_engine/
+	cp $(foreach corner,SS TT FF,$(ENGINE_VIEWS_DIR)/ldpc_engine_$(corner).lib $(ENGINE_VIEWS_DIR)/ldpc_engine_$(corner).spef) $(HANDOFF_DIR)/ldpc_engine/
+	cp flow/constraints/ldpc_engine_*.sdc $(HANDOFF_DIR)/ldpc_engine/
+	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
+
+# Run the project's own checks on the final layouts, every one, and fail at the end if any failed
+SIGNOFF_SCRIPTS = engine-check outrigger-check scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top vt-share-engine vt-share-top bump-check flat-timing
+signoff-scripts:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+		echo "signoff: $$check"; \
+		if $(MAKE) --no-print-directory $(FINAL_CHECK_VARS) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+			echo "signoff: $$check passed"; \
+		else \
+			echo "signoff: $$check FAILED (log $(SIGNOFF_LOGS)/$$check.log)"; echo $$check >> $(SIGNOFF_LOGS)/failed; \
+		fi; \
+	done; \
+	if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff: $$(wc -l < $(SIGNOFF_LOGS)/failed) project check(s) failed"; exit 1; fi; \
+	echo "signoff: every project check passed"
+
+# Rebuild both levels from the checkout, sign each off whole, then run the project's checks
+signoff: handoff
+	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES)
+	$(MAKE) signoff-scripts
