@@ -186,15 +186,6 @@ foreach inst $engines {
     incr index
 }
 
-# Keep the entry register between the ingress macros and the load registers.
-# It feeds all four partitions, and left free it spread into the channels and
-# crowded their west mouths at global routing.
-set entry_cells [get_cells -quiet u_dispatch.entry_head*]
-set entry_x0 [expr {$ingress_x + [$ingress_master getWidth] / double($dbu) + $pin_gap}]
-set entry_x1 [expr {$engine_x0 - 2 * $pin_gap - $load_width}]
-set found [guide entry $entry_cells [list $entry_x0 $ingress_y $entry_x1 [expr {$ingress_y + $ingress_column_height}]]]
-check_report "entry register found" [expr {$found != 512}] "$found flops"
-
 # Keep the test and power control north, found by instance name, but leave each
 # memory's BIST log free to sit by its macro, because it compares the macro's whole
 # word, and leave the per-engine registers in the regions beside their partitions.
