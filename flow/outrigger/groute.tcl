@@ -76,7 +76,14 @@ file delete $congestion
 set failed [catch {global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose} message]
 set overflow [congested_gcells $congestion]
 puts "timing: groute repaired routes, $overflow congested gcells"
-check_report "global routing without overflow" [expr {$failed || $overflow > 0}] "$overflow congested gcells, see $congestion: $message"
+
+# A trial run may take a few congested gcells on to the detailed router, to
+# learn whether it closes them; by default none is allowed
+set allowed 0
+if {[info exists ::env(GROUTE_CONGESTION_ALLOWED)]} { set allowed $::env(GROUTE_CONGESTION_ALLOWED) }
+set failed [expr {$failed && ![string match "*GRT-0116*" $message]}]
+check_report "global routing within $allowed congested gcells" [expr {$failed || $overflow > $allowed}] \
+    "$overflow congested gcells, see $congestion: $message"
 global_connect
 check_placement -verbose
 check_supplies
