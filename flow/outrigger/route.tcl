@@ -59,8 +59,10 @@ puts "route: router left $markers violations"
 # Mend the markers that the router leaves. Take the wires of the nets that
 # still hold one off and route those nets again, up to three times, because
 # the router keeps a stuck wire while it routes around it.
+set rounds 3
+if {[info exists ::env(ROUTE_MEND_ROUNDS)]} { set rounds $::env(ROUTE_MEND_ROUNDS) }
 set round 0
-while {$markers > 0 && $round < 3} {
+while {$markers > 0 && $round < $rounds} {
     incr round
     set handle [open $violations]
     set names [lsort -unique [regexp -all -inline {net:(\S+)} [read $handle]]]
