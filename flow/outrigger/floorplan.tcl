@@ -58,16 +58,20 @@ set engine_master [[lindex $engines 0] getMaster]
 set engine_width [expr {[$engine_master getWidth] / double($dbu)}]
 set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
 
-# Give the channels what the north region leaves, up to their limit
-set spare [expr {($core_y1 - $core_y0 - $south_height - 4 * $engine_height - $min_north_height) / 3}]
-set channel [snap_down [expr {min($max_channel, $spare)}] $row_height]
-check_report [format "partition column fits (channels %.2f um)" $channel] \
-    [expr {$channel < $min_channel}] "channels under $min_channel um"
+# Stack the partitions at a pitch of whole macro steps, up to the channel
+# limit. The step is a multiple of the row height and of the M4 track pitch,
+# so every partition's M4 pins stay on the top's tracks; with a pitch off that
+# grid the router found no access to 1,560 pins of three partitions.
+set engine_pitch [snap_down [expr {$engine_height + $max_channel}] $macro_y_pitch]
+set channel [expr {$engine_pitch - $engine_height}]
+set north_height [expr {$core_y1 - $core_y0 - $south_height - 3 * $engine_pitch - $engine_height}]
+check_report [format "partition column fits (channels %.2f um, north region %.2f um)" $channel $north_height] \
+    [expr {$channel < $min_channel || $north_height < $min_north_height}] \
+    "channels under $min_channel um or north region under $min_north_height um"
 check_stop
 
 set engine_x0 [snap [expr {($die_width - $engine_width) / 2}] $macro_x_pitch]
 set engine_x1 [expr {$engine_x0 + $engine_width}]
-set engine_pitch [expr {$engine_height + $channel}]
 set stack_height [expr {4 * $engine_height + 3 * $channel}]
 set engine_y0 {}
 foreach inst $engines {

@@ -16,7 +16,7 @@ set row_min_width 14.0
 set max_channel 12.0
 set min_channel 8.64
 set south_height 5.4
-set min_north_height 30.0
+set min_north_height 25.0
 
 # Floorplan: macro columns, snapped so that macro pins stay on M4 and M5 tracks
 set macro_x_pitch 0.432
