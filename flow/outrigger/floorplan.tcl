@@ -193,8 +193,9 @@ foreach inst $engines {
 # Keep the test and power control north, found by instance name, but leave each
 # memory's BIST log free to sit by its macro, because it compares the macro's whole
 # word, and leave the per-engine registers in the regions beside their partitions.
-# The BIST record's selection register is left free too, so that it can stand
-# between the logs and the record.
+# The BIST record's selection stays north. Left free, it stood between the
+# logs of both sides, and the 548 bits of the ingress logs crowded the west
+# mouth of the middle channel.
 set north_cells {}
 foreach unit $north_units {
     set cells [get_cells -quiet -hierarchical $unit/*]
