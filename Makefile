@@ -11,6 +11,7 @@ include tools/tools.mk
 -include tools/backend.mk
 -include tools/checks.mk
 -include tools/outrigger_backend.mk
+-include tools/flat.mk
 
 .DELETE_ON_ERROR:
 

@@ -1,10 +1,11 @@
 Netlist checks
 ==============
 
-Three checks of the project's own cover what the sign-off command does not
+Four checks of the project's own cover what the sign-off command does not
 judge: a scan shift through every chain of a stitched netlist, a four-state
-simulation in which no control output may stay unknown after reset, and the
-SLVT share of the cells. The two simulations run in the project's four-state
+simulation in which no control output may stay unknown after reset, the
+SLVT share of the cells, and flat timing of the top with its partitions
+(see `Flat timing`_). The two simulations run in the project's four-state
 simulator with the kit's cell models and no timing. The kit ships Verilog
 models of its RVT cells only, so the scripts copy them under the LVT and SLVT
 names into the run's build folder, since the function of a cell is the same
@@ -174,6 +175,176 @@ them, the specification's target. Tap, filler and decap cells, which have no
 function, and macros are left out of the count and reported apart. A DEF
 whose component count differs from its header, or a netlist statement that
 the script cannot read, fails the check.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the routed top and the routed partition as
+one design. The top's netlist is linked with the partition's netlist in each
+``u_engine`` instance, the top's SPEF is read for the top's nets, and the
+partition's SPEF is read into each instance with ``read_spef -path``.
+Sign-off times each level on its own, with the partition's Liberty model at
+the top, so only this run times a path across the partition boundary with
+the real cells and wires on both sides. Every mode of the top
+(``outrigger_func.sdc``, ``outrigger_engines_off.sdc``,
+``outrigger_scan_shift.sdc`` and ``outrigger_mbist.sdc``) is timed at SS and
+at FF, each mode and corner in a session of its own with one corner's
+Liberty loaded, as sign-off does. The constraints are read as after the
+clock tree, so clocks are propagated and port budgets count from the mean
+clock arrival, and every query in them must match something.
+
+Run the targets from the root of the checkout. They are kept in
+``tools/flat.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it times
+   * - ``flat-timing``
+     - the routed top (``outrigger.v``, ``outrigger_SS.spef``, ``outrigger_FF.spef`` in ``OUTRIGGER_FINAL``)
+       with the routed partition (``ldpc_engine.v``, ``ldpc_engine_SS.spef``, ``ldpc_engine_FF.spef`` in
+       ``ENGINE_VIEWS``) in its four copies
+   * - ``flat-timing-engine``
+     - the routed partition alone, in its ``func``, ``scan_shift`` and ``mbist`` modes
+   * - ``flat-timing-estimate``
+     - a placed top with estimated parasitics and the routed partition, for development only
+       (see `Estimated top`_)
+   * - ``flat-timing-cases``
+     - the script on its bad inputs (see `Flat timing cases`_)
+
+``OUTRIGGER_FINAL`` and ``ENGINE_VIEWS`` default to ``build/outrigger/final``
+and ``build/ldpc_engine/final``. Where a file is named otherwise, give it
+with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` (``FLAT_ENGINE_NETLIST`` and
+``FLAT_ENGINE_SPEF`` for the partition), writing ``{corner}`` in place of the
+corner, for example ``make flat-timing
+FLAT_TOP_SPEF='build/outrigger/final/top_{corner}.spef'``. ``FLAT_TOP_MODES``
+and ``FLAT_CORNERS`` narrow the run. ``CPUS`` pins the sessions, which run
+one at a time, and ``THREADS`` sets their threads.
+
+The script prints each step, then a table of the worst setup and hold slack
+and of the worst hold at registers and macros inside the partition, for each
+mode and corner. It ends with ``FLAT TIMING PASS`` or ``FLAT TIMING FAIL``
+and writes ``flat_timing.rst`` into ``build/flat/NAME/``, with the table, the
+worst ends, the failures and the reference pin of each clock's port budgets.
+Beside it, each mode and corner has a folder with the session log, the five
+worst paths of each group on each side, the constraints as read, and the
+reports of unannotated drivers and of ``check_setup``.
+
+The run fails, and exits with 1, on any of these:
+
+* a missing netlist, SPEF of a corner or SDC of a mode
+* a cell without a timing model (tap, filler and decap cells aside), or a
+  partition instance that is not linked to the partition's netlist
+* a SPEF whose ``*DESIGN`` is not the design that it is read for, a warning
+  while a SPEF is read, or a driver without parasitics
+* a constraint query that matches nothing, a mode without a clock, or any
+  finding of ``check_setup`` (unconstrained endpoints, ports without delays,
+  unclocked registers, loops)
+* a negative worst setup or hold slack in any mode at any corner
+* a report that the script cannot read, an end report and a worst slack
+  report that disagree, or a session that stops or exits non-zero
+
+Estimated top
+~~~~~~~~~~~~~
+
+Until the routed top exists, ``make flat-timing-estimate`` times a placed top
+(``FLAT_ESTIMATE_DEF``, by default ``build/outrigger/cts.def``) with the
+routed partition. A first session reads the DEF, estimates the top's
+parasitics from the placement with the platform's wire values and M5 for
+clock wires, as the top's clock tree stage does, and writes them with the
+top's netlist. Note that the Liberty files must be read before the wire
+values, because the values are taken in the libraries' units. The estimate
+leaves out nets driven by tie cells and nets without a load, so in this mode
+those drivers of the top are counted apart instead of failing the run. A
+partition's driver without parasitics still fails it. The verdict is at best
+``FLAT TIMING ESTIMATE``, never PASS, and the report marks its figures as an
+estimate. The estimate needs a session that reads DEF, so it cannot run in
+OpenSTA's ``sta``.
+
+What flat timing does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Port budgets count from the register nearest the mean clock arrival over
+  every register of the flat design, the partitions' included, while the
+  top's sign-off counts the top's own registers. The two means stay close
+  while the partitions are balanced to the top, but the reference register,
+  and with it the credit for a shared clock path, can differ.
+* The router's timer, which the make rules use, takes the clock arrival at
+  an output's reference pin from the other end of the derate window than
+  OpenSTA does: the late arrival for a hold check and the early one for
+  setup. Outputs with a reference pin then read about 25 ps lower at SS than
+  in sign-off. On ``scan_out[4]`` of the partition's route 2 layout B it gave
+  11.5 ps of hold against 36.5 ps in OpenSTA, and 41.5 ps of setup against
+  66.6 ps, while paths between registers agreed within 1 ps. Where a run
+  fails only at output ports, time that mode and corner again in OpenSTA with
+  ``FLAT_TIMER='sta -no_splash -exit'``. On the clock tree DEF of top
+  route 1 (layout C), ``func`` at SS took 247 s there against 11 s in the
+  router's timer. OpenROAD's own
+  ``openroad`` cannot run the script, because it links a netlist only with
+  LEF, and its hierarchical link loses the partition's copies
+  (``tools/README.rst``).
+* The top's ``mbist`` constraints select the BIST side of the top's macro
+  muxes only. The select registers inside the partitions are not constant
+  there, so the flat ``mbist`` run times both sides of the partitions' macro
+  muxes, which the partition's own ``mbist`` mode does not.
+* Slew, capacitance, fanout, pulse width and clock slew are left to the
+  sign-off of each level, and crosstalk is not timed.
+
+The partition's flow repairs hold to a margin of 6 ps for the difference
+between flat hold inside a block and hold in the block alone (Partition back
+end, Timing scenes). Compare the column of hold inside the partition with
+the partition's own run (``make flat-timing-engine``) to see that difference.
+
+Flat timing cases
+~~~~~~~~~~~~~~~~~
+
+``make flat-timing-cases`` runs the script on the routed partition alone, in
+``func`` at SS, once as it is and once for each bad input below.
+``tests/cases/flat_bad/make_cases.py`` writes a copy of the partition's SPEF
+without 40 of its nets into ``build/flat/cases/``. The target fails unless
+the good case passes and every bad one fails for its reason. It needs the
+routed partition, so it runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - expected failure
+   * - ``flat_good``
+     - none
+     - none, the case must pass
+   * - ``flat_wrong_design``
+     - ``wrong_design_SS.spef``, a SPEF of ``outrigger``, as the partition's
+     - the SPEF describes another design
+   * - ``flat_unannotated``
+     - the partition's SPEF without 40 nets
+     - 40 drivers without parasitics
+   * - ``flat_tight_clock``
+     - ``tight_clock/``, the functional mode at 780 ps
+     - negative setup slack
+   * - ``flat_hold_uncertainty``
+     - ``hold_uncertainty/``, 20 ps of hold uncertainty in place of 8
+     - negative hold slack
+   * - ``flat_no_output_delay``
+     - ``no_output_delay/``, with input budgets only
+     - ``check_setup`` finds outputs without a delay
+   * - ``flat_unmatched_query``
+     - ``unmatched_query/``, a false path from a port that does not exist
+     - a query that matches nothing
+   * - ``flat_missing_sdc``
+     - a mode without an SDC
+     - missing input
+   * - ``flat_missing_model``
+     - the fakeram Liberty only, so the partition's fakeregfile macros have no timing model
+     - cells without a timing model
+   * - ``flat_broken_netlist``
+     - ``broken_netlist.v``, cut off inside its port list
+     - the session stops
+
+No case feeds the script a report that it cannot read, because no input of
+the design changes the timer's report format.
 
 Bad inputs
 ----------
