@@ -135,15 +135,15 @@ detailed_placement
 estimate_parasitics -placement
 report_partition_balance delayed 30 0
 
-# Upsize the driver of each tree buffer whose input slew is over the
-# target at the slow corner, because the tree leaves a few long branches to
-# the strips north of the partitions on a small driver
+# Upsize the driver of each tree buffer or register whose clock slew is over
+# the target at the slow corner, because the tree leaves a few long branches
+# to the strips north of the partitions on a small driver
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for {set round 1} {$round <= 3} {incr round} {
     set upsized 0
     foreach item [concat [clock_network clk] [clock_network tck]] {
         lassign $item pin kind
-        if {$kind ne "buffer" || [get_property $pin direction] ne "input"} continue
+        if {$kind ni {buffer register} || [get_property $pin direction] ne "input"} continue
         if {[scene_pin_slew $pin func_SS] <= $clock_slew_target} continue
         set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {![llength $driver_pin]} continue
