@@ -215,6 +215,19 @@ foreach unit $north_units {
 guide north $north_cells [list $core_x0 [expr {$stack_y1 + $row_halo + $test_height}] $core_x1 $core_y1]
 check_stop
 
+# Keep the placer out of the channels above each BIST strip. Left open, they
+# drew the entry register and the ingress BIST logs in from the crowded west
+# column, and the wires back to it crowded the channels' west mouths (782
+# congested gcells in run 6). The blockages are soft, so that repair can
+# still buffer the nets that cross a channel.
+for {set index 0} {$index < 3} {incr index} {
+    set y0 [expr {[lindex $engine_y0 $index] + $engine_height + $row_halo + $test_height}]
+    set y1 [expr {[lindex $engine_y0 [expr {$index + 1}]] - $row_halo}]
+    set blockage [odb::dbBlockage_create $block {*}[box_dbu $engine_x0 $y0 $engine_x1 $y1]]
+    $blockage setSoft
+    puts [format "floorplan: channel %d kept free from %.2f to %.2f um" $index $y0 $y1]
+}
+
 # Place pins by interface, spread over each group's span
 proc bits {pattern} {
     lsort -dictionary [lmap port [get_ports -quiet $pattern] {get_name $port}]
