@@ -69,19 +69,28 @@ partition, about 26 um inside its edges. The outer columns (x = 20 and
      - 188.89
      - arbiter, two ``fakeregfile_128x64`` at x = 168.05 um, AXI4-Stream master
 
-The height is the specification's 480 um, and the channels take what the
-partitions leave. Inside the rows (1.08 to 478.71 um) a south strip of
-5.4 um carries the partitions' south scan pins and a north region of at least
-30 um holds the test and power control. The three channels share the rest up
-to 12 um each, snapped down to whole rows::
+The height is the specification's 480 um. Inside the rows (1.08 to
+478.71 um) a south strip of 5.4 um carries the partitions' south scan pins,
+the partitions stand at a pitch of whole 2.16 um steps, and the north region
+takes the rest. The step is a multiple of the row height (0.27 um) and of the
+M4 track pitch (0.048 um), so every partition's west and east pins stay on
+the top's tracks; at a pitch of 112.86 um three partitions stood off them and
+the router found no access to 1,560 of their pins. The pitch is the largest
+step multiple that keeps a channel within 12 um::
 
-    channel = min(12, (477.63 - 5.4 - 4 x partition height - 30) / 3)
+    pitch = floor((partition height + 12) / 2.16) x 2.16
 
-The partition's abstract of 102.87 um gives channels of 9.99 um (37 rows), and
-the planning abstract of 97.2 um gives 11.88 um. A channel must hold the
-BIST region of 4.32 um and two row halos, so the floorplan stops when a
-channel would be narrower than 8.64 um. Ten bump rows at 50 um pitch start
-15 um from the south edge.
+The partition's abstract of 102.87 um gives a pitch of 114.48 um, channels of
+11.61 um and a north region of 25.92 um. A channel must hold the BIST region
+of 4.32 um and two row halos, so the floorplan stops when a channel would be
+narrower than 8.64 um or the north region lower than 25 um. Ten bump rows at
+50 um pitch start 15 um from the south edge.
+
+Above its BIST region each channel carries a soft placement blockage, so that
+the placer leaves it to wires and repair buffers. Left open, the channels drew
+the entry register and the ingress BIST logs out of the crowded west column,
+and the wires back to it crowded the channel's west mouth (782 congested
+gcells after repair in run 6 of *Top route 2*, none with the blockages).
 
 Macros and regions
 ------------------
@@ -106,7 +115,7 @@ keeps the named cells inside and every other cell outside.
      - master ``fakeregfile_128x64``
      - stacked 12.96 um east of the return regions, centred on the partition column, R0 (pins west)
    * - load registers of engine e
-     - start points of its ``rst_n``, ``ld_*`` and ``cfg_*`` pins, the clamp and end point of ``ld_req``
+     - start points of its ``rst_n``, ``ld_*`` and ``cfg_*`` pins, and the clamp of ``ld_req``; the request register is left free, by the assignment logic
      - region 8.64 um wide, 3.24 um west of the partition, its full height
    * - clamps and return registers of engine e
      - the gates and end points fed by its ``ul_*`` and ``st_idle`` pins, the start point of ``ul_grant``,
@@ -127,8 +136,8 @@ word of its macro, so in the north it pulled 640 read-data bits around the
 corner of ``u_engine3`` and overflowed the router there (see the run record
 *Top placement, first run*). Placed by their macros they take the short
 path. The register that selects the BIST record among the 30 logs
-(``record_pick``) is left out too, so that it stands between the logs and the
-record. The per-engine configuration registers of ``config_regs`` stand in
+(``record_pick``) stays in the north region. Left free, it stood between the
+logs of both sides, in the channel between ``u_engine1`` and ``u_engine2``. The per-engine configuration registers of ``config_regs`` stand in
 the load regions, because they drive the partitions' ``cfg_*`` pins within the
 120 ps that the partition leaves the top.
 
@@ -522,8 +531,7 @@ Open points
   control ``scan_isolate``, or the per-partition bits of ``isolate``.
 * The good cases in ``tests/cases/floorplan_bad/`` were written for 10 and 12
   chains and fail the check's current counts of 12 and 16.
-* Utilization is 59% against the limit of 60%, and the channels are down to
-  9.99 um. A partition taller than about 104 um no longer fits a die of
+* Utilization is 59% against the limit of 60%. A partition taller than about 104 um no longer fits a die of
   480 um with the north region and channels that the floorplan needs.
 * No static IR drop was computed on this grid. The sign-off run reads it from
   the bump feed points.
