@@ -159,6 +159,45 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# Split each leaf whose registers still see more than the target, because
+# upsizing does not help where the leaf wire itself is too long: the half of
+# its loads farthest from the driver get a buffer of their own, for up to
+# three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    set split_count 0
+    array unset split_done
+    foreach item [concat [clock_network clk] [clock_network tck]] {
+        lassign $item pin kind
+        if {$kind ne "register" || [scene_pin_slew $pin func_SS] <= $clock_slew_target} continue
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[info exists split_done($net_name)]} continue
+        set split_done($net_name) 1
+        set driver [$block findITerm [get_full_name [get_pins -of_objects $net -filter "direction == output"]]]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set keyed {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[$block findITerm [get_full_name $load]] getAvgXY] found x y
+            lappend keyed [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+        }
+        set far [lrange [lsort -real -index 1 $keyed] [expr {[llength $keyed] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            set sum_x [expr {$sum_x + [lindex $load 2]}]
+            set sum_y [expr {$sum_y + [lindex $load 3]}]
+        }
+        set location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 0}] \
+            -location $location -buffer_name clksplit -net_name clksplit
+        puts [format "timing: round %d split %s, %d of %d loads to a buffer at %.1f %.1f" $round $net_name [llength $far] [llength $keyed] {*}$location]
+        incr split_count
+    }
+    if {!$split_count} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Buffer scan_en again, since the tree moved its loads
 repair_design -case_ports
 set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
