@@ -138,7 +138,7 @@ bump-check-cases:
 
 # Continuous integration: model, function sign-off, partition flow, early sign-off
 CI_DIR = build/ci
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-model ci-function ci-early
