@@ -135,8 +135,13 @@ detailed_placement
 estimate_parasitics -placement
 report_partition_balance delayed 30 0
 
+# Mend clock slew to 45 ps at the slow corner, 5 ps under the tree's target,
+# because the routed wires of run 7 read up to 11 ps more than the estimate
+# here (61.1 ps at clkbuf_leaf_38_clk/A against the final check's 60 ps)
+set clock_repair_slew 45
+
 # Upsize the driver of each tree buffer or register whose clock slew is over
-# the target at the slow corner, because the tree leaves a few long branches
+# that value at the slow corner, because the tree leaves a few long branches
 # to the strips north of the partitions on a small driver
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for {set round 1} {$round <= 3} {incr round} {
@@ -144,7 +149,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach item [concat [clock_network clk] [clock_network tck]] {
         lassign $item pin kind
         if {$kind ni {buffer register} || [get_property $pin direction] ne "input"} continue
-        if {[scene_pin_slew $pin func_SS] <= $clock_slew_target} continue
+        if {[scene_pin_slew $pin func_SS] <= $clock_repair_slew} continue
         set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {![llength $driver_pin]} continue
         set driver [get_cells -of_objects $driver_pin]
@@ -168,7 +173,7 @@ for {set round 1} {$round <= 3} {incr round} {
     array unset split_done
     foreach item [concat [clock_network clk] [clock_network tck]] {
         lassign $item pin kind
-        if {$kind ne "register" || [scene_pin_slew $pin func_SS] <= $clock_slew_target} continue
+        if {$kind ne "register" || [scene_pin_slew $pin func_SS] <= $clock_repair_slew} continue
         set net [get_nets -of_objects $pin]
         set net_name [get_full_name $net]
         if {[info exists split_done($net_name)]} continue
