@@ -22,8 +22,18 @@ OUTRIGGER_MODELS = --model models/fakeram_256x128.v --model models/fakeregfile_1
 # Partition chains follow the top's own, engine by engine
 PARTITIONS = --partition u_engine0 --partition u_engine1 --partition u_engine2 --partition u_engine3
 
+# Power-off runs: the vector cases that each target runs, and the bad inputs that the check must fail on
+POWER_OFF_VECTORS ?= basic workload
+POWER_OFF = python3 scripts/power_off_check.py $(OUTRIGGER_MODELS) --simulator '$(CHECK_SIMULATOR)'
+POWER_OFF_BAD = tests/cases/power_off_bad
+
+# Run the power-off check on each vector case: $(1) design sources, $(2) build folder prefix
+define power_off_runs
+	$(foreach case,$(POWER_OFF_VECTORS),$(POWER_OFF) --case $(case) $(1) --work $(2)_$(case) &&) true
+endef
+
 .PHONY: scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top vt-share-engine vt-share-top \
-	checks-engine checks-top checks-bad-cases
+	power-off-rtl power-off-top power-off-bad-cases checks-engine checks-top checks-bad-cases
 
 scan-shift-engine:
 	python3 scripts/scan_shift.py --netlist $(ENGINE_NETLIST) --top ldpc_engine --chains $(ENGINE_CHAINS) \
@@ -48,14 +58,20 @@ xprop-top:
 	python3 scripts/xprop_check.py --bench top --netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST) \
 		$(OUTRIGGER_MODELS) --work $(CHECKS_DIR)/xprop_top --simulator '$(CHECK_SIMULATOR)'
 
+power-off-rtl:
+	$(call power_off_runs,--rtl rtl/top/files.f,$(CHECKS_DIR)/power_off_rtl)
+
+power-off-top:
+	$(call power_off_runs,--netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST),$(CHECKS_DIR)/power_off_top)
+
 vt-share-engine:
 	python3 scripts/vt_share.py $(ENGINE_LAYOUT)
 
 vt-share-top:
 	python3 scripts/vt_share.py $(OUTRIGGER_LAYOUT)
 
-checks-engine: scan-shift-engine xprop-rtl xprop-engine vt-share-engine
-checks-top: scan-shift-top xprop-top vt-share-top
+checks-engine: scan-shift-engine xprop-rtl power-off-rtl xprop-engine vt-share-engine
+checks-top: scan-shift-top xprop-top power-off-top power-off-bad-cases vt-share-top
 
 # Show that each check fails on its bad inputs, each for the reason given, and passes its good one
 BAD_DIR = $(CHECKS_DIR)/bad
@@ -94,6 +110,7 @@ checks-bad-cases-committed: BAD_DIR = $(CHECKS_DIR)/bad/committed
 checks-bad-cases-committed:
 	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
 	python3 $(BAD_CASES)/make_cases.py --out $(BAD_DIR)
+	python3 $(POWER_OFF_BAD)/make_cases.py --out $(BAD_DIR)
 	$(call expect_pass,scan_small_good,$(SMALL_SCAN) --chains $(BAD_CASES)/scan_small_good.txt --work $(BAD_DIR)/scan_small_good)
 	$(call expect_pass,scan_small_top,python3 scripts/scan_shift.py --netlist $(BAD_CASES)/scan_small_top.v \
 		--netlist $(BAD_CASES)/scan_small.v --top scan_small_top --chains $(BAD_CASES)/scan_small_top.txt \
@@ -115,6 +132,10 @@ checks-bad-cases-committed:
 		--simulator '$(CHECK_SIMULATOR)',FAIL m_axis_tlast is x)
 	$(call expect_failure,xprop_simulator_crash,python3 scripts/xprop_check.py --bench engine --rtl rtl/engine/files.f \
 		$(ENGINE_MODELS) --work $(BAD_DIR)/xprop_simulator_crash --simulator 'false {files} {top}',simulator exited with 1)
+	$(call expect_failure,power_off_rtl_open_clamp,$(POWER_OFF) --rtl rtl/top/files.f \
+		--substitute rtl/top/outrigger.sv=$(BAD_DIR)/outrigger.sv --work $(BAD_DIR)/power_off_rtl_open_clamp,FAIL m_axis_tvalid is X)
+	$(call expect_failure,power_off_no_verdict,$(POWER_OFF) --rtl rtl/top/files.f --work $(BAD_DIR)/power_off_no_verdict \
+		--simulator 'true {files} {top}',bench did not reach its end)
 	$(call expect_failure,vt_slvt_heavy,python3 scripts/vt_share.py $(BAD_CASES)/vt_slvt_heavy.v,SLVT share 30.0% is over)
 	$(call expect_failure,vt_component_count,python3 scripts/vt_share.py $(BAD_CASES)/vt_component_count.def,declares 4 components)
 	$(call case_verdict,checks-bad-cases-committed)
@@ -139,3 +160,12 @@ checks-bad-cases-engine:
 	$(call expect_failure,xprop_open_input,python3 scripts/xprop_check.py --bench engine --netlist $(BAD_DIR)/xprop_open_input.v \
 		$(ENGINE_MODELS) --work $(BAD_DIR)/xprop_open_input --simulator '$(CHECK_SIMULATOR)',FAIL st_idle is x)
 	$(call case_verdict,checks-bad-cases-engine)
+
+# Case made from the top's netlist, with one clamp gate of engine 0 a buffer
+power-off-bad-cases: BAD_DIR = $(CHECKS_DIR)/bad/power_off
+power-off-bad-cases:
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	python3 $(POWER_OFF_BAD)/make_cases.py --netlist $(OUTRIGGER_NETLIST) --out $(BAD_DIR)
+	$(call expect_failure,power_off_open_clamp,$(POWER_OFF) --netlist $(BAD_DIR)/power_off_open_clamp.v \
+		--netlist $(ENGINE_NETLIST) --work $(BAD_DIR)/power_off_open_clamp,FAIL m_axis_tvalid is X)
+	$(call case_verdict,power-off-bad-cases)
