@@ -196,7 +196,8 @@ handoff: top-final
 	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
 
 # Run the project's own checks on the final layouts, every one, and fail at the end if any failed
-SIGNOFF_SCRIPTS = engine-check outrigger-check scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top vt-share-engine vt-share-top bump-check flat-timing
+SIGNOFF_SCRIPTS = engine-check outrigger-check scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top \
+	power-off-rtl power-off-top power-off-bad-cases vt-share-engine vt-share-top bump-check flat-timing
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed; \
 	for check in $(SIGNOFF_SCRIPTS); do \

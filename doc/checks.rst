@@ -1,11 +1,12 @@
 Netlist checks
 ==============
 
-Four checks of the project's own cover what the sign-off command does not
+Five checks of the project's own cover what the sign-off command does not
 judge: a scan shift through every chain of a stitched netlist, a four-state
-simulation in which no control output may stay unknown after reset, the
-SLVT share of the cells, and flat timing of the top with its partitions
-(see `Flat timing`_). The two simulations run in the project's four-state
+simulation in which no control output may stay unknown after reset, a
+four-state simulation that powers the engines off with their outputs unknown,
+the SLVT share of the cells, and flat timing of the top with its partitions
+(see `Flat timing`_). The three simulations run in the project's four-state
 simulator with the kit's cell models and no timing. The kit ships Verilog
 models of its RVT cells only, so the scripts copy them under the LVT and SLVT
 names into the run's build folder, since the function of a cell is the same
@@ -13,8 +14,8 @@ in every flavour. The command line of the simulator is kept in
 ``tools/checks.mk``, which also holds the make targets, and the scripts in
 ``scripts/`` take it as a template. Every script prints its
 progress as it runs and ends with a verdict line (``SCAN SHIFT PASS``,
-``XPROP PASS``, ``VT SHARE PASS`` or the same with ``FAIL``), and exits
-non-zero on a failure.
+``XPROP PASS``, ``POWER OFF PASS``, ``VT SHARE PASS`` or the same with
+``FAIL``), and exits non-zero on a failure.
 
 Running the checks
 ------------------
@@ -36,6 +37,11 @@ scan-shift-engine``.
      - four-state reset run of the RTL of ``outrigger`` and of ``ldpc_engine``
    * - ``xprop-engine``, ``xprop-top``
      - the same run on the partition's and on the top's placed netlist
+   * - ``power-off-rtl``, ``power-off-top``
+     - power-off run of the top with the four engines, on the RTL and on the top's and the partition's netlists,
+       once for each vector case in ``POWER_OFF_VECTORS`` (``basic`` and ``workload``)
+   * - ``power-off-bad-cases``
+     - the power-off run on a copy of the top's netlist with one clamp gate made a buffer, which must fail
    * - ``vt-share-engine``, ``vt-share-top``
      - SLVT share of the partition's and of the top's placed DEF
    * - ``checks-engine``, ``checks-top``
@@ -162,8 +168,117 @@ whose cell models propagate unknown values gate by gate, show such a fault,
 so ``xprop-engine`` and ``xprop-top`` are the runs that count.
 
 The run does not send traffic, power the engines down with their outputs
-unknown, or use scan. Those cases belong to the testbench and to the
-four-state run of the final netlist in the verification plan.
+unknown, or use scan. The testbench covers traffic, and the power-off run
+below covers the engines off with their outputs unknown.
+
+Four-state power-off
+--------------------
+
+``scripts/power_off_check.py`` simulates the testbench
+``tests/power/power_off_tb.sv`` on the top with its four engines, either as
+RTL (a file list) or as netlists (the top's and the partition's), with the
+macro models and the kit's cell models. It powers the engines off in the
+middle of traffic and checks that the top stays known and loses nothing. The
+codewords and their expected results come from a vector case of
+``tests/cases/`` (``--case``, ``basic`` by default), read as the main
+testbench reads them. Every register starts unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what the testbench does
+   * - boot
+     - ``rst_n`` low for 8 ``clk`` cycles and ``trst_n`` low for 4 ``tck`` cycles, ``pmc_rail_ok`` high, so
+       ``power_seq`` restores the engines out of reset and ``pmc_down_ack`` falls
+   * - traffic
+     - the case's packets at full rate, each beat held until it is taken; ``m_axis_tready`` high throughout
+   * - power-down
+     - ``pmc_down_req`` rises once the first beat of codeword 5 (counted from 0, ``--down-after``) is taken;
+       at least two codewords must then be in the block, and at least one must still be queued when
+       ``pmc_down_ack`` rises
+   * - rail off
+     - ``pmc_rail_ok`` falls 2 cycles after ``pmc_down_ack`` rises and stays low for 400 cycles
+       (``--off-cycles``). Every output port of every ``u_engine`` instance is forced to X and the
+       partition state is made unknown (below). A second pass of the case, led by a configuration packet
+       of the reset values and with its tags XORed with ``0x0100``, is offered to the ingress from the
+       same cycle
+   * - restore
+     - ``pmc_rail_ok`` rises and the forces are released; ``pmc_down_req`` falls 10 cycles later, and
+       ``pmc_down_ack`` must fall within 200 cycles
+   * - drain
+     - the run waits until every codeword of both passes has left, then 40 cycles more
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - top outputs
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``pmc_down_ack`` and ``pmc_idle`` are never X or Z at a falling edge of ``clk`` from the release of
+       ``rst_n`` on, and ``tdo`` at a rising edge of ``tck`` from the release of ``trst_n`` on
+   * - output packets
+     - every codeword sent leaves exactly once, with its tag, the expected data of all 60 beats, the
+       expected status on the last beat and ``m_axis_tlast`` on that beat only; none leaves before its
+       last input beat was taken, and none is missing at the end
+   * - rail off
+     - ``pmc_down_ack`` stays 1 and the partition chains' scan outputs (``scan_out[68:21]``) stay 0
+   * - idle flag
+     - ``pmc_idle`` is not 1 while a whole codeword has waited more than 8 cycles in the block, and is 1
+       at the end, with ``pmc_down_ack`` 0
+   * - partition state, netlist run
+     - every flop of the four partitions is X in the last cycle with the rail off
+
+The partition state is made unknown as follows:
+
+* In a netlist run, the output of the port buffer of every partition input
+  but ``clk`` is forced to X, 380 bits for each partition (``rst_n``,
+  ``scan_en``, ``scan_in``, the load, configuration, unload and BIST inputs).
+  The script finds these buffers in the partition's netlist and fails when an
+  input has no single buffer of its own. Inputs are forced at the buffers,
+  not at the ports, because a force on a port also forces the top's net that
+  drives it. ``scan_mode`` drives nothing in the partition's netlist and is
+  left alone. ``clk`` keeps running, so unknown scan enable and scan data
+  would fill every chain within its 352 flops. With the netlists of the run
+  record, unknown values reached every flop within 4 cycles through the
+  functional logic. Setting each flop's state directly, by changing the
+  notifier of its kit model, made the simulation more than a hundred times
+  slower, so netlist runs do not use it.
+* In an RTL run, a probe bound into every module under ``ldpc_engine`` sets
+  each register that a nonblocking assignment writes to X in every cycle with
+  the rail off, and a probe bound into each clock gate cell sets its latch to
+  X through the notifier. The script fails when a register lies where no
+  probe can reach it.
+* In both runs, every word and the read register of the six register file
+  macros of each partition are set to X in every cycle with the rail off.
+
+The script fails on a missing bench, vector file or source, a simulator that
+exits non-zero (an RTL assertion that fires counts), a run that prints no
+verdict or no count of the probes, a run longer than ``--timeout`` seconds
+(900 by default), a count of partition flops or macros that differs from the
+netlist, and any error that the bench reports. A failing bench stops 500
+cycles after its first error, because unknown values slow the simulation.
+
+Both vector cases together take about 20 s on RTL and under a minute on the
+netlists, on 3 threads (run record *Top power-off simulation*). The RTL run is
+optimistic about unknown values, as the four-state reset run is, so the
+netlist run is the one that counts.
+
+What the power-off run does not show:
+
+* It simulates without delays, so the ramp of the rail, glitches on the
+  clamp controls and the timing through the clamps are not modelled. The
+  clamps' timing belongs to the ``engines_off`` mode of the sign-off timing.
+* The partition's clock tree keeps toggling while the rail is off, where in
+  the chip it has no supply. The outputs are forced and every flop is
+  unknown either way, so the top sees the same.
+* It powers the engines down once, at one point of the stream. Withdrawn
+  power-downs and ``rst_n`` while the engines are off are runs of the
+  testbench (``test=power``), which cannot make the engine outputs unknown.
+* Scan, BIST and the TAP are idle, with ``tms`` held high. The top's own
+  scan outputs (``scan_out[20:0]``) are not checked, because in functional
+  mode they show the last flop of each chain, which need not be known.
 
 SLVT share
 ----------
@@ -361,6 +476,14 @@ partition's placement, whose chain list and netlist must come from the same
 run. ``make checks-bad-cases`` runs both, and each fails unless the good cases
 pass and every bad one fails for its reason.
 
+``tests/cases/power_off_bad/make_cases.py`` writes the power-off check's bad
+inputs in the same way: a copy of ``outrigger.sv`` whose clamps of
+``u_engine0`` never isolate, and, given the top's netlist, a copy of it in
+which the clamp gate of ``ul_valid`` of ``u_engine0``
+(``u_clamp0.g_bit[228].u_and``) is a buffer. The RTL case is one of the
+committed cases. ``make power-off-bad-cases`` runs the netlist case on
+``OUTRIGGER_NETLIST`` and ``ENGINE_NETLIST``.
+
 .. list-table::
    :header-rows: 1
 
@@ -413,6 +536,15 @@ pass and every bad one fails for its reason.
    * - ``xprop_open_input``
      - partition netlist with the data input of the ``st_idle`` register open
      - ``st_idle`` unknown after reset (netlist)
+   * - ``power_off_rtl_open_clamp``
+     - ``outrigger.sv`` with the clamp control of ``u_engine0`` tied to 0
+     - ``m_axis_tvalid`` unknown 2 cycles after the rail drops (RTL)
+   * - ``power_off_no_verdict``
+     - a simulator command that exits with 0 and prints nothing
+     - no verdict of the bench
+   * - ``power_off_open_clamp``
+     - top netlist with the clamp gate of ``ul_valid`` of ``u_engine0`` a buffer
+     - ``m_axis_tvalid`` unknown 2 cycles after the rail drops (netlist)
    * - ``vt_slvt_heavy``
      - ``vt_slvt_heavy.v``, 3 SLVT cells of 10
      - 30.0% over the limit

@@ -631,8 +631,8 @@ Limits of the bench
 -------------------
 
 * The bench cannot make an engine's outputs unknown, because it does not
-  reach inside ``dut``. The four-state simulation of the final netlist with
-  the engines off covers that case.
+  reach inside ``dut``. The four-state power-off run covers that case (*Netlist
+  checks*, section *Four-state power-off*).
 * The macro models hold one stuck cell, read wrong at every access. Address
   decoder, coupling and transition faults are not modelled, so no run shows
   a failure that only the down-order elements or the final ``up(r0)`` of

@@ -156,6 +156,15 @@ estimates. Area is the placed cell area with macros unless noted.
      - 9 congested gcells
      -
      - 53,992 um2
+   * - outrigger power-off 1 (``outrigger-power-off-1``)
+     - top
+     - four-state power-off simulation of the placed top with the routed partition, PASS
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Only the partition has been routed in detail so far; the top stops at global route.

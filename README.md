@@ -46,12 +46,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, the function checks of both levels (lock, design
 and testbench runs), the partition's flow through placement with its
-equivalence proof, the floorplan, scan-shift, reset and SLVT checks with
-their bad cases, the bump check's cases, and the early sign-off of both
-levels. It needs the
-machine's tools: the sign-off command `signoff` (the project's sign-off,
-configured in `signoff/`), OpenROAD, Verilator, Python 3 with NumPy and
-pytest, and the synthesis, layout, simulation and equivalence tools named in
+equivalence proof, the floorplan, scan-shift, reset and SLVT checks and the
+power-off check on the RTL, with their bad cases, the bump check's cases,
+and the early sign-off of both levels. It needs the machine's tools: the
+sign-off command `signoff` (the project's sign-off, configured in
+`signoff/`), OpenROAD, Verilator, Python 3 with NumPy and pytest, and the
+synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also gives their versions and the step each runs.
 
 | command | what it does |
