@@ -164,6 +164,32 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# Buffer each long branch of the trees halfway, because the routed wire of
+# a branch over 80 um reads far more slew than its estimate: in run 8 a
+# branch of 123 um on M6 across the north region gave 68.1 ps at
+# clkbuf_leaf_110_clk/A, where the estimate had kept it under 45 ps
+set branch_count 0
+foreach item [concat [clock_network clk] [clock_network tck]] {
+    lassign $item pin kind
+    if {$kind ne "buffer" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    set driver_pins [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver_pins]} continue
+    lassign [[$block findITerm [get_full_name $driver_pins]] getAvgXY] found driver_x driver_y
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found load_x load_y
+    set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+    if {$length <= 80.0} continue
+    set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $pin] -location $location \
+        -buffer_name clkbranch -net_name clkbranch
+    puts [format "timing: buffered the %.1f um branch to %s at %.1f %.1f" $length [get_full_name $pin] {*}$location]
+    incr branch_count
+}
+if {$branch_count} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Split each leaf whose registers still see more than the target, because
 # upsizing does not help where the leaf wire itself is too long: the half of
 # its loads farthest from the driver get a buffer of their own, for up to
