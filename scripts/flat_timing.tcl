@@ -225,12 +225,18 @@ proc run_scene {mode corner} {
     set missing {}
     set left_out 0
     foreach name $listed {
+        set pin [get_pins $name]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        # Leave out a driver with no load, such as an unused carry output,
+        # whose net has no wire for the extraction to annotate
+        if {![llength $loads]} {
+            incr left_out
+            continue
+        }
         if {$parasitics eq "estimate" && ![in_partition $name $instances]} {
-            set pin [get_pins $name]
             set cell [get_cells -of_objects $pin]
             set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-            set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-            if {![llength $inputs] || ![llength $loads]} {
+            if {![llength $inputs]} {
                 incr left_out
                 continue
             }
@@ -238,7 +244,7 @@ proc run_scene {mode corner} {
         lappend missing $name
     }
     dict set result left_out $left_out
-    if {$left_out} { puts "flat: $scene: $left_out drivers of the top left out of the estimate (tie cells or no load)" }
+    if {$left_out} { puts "flat: $scene: $left_out drivers left out (no load, or tie cells of an estimate)" }
     scene_check "$scene every driver annotated" [llength $missing] \
         "[llength $missing] drivers without parasitics, first [lindex $missing 0] (see $scene_dir/unannotated.rpt)"
 
