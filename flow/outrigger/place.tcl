@@ -22,6 +22,32 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* 
 # Place globally, with the regions beside the partitions held, then stitch the chains by location
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/outrigger/scan_stitch.tcl
+
+# Put a buffer at the pin of every port but the clocks, the stitched scan
+# outputs included, and keep them from repair, because the sign-off wants a
+# buffer between every switching port and its logic (50 bare ports in run 8)
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in {clk tck} || $net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    } else {
+        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_ports $name] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    }
+    lappend port_buffers [get_full_name $buffer]
+}
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers, kept from repair"
+check_port_buffers {clk tck}
+check_stop
 write_db $out_dir/global.odb
 write_def $out_dir/global.def
 
