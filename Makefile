@@ -93,6 +93,14 @@ bump-check: $(OUTRIGGER_DIR)/pdn.odb
 	$(CHECK_BUMPS) --bumps flow/outrigger/bumps.tcl --def $(OUTRIGGER_DIR)/pdn.def $(addprefix --lef ,$(TOP_ENGINE_LEF)) \
 		--sources $(OUTRIGGER_DIR)/power_sources.toml
 
+# Write the grid stage's bump feed points into the top's sign-off configuration
+.PHONY: power-sources
+power-sources: $(OUTRIGGER_DIR)/pdn.odb
+	{ echo "# Bump feed points of the top for the static IR drop, one line a supply net:"; \
+	  echo "# written by make power-sources from the grid stage's power_sources.toml"; \
+	  echo "# (flow/outrigger/pdn.tcl, from the bump map in flow/outrigger/bumps.tcl)"; \
+	  echo "[power]"; grep '^sources\.' $(OUTRIGGER_DIR)/power_sources.toml; } > signoff/outrigger_power.toml
+
 # Run one bump case: $(1) name, $(2) map, $(3) DEF, $(4) feed points, $(5) pattern of the last line after "check_bumps: "
 define bump_case
 	@$(CHECK_BUMPS) --bumps $(BUMP_CASES)/$(2).tcl --def $(BUMP_CASES)/$(3).def --lef $(BUMP_CASES)/ldpc_engine.lef \

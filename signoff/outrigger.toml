@@ -1,4 +1,4 @@
-include = "signoff/outrigger.limits.toml"
+include = ["signoff/outrigger.limits.toml", "signoff/outrigger_power.toml"]
 design = "design.json"
 
 [vars]
@@ -90,6 +90,42 @@ output_ns = [0.0, 0.42]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Crossings between clk, tck and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pmc_down_req", "pmc_rail_ok"]
+to = ["u_power_seq.u_pmc_sync.stage1"]
+reason = "the power controller's request and rail status are asynchronous and pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.mbist_req", "u_jtag_tap.read_req", "u_top_mbist.bist_active", "u_top_mbist.done", "u_top_mbist.record_valid"]
+reason = "the TAP's BIST and read requests and the clk side's busy, done and record acknowledge are levels or toggles, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_port_reset_sync.stage1", "u_reset_sync.stage1"]
+reason = "the block reset is asynchronous at the pin and synchronized to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_jtag_tap.u_trst_sync.stage1", "u_top_mbist.u_trst_sync.stage1"]
+reason = "the TAP reset is asynchronous at the pin and synchronized on each side that uses it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.read_sel"]
+to = ["u_top_mbist.read_index"]
+reason = "READ_SEL is held in the TAP while its toggle read_req passes the synchronizer, and the clk side loads it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_mbist.fail", "u_top_mbist.not_tested", "u_top_mbist.read_record", "u_top_mbist.refused"]
+to = ["u_jtag_tap.dr_shift"]
+reason = "the BIST status and the record are held static after done and record_valid, and the TAP captures them only once the synchronized done or record acknowledge is seen"
 
 # BIST with the stuck cell in engine 0 alone, where only the engines' fail flag can set the status
 [[extra_bench]]
