@@ -208,3 +208,65 @@ proc report_macro_balance {stage macros} {
         puts [format "timing: %s %s FIFO macro clock pins from %+.1f to %+.1f ps about the mean of %.1f ps" $stage $scene_name $early $late $mean]
     }
 }
+
+# Keep V4 and V5 off each FIFO macro's pin edge, 0.3 um into the macro, so
+# that the router reaches the M4 pins from vias in the channel instead of
+# stacking a via on every pin, where the stacks of neighbouring pins short.
+# Returns the obstructions, which stand for no shape and are taken off again.
+proc block_macro_pin_edges {macros} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set edge [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+    set obstructions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macros} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set x0 [expr {[$box xMax] - $edge}]
+            set x1 [$box xMax]
+        } else {
+            set x0 [$box xMin]
+            set x1 [expr {[$box xMin] + $edge}]
+        }
+        foreach layer {V4 V5} {
+            lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]]
+        }
+    }
+    return $obstructions
+}
+
+# Count the markers in a router report
+proc count_markers {file} {
+    if {![file exists $file]} { return 0 }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    llength [regexp -all -inline -line {^\s*violation type} $text]
+}
+
+# Route in detail, then mend the markers that the router leaves: take the
+# wires of the nets that still hold one off and route those nets again, for
+# up to the given rounds, because the router keeps a stuck wire while it
+# routes around it. Returns the markers left.
+proc route_and_mend {violations rounds label} {
+    set block [ord::get_db_block]
+    detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1 -or_seed 7
+    set markers [count_markers $violations]
+    puts "$label: router left $markers violations"
+    for {set round 1} {$markers > 0 && $round <= $rounds} {incr round} {
+        set handle [open $violations]
+        set names [lsort -unique [regexp -all -inline {net:(\S+)} [read $handle]]]
+        close $handle
+        foreach {match name} $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "$label: round $round reroutes $name"
+        }
+        file delete $violations
+        detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1 -or_seed [expr {7 + $round}]
+        set markers [count_markers $violations]
+    }
+    return $markers
+}

@@ -1,0 +1,145 @@
+# Top repair on the routed layout
+
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/clock_report.tcl
+source flow/outrigger/settings.tcl
+source flow/outrigger/scenes.tcl
+set out_dir $::env(OUTRIGGER_DIR)
+set reports $out_dir/reports
+set_thread_count $::env(THREADS)
+
+read_physical $top_macros
+read_lef $::env(ENGINE_LEF)
+read_scene_libraries $top_macros
+read_db $out_dir/route.odb
+set ::clock_tree_built 1
+define_repair_scenes
+hold_macro_margin $top_macros 25
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICGx*DC*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco_start.spef
+read_spef $out_dir/eco_start.spef
+report_stage_figures eco_start
+
+# Note every cell's master and place, so that only new and resized cells
+# move in legalization and only their nets are routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# Buffer every port that still meets logic directly
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in {clk tck} || $net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] \
+            -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_net]
+    } else {
+        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_ports $name] \
+            -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_net]
+    }
+    lappend port_buffers [get_full_name $buffer]
+}
+if {[llength $port_buffers]} { set_dont_touch $port_buffers }
+puts "eco: [llength $port_buffers] port buffers added"
+
+# Upsize the driver of each clock tree pin over 58 ps at the slow corner,
+# 2 ps under the final check's limit
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set upsized 0
+foreach item [concat [clock_network clk] [clock_network tck]] {
+    lassign $item pin kind
+    if {[get_property $pin direction] ne "input" || [scene_pin_slew $pin func_SS] <= 58.0} continue
+    set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver_pin]} continue
+    set driver [get_cells -of_objects $driver_pin]
+    set size [lsearch -exact $clock_sizes [get_property $driver ref_name]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
+    replace_cell $driver [lindex $clock_sizes [expr {$size + 1}]]
+    puts "eco: upsized [get_full_name $driver] to [lindex $clock_sizes [expr {$size + 1}]] for [get_full_name $pin]"
+    incr upsized
+}
+
+# Repair setup, then hold, logic not remapped
+repair_timing -setup -setup_margin 3 -skip_remap
+repair_timing -hold -hold_margin 6 -skip_remap
+
+# Legalize the new and resized cells with the others held, then free those
+# again. A port buffer may have to go some way from its pin, since the rows
+# west of the ingress macros are too short to hold cells.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement -max_displacement {60 20}
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Take the wires off every net of a cell that is new, resized or moved, so
+# that the router connects them afresh
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the touched nets in detail with vias kept off the FIFO macros' pin
+# edges, mend the markers, then count them without the edge blocks
+file mkdir $reports
+set violations $reports/eco_drc.rpt
+set pin_edge_blocks [block_macro_pin_edges $top_macros]
+route_and_mend $violations 3 eco
+foreach obstruction $pin_edge_blocks { odb::dbObstruction_destroy $obstruction }
+file delete $violations
+detailed_route -check_only -output_drc $violations
+set markers [count_markers $violations]
+puts "eco: router violations $markers"
+check_report "detailed routing of the repair without violations" [expr {$markers > 0}] "$markers violations, see $violations"
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "eco: antenna violations $antennas"
+check_report "antenna check clean after the repair" [expr {$antennas > 0}] "$antennas nets, see $reports/eco_antenna.rpt"
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+check_supplies
+check_port_buffers {clk tck}
+
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def
+check_stop
