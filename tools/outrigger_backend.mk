@@ -14,11 +14,11 @@ TOP_BACKEND_COMMON = flow/common/platform.tcl flow/common/checks.tcl flow/outrig
 define outrigger_backend_stage
 	@echo "layout: outrigger $(1)"
 	@$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) $(LAYOUT) flow/outrigger/$(1).tcl > $(OUTRIGGER_DIR)/$(1).log 2>&1; status=$$?; \
-	grep -E "^(CHECK|timing:|route:|final:)" $(OUTRIGGER_DIR)/$(1).log; \
-	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|timing:|route:|final:)" $(OUTRIGGER_DIR)/$(1).log | tail -20; exit $$status; fi
+	grep -E "^(CHECK|timing:|route:|final:|eco:)" $(OUTRIGGER_DIR)/$(1).log; \
+	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|timing:|route:|final:|eco:)" $(OUTRIGGER_DIR)/$(1).log | tail -20; exit $$status; fi
 endef
 
-.PHONY: outrigger-cts outrigger-groute outrigger-route outrigger-final outrigger-gds
+.PHONY: outrigger-cts outrigger-groute outrigger-route outrigger-eco outrigger-final outrigger-gds
 
 $(OUTRIGGER_DIR)/cts.odb: $(OUTRIGGER_DIR)/placed.odb flow/outrigger/cts.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
 	$(call outrigger_backend_stage,cts)
@@ -29,7 +29,10 @@ $(OUTRIGGER_DIR)/groute.odb: $(OUTRIGGER_DIR)/cts.odb flow/outrigger/groute.tcl 
 $(OUTRIGGER_DIR)/route.odb: $(OUTRIGGER_DIR)/groute.odb flow/outrigger/route.tcl $(TOP_BACKEND_COMMON)
 	$(call outrigger_backend_stage,route)
 
-$(OUTRIGGER_FINAL)/outrigger.def: $(OUTRIGGER_DIR)/route.odb flow/outrigger/final.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+$(OUTRIGGER_DIR)/eco.odb: $(OUTRIGGER_DIR)/route.odb flow/outrigger/eco.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+	$(call outrigger_backend_stage,eco)
+
+$(OUTRIGGER_FINAL)/outrigger.def: $(OUTRIGGER_DIR)/eco.odb flow/outrigger/final.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
 	$(call outrigger_backend_stage,final)
 
 # Merge the routed DEF with the cells' and partition's layouts, then draw it.
@@ -46,6 +49,7 @@ $(OUTRIGGER_FINAL)/outrigger.gds: $(OUTRIGGER_FINAL)/outrigger.def flow/common/g
 outrigger-cts: $(OUTRIGGER_DIR)/cts.odb
 outrigger-groute: $(OUTRIGGER_DIR)/groute.odb
 outrigger-route: $(OUTRIGGER_DIR)/route.odb
+outrigger-eco: $(OUTRIGGER_DIR)/eco.odb
 outrigger-final: $(OUTRIGGER_FINAL)/outrigger.def
 outrigger-gds: $(OUTRIGGER_FINAL)/outrigger.gds
 
