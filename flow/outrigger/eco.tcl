@@ -65,10 +65,10 @@ foreach bterm [$block getBTerms] {
 if {[llength $port_buffers]} { set_dont_touch $port_buffers }
 puts "eco: [llength $port_buffers] port buffers added"
 
-# Upsize the driver of each clock tree pin over 58 ps at the slow corner,
-# 2 ps under the final check's limit
+# Mend each clock tree pin over 58 ps at the slow corner, 2 ps under the
+# final check's limit: upsize its driver, or where that is the largest
+# buffer already, buffer the pin's branch halfway from the driver
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set upsized 0
 foreach item [concat [clock_network clk] [clock_network tck]] {
     lassign $item pin kind
     if {[get_property $pin direction] ne "input" || [scene_pin_slew $pin func_SS] <= 58.0} continue
@@ -76,10 +76,17 @@ foreach item [concat [clock_network clk] [clock_network tck]] {
     if {![llength $driver_pin]} continue
     set driver [get_cells -of_objects $driver_pin]
     set size [lsearch -exact $clock_sizes [get_property $driver ref_name]]
-    if {$size < 0 || $size == [llength $clock_sizes] - 1} continue
-    replace_cell $driver [lindex $clock_sizes [expr {$size + 1}]]
-    puts "eco: upsized [get_full_name $driver] to [lindex $clock_sizes [expr {$size + 1}]] for [get_full_name $pin]"
-    incr upsized
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+        replace_cell $driver [lindex $clock_sizes [expr {$size + 1}]]
+        puts "eco: upsized [get_full_name $driver] to [lindex $clock_sizes [expr {$size + 1}]] for [get_full_name $pin]"
+        continue
+    }
+    lassign [[$block findITerm [get_full_name $driver_pin]] getAvgXY] found driver_x driver_y
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found load_x load_y
+    set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [list $pin] -location $location \
+        -buffer_name eco_clkbranch -net_name eco_clkbranch
+    puts [format "eco: buffered the branch to %s at %.1f %.1f" [get_full_name $pin] {*}$location]
 }
 
 # Repair setup, then hold, logic not remapped
