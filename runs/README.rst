@@ -156,6 +156,60 @@ estimates. Area is the placed cell area with macros unless noted.
      - 9 congested gcells
      -
      - 53,992 um2
+   * - outrigger route 2, run 2 (``outrigger-route-2``)
+     - top
+     - global route, repair
+     - -20.8
+     - -78
+     - +5.8
+     - 16 congested gcells
+     -
+     - 54,940 um2
+   * - outrigger route 2, run 4 (``outrigger-route-2``)
+     - top
+     - global route; detailed route stopped (no pin access, DRT-0073)
+     - -11.5
+     - -27
+     - +7.8
+     - 74 congested gcells
+     -
+     - 54,895 um2
+   * - outrigger route 2, run 6 (``outrigger-route-2``)
+     - top
+     - global route, repair
+     - -12.4
+     - -23
+     - +5.9
+     - 782 congested gcells
+     -
+     - 54,972 um2
+   * - outrigger route 2, run 7 (``outrigger-route-2``)
+     - top
+     - detailed route; final clock slew check failed (61.1 ps)
+     - -0.8
+     - -2
+     - +5.8
+     - 0
+     - 0
+     - 55,080 um2
+   * - outrigger route 2, run 8 (``outrigger-route-2``)
+     - top
+     - detailed route, repair stage, GDS, views; whole sign-off
+     - +5.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 55,147 um2
+   * - outrigger route 2, run 10 (``outrigger-route-2``)
+     - top
+     - detailed route with port buffers from placement
+     - -35.5
+     - -105
+     - +6.8
+     - 0
+     - 0
+     - 55,173 um2
    * - outrigger power-off 1 (``outrigger-power-off-1``)
      - top
      - four-state power-off simulation of the placed top with the routed partition, PASS
@@ -166,5 +220,7 @@ estimates. Area is the placed cell area with macros unless noted.
      -
      -
 
-Runs 1 to 8 of the top used provisional constraints and a planning abstract
-of the partition, so they decide only floorplan questions. Only the partition has been routed in detail so far; the top stops at global route.
+Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
+of the partition, so they decide only floorplan questions. Slack of the top's
+route 2 runs is the flow's own (global routes, or the extracted routed
+layout); the sign-off figures of run 8 are in its record.

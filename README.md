@@ -8,35 +8,38 @@ partitions on the switchable decoder rail `VDD_DEC` sit under an always-on
 top that buffers the AXI4-Stream ingress, dispatches codewords, returns the
 results and sequences the rail with the chip's power controller.
 
-![Placed top](runs/outrigger-placed.png)
+![Routed top](runs/outrigger-routed.png)
 
-The design is **not signed off**. The partition is routed to a DRC-clean GDS
-with its views, and its whole sign-off passes every check but the gate-level
-simulation and the record. The top is placed and runs through its clock tree
-and global routing, which still misses setup; its detailed routing, sign-off
-and hand-off views are open (see Status).
+The design is **not signed off**. Both levels are routed to GDS with their
+views. The partition's whole sign-off passes every check but the gate-level
+simulation, whose RTL assertions fired before reset from random starts; the
+top's whole sign-off run and its open items are in `runs/outrigger-route-2.rst`
+and `signoff/pending`. The RTL is frozen (see RTL freeze below).
 
 ## Targets
 
-Figures from placement are at SS with ideal clocks and rest on the kit's
-typical-only SRAM views, so they are estimates.
+Figures at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold
+at FF. Figures near a macro rest on the kit's typical-only SRAM views, so they
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 833 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | routed, sign-off setup +23.9 ps, hold +5.0 ps | `runs/ldpc_engine-route-3.rst` |
-| clock, top | as above | placed WNS -20.7 ps; -154.9 ps at global route | `runs/outrigger-place-5.rst`, `runs/outrigger-route-1.rst` |
+| clock, partition | 833 ps, setup and hold | routed, sign-off setup +23.9 ps, hold +5.0 ps | `runs/ldpc_engine-route-3.rst` |
+| clock, top | 833 ps, setup and hold | routed (run 8 with its repair stage): flow setup +5.0 ps, hold +6.9 ps | `runs/outrigger-route-2.rst` |
+| clock, flat across both levels | 833 ps, every mode | setup +4.0 ps at SS, hold +3.9 ps at FF (run 8 before its repair stage) | `make flat-timing`, `runs/outrigger-route-2.rst` |
 | throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
 | throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 66.00 cycles (miss, open) | testbench `test=limit` |
-| latency | at most 64k + 20 cycles | 64k + 18 | testbench `test=latency` |
+| latency | at most 64k + 20 cycles | 64k + 20 | testbench `test=latency` |
 | syndrome loop | at most 4 cycles | 4 cycles (C0 to C3) | `doc/spec.rst` |
 | partition cells | planned 25,000 | 20,503 at synthesis, 22,069 placed | `runs/ldpc_engine-place-2.rst` |
-| top cells of its own | planned 16,000 | 18,869 at synthesis | `runs/outrigger-place-5.rst` |
-| SLVT share | at most 28% | 11.6% partition, 7.1% top | placement runs above |
+| top cells of its own | planned 16,000 | 22,554 at synthesis | `runs/outrigger-route-2.rst` |
+| SLVT share | at most 28% | 11.6% partition, 25.5% top (routed) | `make vt-share-engine`, `make vt-share-top` |
 | partition floorplan | near-square, 46% | 102.7 x 102.9 um, 50.9% after repair | `runs/ldpc_engine-place-2.rst` |
-| top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 9.99 um | `runs/outrigger-place-5.rst` |
-| scan chains | at most 400 flops | 352 partition, 353 top | placement runs above |
+| top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 11.61 um | `runs/outrigger-route-2.rst` |
+| scan chains | at most 400 flops | 352 partition, 334 top; every chain shifts in the final netlists | `make scan-shift-top` |
 | static IR drop, partition share | 0.6% at peak | 0.40% | `runs/ldpc_engine-route-3.rst` |
-| static IR drop, top share | 1.8% at peak | not yet run | |
+| static IR drop, top share | 1.8% at peak | see the top's whole run | `runs/outrigger-route-2.rst` |
+| engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists | `make power-off-top`, `runs/outrigger-power-off-1.rst` |
 
 ## Using the repository
 
@@ -59,6 +62,8 @@ synthesis, layout, simulation and equivalence tools named in
 | `make vectors` | writes the testbench vectors from the reference model |
 | `make place-engine` | partition from RTL to a placed database |
 | `make outrigger-place` | top from RTL to a placed database (needs `make views-engine`) |
+| `make handoff` | both levels to GDS with their views, collected in `build/handoff` |
+| `make signoff` | `make handoff`, the sign-off command on both levels, then every project check on the final layouts |
 | `make ci` | the CI checks |
 
 Documents are in `doc/`: the specification (`spec.rst`), the interface
@@ -71,9 +76,17 @@ runs are in `runs/`.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run: 26 checks pass; gatesim and record fail |
-| `outrigger` | clock tree and global route | function checks and early run pass; no whole run yet |
+| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run: every check but gatesim passes |
+| `outrigger` | routed with a repair stage, GDS, LEF, Liberty and SPEF per corner | whole run: see `runs/outrigger-route-2.rst` |
 
 Open items stand in `signoff/pending` with their figures and reasons. The
 testbench passes all twelve runs on the RTL, the mutant draw passes at both
-levels, and coverage is 100% of lines and branches.
+levels, and coverage is 100% of lines and branches; CI runs the coverage
+check at both levels.
+
+## RTL freeze
+
+The RTL is frozen from the commit that records the top's second routing
+(`runs/outrigger-route-2.rst`). After freeze an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message and
+in the run record that follows it.
