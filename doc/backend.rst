@@ -249,3 +249,56 @@ Known limits
   partition in the functional mode (about 20 ps after routing), because
   their budgets are 580 ps in and 690 ps out. The output buffers are SLVT
   for that reason.
+
+Top back end
+------------
+
+The top is built on the partition's final views (``ENGINE_VIEWS``, default
+``build/ldpc_engine/final``). Its stages follow the partition's, with one
+more between detailed routing and the final views. You run them with
+``make outrigger-gds`` and ``make outrigger-views``; ``make handoff`` runs
+both levels in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - clock tree
+     - ``flow/outrigger/cts.tcl``
+     - builds the ``clk`` and ``tck`` trees with the FIFO macros' clock pins
+       held off and hung on leaf buffers afterwards; balances each partition's
+       clock pin with its model's insertion against the registers' mean;
+       mends clock slew to 45 ps at SS by upsizing drivers, buffering branches
+       over 80 um halfway and splitting leaves; repairs setup and hold
+   * - global routing
+     - ``groute.tcl``
+     - routes at the router's own capacity, repairs without remapping, and
+       stops on any congested gcell (a trial run may allow some with
+       ``GROUTE_CONGESTION_ALLOWED``)
+   * - detailed routing
+     - ``route.tcl``
+     - routes with vias kept off the FIFO macros' pin edges, reroutes the
+       nets of any marker for up to three rounds (``ROUTE_MEND_ROUNDS``),
+       checks antennas and fills
+   * - repair on the routed layout
+     - ``eco.tcl``
+     - times the extracted routes, buffers any port that still meets logic,
+       mends any clock pin over 58 ps at SS, repairs setup and hold, legalizes
+       only the cells it changed and routes their nets again
+   * - final
+     - ``final.tcl``
+     - writes the final database, DEF and netlist, times the extracted layout
+       and checks the trees (clock slew within 60 ps at SS and FF, port
+       registers within 30 ps of the mean)
+   * - views
+     - ``views.tcl``
+     - writes the SPEF and timing model of each corner in a session of its
+       own, from an SDC without drivers, the abstract once, and the insertion
+       delay at the ``clk`` pin
+
+The floorplan keeps soft placement blockages over the channels above each
+BIST strip, so that the channels carry wires and repair buffers only (see
+:doc:`floorplan`). The run record *Top route 2* gives the figures of the
+routed top and the causes behind each of these steps.
