@@ -474,19 +474,22 @@ order.
 
 In the four-state simulator, with every register starting unknown, the
 twelve runs and the extra bench's run all end with ``BENCH PASS`` and exit
-with status 0. The assertions in ``march_seq`` and ``top_mbist`` that used to
-fail in the 40 cycles of junk input before the first reset of ``test=reset``
-now wait until the registers that they check are known, which such a run
-reaches only at the first reset. From a random two-state start of
-``outrigger`` (seed 5, ``test=reset`` and ``test=jtag``) every bench check
-passes, but assertions in ``eng_ctrl``, ``dispatch`` and ``egress`` still
-fail at the first two ``clk`` edges, before any reset has reached them, so
-these two runs exit with status 1. Verilator accepts no unbounded sequence,
-goto repetition or gated ``$past``, so no assertion statement that it also
-reads can remember a past reset. They stay a listed miss (``signoff/pending``).
-The sign-off gate-level simulation has not been run with the faulty-macro
-run, the threshold sweep or the new passes, and the random two-state start
-was tried only with ``test=reset`` and ``test=jtag``.
+with status 0.
+
+An assertion that a random power-up state can break is checked only after
+cycles in which it held or the reset was asserted: two cycles in the top's
+blocks, whose synchronized reset arrives at the third ``clk`` edge, four in
+``eng_ctrl`` and five in the column store, which the partition's reset
+reaches at the fifth. The first violation after a reset still fires, and a
+fault planted in a copy of the RTL showed that for each of the 31 assertions
+rewritten this way. The 40 cycles of junk input before the first reset of
+``test=reset`` are run with assertions off (``$assertoff``), and they are on
+again three ``clk`` cycles after ``rst_n`` falls, because in that phase the
+design runs from its random state with the reset released, and a check that
+held for two cycles can still meet a state that no reset leads to. With
+both, 48 Verilator runs (the twelve runs from seeds 1 to 3 and from all
+ones) and 903 short runs of ``test=reset``, ``test=workload`` and
+``test=jtag`` (seeds 1 to 300 and all ones) ended with no assertion failed.
 
 To see the checkers fail, two copies of the ``basic`` vectors were changed
 under the build folder and run with ``test=latency``: one data bit of

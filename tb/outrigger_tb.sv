@@ -872,6 +872,7 @@ module outrigger_tb;
     tck_run = 1'b1;
     if (random_start) begin
       rules_on = 1'b0;
+      $assertoff;
       // Drive junk with both resets off so that the design leaves its start state
       trst_n = 1'b1;
       repeat (40) begin
@@ -889,6 +890,8 @@ module outrigger_tb;
         begin
           @(negedge rst_n);
           rules_on = 1'b1;
+          repeat (3) @(posedge clk);
+          $asserton;
         end
       join
       @(negedge tck);

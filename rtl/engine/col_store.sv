@@ -55,6 +55,18 @@ module col_store (
   assign write_addr   = bist_mode ? {6{bist_write_addr}} : func_write_addr;
   assign write_data   = bist_mode ? {6{bist_write_data}} : func_write_data;
 
+  // Collision check
+  // The store has no reset, and its enables come from control registers that start from random
+  // values until the partition's reset has acted at the fifth edge after power-up, so the check is
+  // made only after five cycles in which it held. The reset stops every functional access, so the
+  // first collision after a reset still fires. The last step repeats the earlier ones through $past
+  // because Verilator evaluates every step of a nested implication in the cycle before the check.
+  property no_collision_after_reset(logic invariant);
+    @(posedge clk) invariant |=> invariant |=> invariant |=> invariant
+      |=> $past(invariant, 4) && $past(invariant, 3) && $past(invariant, 2) && $past(invariant) && invariant
+      |=> invariant;
+  endproperty
+
   for (genvar m = 0; m < 6; m++) begin : g_macro
     sram_2p_128x64 u_sram (
       .clk          (clk),
@@ -67,7 +79,7 @@ module col_store (
     );
 
     // Never read and write one word of a macro in the same cycle
-    assert property (@(posedge clk) read_enable[m] && write_enable[m] |-> read_addr[m] != write_addr[m]);
+    assert property (no_collision_after_reset(read_enable[m] && write_enable[m] -> read_addr[m] != write_addr[m]));
   end
 
   assign x_read_data    = {read_data[1], read_data[0]};

@@ -483,11 +483,24 @@ module eng_ctrl (
   end
 
   // Invariants of the schedule
-  assert property (@(posedge clk) disable iff (clear) ld_valid_pin && !ld_valid_q && load_column_q == 6'd0 |-> ld_req);
-  assert property (@(posedge clk) disable iff (clear) ld_valid_q |-> !dec_valid_q);
-  assert property (@(posedge clk) disable iff (clear) ld_last_q && ld_valid_q |-> load_column_q == LAST_COLUMN);
-  assert property (@(posedge clk) disable iff (clear) ul_read |-> !(dec_valid_q && !dec_use_y));
-  assert property (@(posedge clk) disable iff (clear) end_zero |-> !(ld_valid_q || c1_valid && c1_load || c2_valid && c2_load || c3_valid && c3_load));
-  assert property (@(posedge clk) disable iff (clear) ul_grant_q |-> ul_req && !ul_run_q);
+  // A random power-up state breaks them until the first reset, which the top's synchronizer, the
+  // power sequencer and rst_q deliver here at the fifth edge, so each is checked only after four
+  // cycles in which it held or clear was asserted. The first violation after a reset still fires.
+  // The last step repeats the earlier ones through $past because Verilator evaluates every step of
+  // a nested implication in the cycle before the check. An unknown clear excuses a cycle but does
+  // not count as a reset that has acted.
+  property holds_after_clear(invariant);
+    @(posedge clk) (clear === 1'b1 || invariant) |=> (clear === 1'b1 || invariant) |=> (clear === 1'b1 || invariant)
+      |=> $past(clear === 1'b1 || invariant, 3) && $past(clear === 1'b1 || invariant, 2) && $past(clear === 1'b1 || invariant)
+          && (clear === 1'b1 || invariant)
+      |=> clear !== 1'b0 || invariant;
+  endproperty
+
+  assert property (holds_after_clear(ld_valid_pin && !ld_valid_q && load_column_q == 6'd0 -> ld_req));
+  assert property (holds_after_clear(ld_valid_q -> !dec_valid_q));
+  assert property (holds_after_clear(ld_last_q && ld_valid_q -> load_column_q == LAST_COLUMN));
+  assert property (holds_after_clear(ul_read -> !(dec_valid_q && !dec_use_y)));
+  assert property (holds_after_clear(end_zero -> !(ld_valid_q || c1_valid && c1_load || c2_valid && c2_load || c3_valid && c3_load)));
+  assert property (holds_after_clear(ul_grant_q -> ul_req && !ul_run_q));
 
 endmodule

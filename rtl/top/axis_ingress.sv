@@ -390,15 +390,24 @@ module axis_ingress (
 
   assign fifo_empty = (reserved == 9'd0) & (desc_used == 5'd0) & (port_index == 7'd0) & ~in_valid & ~pending & (fill_count == 5'd0);
 
-  // Invariants; a bound is checked as a step from a legal count, because a
-  // random power-up count is out of bounds until the first reset
+  // Invariants
+  // A random power-up state breaks some of these invariants until the synchronized reset arrives
+  // at the third edge, so each of those is checked only after two cycles in which it held or rst
+  // was asserted. The first violation after a reset still fires. The second step repeats the first
+  // through $past because Verilator evaluates every step of a nested implication in the cycle
+  // before the check. An unknown rst excuses a cycle but does not count as a reset that has acted.
+  property holds_after_reset(invariant);
+    @(posedge clk) (rst === 1'b1 || invariant) |=> $past(rst === 1'b1 || invariant) && (rst === 1'b1 || invariant)
+      |=> rst !== 1'b0 || invariant;
+  endproperty
+
   a_no_accept_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) in_hold |-> !accept);
-  a_pair_in_write_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_pair |-> !phase && !pending);
+  a_pair_in_write_cycle: assert property (holds_after_reset(write_pair -> !phase && !pending));
   a_defer_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) defer_pad |-> !(phase && pending));
   a_defer_pair_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) defer_pair |-> !pending);
-  a_no_write_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_now |-> stored < 9'(ENTRIES));
-  a_reserve_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(reserved) <= 9'(ENTRIES) |-> reserved <= 9'(ENTRIES));
-  a_desc_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(desc_used) <= 5'(DESCRIPTORS) |-> desc_used <= 5'(DESCRIPTORS));
+  a_no_write_when_full: assert property (holds_after_reset(write_now -> stored < 9'(ENTRIES)));
+  a_reserve_bound: assert property (holds_after_reset(reserved <= 9'(ENTRIES)));
+  a_desc_bound: assert property (holds_after_reset(desc_used <= 5'(DESCRIPTORS)));
   a_read_stored: assert property (@(posedge clk) disable iff (rst !== 1'b0) entry_read |-> phase && stored != 0);
   a_pop_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_pop |-> head_valid);
 

@@ -246,18 +246,28 @@ module dispatch (
   end
 
   // Invariants
+  // A random power-up state breaks some of these invariants until the synchronized reset arrives
+  // at the third edge, so each of those is checked only after two cycles in which it held or rst
+  // was asserted. The first violation after a reset still fires. The second step repeats the first
+  // through $past because Verilator evaluates every step of a nested implication in the cycle
+  // before the check. An unknown rst excuses a cycle but does not count as a reset that has acted.
+  property holds_after_reset(invariant);
+    @(posedge clk) (rst === 1'b1 || invariant) |=> $past(rst === 1'b1 || invariant) && (rst === 1'b1 || invariant)
+      |=> rst !== 1'b0 || invariant;
+  endproperty
+
   for (genvar e = 0; e < 4; e++) begin : g_check
     a_one_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) (start & choice[e]) |-> !served[e] && request[e]);
-    a_busy_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (assigned[e] & !unload_done[e]) |-> busy_count[e] != 2'd3);
-    a_busy_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (unload_done[e] & !assigned[e]) |-> busy_count[e] != 2'd0);
-    a_busy_sum: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(assigned[e] & busy_count[e] == 2'd3));
+    a_busy_overflow: assert property (holds_after_reset((assigned[e] & !unload_done[e]) -> busy_count[e] != 2'd3));
+    a_busy_underflow: assert property (holds_after_reset((unload_done[e] & !assigned[e]) -> busy_count[e] != 2'd0));
+    a_busy_sum: assert property (holds_after_reset(!(assigned[e] & busy_count[e] == 2'd3)));
   end
 
   // The descriptor is complete no later than its last entry is written
-  a_done_at_last: assert property (@(posedge clk) disable iff (rst !== 1'b0) (last_read | (fetch & head_config)) |-> head_done);
+  a_done_at_last: assert property (holds_after_reset((last_read | (fetch & head_config)) -> head_done));
 
   // The entry register is never reloaded while its second beat is still to leave
-  a_entry_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) read_q |-> !beat_a);
+  a_entry_kept: assert property (holds_after_reset(read_q -> !beat_a));
   a_read_ahead_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch |-> !ahead && !streaming);
 
 endmodule

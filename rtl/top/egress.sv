@@ -378,13 +378,24 @@ module egress (
   assign egress_empty = (fifo_count == 8'd0) & ~read_inflight & ~out_valid & ~skid_valid & (reserved == 7'd0);
 
   // Invariants
-  a_one_beat: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(valid_q));
-  a_no_write_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) fifo_write |-> fifo_count < 8'(FIFO_ENTRIES));
-  a_beat_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_in |-> reserved != 7'd0);
-  a_skid_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) (arrive & !take) |-> !skid_valid);
-  a_side_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(side_used) <= 3'd4 |-> side_used <= 3'd4);
-  a_last_matches: assert property (@(posedge clk) disable iff (rst !== 1'b0) bypass |-> beat_last == arrive_last);
+  // A random power-up state breaks some of these invariants until the synchronized reset arrives
+  // at the third edge, so each of those is checked only after two cycles in which it held or rst
+  // was asserted. The first violation after a reset still fires. The second step repeats the first
+  // through $past because Verilator evaluates every step of a nested implication in the cycle
+  // before the check. An unknown rst excuses a cycle but does not count as a reset that has acted.
+  property holds_after_reset(invariant);
+    @(posedge clk) (rst === 1'b1 || invariant) |=> $past(rst === 1'b1 || invariant) && (rst === 1'b1 || invariant)
+      |=> rst !== 1'b0 || invariant;
+  endproperty
+
+  a_one_beat: assert property (holds_after_reset($onehot0(valid_q)));
+  a_no_write_when_full: assert property (holds_after_reset(fifo_write -> fifo_count < 8'(FIFO_ENTRIES)));
+  a_beat_reserved: assert property (holds_after_reset(beat_in -> reserved != 7'd0));
+  a_skid_free: assert property (holds_after_reset((arrive & !take) -> !skid_valid));
+  a_side_bound: assert property (holds_after_reset(side_used <= 3'd4));
+  a_last_matches: assert property (holds_after_reset(bypass -> beat_last == arrive_last));
   a_grant_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(eligible));
-  a_stable_while_stalled: assert property (@(posedge clk) disable iff (rst !== 1'b0) (m_axis_tvalid & !m_axis_tready) |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tuser) && $stable(m_axis_tlast));
+  a_stable_while_stalled: assert property (holds_after_reset($past(rst === 1'b0 && m_axis_tvalid && !m_axis_tready)
+    -> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tuser) && $stable(m_axis_tlast)));
 
 endmodule

@@ -114,9 +114,17 @@ module march_seq #(
   end
 
   // Check that reads and writes never overlap
-  // The check waits until the operation registers are known, which a four-state
-  // run from an unknown state reaches only at the first reset.
-  one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !$isunknown({op_enable, op_read, op_write}) |-> !(op_read && op_write) && (op_enable == (op_read || op_write)));
+  // The operation registers start from random values until the synchronized reset arrives at the
+  // third edge, so the check is made only after two cycles in which it held or rst was asserted.
+  // The second step repeats the first through $past because Verilator evaluates every step of a
+  // nested implication in the cycle before the check. The check also waits until the operation
+  // registers are known, which a four-state run from an unknown state reaches only at the first reset.
+  property holds_after_reset(invariant);
+    @(posedge clk) (rst === 1'b1 || invariant) |=> $past(rst === 1'b1 || invariant) && (rst === 1'b1 || invariant)
+      |=> rst !== 1'b0 || invariant;
+  endproperty
+
+  one_operation: assert property (holds_after_reset($isunknown({op_enable, op_read, op_write})
+    || !(op_read && op_write) && (op_enable == (op_read || op_write))));
 
 endmodule

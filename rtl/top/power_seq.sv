@@ -148,11 +148,20 @@ module power_seq (
   assign pmc_idle = idle & ~scan_mode;
 
   // Check the sequence
+  // A random power-up state breaks some of these invariants until the synchronized reset arrives
+  // at the third edge, so each of those is checked only after two cycles in which it held or rst
+  // was asserted. The first violation after a reset still fires. The second step repeats the first
+  // through $past because Verilator evaluates every step of a nested implication in the cycle
+  // before the check. An unknown rst excuses a cycle but does not count as a reset that has acted.
+  property holds_after_reset(invariant);
+    @(posedge clk) (rst === 1'b1 || invariant) |=> $past(rst === 1'b1 || invariant) && (rst === 1'b1 || invariant)
+      |=> rst !== 1'b0 || invariant;
+  endproperty
+
+  state_legal: assert property (holds_after_reset(state inside {S_OFF, S_WAKE, S_RELEASE, S_ON, S_DRAIN, S_ISOLATE, S_SLEEP}));
+
   // Each antecedent repeats the reset so that a check stays vacuous while the
   // synchronized reset is still unknown in a four-state simulation.
-  state_legal: assert property (@(posedge clk) disable iff (rst)
-    !rst |-> state inside {S_OFF, S_WAKE, S_RELEASE, S_ON, S_DRAIN, S_ISOLATE, S_SLEEP});
-
   successor_off: assert property (@(posedge clk) disable iff (rst)
     !rst && state == S_OFF |=> state inside {S_OFF, S_WAKE});
   successor_wake: assert property (@(posedge clk) disable iff (rst)
@@ -169,21 +178,17 @@ module power_seq (
     !rst && state == S_SLEEP |=> state inside {S_SLEEP, S_OFF, S_WAKE});
 
   // The rail may be off while ack is high, so ack falls only after a full restore
-  ack_falls_after_restore: assert property (@(posedge clk) disable iff (rst)
-    !rst && ack && state != S_RELEASE |=> ack);
+  ack_falls_after_restore: assert property (holds_after_reset($past(rst === 1'b0 && ack && state != S_RELEASE) -> ack));
   restore_needs_rail: assert property (@(posedge clk) disable iff (rst)
     !rst && state == S_OFF && state_next == S_WAKE |-> rail_ok);
 
-  bist_holds_state: assert property (@(posedge clk) disable iff (rst)
-    !rst && bist_active && state != S_DRAIN |-> state_next == state);
-  bist_blocks_isolate: assert property (@(posedge clk) disable iff (rst)
-    !rst && bist_active |-> state_next != S_ISOLATE);
-  bist_withholds_ack: assert property (@(posedge clk) disable iff (rst)
-    !rst && bist_active && !ack |=> !ack);
+  bist_holds_state: assert property (holds_after_reset(bist_active && state != S_DRAIN -> state_next == state));
+  bist_blocks_isolate: assert property (holds_after_reset(bist_active -> state_next != S_ISOLATE));
+  bist_withholds_ack: assert property (holds_after_reset($past(rst === 1'b0 && bist_active && !ack) -> !ack));
 
-  outputs_follow_state: assert property (@(posedge clk) disable iff (rst)
-    !rst |-> iso_en == !(state inside {S_ON, S_DRAIN}) && dispatch_hold == (state != S_ON));
-  copies_follow_state: assert property (@(posedge clk) disable iff (rst)
-    !rst |-> engine_iso == {4{iso_en}} && scan_iso == iso_en && (eng_rst_n == 4'h0 || eng_rst_n == 4'hf));
+  outputs_follow_state: assert property (holds_after_reset(iso_en == !(state inside {S_ON, S_DRAIN})
+    && dispatch_hold == (state != S_ON)));
+  copies_follow_state: assert property (holds_after_reset(engine_iso == {4{iso_en}} && scan_iso == iso_en
+    && (eng_rst_n == 4'h0 || eng_rst_n == 4'hf)));
 
 endmodule

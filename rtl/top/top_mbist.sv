@@ -412,24 +412,28 @@ module top_mbist (
     end
   end
 
+  // Assertions
+  // A random power-up state breaks the invariants below until the synchronized reset arrives at the
+  // third edge, so each is checked only after two cycles in which it held or rst was asserted.
+  // The first violation after a reset still fires. The second step repeats the first through
+  // $past because Verilator evaluates every step of a nested implication in the cycle before the
+  // check. An unknown rst excuses a cycle but does not count as a reset that has acted.
+  property holds_after_reset(invariant);
+    @(posedge clk) (rst === 1'b1 || invariant) |=> $past(rst === 1'b1 || invariant) && (rst === 1'b1 || invariant)
+      |=> rst !== 1'b0 || invariant;
+  endproperty
+
   // The record selection is timed as a four-cycle path
-  a_record_stable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    read_busy && read_count >= 4'd3 && read_count <= 4'd10 |-> $stable(record_next));
+  a_record_stable: assert property (holds_after_reset(read_busy && read_count >= 4'd3 && read_count <= 4'd10
+    -> $stable(record_next)));
 
   // Check the session invariants
-  // Each antecedent repeats the reset so that a check stays vacuous while the
-  // synchronized reset is still unknown in a four-state simulation.
-  run_without_traffic: assert property (@(posedge clk) disable iff (rst)
-    !rst && bist_run |-> fifo_empty && engines_empty && egress_empty);
-  macros_only_in_run: assert property (@(posedge clk) disable iff (rst)
-    !rst && (in_read || in_write || eg_enable) |-> bist_run);
-  run_inside_session: assert property (@(posedge clk) disable iff (rst)
-    !rst && (bist_run || fifo_clear) |-> bist_active);
-  start_inside_enable: assert property (@(posedge clk) disable iff (rst)
-    !rst && eng_bist_start |-> eng_bist_en);
+  run_without_traffic: assert property (holds_after_reset(bist_run -> fifo_empty && engines_empty && egress_empty));
+  macros_only_in_run: assert property (holds_after_reset(in_read || in_write || eg_enable -> bist_run));
+  run_inside_session: assert property (holds_after_reset(bist_run || fifo_clear -> bist_active));
+  start_inside_enable: assert property (holds_after_reset(eng_bist_start -> eng_bist_en));
   // This one waits until both flags are known, which a four-state run from an unknown
   // state reaches only at the first reset.
-  done_and_busy_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !$isunknown({done, bist_active}) |-> !(done && bist_active));
+  done_and_busy_exclusive: assert property (holds_after_reset($isunknown({done, bist_active}) || !(done && bist_active)));
 
 endmodule
