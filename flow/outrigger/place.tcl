@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
     if {[$bterm getIoType] eq "INPUT"} {
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net [$net getName]] \
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [sta::find_net [$net getName]] \
             -location [list $x $y] -buffer_name port_buffer -net_name port_net]
     } else {
         set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_ports $name] \
