@@ -59,7 +59,8 @@ module col_store (
   // The store has no reset, and its enables come from control registers that start from random
   // values until the partition's reset has acted at the fifth edge after power-up, so the check is
   // made only after five cycles in which it held. The reset stops every functional access, so the
-  // first collision after a reset still fires. The last step repeats the earlier ones through $past
+  // first collision after a reset still fires. Unknown enables, as while the rail is off, count as
+  // no access, as the earlier check took them. The last step repeats the earlier ones through $past
   // because Verilator evaluates every step of a nested implication in the cycle before the check.
   property no_collision_after_reset(logic invariant);
     @(posedge clk) invariant |=> invariant |=> invariant |=> invariant
@@ -79,7 +80,7 @@ module col_store (
     );
 
     // Never read and write one word of a macro in the same cycle
-    assert property (no_collision_after_reset(read_enable[m] && write_enable[m] -> read_addr[m] != write_addr[m]));
+    assert property (no_collision_after_reset(!(read_enable[m] === 1'b1 && write_enable[m] === 1'b1) || read_addr[m] != write_addr[m]));
   end
 
   assign x_read_data    = {read_data[1], read_data[0]};
