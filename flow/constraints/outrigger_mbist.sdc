@@ -24,12 +24,4 @@ foreach select [get_cells -regexp {u_top_mbist\.bist_run.*|u_edge[0-3]\.bist_en.
 source $constraints/outrigger_drivers.sdc
 source $constraints/outrigger_ports.sdc
 
-# Give the scan ports two cycles here, and their full budget in scan_shift.
-# With scan_en held at 0 they reach only the scan inputs of flops, which the
-# equivalence proof with scan_en at 0 shows to be unread, and the scan
-# outputs carry no function. A false path would leave the partitions' scan
-# inputs unconstrained.
-set_multicycle_path -setup 2 -from $scan_inputs
-set_multicycle_path -hold 1 -from $scan_inputs
-set_multicycle_path -setup 2 -to $scan_outputs
-set_multicycle_path -hold 1 -to $scan_outputs
+source $constraints/outrigger_scan_ports.sdc

@@ -16,8 +16,4 @@ set_case_analysis 0 [get_ports scan_en]
 # Leave the drivers out, because the model would count the clock driver into every arc
 source $constraints/outrigger_ports.sdc
 
-# Give the scan ports two cycles, as in the functional mode
-set_multicycle_path -setup 2 -from $scan_inputs
-set_multicycle_path -hold 1 -from $scan_inputs
-set_multicycle_path -setup 2 -to $scan_outputs
-set_multicycle_path -hold 1 -to $scan_outputs
+source $constraints/outrigger_scan_ports.sdc
