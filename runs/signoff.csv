@@ -14,3 +14,20 @@ ldpc_engine,setup_slack_ns,0.023938
 ldpc_engine,synth_cells,20510
 ldpc_engine,timed_endpoints,27440
 ldpc_engine,wire_length_um,204779
+outrigger,bench_codeword_interval_cycles,64
+outrigger,bench_codeword_interval_limit10_cycles,66
+outrigger,bench_latency_overhead_cycles,20
+outrigger,cell_area_um2,6465.72
+outrigger,core_area_um2,89704.6
+outrigger,die_area_um2,91200
+outrigger,excepted_endpoints,3048
+outrigger,exceptions,30
+outrigger,hold_slack_ns,-0.000318
+outrigger,max_delays_ns,1.333
+outrigger,multicycles,10
+outrigger,period_ns,0.833
+outrigger,power_mw,307.525
+outrigger,setup_slack_ns,-0.019917
+outrigger,synth_cells,22554
+outrigger,timed_endpoints,63505
+outrigger,wire_length_um,827598
