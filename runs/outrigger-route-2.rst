@@ -249,3 +249,43 @@ every mode (setup +4.0 ps at SS, hold +3.9 ps at FF). The flat timing
 script first failed on eleven drivers with no load (unused carry outputs and
 a tie cell), whose nets have no wire to annotate; it now leaves such drivers
 out. The SLVT share of the routed top is 25.5%.
+
+Whole sign-off of run 8
+-----------------------
+
+``signoff run signoff/outrigger.toml --record`` ran on run 8 after its
+repair stage (75 minutes on 8 threads). The verdict was FAIL. Most failed
+items failed only on pending rows that the routed top had made stale, which
+were taken off the list while the run went on; these checks pass: size,
+structure, equiv, rtl, bench, coverage, mutants, placement, crossings,
+grid, macros, routing, power, lvs, corners, parasitics, electrical, clocks,
+sdc, constrained, exceptions, drc and goals. The misses:
+
+::
+
+    fail setup/func/SS: -0.019917 ns, m_axis_tready to
+         u_egress.g_macro[1].u_regfile.u_macro/wen_in; 62 of 15894 endpoints miss
+    fail hold/func/FF: -0.000318 ns, u_top_mbist.record_pick[37]$_DFF_P_/QN to
+         u_top_mbist.not_tested[1]$_SDFFE_PP0P_/SI
+    fail drop/VDD: 5.757 %, 40.3 mV at u_egress.g_macro[0]
+    fail drop/VDD_DEC: 11.789 %, 82.5 mV at u_engine2
+    fail drop/VSS: 9.1024 %, 63.7 mV at u_engine1
+
+The setup miss lies behind the repair stage's ``BUFx4`` on
+``m_axis_tready``, which added 48 ps ahead of the port's fan-out to the
+egress. Run 8b repeats the repair stage with a ``BUFx12f`` there (setup
++20.6 ps, hold +6.9 ps in the flow); it has not had a whole run. The gate-level
+simulation ran on the RTL from before the assertion fix, and ``levels``
+found the partition's run older than the RTL.
+
+The drop is the first with the bump feed points: the earlier runs without
+the DRC check fed each rail over the top's M9 pin shapes and passed. Two
+feed points a bump on the M9 straps under each 16 um pad, thin M9 and M8
+straps of 1.6 um at pitches of 8 and 15 um are too little for 308 mW, four
+partitions included. The next grid needs feed points across each pad and
+more metal on M8 and M9; the drop is an estimate, since the FIFO macros'
+power is the specification's figure.
+
+The DRC deck ran on 183 of the die's 912 windows, and its markers lie only
+in the 14 rules that stock blocks break too. LVS traced the GDS's metal to
+the cells' pins, with the partitions and the FIFO macros as black boxes.
