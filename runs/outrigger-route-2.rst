@@ -274,7 +274,16 @@ sdc, constrained, exceptions, drc and goals. The misses:
 The setup miss lies behind the repair stage's ``BUFx4`` on
 ``m_axis_tready``, which added 48 ps ahead of the port's fan-out to the
 egress. Run 8b repeats the repair stage with a ``BUFx12f`` there (setup
-+20.6 ps, hold +6.9 ps in the flow); it has not had a whole run. The gate-level
++20.6 ps, hold +6.9 ps in the flow). A sign-off run of its slack and
+electrical checks alone (``--only slack,electrical,clocks``) gives::
+
+    fail setup/func/SS: -0.002117 ns, m_axis_tready to
+         u_egress.out_data[111]$_SDFFE_PP0P_/D; 10 of 15894 endpoints miss
+    fail hold/func/FF: -0.000319 ns, u_top_mbist.record_pick[37]$_DFF_P_/QN to
+         u_top_mbist.not_tested[1]$_SDFFE_PP0P_/SI
+
+and electrical passes. A second round of the repair stage on its own result
+would take the last picoseconds; it has not had a whole run. The gate-level
 simulation ran on the RTL from before the assertion fix, and ``levels``
 found the partition's run older than the RTL.
 
