@@ -54,9 +54,11 @@ Clock and reset
 ``clk`` pin is 177.5, 132.2 and 106.8 ps at SS, TT and FF (run record
 ``ldpc_engine-route-3``), and the top's registers are balanced to it. The
 chip's tree must deliver ``clk`` to the top's pin with the skew that the chip
-allows at a macro pin; the top's own insertion will be stated in its timing
-view once the top is routed. ``tck`` is asynchronous
-to ``clk`` and runs at up to 50 MHz.
+allows at a macro pin. The top's own insertion delay at its ``clk`` pin, the
+mean arrival at its registers, is 435.3, 327.6 and 266.5 ps at SS, TT and FF
+(run 8b of the record *Top route 2*, from the views stage), and its timing
+views count their port arcs from it. ``tck`` is asynchronous to ``clk`` and
+runs at up to 50 MHz.
 
 ``rst_n`` and ``trst_n`` are synchronized inside the block. Hold ``rst_n`` low
 for at least 8 ``clk`` cycles with the clock running, and ``trst_n`` for at
