@@ -89,9 +89,15 @@ foreach item [concat [clock_network clk] [clock_network tck]] {
     puts [format "eco: buffered the branch to %s at %.1f %.1f" [get_full_name $pin] {*}$location]
 }
 
-# Repair setup, then hold, logic not remapped
-repair_timing -setup -setup_margin 3 -skip_remap
-repair_timing -hold -hold_margin 6 -skip_remap
+# Repair setup, then hold, logic not remapped. A second round on a repaired
+# layout may ask for wider margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in ps),
+# where the sign-off reads a few picoseconds less than this stage.
+set setup_margin 3
+set hold_margin 6
+if {[info exists ::env(ECO_SETUP_MARGIN)]} { set setup_margin $::env(ECO_SETUP_MARGIN) }
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
+repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_timing -hold -hold_margin $hold_margin -skip_remap
 
 # Legalize the new and resized cells with the others held, then free those
 # again. A port buffer may have to go some way from its pin, since the rows
