@@ -282,8 +282,17 @@ electrical checks alone (``--only slack,electrical,clocks``) gives::
     fail hold/func/FF: -0.000319 ns, u_top_mbist.record_pick[37]$_DFF_P_/QN to
          u_top_mbist.not_tested[1]$_SDFFE_PP0P_/SI
 
-and electrical passes. A second round of the repair stage on its own result
-would take the last picoseconds; it has not had a whole run. The gate-level
+and electrical and clocks pass. Run 8c took a second round of the repair
+stage on run 8b's result, with margins of 25 ps for setup and 12 ps for
+hold, because the sign-off reads a few picoseconds less than the stage
+(+25.3 ps and +12.2 ps in the flow afterwards). The same sign-off checks
+then give::
+
+    fail setup/func/SS: -0.000655 ns, m_axis_tready to
+         u_egress.g_macro[1].u_regfile.u_macro/wen_in; 1 of 15894 endpoints miss
+
+with hold met and electrical passing. Neither run 8b nor run 8c has had a
+whole run, and the views and flat timing were not run on run 8c. The gate-level
 simulation ran on the RTL from before the assertion fix, and ``levels``
 found the partition's run older than the RTL.
 

@@ -27,7 +27,7 @@ are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 833 ps, setup and hold | routed, sign-off setup +23.9 ps, hold +5.0 ps | `runs/ldpc_engine-route-3.rst` |
-| clock, top | 833 ps, setup and hold | sign-off setup -19.9 ps, hold -0.3 ps (whole run, run 8 with its repair stage); -2.1 ps and -0.3 ps for run 8b (slack check alone) | `runs/outrigger-route-2.rst` |
+| clock, top | 833 ps, setup and hold | sign-off setup -19.9 ps, hold -0.3 ps (whole run, run 8 with its repair stage); -0.66 ps and met for run 8c after a second repair round (slack check alone) | `runs/outrigger-route-2.rst` |
 | clock, flat across both levels | 833 ps, every mode | setup +4.0 ps at SS, hold +3.9 ps at FF (run 8 before its repair stage) | `make flat-timing`, `runs/outrigger-route-2.rst` |
 | throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
 | throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 66.00 cycles (miss, open) | testbench `test=limit` |
