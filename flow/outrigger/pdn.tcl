@@ -37,17 +37,39 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0 -nets {VDD VSS}
 
-# Carry all three nets across the die on M8
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0 \
+# Carry all three nets on M8 outside the partitions
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0 \
     -nets {VDD VDD_DEC VSS}
 
-# Put two M9 straps of each rail under every bump column, centred on the pad
+# Cover the die with M9 straps, power and VSS alternating, the decoder rail
+# over the partition column and the always-on rail beside it. A pair of straps
+# takes the decoder rail when its centre lies over the partitions.
+set engine_x0 1e9
+set engine_x1 -1e9
+foreach inst [$block getInsts] {
+    if {![regexp {^u_engine[0-3]$} [$inst getName]]} continue
+    set box [$inst getBBox]
+    set engine_x0 [expr {min($engine_x0, [$box xMin] / double($dbu))}]
+    set engine_x1 [expr {max($engine_x1, [$box xMax] / double($dbu))}]
+}
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-foreach column $bump_columns {
-    lassign $column x power
-    set offset [expr {$x - ($m9_pitch + $m9_width + $m9_spacing) / 2 - $core_x0}]
+set core_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set pair_width [expr {2 * $m9_width + $m9_spacing}]
+set runs {}
+for {set x [expr {$core_x0 + $m9_spacing}]} {$x + $pair_width <= $core_x1} {set x [expr {$x + $m9_pitch}]} {
+    set centre [expr {$x + $pair_width / 2}]
+    set power [expr {$centre > $engine_x0 && $centre < $engine_x1 ? "VDD_DEC" : "VDD"}]
+    if {[llength $runs] && [lindex $runs end 0] eq $power} {
+        lset runs end 2 [expr {[lindex $runs end 2] + 1}]
+    } else {
+        lappend runs [list $power $x 1]
+    }
+}
+foreach run $runs {
+    lassign $run power x count
     add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-        -offset $offset -number_of_straps 2 -nets [list $power VSS] -starts_with POWER
+        -offset [expr {$x - $core_x0}] -number_of_straps $count -nets [list $power VSS] -starts_with POWER
+    puts "pdn: M9 $power and VSS, $count pairs from x $x"
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -60,15 +82,24 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Join the partitions' M6 stripes from M7 straps of the decoder rail
 define_pdn_grid -name engines -macro -instances {^u_engine[0-3]$} -grid_over_boundary -voltage_domains CORE \
     -halo [list $row_halo $row_halo $row_halo $row_halo]
-add_pdn_stripe -grid engines -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0 \
+add_pdn_stripe -grid engines -layer M7 -width $m7_width -spacing $m7_spacing -pitch 5.76 -offset 1.0 \
+    -nets {VDD_DEC VSS}
+add_pdn_stripe -grid engines -layer M8 -width $m8_width -spacing $m8_spacing -pitch $engine_m8_pitch -offset 1.0 \
     -nets {VDD_DEC VSS}
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid engines -layers {M7 M8}
+add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAM pins on M4 to the M5 straps
+# Strap the SRAMs from their M4 pins up to M8
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE \
     -halo [list $row_halo $row_halo $row_halo $row_halo]
+add_pdn_stripe -grid memories -layer M5 -width $memory_m5_width -pitch $memory_m5_pitch -offset 0.5 -nets {VDD VSS}
+add_pdn_stripe -grid memories -layer M6 -width $memory_m6_width -pitch $memory_m6_pitch -offset 0.5 -nets {VDD VSS}
+add_pdn_stripe -grid memories -layer M7 -width $m7_width -pitch $memory_m7_pitch -offset 0.5 -nets {VDD VSS}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen -failed_via_report $out_dir/pdn_failed_vias.rpt
 
@@ -80,7 +111,9 @@ foreach net {VDD VDD_DEC VSS} {
 }
 check_stop
 
-# Take each bump's feed points on the M9 straps of its net under the pad
+# Take feed points along every M9 strap of the bump's net under its pad, since
+# the pad joins the straps over its whole width and a single point per strap
+# would crowd each bump's current into a square of one strap width
 set sources [open $out_dir/power_sources.toml w]
 puts $sources "# written by flow/outrigger/pdn.tcl from flow/outrigger/bumps.tcl"
 set missing {}
@@ -99,8 +132,11 @@ foreach net_name {VDD VDD_DEC VSS} {
         if {$net ne $net_name} continue
         set found 0
         foreach {strap_x strap_y0 strap_y1} $straps {
-            if {abs($strap_x - $x) > $bump_pad / 2 || $y < $strap_y0 || $y > $strap_y1} continue
-            lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+            if {abs($strap_x - $x) > ($bump_pad - $m9_width) / 2 || $y < $strap_y0 || $y > $strap_y1} continue
+            set reach [expr {int(($bump_pad - $source_step) / 2 / $source_step)}]
+            for {set step -$reach} {$step <= $reach} {incr step} {
+                lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step * $source_step}]]
+            }
             incr found
         }
         if {!$found} { lappend missing $name }

@@ -45,13 +45,22 @@ set east_pin_span 120.0
 set m7_width 0.544
 set m7_spacing 2.16
 set m7_pitch 10.8
-set m8_width 1.6
-set m8_spacing 3.4
-set m8_pitch 15.0
-set m9_width 1.6
-set m9_spacing 2.4
-set m9_pitch 8.0
-set bump_pad 16.0
+# M8 and M9 straps stay just under the deck's largest width of 2 um, and keep
+# its wide-metal spacing of 1 um
+set m8_width 1.92
+set m8_spacing 1.08
+set m8_pitch 9.0
+set m9_width 1.92
+set m9_spacing 1.08
+set m9_pitch 6.0
+set engine_m8_pitch 6.0
+set memory_m5_width 0.216
+set memory_m5_pitch 2.16
+set memory_m6_width 0.576
+set memory_m6_pitch 4.32
+set memory_m7_pitch 4.32
+set bump_pad 25.0
+set source_step 1.6
 
 # Placement
 set signal_layers M2-M7
