@@ -12,7 +12,13 @@ set_thread_count $::env(THREADS)
 read_physical $top_macros
 read_lef $::env(ENGINE_LEF)
 read_scene_libraries $top_macros
-read_db $out_dir/route.odb
+# Repair rounds chain: each reads the last round's database (ECO_INPUT) and
+# writes its own (ECO_OUTPUT)
+set eco_input route
+set eco_output eco
+if {[info exists ::env(ECO_INPUT)]} { set eco_input $::env(ECO_INPUT) }
+if {[info exists ::env(ECO_OUTPUT)]} { set eco_output $::env(ECO_OUTPUT) }
+read_db $out_dir/$eco_input.odb
 set ::clock_tree_built 1
 define_repair_scenes
 hold_macro_margin $top_macros 25
@@ -24,9 +30,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Time the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/eco_start.spef
-read_spef $out_dir/eco_start.spef
-report_stage_figures eco_start
+write_spef $out_dir/${eco_output}_start.spef
+read_spef $out_dir/${eco_output}_start.spef
+report_stage_figures ${eco_output}_start
 
 # Note every cell's master and place, so that only new and resized cells
 # move in legalization and only their nets are routed again
@@ -89,9 +95,9 @@ foreach item [concat [clock_network clk] [clock_network tck]] {
     puts [format "eco: buffered the branch to %s at %.1f %.1f" [get_full_name $pin] {*}$location]
 }
 
-# Repair setup, then hold, logic not remapped. A second round on a repaired
-# layout may ask for wider margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in ps),
-# where the sign-off reads a few picoseconds less than this stage.
+# Repair setup, then hold, logic not remapped. The second round asks for
+# wider margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in ps), since the sign-off
+# read a few picoseconds less than the first round.
 set setup_margin 3
 set hold_margin 6
 if {[info exists ::env(ECO_SETUP_MARGIN)]} { set setup_margin $::env(ECO_SETUP_MARGIN) }
@@ -135,7 +141,7 @@ global_route -end_incremental
 # Route the touched nets in detail with vias kept off the FIFO macros' pin
 # edges, mend the markers, then count them without the edge blocks
 file mkdir $reports
-set violations $reports/eco_drc.rpt
+set violations $reports/${eco_output}_drc.rpt
 set pin_edge_blocks [block_macro_pin_edges $top_macros]
 route_and_mend $violations 3 eco
 foreach obstruction $pin_edge_blocks { odb::dbObstruction_destroy $obstruction }
@@ -144,15 +150,15 @@ detailed_route -check_only -output_drc $violations
 set markers [count_markers $violations]
 puts "eco: router violations $markers"
 check_report "detailed routing of the repair without violations" [expr {$markers > 0}] "$markers violations, see $violations"
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+set antennas [check_antennas -report_file $reports/${eco_output}_antenna.rpt]
 puts "eco: antenna violations $antennas"
-check_report "antenna check clean after the repair" [expr {$antennas > 0}] "$antennas nets, see $reports/eco_antenna.rpt"
+check_report "antenna check clean after the repair" [expr {$antennas > 0}] "$antennas nets, see $reports/${eco_output}_antenna.rpt"
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 check_supplies
 check_port_buffers {clk tck}
 
-write_db $out_dir/eco.odb
-write_def $out_dir/eco.def
+write_db $out_dir/$eco_output.odb
+write_def $out_dir/$eco_output.def
 check_stop
