@@ -29,8 +29,21 @@ $(OUTRIGGER_DIR)/groute.odb: $(OUTRIGGER_DIR)/cts.odb flow/outrigger/groute.tcl 
 $(OUTRIGGER_DIR)/route.odb: $(OUTRIGGER_DIR)/groute.odb flow/outrigger/route.tcl $(TOP_BACKEND_COMMON)
 	$(call outrigger_backend_stage,route)
 
-$(OUTRIGGER_DIR)/eco.odb: $(OUTRIGGER_DIR)/route.odb flow/outrigger/eco.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
-	$(call outrigger_backend_stage,eco)
+# Two repair rounds on the routed layout, the second at wider margins
+ECO_FIRST_MARGINS = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=6
+ECO_SECOND_MARGINS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=12
+
+$(OUTRIGGER_DIR)/eco1.odb: $(OUTRIGGER_DIR)/route.odb flow/outrigger/eco.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+	@echo "layout: outrigger eco round 1"
+	@$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) ECO_INPUT=route ECO_OUTPUT=eco1 $(ECO_FIRST_MARGINS) $(LAYOUT) flow/outrigger/eco.tcl > $(OUTRIGGER_DIR)/eco1.log 2>&1; status=$$?; \
+	grep -E "^(CHECK|timing:|eco:)" $(OUTRIGGER_DIR)/eco1.log; \
+	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|timing:|eco:)" $(OUTRIGGER_DIR)/eco1.log | tail -20; exit $$status; fi
+
+$(OUTRIGGER_DIR)/eco.odb: $(OUTRIGGER_DIR)/eco1.odb flow/outrigger/eco.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+	@echo "layout: outrigger eco round 2"
+	@$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) ECO_INPUT=eco1 ECO_OUTPUT=eco $(ECO_SECOND_MARGINS) $(LAYOUT) flow/outrigger/eco.tcl > $(OUTRIGGER_DIR)/eco.log 2>&1; status=$$?; \
+	grep -E "^(CHECK|timing:|eco:)" $(OUTRIGGER_DIR)/eco.log; \
+	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|timing:|eco:)" $(OUTRIGGER_DIR)/eco.log | tail -20; exit $$status; fi
 
 $(OUTRIGGER_FINAL)/outrigger.def: $(OUTRIGGER_DIR)/eco.odb flow/outrigger/final.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
 	$(call outrigger_backend_stage,final)
