@@ -72,8 +72,9 @@ if {[llength $port_buffers]} { set_dont_touch $port_buffers }
 puts "eco: [llength $port_buffers] port buffers added"
 
 # Mend each clock tree pin over 58 ps at the slow corner, 2 ps under the
-# final check's limit: upsize its driver, or where that is the largest
-# buffer already, buffer the pin's branch halfway from the driver
+# final check's limit, by upsizing its driver. A new buffer in a branch was
+# tried in run 11 and delayed the port registers behind it by 13 ps, so a pin
+# whose driver is the largest buffer already is left to the final check.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 foreach item [concat [clock_network clk] [clock_network tck]] {
     lassign $item pin kind
@@ -87,12 +88,7 @@ foreach item [concat [clock_network clk] [clock_network tck]] {
         puts "eco: upsized [get_full_name $driver] to [lindex $clock_sizes [expr {$size + 1}]] for [get_full_name $pin]"
         continue
     }
-    lassign [[$block findITerm [get_full_name $driver_pin]] getAvgXY] found driver_x driver_y
-    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found load_x load_y
-    set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [list $pin] -location $location \
-        -buffer_name eco_clkbranch -net_name eco_clkbranch
-    puts [format "eco: buffered the branch to %s at %.1f %.1f" [get_full_name $pin] {*}$location]
+    puts "eco: left [get_full_name $pin] at [format %.1f [scene_pin_slew $pin func_SS]] ps, its driver is the largest buffer"
 }
 
 # Repair setup, then hold, logic not remapped. The second round asks for

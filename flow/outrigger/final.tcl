@@ -33,14 +33,17 @@ write_spef $final/outrigger.spef
 read_spef $final/outrigger.spef
 report_stage_figures route
 
-# Measure the trees on the extracted wires, and the partitions' balance
-report_clock_network final 60 1
-report_clock_network final_tck 60 1 30.0 tck
-report_partition_balance final 30 1
-report_macro_balance final $top_macros
-
 # Count the clamp gates, which must all stay under their own names
 set clamp_cells [get_cells -quiet {u_clamp* u_scan_clamp*}]
 check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (231 + 1) + 4 * (12 + 1)}] \
     "[llength $clamp_cells] cells under u_clamp* and u_scan_clamp*"
 check_stop
+
+# Measure the trees on the extracted wires, and the partitions' balance. The
+# verdict goes to make signoff (clock-check-top), so that a tree that misses
+# its targets still gets its layout and sign-off run.
+report_clock_network final 60 1
+report_clock_network final_tck 60 1 30.0 tck
+report_partition_balance final 30 1
+report_macro_balance final $top_macros
+puts "final: clock measurement done, $check_failures check(s) failed"
