@@ -203,8 +203,17 @@ handoff: top-final
 	cp flow/constraints/ldpc_engine_*.sdc $(HANDOFF_DIR)/ldpc_engine/
 	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
 
+# Clock trees of the final top: slew at every tree pin, port registers and
+# partitions about the mean, as measured by the final stage
+.PHONY: clock-check-top
+clock-check-top:
+	@grep -q "^final: clock measurement done" $(TOP_DIR)/final.log || { echo "clock-check: no clock measurement in $(TOP_DIR)/final.log"; exit 1; }
+	@grep -E "^CHECK (PASS|FAIL) final" $(TOP_DIR)/final.log
+	@grep -q "^final: clock measurement done, 0 check" $(TOP_DIR)/final.log || { echo "clock-check: the final top misses its clock targets"; exit 1; }
+	@echo "clock-check: every clock target met"
+
 # Run the project's own checks on the final layouts, every one, and fail at the end if any failed
-SIGNOFF_SCRIPTS = engine-check outrigger-check scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top \
+SIGNOFF_SCRIPTS = engine-check outrigger-check clock-check-top scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top \
 	power-off-rtl power-off-top power-off-bad-cases vt-share-engine vt-share-top bump-check flat-timing
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed; \
