@@ -353,7 +353,7 @@ def check_sources(report, bumps, points, pad):
         faults.append(f"feed points for {net}, which no bump carries")
 
     def under(bump, x, y):
-        return abs(bump["y"] - y) <= EPSILON and abs(bump["x"] - x) <= pad / 2 + EPSILON
+        return abs(bump["y"] - y) <= pad / 2 + EPSILON and abs(bump["x"] - x) <= pad / 2 + EPSILON
 
     fed = {bump["name"]: 0 for bump in bumps}
     layers = set()
