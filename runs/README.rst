@@ -219,8 +219,27 @@ estimates. Area is the placed cell area with macros unless noted.
      -
      -
      -
+   * - ldpc_engine whole sign-off on the frozen RTL (``outrigger-route-3``)
+     - partition
+     - SIGNOFF PASS, 27 checks
+     - +23.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,694 um2 of cells
+   * - outrigger route 3, run 11 (``outrigger-route-3``)
+     - top
+     - final stage after two repair rounds, new grid; flow clock targets missed
+     - +24.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 55,115 um2
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's
 route 2 runs is the flow's own (global routes, or the extracted routed
-layout); the sign-off figures of run 8 are in its record.
+layout); the sign-off figures of run 8 are in its record. Run 11 has only the
+flow's own figures.

@@ -11,12 +11,14 @@ results and sequences the rail with the chip's power controller.
 ![Routed top](runs/outrigger-routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS with their
-views. The partition's whole sign-off passes every check but the gate-level
-simulation, which now passes on its own run after an assertion fix. The top's
-whole sign-off passes DRC, LVS, routing, clocks and the electrical checks but
-misses setup by 19.9 ps and hold by 0.3 ps, and its static IR drop fed from
-the bumps is 5.8% to 11.8% against 1.8% (`runs/outrigger-route-2.rst`,
-`signoff/pending`). The RTL is frozen (see RTL freeze below).
+views. The partition passes its whole sign-off run on the frozen RTL. The
+top's last whole run (run 8) passes DRC, LVS, routing, clocks and the
+electrical checks but misses setup by 19.9 ps and hold by 0.3 ps, and its
+static IR drop fed from the bumps is 5.8% to 11.8% against 1.8%. Run 11 spreads
+the grid over M8 and M9 and ends with positive setup and hold in the flow's
+own timing, but misses the flow's clock targets and has not been read by the
+sign-off yet (`runs/outrigger-route-3.rst`, `signoff/pending`). The layout
+picture is run 11. The RTL is frozen (see RTL freeze below).
 
 ## Targets
 
@@ -26,8 +28,8 @@ are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 833 ps, setup and hold | routed, sign-off setup +23.9 ps, hold +5.0 ps | `runs/ldpc_engine-route-3.rst` |
-| clock, top | 833 ps, setup and hold | sign-off setup -19.9 ps, hold -0.3 ps (whole run, run 8 with its repair stage); -0.66 ps and met for run 8c after a second repair round (slack check alone) | `runs/outrigger-route-2.rst` |
+| clock, partition | 833 ps, setup and hold | routed, sign-off setup +23.9 ps, hold +5.0 ps (whole run passes) | `runs/ldpc_engine-route-3.rst`, `runs/outrigger-route-3.rst` |
+| clock, top | 833 ps, setup and hold | sign-off setup -19.9 ps, hold -0.3 ps (whole run, run 8 with its repair stage); -0.66 ps and met for run 8c after a second repair round (slack check alone); run 11 +24.2 ps and +12.0 ps in the flow, not signed off | `runs/outrigger-route-2.rst`, `runs/outrigger-route-3.rst` |
 | clock, flat across both levels | 833 ps, every mode | setup +4.0 ps at SS, hold +3.9 ps at FF (run 8 before its repair stage) | `make flat-timing`, `runs/outrigger-route-2.rst` |
 | throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
 | throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 66.00 cycles (miss, open) | testbench `test=limit` |
@@ -40,7 +42,7 @@ are estimates.
 | top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 11.61 um | `runs/outrigger-route-2.rst` |
 | scan chains | at most 400 flops | 352 partition, 334 top; every chain shifts in the final netlists | `make scan-shift-top` |
 | static IR drop, partition share | 0.6% at peak | 0.40% | `runs/ldpc_engine-route-3.rst` |
-| static IR drop, top share | 1.8% at peak | 5.8% VDD, 11.8% VDD_DEC, 9.1% VSS from the bump feed points (miss, open) | `runs/outrigger-route-2.rst` |
+| static IR drop, top share | 1.8% at peak | 5.8% VDD, 11.8% VDD_DEC, 9.1% VSS from the bump feed points (run 8, miss, open); run 11 grid estimated at 1.7%, 1.9% and 1.1% outside the sign-off | `runs/outrigger-route-2.rst`, `runs/outrigger-route-3.rst` |
 | engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists | `make power-off-top`, `runs/outrigger-power-off-1.rst` |
 
 ## Using the repository
@@ -78,8 +80,8 @@ runs are in `runs/`.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run: every check but gatesim passes |
-| `outrigger` | routed with a repair stage, GDS, LEF, Liberty and SPEF per corner | whole run: setup, hold and IR drop miss; gatesim ran before the assertion fix |
+| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run: SIGNOFF PASS |
+| `outrigger` | routed with two repair rounds, GDS, LEF, Liberty and SPEF per corner (run 11) | last whole run (run 8): setup, hold and IR drop miss, gatesim ran before the assertion fix; run 11 misses the flow's clock slew and port-register targets |
 
 Open items stand in `signoff/pending` with their figures and reasons. The
 testbench passes all twelve runs on the RTL, the mutant draw passes at both
