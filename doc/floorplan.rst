@@ -244,20 +244,35 @@ nets.
    * - M7
      - ``VDD_DEC``, ``VSS``
      - 0.544
-     - 10.8
+     - 5.76
      - over the partitions, joined to their M6 stripes
+   * - M5, M6, M7
+     - ``VDD``, ``VSS``
+     - 0.216, 0.576, 0.544
+     - 2.16, 4.32, 4.32
+     - over each SRAM, joined to its M4 pins
+   * - M8
+     - ``VDD_DEC``, ``VSS``
+     - 1.92
+     - 6.0
+     - over the partitions
    * - M8
      - ``VDD``, ``VDD_DEC``, ``VSS``
-     - 1.6
-     - 15.0
-     - the whole die
+     - 1.92
+     - 9.0
+     - outside the partitions
    * - M9
-     - the column's rail and ``VSS``
-     - 1.6
-     - 4 straps at 4 um under each bump column
-     - x = 20, 70, 120 and 170 um
+     - ``VDD_DEC`` and ``VSS`` over the partition column, ``VDD`` and ``VSS`` beside it
+     - 1.92
+     - 6.0 (a pair)
+     - the whole die
 
-The fakeram and fakeregfile supply pins on M4 are joined to the M5 straps.
+M8 and M9 straps are 1.92 um wide with 1.08 um gaps, because the deck allows
+at most 2 um of width on those layers and asks 1 um of space beside wide
+metal. M8 and M9 carry no signals, so about two thirds of each is supply
+metal. The SRAMs get straps of their own, because an egress register file
+draws 8 mW at the sign-off's power and would otherwise be fed from two 0.12 um
+M5 straps.
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the grid generator's default arrays break the V6 spacing
 rule and fail the GDS wire check at V8.
@@ -283,18 +298,19 @@ that every ``VDD_DEC`` bump stands over a partition.
      - bumps
      - feed points
    * - ``VDD``
-     - 10
-     - 20
+     - 12
+     - 540
    * - ``VDD_DEC``
-     - 10
-     - 20
+     - 8
+     - 480
    * - ``VSS``
      - 20
-     - 40
+     - 1,200
 
 The grid script writes the feed points as ``power_sources.toml`` beside the
-grid database: for each bump, the points on the M9 straps of its net under
-its 16 um pad, at the bump's y. These are the ``[power] sources`` of the
+grid database: for each bump, points every 1.6 um along each M9 strap of its
+net under its 25 um pad, since the pad joins those straps over its whole
+area. These are the ``[power] sources`` of the
 sign-off configuration. The script stops when a bump has no strap of its net
 under it.
 
