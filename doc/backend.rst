@@ -284,14 +284,18 @@ both levels in turn.
        checks antennas and fills
    * - repair on the routed layout
      - ``eco.tcl``
-     - times the extracted routes, buffers any port that still meets logic,
-       mends any clock pin over 58 ps at SS, repairs setup and hold, legalizes
-       only the cells it changed and routes their nets again
+     - runs twice from make, at 3/6 ps and then 25/12 ps of setup and hold
+       margin (``ECO_INPUT``, ``ECO_OUTPUT``, ``ECO_SETUP_MARGIN``,
+       ``ECO_HOLD_MARGIN``); times the extracted routes, buffers any port that
+       still meets logic, upsizes the driver of any clock pin over 58 ps at SS,
+       repairs setup and hold, legalizes only the cells it changed and routes
+       their nets again
    * - final
      - ``final.tcl``
      - writes the final database, DEF and netlist, times the extracted layout
-       and checks the trees (clock slew within 60 ps at SS and FF, port
-       registers within 30 ps of the mean)
+       and measures the trees (clock slew within 60 ps at SS and FF, port
+       registers within 30 ps of the mean); ``make clock-check-top`` fails
+       when one misses
    * - views
      - ``views.tcl``
      - writes the SPEF and timing model of each corner in a session of its
@@ -301,4 +305,5 @@ both levels in turn.
 The floorplan keeps soft placement blockages over the channels above each
 BIST strip, so that the channels carry wires and repair buffers only (see
 :doc:`floorplan`). The run record *Top route 2* gives the figures of the
-routed top and the causes behind each of these steps.
+routed top and the causes behind each of these steps, and *Top route 3* the
+power grid over M8 and M9 and the two repair rounds.
