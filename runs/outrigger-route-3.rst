@@ -137,8 +137,22 @@ and its views, and the top through its repair stage, then stopped at the top's
 final stage on the clock checks above. It was not run again after the final
 stage was changed.
 
+Flat timing of run 11 (``make flat-timing``, top and four partitions with
+their SPEF, every mode at SS and FF) passes in every mode:
+
+::
+
+   flat: func_SS: setup 24.2 ps at u_ingress.g_macro[0].u_ram.u_macro/wd_in[4], hold 4.1 ps at u_engine0/g_lane[69].u_scorer.unsatisfied_q[1]$_DFF_P_/SI
+   FLAT TIMING PASS
+
+The worst hold at FF is 3.9 ps, inside a partition.
+
+On run 11's final netlists the scan shift simulation passes through all 69
+chains (``make scan-shift-top``, ``scan: 69 passed, 0 failed``), and the
+four-state power-off run passes both cases (``make power-off-top``, 96 of 96
+codewords delivered, 0 unknown samples of top outputs).
+
 Not run
 -------
 
-The top's whole sign-off run, flat timing, scan shift and the four-state
-power-off run were not run on run 11 in this session.
+The top's whole sign-off run was not made on run 11 in this session.

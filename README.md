@@ -30,7 +30,7 @@ are estimates.
 |---|---|---|---|
 | clock, partition | 833 ps, setup and hold | routed, sign-off setup +23.9 ps, hold +5.0 ps (whole run passes) | `runs/ldpc_engine-route-3.rst`, `runs/outrigger-route-3.rst` |
 | clock, top | 833 ps, setup and hold | sign-off setup -19.9 ps, hold -0.3 ps (whole run, run 8 with its repair stage); -0.66 ps and met for run 8c after a second repair round (slack check alone); run 11 +24.2 ps and +12.0 ps in the flow, not signed off | `runs/outrigger-route-2.rst`, `runs/outrigger-route-3.rst` |
-| clock, flat across both levels | 833 ps, every mode | setup +4.0 ps at SS, hold +3.9 ps at FF (run 8 before its repair stage) | `make flat-timing`, `runs/outrigger-route-2.rst` |
+| clock, flat across both levels | 833 ps, every mode | setup +24.2 ps at SS, hold +3.9 ps at FF, every mode (run 11) | `make flat-timing`, `runs/outrigger-route-3.rst` |
 | throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
 | throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 66.00 cycles (miss, open) | testbench `test=limit` |
 | latency | at most 64k + 20 cycles | 64k + 20 | testbench `test=latency` |
@@ -40,10 +40,10 @@ are estimates.
 | SLVT share | at most 28% | 11.6% partition, 25.5% top (routed) | `make vt-share-engine`, `make vt-share-top` |
 | partition floorplan | near-square, 46% | 102.7 x 102.9 um, 50.9% after repair | `runs/ldpc_engine-place-2.rst` |
 | top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 11.61 um | `runs/outrigger-route-2.rst` |
-| scan chains | at most 400 flops | 352 partition, 334 top; every chain shifts in the final netlists | `make scan-shift-top` |
+| scan chains | at most 400 flops | 352 partition, 344 top; every chain shifts in the final netlists (run 11) | `make scan-shift-top` |
 | static IR drop, partition share | 0.6% at peak | 0.40% | `runs/ldpc_engine-route-3.rst` |
 | static IR drop, top share | 1.8% at peak | 5.8% VDD, 11.8% VDD_DEC, 9.1% VSS from the bump feed points (run 8, miss, open); run 11 grid estimated at 1.7%, 1.9% and 1.1% outside the sign-off | `runs/outrigger-route-2.rst`, `runs/outrigger-route-3.rst` |
-| engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists | `make power-off-top`, `runs/outrigger-power-off-1.rst` |
+| engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists (run 11) | `make power-off-top`, `runs/outrigger-route-3.rst` |
 
 ## Using the repository
 
