@@ -40,7 +40,7 @@ are estimates.
 | SLVT share | at most 28% | 11.6% partition, 25.5% top (routed) | `make vt-share-engine`, `make vt-share-top` |
 | partition floorplan | near-square, 46% | 102.7 x 102.9 um, 50.9% after repair | `runs/ldpc_engine-place-2.rst` |
 | top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 11.61 um | `runs/outrigger-route-2.rst` |
-| scan chains | at most 400 flops | 352 partition, 344 top; every chain shifts in the final netlists (run 11) | `make scan-shift-top` |
+| scan chains | at most 400 flops | 352 partition, 334 top; every chain shifts in the final netlists (run 11) | `make scan-shift-top` |
 | static IR drop, partition share | 0.6% at peak | 0.40% | `runs/ldpc_engine-route-3.rst` |
 | static IR drop, top share | 1.8% at peak | 5.8% VDD, 11.8% VDD_DEC, 9.1% VSS from the bump feed points (run 8, miss, open); run 11 grid estimated at 1.7%, 1.9% and 1.1% outside the sign-off | `runs/outrigger-route-2.rst`, `runs/outrigger-route-3.rst` |
 | engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists (run 11) | `make power-off-top`, `runs/outrigger-route-3.rst` |
