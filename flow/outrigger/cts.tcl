@@ -45,7 +45,23 @@ puts "timing: [llength $macro_clock_pins] FIFO macro clock pins held off the tre
 check_report "FIFO macro clock pins found" [expr {[llength $macro_clock_pins] != 8}] "[llength $macro_clock_pins] of 8"
 check_stop
 
-# Build both trees to the clock pin slew limit at the slow corner, skew bounded
+# Release the register regions, since their cells are placed and the tree
+# builder and the legalizer keep every new cell out of a region. In run 11
+# the leaf buffers of the test strip north of engine 3 stood at the strip's
+# ends and drove 50 um wires (78.7 ps of clock slew after the build).
+set released [llength [$block getRegions]]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+puts "timing: released $released register regions for the clock tree and repair buffers"
+
+# Build both trees to the clock pin slew limit at the slow corner, skew
+# bounded. The builder buffers each wire longer than the branch limit itself,
+# so that those buffers are balanced: added after the build in run 12, six of
+# them took the skew from 8 to 32 ps.
+set branch_limit 80.0
 set clock_slew_target 50
 foreach mode $scene_modes {
     set_mode $mode
@@ -54,6 +70,7 @@ foreach mode $scene_modes {
 set_mode func
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
+    -distance_between_buffers $branch_limit \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -no_inverters \
     -max_slew $clock_slew_target \
@@ -178,7 +195,7 @@ foreach item [concat [clock_network clk] [clock_network tck]] {
     lassign [[$block findITerm [get_full_name $driver_pins]] getAvgXY] found driver_x driver_y
     lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found load_x load_y
     set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
-    if {$length <= 80.0} continue
+    if {$length <= $branch_limit} continue
     set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $pin] -location $location \
         -buffer_name clkbranch -net_name clkbranch
