@@ -1,7 +1,10 @@
 # Top timing scenes for the back end
 
 set scene_corners {SS FF}
-set scene_modes {func scan_shift}
+# Time every sign-off mode, because case analysis in engines_off and mbist
+# slows some paths. Run 12, repaired in func and scan_shift alone, read
+# -0.1 ps of setup into an egress register file in engines_off in flat timing.
+set scene_modes {func engines_off scan_shift mbist}
 set engine_views $::env(ENGINE_VIEWS)
 
 # List the Liberty files of one corner, the macros and the partition last
