@@ -54,6 +54,8 @@ set m9_width 1.92
 set m9_spacing 1.08
 set m9_pitch 6.0
 set engine_m8_pitch 6.0
+set engine_m7_pitch 1.92
+set engine_m7_spacing 0.416
 set memory_m5_width 0.216
 set memory_m5_pitch 2.16
 set memory_m6_width 0.576
