@@ -259,6 +259,11 @@ more between detailed routing and the final views. You run them with
 ``make outrigger-gds`` and ``make outrigger-views``; ``make handoff`` runs
 both levels in turn.
 
+Unlike the partition, the top repairs timing in all four modes at SS and FF,
+eight scenes in all. Case analysis in ``engines_off`` slows some paths into
+the egress register files, and a top repaired in ``func`` and ``scan_shift``
+alone read -0.1 ps there in flat timing.
+
 .. list-table::
    :header-rows: 1
 
@@ -267,11 +272,13 @@ both levels in turn.
      - what it does
    * - clock tree
      - ``flow/outrigger/cts.tcl``
-     - builds the ``clk`` and ``tck`` trees with the FIFO macros' clock pins
-       held off and hung on leaf buffers afterwards; balances each partition's
-       clock pin with its model's insertion against the registers' mean;
-       mends clock slew to 45 ps at SS by upsizing drivers, buffering branches
-       over 80 um halfway and splitting leaves; repairs setup and hold
+     - releases the register regions, then builds the ``clk`` and ``tck``
+       trees with a buffer at least every 80 um of wire and the FIFO macros'
+       clock pins held off and hung on leaf buffers afterwards; balances each
+       partition's clock pin with its model's insertion against the
+       registers' mean; mends any clock slew over 45 ps at SS by upsizing
+       drivers, buffering branches over 80 um halfway and splitting leaves;
+       repairs setup and hold
    * - global routing
      - ``groute.tcl``
      - routes at the router's own capacity, repairs without remapping, and
@@ -305,5 +312,6 @@ both levels in turn.
 The floorplan keeps soft placement blockages over the channels above each
 BIST strip, so that the channels carry wires and repair buffers only (see
 :doc:`floorplan`). The run record *Top route 2* gives the figures of the
-routed top and the causes behind each of these steps, and *Top route 3* the
-power grid over M8 and M9 and the two repair rounds.
+routed top and the causes behind each of these steps, *Top route 3* the
+power grid over M8 and M9 and the two repair rounds, and *Top route 4* the
+clock tree with the regions released and the partitions' M7 straps.

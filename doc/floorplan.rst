@@ -97,7 +97,11 @@ Macros and regions
 
 Every macro and partition is found by its master, and the registers beside a
 partition are found through its pins. The regions are fences: the placer
-keeps the named cells inside and every other cell outside.
+keeps the named cells inside and every other cell outside. The clock tree
+stage removes them once the registers are placed, because the tree builder
+and the legalizer also keep clock and repair buffers out of a region. While
+they stood, the leaf buffers of the BIST regions sat at the regions' ends and
+drove wires of up to 50 um.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +248,7 @@ nets.
    * - M7
      - ``VDD_DEC``, ``VSS``
      - 0.544
-     - 5.76
+     - 1.92
      - over the partitions, joined to their M6 stripes
    * - M5, M6, M7
      - ``VDD``, ``VSS``
@@ -272,7 +276,9 @@ at most 2 um of width on those layers and asks 1 um of space beside wide
 metal. M8 and M9 carry no signals, so about two thirds of each is supply
 metal. The SRAMs get straps of their own, because an egress register file
 draws 8 mW at the sign-off's power and would otherwise be fed from two 0.12 um
-M5 straps.
+M5 straps. No top signal runs on M7 over the partitions, so there the M7 straps of
+each net stand 1.92 um apart and share the vertical current with M9 (see the
+run record *Top route 4*).
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the grid generator's default arrays break the V6 spacing
 rule and fail the GDS wire check at V8.
