@@ -237,9 +237,28 @@ estimates. Area is the placed cell area with macros unless noted.
      - 0
      - 0
      - 55,115 um2
+   * - outrigger route 4, run 12 (``outrigger-route-4``)
+     - top
+     - whole sign-off, SIGNOFF OPEN on IR drop alone (VDD_DEC 1.98%, VSS 1.87%)
+     - +21.4
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 55,016 um2
+   * - outrigger route 4, run 13 (``outrigger-route-4``)
+     - top
+     - final stage, partition M7 straps at 1.92 um, repair in four modes
+     - +24.9
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 55,055 um2
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's
 route 2 runs is the flow's own (global routes, or the extracted routed
 layout); the sign-off figures of run 8 are in its record. Run 11 has only the
-flow's own figures.
+flow's own figures. Run 12's slack is the sign-off's, run 13's the flow's
+final stage.
