@@ -55,8 +55,8 @@ Clock and reset
 ``ldpc_engine-route-3``), and the top's registers are balanced to it. The
 chip's tree must deliver ``clk`` to the top's pin with the skew that the chip
 allows at a macro pin. The top's own insertion delay at its ``clk`` pin, the
-mean arrival at its registers, is 435.3, 327.6 and 266.5 ps at SS, TT and FF
-(run 8b of the record *Top route 2*, from the views stage), and its timing
+mean arrival at its registers, is 461.9, 346.2 and 280.3 ps at SS, TT and FF
+(run 13 of the record *Top route 4*, from the views stage), and its timing
 views count their port arcs from it. ``tck`` is asynchronous to ``clk`` and
 runs at up to 50 MHz.
 
