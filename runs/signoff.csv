@@ -17,17 +17,17 @@ ldpc_engine,wire_length_um,204779
 outrigger,bench_codeword_interval_cycles,64
 outrigger,bench_codeword_interval_limit10_cycles,66
 outrigger,bench_latency_overhead_cycles,20
-outrigger,cell_area_um2,6334.37
+outrigger,cell_area_um2,6373.44
 outrigger,core_area_um2,89704.6
 outrigger,die_area_um2,91200
 outrigger,excepted_endpoints,3048
 outrigger,exceptions,22
-outrigger,hold_slack_ns,0.014006
+outrigger,hold_slack_ns,0.01384
 outrigger,max_delays_ns,1.333
 outrigger,multicycles,10
 outrigger,period_ns,0.833
-outrigger,power_mw,307.766
-outrigger,setup_slack_ns,0.021415
+outrigger,power_mw,307.88
+outrigger,setup_slack_ns,0.013832
 outrigger,synth_cells,22554
 outrigger,timed_endpoints,63505
-outrigger,wire_length_um,816114
+outrigger,wire_length_um,820177

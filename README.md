@@ -10,15 +10,18 @@ results and sequences the rail with the chip's power controller.
 
 ![Routed top](runs/outrigger-routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS with their
-views. The partition passes its whole sign-off run on the frozen RTL. The
-top's last whole run (run 8) passes DRC, LVS, routing, clocks and the
-electrical checks but misses setup by 19.9 ps and hold by 0.3 ps, and its
-static IR drop fed from the bumps is 5.8% to 11.8% against 1.8%. Run 11 spreads
-the grid over M8 and M9 and ends with positive setup and hold in the flow's
-own timing, but misses the flow's clock targets and has not been read by the
-sign-off yet (`runs/outrigger-route-3.rst`, `signoff/pending`). The layout
-picture is run 11. The RTL is frozen (see RTL freeze below).
+The design is **not signed off** yet, though both levels pass their whole
+sign-off runs: the partition on the frozen RTL
+(SIGNOFF PASS, 27 checks, `runs/outrigger-route-3.rst`) and the top on run 13
+(SIGNOFF PASS, 29 checks, `runs/outrigger-route-4.rst`), and every project
+check passes on run 13's final layouts. One target that the testbench measures
+is still missed and stands in `signoff/pending`: codewords that converge in
+the third iteration under an iteration limit of 10 leave every 66 cycles
+against 64. `make signoff` was last run end to end in a clean clone one
+commit before the changes of run 13 (the back end's modes and the partitions'
+M7 straps); it rebuilt run 12 exactly and stopped on a stale record, so it has
+not been run on the final commit. The layout picture is run 13. The RTL is
+frozen (see RTL freeze below).
 
 ## Targets
 
@@ -29,21 +32,22 @@ are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 833 ps, setup and hold | routed, sign-off setup +23.9 ps, hold +5.0 ps (whole run passes) | `runs/ldpc_engine-route-3.rst`, `runs/outrigger-route-3.rst` |
-| clock, top | 833 ps, setup and hold | sign-off setup -19.9 ps, hold -0.3 ps (whole run, run 8 with its repair stage); -0.66 ps and met for run 8c after a second repair round (slack check alone); run 11 +24.2 ps and +12.0 ps in the flow, not signed off | `runs/outrigger-route-2.rst`, `runs/outrigger-route-3.rst` |
-| clock, flat across both levels | 833 ps, every mode | setup +24.2 ps at SS, hold +3.9 ps at FF, every mode (run 11) | `make flat-timing`, `runs/outrigger-route-3.rst` |
+| clock, top | 833 ps, setup and hold | sign-off setup +13.8 ps, hold +13.8 ps (whole run, run 13); run 12 +21.4 ps and +14.0 ps | `runs/outrigger-route-4.rst` |
+| clock, flat across both levels | 833 ps, every mode | setup +24.2 ps at SS, hold +3.9 ps at FF, every mode (run 13) | `make flat-timing`, `runs/outrigger-route-4.rst` |
+| clock tree, top | port registers within 30 ps of the mean, clock slew at most 60 ps | 28.5 ps and 53.6 ps at SS (run 13, final stage) | `make clock-check-top`, `runs/outrigger-route-4.rst` |
 | throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
 | throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 66.00 cycles (miss, open) | testbench `test=limit` |
 | latency | at most 64k + 20 cycles | 64k + 20 | testbench `test=latency` |
 | syndrome loop | at most 4 cycles | 4 cycles (C0 to C3) | `doc/spec.rst` |
 | partition cells | planned 25,000 | 20,503 at synthesis, 22,069 placed | `runs/ldpc_engine-place-2.rst` |
 | top cells of its own | planned 16,000 | 22,554 at synthesis | `runs/outrigger-route-2.rst` |
-| SLVT share | at most 28% | 11.6% partition, 25.5% top (routed) | `make vt-share-engine`, `make vt-share-top` |
+| SLVT share | at most 28% | 11.6% partition, 24.5% top (routed, run 13) | `make vt-share-engine`, `make vt-share-top` |
 | partition floorplan | near-square, 46% | 102.7 x 102.9 um, 50.9% after repair | `runs/ldpc_engine-place-2.rst` |
 | top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 11.61 um | `runs/outrigger-route-2.rst` |
-| scan chains | at most 400 flops | 352 partition, 334 top; every chain shifts in the final netlists (run 11) | `make scan-shift-top` |
+| scan chains | at most 400 flops | 352 partition, 334 top; every chain shifts in the final netlists (run 13) | `make scan-shift-top` |
 | static IR drop, partition share | 0.6% at peak | 0.40% | `runs/ldpc_engine-route-3.rst` |
-| static IR drop, top share | 1.8% at peak | 5.8% VDD, 11.8% VDD_DEC, 9.1% VSS from the bump feed points (run 8, miss, open); run 11 grid estimated at 1.7%, 1.9% and 1.1% outside the sign-off | `runs/outrigger-route-2.rst`, `runs/outrigger-route-3.rst` |
-| engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists (run 11) | `make power-off-top`, `runs/outrigger-route-3.rst` |
+| static IR drop, top share | 1.8% at peak | 1.31% VDD, 1.55% VDD_DEC, 1.50% VSS from the bump feed points (run 13, sign-off) | `runs/outrigger-route-4.rst` |
+| engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists (run 13) | `make power-off-top`, `runs/outrigger-route-4.rst` |
 
 ## Using the repository
 
@@ -81,7 +85,7 @@ runs are in `runs/`.
 | level | stage reached | sign-off |
 |---|---|---|
 | `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run: SIGNOFF PASS |
-| `outrigger` | routed with two repair rounds, GDS, LEF, Liberty and SPEF per corner (run 11) | last whole run (run 8): setup, hold and IR drop miss, gatesim ran before the assertion fix; run 11 misses the flow's clock slew and port-register targets |
+| `outrigger` | routed with two repair rounds, GDS, LEF, Liberty and SPEF per corner (run 13) | whole run on run 13: SIGNOFF PASS |
 
 Open items stand in `signoff/pending` with their figures and reasons. The
 testbench passes all twelve runs on the RTL, the mutant draw passes at both
