@@ -179,9 +179,10 @@ ENGINE_VIEWS_DIR = $(ENGINE_DIR)/final
 TOP_FINAL = $(TOP_DIR)/final
 TOP_VARS = OUTRIGGER_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) \
 	ENGINE_LEF=$(ENGINE_VIEWS_DIR)/ldpc_engine.lef ENGINE_LIB=$(ENGINE_VIEWS_DIR)/ldpc_engine_SS.lib
-FINAL_CHECK_VARS = ENGINE_NETLIST=$(ENGINE_VIEWS_DIR)/ldpc_engine.v ENGINE_LAYOUT=$(ENGINE_VIEWS_DIR)/ldpc_engine.def \
-	OUTRIGGER_NETLIST=$(TOP_FINAL)/outrigger.v OUTRIGGER_LAYOUT=$(TOP_FINAL)/outrigger.def OUTRIGGER_DIR=$(TOP_DIR) \
-	ENGINE_LEF=$(ENGINE_VIEWS_DIR)/ldpc_engine.lef
+
+# The checks take the variables that built the top, so that none of its stages is built again
+FINAL_CHECK_VARS = $(TOP_VARS) ENGINE_NETLIST=$(ENGINE_VIEWS_DIR)/ldpc_engine.v ENGINE_LAYOUT=$(ENGINE_VIEWS_DIR)/ldpc_engine.def \
+	OUTRIGGER_NETLIST=$(TOP_FINAL)/outrigger.v OUTRIGGER_LAYOUT=$(TOP_FINAL)/outrigger.def
 HANDOFF_DIR = build/handoff
 SIGNOFF_LOGS = build/signoff-logs
 
