@@ -255,6 +255,15 @@ estimates. Area is the placed cell area with macros unless noted.
      - 0
      - 0
      - 55,055 um2
+   * - make signoff in a clean clone, run 13 rebuilt (``outrigger-route-4``)
+     - both levels
+     - GDS and views of both levels; SIGNOFF PASS ldpc_engine (28 checks) and outrigger (30 checks); every project check passes
+     - +13.8 (sign-off, top); +23.9 (partition)
+     - 0
+     - +13.8 (top); +5.0 (partition)
+     - 0
+     - 0
+     - 6,373.4 um2 of top cells
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's

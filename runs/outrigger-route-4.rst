@@ -213,9 +213,46 @@ Setup at SS came out 7.6 ps lower than run 12's in the sign-off while the
 flow's final stage read 0.2 ps lower. The port registers' spread, within the
 limit, is the figure with the least room.
 
-Not run
--------
+make signoff in a clean clone
+-----------------------------
 
-``make signoff`` has not been run in a clean clone of the final commit. The
-one clean run was made on the commit before the repair-mode and M7 changes,
-and is described above.
+``make signoff`` was run twice in a clean clone, on 10 cores with
+``THREADS=8`` and ``SIGNOFF_CORES=8``. Both runs rebuilt both levels from
+the RTL to netlists identical to run 13's and to the partition's earlier
+final netlist (same checksums), and both whole sign-off runs passed with run
+13's figures:
+
+::
+
+   SIGNOFF PASS ldpc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   figures: ... setup_slack_ns=0.013832 hold_slack_ns=0.01384 ...
+   SIGNOFF PASS outrigger: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+In the first run, on the commit that records run 13, two project checks then
+failed. The checks named the partition's final LEF but not its Liberty, so
+``outrigger-check`` fell back to the planning abstract and built the top's
+synthesis and placement again. That placement, on a netlist synthesized
+against the planning abstract, failed its clamp check, and its scan chain
+list replaced the final one, so ``scan-shift-top`` failed chains 0 to 20:
+
+::
+
+   CHECK FAIL every clamp gate kept: 976 cells under u_clamp* and u_scan_clamp*
+   scan: 48 passed, 21 failed
+   signoff: 2 project check(s) failed
+
+The checks now take the same variables as the top's build (``Makefile``,
+``FINAL_CHECK_VARS``). The second run, on that change, built nothing again
+during the checks, and every project check passed (about 2 hours 15
+minutes in all):
+
+::
+
+   flat: func_SS: setup 24.2 ps at u_egress.fifo_read_ptr[6]$_SDFFE_PP0P_/D, hold 4.1 ps at u_engine0/g_lane[69].u_scorer.unsatisfied_q[1]$_DFF_P_/SI
+   flat: scan_shift_FF: setup 308.1 ps at u_reset_sync.stage1$_DFF_P_/D, hold 3.9 ps at u_engine0/g_lane[69].u_scorer.unsatisfied_q[1]$_DFF_P_/SI
+   FLAT TIMING PASS
+   scan: 69 passed, 0 failed
+   signoff: every project check passed
+
+The testbench figure ``bench_codeword_interval_limit10_cycles`` reads 66 in
+both sign-off runs, and stays listed in ``signoff/pending``.

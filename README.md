@@ -10,18 +10,15 @@ results and sequences the rail with the chip's power controller.
 
 ![Routed top](runs/outrigger-routed.png)
 
-The design is **not signed off** yet, though both levels pass their whole
-sign-off runs: the partition on the frozen RTL
-(SIGNOFF PASS, 27 checks, `runs/outrigger-route-3.rst`) and the top on run 13
-(SIGNOFF PASS, 29 checks, `runs/outrigger-route-4.rst`), and every project
-check passes on run 13's final layouts. One target that the testbench measures
-is still missed and stands in `signoff/pending`: codewords that converge in
-the third iteration under an iteration limit of 10 leave every 66 cycles
-against 64. `make signoff` was last run end to end in a clean clone one
-commit before the changes of run 13 (the back end's modes and the partitions'
-M7 straps); it rebuilt run 12 exactly and stopped on a stale record, so it has
-not been run on the final commit. The layout picture is run 13. The RTL is
-frozen (see RTL freeze below).
+`make signoff` passes end to end in a clean clone: it rebuilds both levels
+from the RTL to GDS and views, gives SIGNOFF PASS on the partition (28
+checks) and on the top (30 checks), and every project check passes on the
+final layouts (`runs/outrigger-route-4.rst`). The design is still **not
+signed off**, because one target that the testbench measures is missed and
+stands in `signoff/pending`: codewords that converge in the third iteration
+under an iteration limit of 10 leave every 66 cycles against 64. The layout
+picture is run 13, which that run rebuilt exactly. The RTL is frozen (see RTL
+freeze below).
 
 ## Targets
 
@@ -84,8 +81,8 @@ runs are in `runs/`.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run: SIGNOFF PASS |
-| `outrigger` | routed with two repair rounds, GDS, LEF, Liberty and SPEF per corner (run 13) | whole run on run 13: SIGNOFF PASS |
+| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner | whole run in `make signoff`: SIGNOFF PASS, 28 checks |
+| `outrigger` | routed with two repair rounds, GDS, LEF, Liberty and SPEF per corner (run 13) | whole run in `make signoff`: SIGNOFF PASS, 30 checks |
 
 Open items stand in `signoff/pending` with their figures and reasons. The
 testbench passes all twelve runs on the RTL, the mutant draw passes at both
