@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, in
 three classes of failure: ordinary operation (O), limits, errors and mode
 changes (L), and budgets (B). A second set of cases (R-1 to R-6) was found
-later by reading the plan and the requirements. Every case below was worked
+later by reading the plan and the requirements. The speculative load after
+iteration 3, which closed R-6, changed the architecture and was reviewed
+before its RTL in the same way, from the requirements and the changed
+specification and interface alone (S-1 to S-8). Every case below was worked
 through the plan, and the plan was fixed where it failed. The last column
 names the testbench run (``tb/outrigger_tb.sv``, plusarg ``test=``), the
 layout run or the check that covers the case. ``doc/testbench.rst`` maps each
@@ -179,6 +182,65 @@ case to the check inside its run.
      - With a limit above 3, a codeword that converges in iteration 3 ends at a slot not known ahead,
        so the load request follows the zero check and each such codeword costs about seven cycles more.
      - serious
-     - Not fixed. The throughput target is specified and measured at the limit of 3. The cost at higher
-       limits is stated in the specification and measured.
-     - ``test=limit`` (figure ``codeword_interval_limit10_cycles``); listed as open
+     - Fixed later by the speculative load, reviewed below (S-1 to S-8).
+     - ``test=limit`` (figure ``codeword_interval_limit10_cycles``, at most 64)
+   * - S-1 (O)
+     - Among busy engines the top could not tell a speculative request from a firm one. An engine whose
+       decode had ended and whose result was still unloading requested firmly, but a lower-numbered
+       engine in its iteration 3 window won, and the codeword was held for about 200 cycles (about 520
+       when the running decode failed at the limit) while the first engine stood idle.
+     - serious
+     - The partition marks a speculative request with ``ld_spec``. Dispatch takes an idle engine first,
+       then a firm request, then a speculative one.
+     - ``test=queued`` and ``test=mixed`` (every codeword bit-exact, latency per k reported); dispatch
+       order by the RTL's own assertions
+   * - S-2 (B)
+     - A later codeword assigned speculatively and refused cost the running decode four slots in
+       iteration 4, which pushed a codeword with k of 4 or more to 64k + 24, beyond the bound. The plan's
+       "without contention" was a condition that the read scheduler cannot see.
+     - serious
+     - Iteration 4 goes on at column 2 after a refusal (columns 0 and 1 never flip), so the cost is two
+       slots. "Without contention" is stated as at most four codewords in the block, where no codeword
+       is ever assigned speculatively. Above that the bound is 64k + 22 for k of 4 or more.
+     - ``test=queued`` pass A (latency bound on every codeword with one codeword in flight)
+   * - S-3 (O)
+     - A first load column in C0 in E + 4, reachable with the wrong FIFO read parity behind a
+       configuration packet, was undefined, and holding it after a zero end would cost 64 slots.
+     - minor
+     - In E + 4 the load is ordinary when the zero check ends the decode and held otherwise. The last
+       first beat of a refused request (port, E + 7) is stated.
+     - ``test=mixed`` pass 2 (random gaps); the RTL's request assertion
+   * - S-4 (L)
+     - The plan did not say when ``ld_req`` may rise during a syndrome pass. A load during the pass would
+       be held behind a codeword whose iteration 2 waits for the other slot, a deadlock that also stops
+       power-down and BIST.
+     - serious
+     - ``ld_req`` rises during a decode or a pass only in the two windows and after a zero end. The RTL
+       asserts that no first load beat arrives during a pass or iterations 1 and 2.
+     - ``test=mixed`` pass 2 (egress back-pressure with held codewords), ``test=power``
+   * - S-5 (B)
+     - The cost of the iteration 4 rule in frame errors was left open.
+     - serious
+     - Measured with the model on the flagged retry channel at limit 10 and given in the specification
+       with the iteration counts: within noise at the workload, about 0.1 more iterations on average
+       at twice its error rate.
+     - ``model/schedule.py --no-flip-iterations``
+   * - S-6 (B)
+     - The longest wait of a held codeword was under-counted (512 slots at L = 10).
+     - minor
+     - Recounted with the two-slot restart: 514 slots from E + 1.
+     - none needed
+   * - S-7 (L)
+     - The new ordering row said that a BIST start stops dispatch, against the specification's BIST
+       start, where dispatch goes on until the FIFO is empty.
+     - minor
+     - The row now says that dispatch goes on, and that held codewords decode and leave before BIST.
+     - ``test=bist``
+   * - S-8 (O)
+     - Not a fault of the plan: an RTL that started a decode at every ``load_end`` and took the
+       iteration 1 levels from the write slot would restart the running decode at a held load's end and
+       give the held codeword the other slot's thresholds.
+     - not a fault
+     - The decode starts only at the end of a load that held C0. A syndrome pass runs as iteration 0 of
+       its own slot, so iteration 1 takes that slot's T[1] and weights.
+     - ``test=mixed`` and ``test=queued`` (configuration changes between codewords, bit-exact)

@@ -198,6 +198,26 @@ Ingress and egress ordering
    * - BIST start with the engines isolated
      - refused when codewords are queued (status ``refused``); otherwise BIST runs on the top's macros and
        the engines are reported not tested
+   * - requests of several engines at the FIFO head
+     - the codeword goes to the lowest-numbered requesting engine that holds no codeword, else to the
+       lowest-numbered firm request (``ld_spec`` low), else to the lowest-numbered speculative request
+   * - refused speculative load
+     - the codeword is held in the engine and leaves after the codeword that the engine was decoding,
+       with the same data and status as if it had been loaded later; unloads keep load order
+   * - ``pmc_down_req`` against a speculative request or a held codeword
+     - a request seen after the synchronized ``pmc_down_req`` gets no codeword; a codeword already
+       assigned, held or not, decodes and leaves before ``iso_en`` rises
+   * - BIST start against a speculative request or a held codeword
+     - as for any traffic: dispatch goes on until the FIFO is empty, so a queued codeword may still be
+       assigned speculatively and held; every held codeword decodes and leaves before BIST runs
+   * - configuration packet behind a speculatively assigned codeword
+     - the codeword keeps the configuration it was loaded with, held or not; the packet applies to
+       the codewords behind it
+   * - ``rst_n`` or the engine reset in the speculation window or while a codeword is held
+     - as for any codeword in flight: the engine's slots are cleared, the held codeword and the
+       codeword being decoded are discarded, and no output follows for them
+   * - ``trst_n`` in the speculation window
+     - no effect on the engines or dispatch
    * - ``rst_n`` against a packet in flight
      - the packet is discarded, ``m_axis_tvalid`` falls two cycles after the pin falls even mid-packet, and
        no output follows for any codeword accepted before the reset
@@ -333,6 +353,11 @@ between the levels is one flop-to-flop hop.
      - 1
      - west
      - the engine asks for one codeword (level)
+   * - ``ld_spec``
+     - out
+     - 1
+     - west
+     - with ``ld_req``: the request is speculative (the running decode may go on)
    * - ``ld_valid``, ``ld_last``
      - in
      - 1 each
@@ -442,9 +467,9 @@ between the levels is one flop-to-flop hop.
 Load handshake
 ~~~~~~~~~~~~~~
 
-``ld_req`` rises when the engine can take a codeword and stays high until the
-engine's edge register has taken the first load beat. It falls in the cycle
-after the first beat was at the port. The top must not start a second load
+``ld_req`` rises when the engine asks for a codeword (below) and stays high
+until the engine's edge register has taken the first load beat. It falls in
+the cycle after the first beat was at the port. The top must not start a second load
 on an engine until it has seen that engine's ``ld_req`` low and then high
 again.
 
@@ -457,6 +482,24 @@ the values of the first beat. ``ld_frame_err`` is taken with ``ld_last``.
 When a decode will end at the limit with column 63 of its last iteration in
 C0 in cycle E, the engine raises ``ld_req`` in cycle E - 3, provided the other
 slot is free by then. A beat at the port in cycle m enters C0 in cycle m + 1.
+
+Under an iteration limit above 3, with column 63 of iteration 3 in C0 in
+cycle E, the engine raises ``ld_req`` and ``ld_spec`` in cycle E - 3 when the
+other slot is free, before it knows whether the decode ends (a speculative
+request). If the zero check in E + 4 ends the decode, ``ld_spec`` falls in
+E + 5 and ``ld_req`` stays as after any zero-syndrome end. Otherwise both
+fall in E + 5 unless the first beat has already been taken. The engine
+takes every load that the top starts while ``ld_req`` is high, so a first
+beat may reach the port up to E + 7. A load that cannot enter the decode
+pipeline is held in the free slot and decoded after the running decode
+(see :doc:`spec`, Speculative load). Nothing at the port shows whether a
+load was held.
+
+``ld_req`` is raised only with a free slot and only at these times: while
+no decode or syndrome pass runs, from E - 3 of a decode that ends at the
+limit, from E - 3 of iteration 3 under a limit above 3, and after a zero
+check that ends a decode. ``ld_spec`` is high only with ``ld_req`` and only
+in the iteration 3 window, until the zero check decides.
 
 Unload handshake
 ~~~~~~~~~~~~~~~~

@@ -117,7 +117,7 @@ and the configuration.
   iteration 2 and so on. The column in stream position p is scored against a
   syndrome that holds the flips of every position up to p - 3, across
   iteration boundaries.
-* Columns 0 and 1 of iterations 1 and 2 are scored but never flip.
+* Columns 0 and 1 of iterations 1, 2 and 4 are scored but never flip.
 * After the flips of column 63 are applied, a zero syndrome ends the decode
   with k equal to that iteration. The flips of the columns of the next
   iteration already scored are discarded. At the limit the decode ends there
@@ -357,7 +357,7 @@ bad input and must see it fail there.
      - a heavy read that fails at the limit
    * - the engine equals a per-bit decoder that recomputes the syndrome from the rules in every slot
      - the engine with a pipeline gap of 1, 2 or 4 slots instead of 3
-   * - columns 0 and 1 of iterations 1 and 2 never flip, and errors there are fixed in iteration 3
+   * - columns 0 and 1 of iterations 1, 2 and 4 never flip, and errors there are fixed in iteration 3
      - the engine with the no-flip rule removed
    * - an error-free read ends with k = 0, and a limit of 0 ends after iteration 1
      - a read with one error, and limits of 1 and 2

@@ -110,7 +110,7 @@ the flips of the two columns ahead of it in the pipeline, across column,
 iteration and codeword boundaries alike. The reference model reproduces this
 exactly.
 
-Two rules make the result independent of when a decode starts:
+Three rules make the result independent of when an iteration starts:
 
 * Columns 0 and 1 of iteration 1 are scored but never flip. The last two
   load columns reach the syndrome after these columns have read it, and the
@@ -120,10 +120,17 @@ Two rules make the result independent of when a decode starts:
   `Slot rules`_), and without this rule a waiting iteration 2 would see the
   flips of columns 62 and 63 that a prompt one misses. Column 2 sees the same
   syndrome in both cases.
+* Columns 0 and 1 of iteration 4 are scored but never flip, for the same
+  reason. After a refused speculative load (see `Speculative load`_),
+  iteration 4 goes on at column 2 two slots late, and only when a codeword
+  was queued. Columns 0 and 1 change neither x nor the syndrome, so they
+  are not issued again, and column 2 sees the whole of iteration 3 and
+  nothing of iteration 4 in both cases.
 
-Iterations from 3 on follow each other with no gap, so their columns 0 and 1
-are scored normally against a syndrome that lacks the flips of columns 62 and
-63 of the iteration before.
+Iterations 3 and 5 on follow the iteration before with no gap, so their
+columns 0 and 1 are scored normally against a syndrome that lacks the flips
+of columns 62 and 63 of the iteration before. The cost of the iteration 4
+rule in frame errors is given in `Speculative load`_.
 
 Iteration 1 reads x from the y array, because the two are equal after the
 load. This frees the x read port for the unload during the load and
@@ -133,14 +140,15 @@ Termination
 ~~~~~~~~~~~
 
 The zero check is made on the syndrome after the update of column 63 of each
-iteration (and after the last load column, for k = 0). It is computed in C3 of
+iteration (and after the last column of a load or of a syndrome pass, for
+k = 0). It is computed in C3 of
 column 63 and registered, so it acts four cycles after column 63 entered C0.
 By then columns 0, 1 and 2 of the next iteration are in C3, C2 and C1 (and
-column 3 in C0).
+column 3 in C0), or load columns of a speculative load after iteration 3.
 
 * A zero syndrome ends the decode with the decoded flag set and the iteration
-  count k equal to the iteration just finished. The columns in flight are
-  cancelled: they write no x and do not update the syndrome.
+  count k equal to the iteration just finished. The decode columns in flight
+  are cancelled: they write no x and do not update the syndrome.
 * At the iteration limit the decode ends after column 63 whatever the zero
   check says, and its result gives the decoded flag. No column of a further
   iteration is issued, so the end slot is known one iteration ahead.
@@ -157,23 +165,128 @@ them on the x read port.
 
 LOAD
     The 64 columns of a codeword arrive from the top, one per cycle when
-    ``ld_valid`` is high (gaps are allowed). A load column passes through the
-    same four stages as a decode column. Its hard bits go through the reverse
-    rotators in C2, and in C3 it updates the syndrome and writes y, f and
-    x = y into the free slot. The first load column of a codeword replaces
-    the syndrome instead of XORing into it, so a failed codeword leaves no
-    residue. Its update lands at least one cycle after the last update of the
-    previous decode, so no bubble is needed between them.
+    ``ld_valid`` is high (gaps are allowed). Every load column writes its
+    hard bits and flags into y and f of the free slot in C0, straight from
+    the partition's edge registers. A load column that takes C0 also passes
+    through the same four stages as a decode column. Its hard bits go through the reverse rotators in C2, and in C3
+    it updates the syndrome and writes x = y. The first load column of a
+    codeword replaces the syndrome instead of XORing into it, so a failed
+    codeword leaves no residue. Its update lands at least one cycle after
+    the last update of the previous decode, so no bubble is needed between
+    them.
 
 DECODE
     Iteration 1 starts in the slot after the last load column. Iterations run
     back to back, except that iteration 2 waits for the other slot's unload
-    (see `Slot rules`_).
+    (see `Slot rules`_) and iteration 4 restarts after a refused speculative
+    load.
 
 UNLOAD
     After a ``ul_grant``, the engine reads columns 0 to 59 of the oldest
     finished slot from the x array in 60 consecutive cycles and sends them on
     ``ul_data``. The status word goes with the last beat.
+
+A load that arrives while a decode runs and cannot take C0 is held: its
+columns write only y and f. When the decode ends and the held load is
+complete, the engine runs a syndrome pass over the held slot, 64 columns
+that read y and pass it through C1 to C3 exactly as load columns do
+(syndrome replaced by column 0, x = y written). The held codeword's decode
+then starts in the slot after the pass's last column, as after a load.
+
+Speculative load
+~~~~~~~~~~~~~~~~
+
+Let E be the slot in which column 63 of iteration 3 enters C0, under an
+iteration limit above 3. The zero check of that iteration acts in E + 4
+(see `Termination`_). So that a codeword that converges in iteration 3 costs
+no slot, the engine asks for the next codeword ahead, as it does before a
+decode that ends at the limit.
+
+* When column 59 of iteration 3 enters C0 (slot E - 4) and the other slot is
+  free, the engine raises ``ld_req`` in E - 3, so that a queued codeword's
+  first load column enters C0 in E + 1.
+* A load whose first column enters C0 in E + 1 to E + 3 is speculative. Its
+  columns take C0, and the decode issues no column in a cycle in which a
+  load column holds C0. Decode columns of iteration 4 that were issued in
+  E + 1 to E + 3 before it stay in flight.
+* In E + 4 the zero check decides. With a zero syndrome the decode ends with
+  k = 3, the decode columns in flight are cancelled as always, and the
+  speculative load goes on as an ordinary load. Its first column, in C3 at
+  the earliest in E + 4, replaces the syndrome in that cycle.
+* With a non-zero syndrome the load is refused. Every column in C0 to C3 in
+  E + 4, load and decode alike, is cancelled (no syndrome update, no x
+  write), iteration 4 goes on at column 2 in E + 5, and the load's
+  remaining columns arrive as a held load. Its y and f writes were made in
+  C0 and are kept, so the held codeword is complete in its slot.
+* A load whose first column enters C0 in E + 4 is ordinary when the zero
+  check ends the decode in that cycle, and held otherwise. A load whose
+  first column enters C0 later while the decode runs is held from its first
+  column. This happens when the top answers a request late, at the latest
+  with the first beat at the port in E + 7.
+
+The refused load costs the running decode two slots in iteration 4, and
+the held codeword waits for the end of that decode and its own syndrome
+pass. The engine marks a request made before it knows whether the decode
+ends with ``ld_spec``, and the top assigns a codeword to an engine that
+holds no codeword first, then to a firm request, and to a speculative one
+last (see `Dispatch`_). A codeword therefore meets a speculative engine only
+when no other engine asks for one. A held codeword can wait for
+iterations 4 to L of the running decode and for its own pass, 514 slots from
+E + 1 at L = 10, while another engine may become free. That is the cost of
+holding in the partition instead of returning the codeword to the top.
+
+The alternative considered was to return a refused codeword to the top:
+the ingress FIFO would keep a codeword's entries until the engine confirmed
+it, and the read pointer, the descriptor FIFO and the busy count would be
+rewound on a refusal. It avoids the syndrome pass and the wait, but needs a
+confirming signal from each partition through the clamps, a rewindable
+FIFO read side, and an undo of any configuration packet that was applied
+behind the refused codeword. Holding costs in the partition only the control of the
+syndrome pass, because y and f are now written in C0 from the edge
+registers (which removes the 128-bit flag registers of C1, C2 and C3), and
+it changes nothing at the top except the dispatch order and one more clamped
+output per partition.
+
+Columns 0 and 1 of iteration 4 never flip (see `Decoding schedule`_). On the
+model's flagged retry channel at an iteration limit of 10, this rule
+changes the frame errors and the mean iteration count as follows
+(``model/schedule.py --count 10000 --limit 10 --raw-error-rate R
+--no-flip-iterations 1,2`` against ``1,2,4``, seed 7301, the reset
+schedule otherwise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - raw error rate
+     - frame errors, iterations 1 and 2 only
+     - frame errors, iterations 1, 2 and 4
+     - mean k, 1 and 2 only
+     - mean k, 1, 2 and 4
+   * - 0.002 (the workload)
+     - 23
+     - 21
+     - 2.30
+     - 2.30
+   * - 0.004
+     - 281
+     - 283
+     - 4.30
+     - 4.40
+   * - 0.006
+     - 4,488
+     - 4,546
+     - 8.33
+     - 8.37
+   * - 0.008
+     - 9,401
+     - 9,427
+     - 9.90
+     - 9.91
+
+At the workload the difference is within the noise of 10,000 codewords.
+At a raw error rate of 0.004 the frame errors do not change measurably, but
+about 700 codewords move from k = 4 to a later iteration and the mean
+iteration count rises by 0.1. At 0.006 the frame errors rise by 1.3%.
 
 Slot rules
 ~~~~~~~~~~
@@ -185,7 +298,8 @@ The column store holds two codewords, in slot A (addresses 0 to 63) and slot B
   free slot.
 * Iteration 2 of a codeword starts only when the other slot holds no
   codeword waiting for or in its unload, because both use the x read port.
-* Unloads leave in decode order.
+* Unloads leave in decode order, which is load order, also for a held
+  codeword.
 * Tag, configuration, framing error, iteration count and decoded flag are
   kept per slot. They are written by the load and by the end of the decode,
   and every pipeline stage carries its slot bit, so nothing of one codeword
@@ -200,9 +314,15 @@ limit, the end slot E (column 63 of the last iteration in C0) is known an
 iteration ahead. The engine then raises ``ld_req`` three cycles before E, so
 that with the top's fixed dispatch latency the first load column enters C0 in
 slot E + 1. It raises ``ul_req`` two cycles before E, so that with the top's
-grant latency the unload reads its first column in slot E + 1. When a decode
-ends by a zero syndrome, both requests rise after the zero check. A request
-is raised only when its condition holds: a free slot for ``ld_req``, and a
+grant latency the unload reads its first column in slot E + 1. Under a limit
+above 3 it also raises ``ld_req`` with ``ld_spec`` three cycles before the
+end of iteration 3 (see `Speculative load`_), and lowers both in E + 5 if
+the load was not taken and the decode goes on. While a decode or a syndrome
+pass runs, ``ld_req`` rises only in these two windows and after a zero
+check that ends the decode, so a load never arrives during a pass or during
+iterations 1 and 2. When a decode ends by a zero syndrome, the
+requests that are not yet high rise after the zero check. A request is
+raised only when its condition holds: a free slot for ``ld_req``, and a
 finished codeword not yet granted for ``ul_req``.
 
 Column store
@@ -259,8 +379,11 @@ Dispatch
 
 ``dispatch`` serves the FIFO head in stream order. A configuration packet at
 the head updates ``config_regs``. A codeword at the head is assigned to the
-lowest-numbered engine that requests a load and is not isolated, and its
-entries are streamed to that engine as they arrive in the FIFO. The
+requesting engine that is not isolated, in this order: the lowest-numbered
+engine that holds no codeword (its busy count is 0), then the
+lowest-numbered engine whose request is firm, and only then the
+lowest-numbered engine whose request is speculative (``ld_spec``). Its
+entries are streamed to the engine as they arrive in the FIFO. The
 configuration path from the FIFO head to the partition edge has no more
 register stages than the load path, so every codeword decodes with the
 configuration that preceded it in the stream.
@@ -500,11 +623,14 @@ requests and unload requests are raised ahead of a decode that ends at the
 limit. The egress must carry 60 beats in every 64 cycles across engine
 handovers, so the arbiter passes grants early.
 
-The figure is measured with the limit at 3, where every decode ends at a slot
-known in advance. With a higher limit, a codeword that converges by a zero
-syndrome ends at a slot that is not known ahead, and the load request then
-follows the zero check. Such a codeword costs about seven slots more than
-64 (k + 1).
+The figure holds at every limit of 3 or more for codewords that converge
+in iteration 3. At the limit of 3 every decode ends at a slot known in
+advance. Above it, the speculative load (see `Speculative load`_) places the
+next codeword's first load column in the slot after column 63 of iteration
+3, and the zero check confirms it four slots later. A codeword that
+converges in another iteration ends by the zero check with the load request
+after it, and costs about eight slots more than 64 (k + 1), except in
+iteration 3.
 
 Latency
 ~~~~~~~
@@ -530,7 +656,13 @@ contention. With ``LANES`` = 128 it divides as follows.
      - at most 20 of 20
 
 At the limit the unload request is raised ahead, so the overhead there is
-about 12 cycles.
+about 12 cycles. "Without contention" means that the block holds at most
+four codewords, counted from the first input beat to the last output beat.
+A codeword at the FIFO head then finds an engine whose busy count is 0, and
+that engine requests, so no codeword is assigned speculatively, none is
+held and no iteration 4 goes on late. With more codewords in the block, a
+codeword that needs four or more iterations can take two cycles more
+(64k + 22) when a later codeword was assigned to its engine and refused.
 
 Syndrome loop
 ~~~~~~~~~~~~~

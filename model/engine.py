@@ -13,7 +13,7 @@ from model.shift_table import BLOCK_COLS, CIRCULANT
 PIPELINE_GAP = 3
 
 # Columns 0 and 1 of these iterations are scored but never flip.
-NO_FLIP_ITERATIONS = (1, 2)
+NO_FLIP_ITERATIONS = (1, 2, 4)
 NO_FLIP_COLUMNS = 2
 
 

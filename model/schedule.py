@@ -28,12 +28,12 @@ def workload_reads(count, seed=SEED, read_channel=channel.WORKLOAD):
     return reads
 
 
-def evaluate(config, reads):
+def evaluate(config, reads, no_flip=None):
     """Success count, iteration histogram and mean iterations of one schedule."""
     histogram = np.zeros(MAX_ITERATIONS + 1, dtype=int)
     success = 0
     for word, hard, flag in reads:
-        result = engine.decode(hard, flag, config)
+        result = engine.decode(hard, flag, config, no_flip=no_flip)
         histogram[result.iterations] += 1
         success += int(result.decoded and np.array_equal(result.x, word))
     mean = float((histogram * np.arange(MAX_ITERATIONS + 1)).sum()) / len(reads)
@@ -78,6 +78,8 @@ def main():
     parser.add_argument("--search", action="store_true", help="grid search instead of the default schedule")
     parser.add_argument("--raw-error-rate", type=float, default=channel.WORKLOAD.raw_error_rate)
     parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--no-flip-iterations", metavar="K,K",
+                        help="iterations whose columns 0 and 1 never flip (default: the engine's rule)")
     args = parser.parse_args()
 
     if args.search:
@@ -93,7 +95,11 @@ def main():
     read_channel = channel.RetryChannel(args.raw_error_rate, channel.WORKLOAD.flag_on_error,
                                         channel.WORKLOAD.flag_on_correct)
     print(f"decoding {args.count} codewords, seed {args.seed}, {read_channel}, {config}")
-    success, histogram, mean = evaluate(config, workload_reads(args.count, args.seed, read_channel))
+    no_flip = None
+    if args.no_flip_iterations is not None:
+        no_flip = tuple(int(k) for k in args.no_flip_iterations.split(",") if k)
+        print(f"columns 0 and 1 never flip in iterations {no_flip}")
+    success, histogram, mean = evaluate(config, workload_reads(args.count, args.seed, read_channel), no_flip)
     print(f"decoded correctly: {success}/{args.count} ({100.0 * success / args.count:.1f}%)")
     print(f"mean iterations: {mean:.2f}")
     print("iterations: " + ", ".join(f"k={k}: {n}" for k, n in enumerate(histogram) if n))

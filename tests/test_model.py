@@ -65,7 +65,7 @@ def reference_decode(hard, flag, config):
         seen = dense @ current(position - 3) % 2
         x = current(position - 3)
         flip = np.zeros_like(y)
-        if not (iteration <= 2 and column < 2):
+        if not (iteration in (1, 2, 4) and column < 2):
             for i in range(CIRCULANT):
                 bit = column * CIRCULANT + i
                 unsatisfied = int(seen[checks[bit]].sum())
@@ -85,7 +85,7 @@ def engine_matches_reference(hard, flag, config):
 
 
 def no_flip_violations(trace):
-    return [(k, c) for k, c, flip in trace if k in (1, 2) and c < 2 and flip.any()]
+    return [(k, c) for k, c, flip in trace if k in (1, 2, 4) and c < 2 and flip.any()]
 
 
 @functools.lru_cache(maxsize=None)
