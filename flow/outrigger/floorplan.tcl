@@ -152,7 +152,7 @@ foreach inst $engines {
     # Keep the load request's clamp here but leave its register free, so that it
     # stands by the assignment logic and the wire across the die lies on the
     # hop from the partition, which has no logic on it
-    set request_pins [edge_pins $name {ld_req}]
+    set request_pins [edge_pins $name {ld_req ld_spec}]
     set request_clamps [lsearch -all -inline -not -exact [get_fanout -from $request_pins -levels 1 -only_cells -flat] [get_cells $name]]
     lappend load_registers {*}$request_clamps
     set load_box [list [expr {$engine_x0 - $pin_gap - $load_width}] $y0 [expr {$engine_x0 - $pin_gap}] $y1]

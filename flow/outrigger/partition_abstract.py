@@ -12,7 +12,7 @@ STRIPE_PITCH = 10.8
 STRIPE_WIDTH = 0.288
 
 # Ports by side, in the order of the partition floorplan
-WEST = [("rst_n", 1), ("ld_req", 1), ("ld_valid", 1), ("ld_last", 1), ("ld_frame_err", 1),
+WEST = [("rst_n", 1), ("ld_req", 1), ("ld_spec", 1), ("ld_valid", 1), ("ld_last", 1), ("ld_frame_err", 1),
         ("ld_tag", 16), ("ld_hard", 128), ("clk", 1), ("ld_flag", 128),
         ("cfg_weight", 6), ("cfg_iter_limit", 4), ("cfg_threshold", 75)]
 EAST = [("ul_req", 1), ("ul_grant", 1), ("ul_valid", 1), ("ul_last", 1), ("ul_status", 8),
@@ -20,7 +20,7 @@ EAST = [("ul_req", 1), ("ul_grant", 1), ("ul_valid", 1), ("ul_last", 1), ("ul_st
 NORTH = [("bist_en", 1), ("bist_start", 1), ("bist_sel", 3), ("bist_done", 1), ("bist_fail", 1),
          ("bist_log", 72), ("scan_out", 12)]
 SOUTH = [("scan_en", 1), ("scan_mode", 1), ("scan_in", 12)]
-OUTPUTS = {"ld_req", "ul_req", "ul_valid", "ul_last", "ul_status", "ul_tag", "ul_data", "st_idle",
+OUTPUTS = {"ld_req", "ld_spec", "ul_req", "ul_valid", "ul_last", "ul_status", "ul_tag", "ul_data", "st_idle",
            "bist_done", "bist_fail", "bist_log", "scan_out"}
 
 # Give the pins the partition's port budgets (ns), so that the top is held to its

@@ -23,22 +23,25 @@ module eng_ctrl (
   output logic        x_read_enable,
   output logic [6:0]  x_read_addr,
 
+  output logic        yf_write_enable,
+  output logic [6:0]  yf_write_addr,
+
   output logic        c1_valid,
   output logic        c1_load,
   output logic        c1_use_y,
   output logic [11:0] c1_levels,
 
   output logic        c2_valid,
-  output logic        c2_load,
+  output logic        c2_pass_hard,
   output logic        c2_flip_enable,
 
   output logic        c3_active,
   output logic        c3_replace,
-  output logic        c3_load_write,
   output logic [6:0]  c3_addr,
 
   output logic        ul_fetch,
   output logic        ld_req,
+  output logic        ld_spec,
   output logic        ul_req,
   output logic        ul_valid,
   output logic        ul_last,
@@ -51,6 +54,13 @@ module eng_ctrl (
   localparam logic [5:0] LAST_UNLOAD   = 6'(ldpc_pkg::DATA_COLS - 1);
   localparam logic [5:0] LOAD_REQUEST  = LAST_COLUMN - 6'd4;
   localparam logic [5:0] UNLOAD_NOTICE = LAST_COLUMN - 6'd3;
+  localparam logic [3:0] SPEC_ITERATION = 4'd3;
+
+  typedef enum logic [1:0] {
+    LOAD_PIPE = 2'd0,
+    LOAD_SPEC = 2'd1,
+    LOAD_HELD = 2'd2
+  } load_mode_t;
 
   logic clear;
 
@@ -73,14 +83,32 @@ module eng_ctrl (
   logic [5:0] load_column_q;
   logic       load_first;
   logic       load_end;
+  load_mode_t load_mode_q;
+  load_mode_t first_mode;
+  load_mode_t beat_mode;
+  logic       load_c0;
+
+  // Speculative load after iteration 3
+  logic       spec_q;
+  logic       spec_open;
+  logic       spec_window;
+  logic       spec_confirm;
+  logic       refuse;
+
+  // Held codeword and its syndrome pass
+  logic       pass_pending_q;
+  logic       pass_slot_q;
+  logic       pass_start;
 
   // Decode issue
   logic       dec_valid_q;
   logic       dec_running_q;
   logic       dec_waiting_q;
+  logic       dec_pass_q;
   logic [5:0] dec_column_q;
   logic [3:0] dec_iter_q;
   logic       dec_slot_q;
+  logic       dec_issue;
   logic       dec_at_limit;
   logic       dec_last_column;
   logic       dec_use_y;
@@ -95,6 +123,7 @@ module eng_ctrl (
   logic       check_limit_q;
   logic [3:0] check_iter_q;
   logic       end_zero;
+  logic       go_on;
   logic       end_decode;
   logic       load_window;
   logic       unload_notice;
@@ -114,6 +143,7 @@ module eng_ctrl (
   // Stage records
   logic       c0_valid;
   logic       c0_load;
+  logic       c0_pass;
   logic       c0_first;
   logic       c0_check;
   logic       c0_limit;
@@ -121,6 +151,7 @@ module eng_ctrl (
   logic       c0_slot;
   logic [3:0] c0_iter;
 
+  logic       c1_pass;
   logic       c1_first;
   logic       c1_check;
   logic       c1_limit;
@@ -129,6 +160,8 @@ module eng_ctrl (
   logic [5:0] c1_column;
   logic [3:0] c1_iter;
 
+  logic       c2_load;
+  logic       c2_pass;
   logic       c2_first;
   logic       c2_check;
   logic       c2_limit;
@@ -137,6 +170,7 @@ module eng_ctrl (
   logic [3:0] c2_iter;
 
   logic       c3_valid;
+  logic       c3_pass;
   logic       c3_load;
   logic       c3_first;
   logic       c3_check;
@@ -148,7 +182,10 @@ module eng_ctrl (
   logic [1:0] busy_next;
   logic [1:0] finished_next;
   logic       read_slot_next;
-  logic       dec_free;
+  logic       firm_free;
+  logic       spec_free;
+  logic       request_base;
+  logic [2:0] request_history_q;
 
   // Load column count and slot
   assign load_first = ld_valid_q & (load_column_q == 6'd0);
@@ -168,6 +205,40 @@ module eng_ctrl (
       write_slot_q <= 1'b0;
     else if (load_end)
       write_slot_q <= ~write_slot_q;
+  end
+
+  // Write y and f of every load column from the edge registers
+  assign yf_write_enable = ld_valid_q;
+  assign yf_write_addr   = {write_slot_q, load_column_q};
+
+  // Choose the load's use of C0 at its first column
+  // A load that meets a running decode outside the window after iteration 3 is held, and so is a
+  // speculative one that the zero check refuses. A held load writes only y and f.
+  assign spec_open = spec_q & ~check_q;
+
+  always_comb begin
+    if (~dec_running_q | end_zero)
+      first_mode = LOAD_PIPE;
+    else if (spec_open)
+      first_mode = LOAD_SPEC;
+    else
+      first_mode = LOAD_HELD;
+  end
+
+  assign beat_mode = load_first ? first_mode : load_mode_q;
+  assign load_c0   = ld_valid_q & (beat_mode != LOAD_HELD);
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      load_mode_q <= LOAD_PIPE;
+    else if (load_end)
+      load_mode_q <= LOAD_PIPE;
+    else if (refuse)
+      load_mode_q <= LOAD_HELD;
+    else if (spec_confirm)
+      load_mode_q <= LOAD_PIPE;
+    else if (load_first)
+      load_mode_q <= first_mode;
   end
 
   // Keep the configuration and tag of the first beat with the slot
@@ -208,33 +279,51 @@ module eng_ctrl (
     end
   end
 
-  // Decode issue
+  // Decode issue, stalled while a load column holds C0
+  assign dec_issue       = dec_valid_q & ~load_c0;
   assign dec_at_limit    = dec_iter_q == slot_limit_q[dec_slot_q];
-  assign dec_last_column = dec_valid_q & (dec_column_q == LAST_COLUMN);
+  assign dec_last_column = dec_issue & (dec_column_q == LAST_COLUMN);
   assign dec_use_y       = dec_iter_q == 4'd1;
   assign other_busy      = busy_q[~dec_slot_q];
   assign dec_end_limit   = dec_last_column & dec_at_limit;
   assign dec_hold        = dec_last_column & ~dec_at_limit & dec_use_y & other_busy;
   assign dec_start_next  = dec_last_column & ~dec_at_limit & ~(dec_use_y & other_busy) | dec_waiting_q & ~other_busy;
 
+  // Start the held codeword's syndrome pass once the decode has ended and the load is complete
+  assign pass_start = pass_pending_q & (end_zero | dec_end_limit | ~dec_running_q);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       dec_valid_q   <= 1'b0;
       dec_running_q <= 1'b0;
       dec_waiting_q <= 1'b0;
+      dec_pass_q    <= 1'b0;
+    end else if (refuse) begin
+      dec_valid_q   <= 1'b1;
+      dec_column_q  <= 6'd2;
+    end else if (pass_start) begin
+      dec_valid_q   <= 1'b1;
+      dec_running_q <= 1'b1;
+      dec_waiting_q <= 1'b0;
+      dec_pass_q    <= 1'b1;
+      dec_column_q  <= 6'd0;
+      dec_iter_q    <= 4'd0;
+      dec_slot_q    <= pass_slot_q;
     end else if (end_zero) begin
       dec_valid_q   <= 1'b0;
       dec_running_q <= 1'b0;
       dec_waiting_q <= 1'b0;
-    end else if (load_end) begin
+    end else if (load_end & load_c0) begin
       dec_valid_q   <= 1'b1;
       dec_running_q <= 1'b1;
+      dec_pass_q    <= 1'b0;
       dec_column_q  <= 6'd0;
       dec_iter_q    <= 4'd1;
       dec_slot_q    <= write_slot_q;
     end else if (dec_start_next) begin
       dec_valid_q   <= 1'b1;
       dec_waiting_q <= 1'b0;
+      dec_pass_q    <= 1'b0;
       dec_column_q  <= 6'd0;
       dec_iter_q    <= dec_iter_q + 4'd1;
     end else if (dec_end_limit) begin
@@ -243,9 +332,30 @@ module eng_ctrl (
     end else if (dec_hold) begin
       dec_valid_q   <= 1'b0;
       dec_waiting_q <= 1'b1;
-    end else if (dec_valid_q) begin
+    end else if (dec_issue) begin
       dec_column_q <= dec_column_q + 6'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      pass_pending_q <= 1'b0;
+    else if (load_end & ~load_c0)
+      pass_pending_q <= 1'b1;
+    else if (pass_start)
+      pass_pending_q <= 1'b0;
+    if (load_end)
+      pass_slot_q <= write_slot_q;
+  end
+
+  // Open the speculation window when column 63 of iteration 3 issues under a higher limit
+  always_ff @(posedge clk) begin
+    if (clear)
+      spec_q <= 1'b0;
+    else if (dec_last_column & ~dec_pass_q & (dec_iter_q == SPEC_ITERATION) & ~dec_at_limit)
+      spec_q <= 1'b1;
+    else if (check_q)
+      spec_q <= 1'b0;
   end
 
   // Flip when u >= ceil((T[k] - (x != y ? w[f] : -w[f])) / 2), held to 0..5 so that 5 never flips
@@ -273,6 +383,7 @@ module eng_ctrl (
 
   // Precompute the levels of the first and of the next iteration in two register steps. They are
   // taken only at an iteration start, at least 63 cycles after the slot or the iteration last changed.
+  // A syndrome pass runs as iteration 0 of its slot, so the next levels after it are those of T[1].
   logic [4:0]  first_threshold_q;
   logic [5:0]  first_weight_q;
   logic [11:0] first_levels_q;
@@ -296,61 +407,67 @@ module eng_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (load_end)
+    if (load_end & load_c0)
       iter_levels_q <= first_levels_q;
     else if (dec_start_next)
       iter_levels_q <= next_levels_q;
     c1_levels <= iter_levels_q;
   end
 
-  // C0: a load beat or a decode column
-  assign c0_valid  = ld_valid_q | dec_valid_q;
-  assign c0_load   = ld_valid_q;
-  assign c0_first  = load_first;
-  assign c0_check  = ld_valid_q ? ld_last_q : dec_column_q == LAST_COLUMN;
-  assign c0_limit  = ~ld_valid_q & dec_at_limit;
-  assign c0_noflip = dec_iter_q < 4'd3 && dec_column_q < 6'd2;
-  assign c0_slot   = ld_valid_q ? write_slot_q : dec_slot_q;
-  assign c0_column = ld_valid_q ? load_column_q : dec_column_q;
-  assign c0_iter   = ld_valid_q ? 4'd0 : dec_iter_q;
+  // C0: a load column, a decode column or a column of a syndrome pass
+  assign c0_valid  = load_c0 | dec_issue;
+  assign c0_load   = load_c0;
+  assign c0_pass   = ~load_c0 & dec_pass_q;
+  assign c0_first  = load_c0 ? load_first : dec_pass_q & (dec_column_q == 6'd0);
+  assign c0_check  = load_c0 ? ld_last_q : dec_column_q == LAST_COLUMN;
+  assign c0_limit  = ~load_c0 & dec_at_limit;
+  assign c0_noflip = (dec_iter_q < 4'd3 || dec_iter_q == 4'd4) && dec_column_q < 6'd2;
+  assign c0_slot   = load_c0 ? write_slot_q : dec_slot_q;
+  assign c0_column = load_c0 ? load_column_q : dec_column_q;
+  assign c0_iter   = load_c0 ? 4'd0 : dec_iter_q;
 
-  assign yf_read_enable = dec_valid_q;
+  assign yf_read_enable = dec_issue;
   assign yf_read_addr   = {dec_slot_q, dec_column_q};
 
-  // Cancel every column in flight when the zero check ends a decode early
+  // Cancel the decode columns in flight when the zero check ends a decode early, and every
+  // column in flight when it refuses a speculative load
   always_ff @(posedge clk) begin
     if (clear) begin
       c1_valid <= 1'b0;
       c2_valid <= 1'b0;
       c3_valid <= 1'b0;
     end else begin
-      c1_valid <= c0_valid & ~end_zero;
-      c2_valid <= c1_valid & ~end_zero;
-      c3_valid <= c2_valid & ~end_zero;
+      c1_valid <= c0_valid & ~refuse & ~(end_zero & ~c0_load & ~c0_pass);
+      c2_valid <= c1_valid & ~refuse & ~(end_zero & ~c1_load & ~c1_pass);
+      c3_valid <= c2_valid & ~refuse & ~(end_zero & ~c2_load & ~c2_pass);
     end
   end
 
   always_ff @(posedge clk) begin
     c1_load   <= c0_load;
+    c1_pass   <= c0_pass;
     c1_first  <= c0_first;
     c1_check  <= c0_check;
     c1_limit  <= c0_limit;
     c1_noflip <= c0_noflip;
-    c1_use_y  <= dec_use_y;
+    c1_use_y  <= dec_use_y | dec_pass_q;
     c1_slot   <= c0_slot;
     c1_column <= c0_column;
     c1_iter   <= c0_iter;
 
     c2_load        <= c1_load;
+    c2_pass        <= c1_pass;
+    c2_pass_hard   <= c1_load | c1_pass;
     c2_first       <= c1_first;
     c2_check       <= c1_check;
     c2_limit       <= c1_limit;
-    c2_flip_enable <= ~c1_load & ~c1_noflip;
+    c2_flip_enable <= ~c1_load & ~c1_pass & ~c1_noflip;
     c2_slot        <= c1_slot;
     c2_column      <= c1_column;
     c2_iter        <= c1_iter;
 
     c3_load   <= c2_load;
+    c3_pass   <= c2_pass;
     c3_first  <= c2_first;
     c3_check  <= c2_check;
     c3_limit  <= c2_limit;
@@ -360,10 +477,9 @@ module eng_ctrl (
   end
 
   // C3: syndrome update and write-back
-  assign c3_active     = c3_valid & ~end_zero;
-  assign c3_replace    = c3_first;
-  assign c3_load_write = c3_active & c3_load;
-  assign c3_addr       = {c3_slot, c3_column};
+  assign c3_active  = c3_valid & ~refuse & ~(end_zero & ~c3_load & ~c3_pass);
+  assign c3_replace = c3_first;
+  assign c3_addr    = {c3_slot, c3_column};
 
   // Termination on the registered zero check
   always_ff @(posedge clk) begin
@@ -377,9 +493,14 @@ module eng_ctrl (
   end
 
   assign end_zero      = check_q & syndrome_zero & ~check_limit_q;
+  assign go_on         = check_q & ~syndrome_zero & ~check_limit_q;
   assign end_decode    = check_q & (syndrome_zero | check_limit_q);
-  assign load_window   = dec_valid_q & dec_at_limit & (dec_column_q >= LOAD_REQUEST);
-  assign unload_notice = dec_valid_q & dec_at_limit & (dec_column_q == UNLOAD_NOTICE);
+  assign load_window   = dec_issue & dec_at_limit & (dec_column_q >= LOAD_REQUEST);
+  assign unload_notice = dec_issue & dec_at_limit & (dec_column_q == UNLOAD_NOTICE);
+
+  // Keep or refuse the speculative load at the zero check of iteration 3
+  assign spec_confirm = end_zero & (load_mode_q == LOAD_SPEC);
+  assign refuse       = go_on & (load_mode_q == LOAD_SPEC);
 
   // Unload of the oldest finished slot
   assign ul_start       = ul_grant_q & ul_req & ~ul_run_q;
@@ -403,7 +524,7 @@ module eng_ctrl (
   end
 
   // Share the x read port between the decode and the unload
-  assign x_read_enable = ul_read | (dec_valid_q & ~dec_use_y);
+  assign x_read_enable = ul_read | (dec_issue & ~dec_use_y & ~dec_pass_q);
   assign x_read_addr   = ul_read ? {ul_read_slot, ul_read_column} : {dec_slot_q, dec_column_q};
 
   // Slot states
@@ -438,17 +559,30 @@ module eng_ctrl (
   end
 
   // Requests
-  assign dec_free = ~dec_running_q | load_window | end_zero;
+  assign spec_window = dec_issue & ~dec_pass_q & (dec_iter_q == SPEC_ITERATION) & ~dec_at_limit & (dec_column_q >= LOAD_REQUEST);
+  assign spec_free   = spec_window | spec_open;
+  assign firm_free   = ~dec_running_q & ~pass_pending_q | load_window | end_zero & ~pass_pending_q;
 
   // Take ld_valid from the pin here, so that ld_req falls in the cycle after the first beat
+  assign request_base = ~ld_valid_pin & ~ld_valid_q & (load_column_q == 6'd0) & ~busy_next[write_slot_q];
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      ld_req <= 1'b0;
-      ul_req <= 1'b0;
+      ld_req  <= 1'b0;
+      ld_spec <= 1'b0;
+      ul_req  <= 1'b0;
     end else begin
-      ld_req <= ~ld_valid_pin & ~ld_valid_q & (load_column_q == 6'd0) & ~busy_next[write_slot_q] & dec_free;
-      ul_req <= busy_next[read_slot_next] & finished_next[read_slot_next];
+      ld_req  <= request_base & (firm_free | spec_free);
+      ld_spec <= request_base & ~firm_free & spec_free;
+      ul_req  <= busy_next[read_slot_next] & finished_next[read_slot_next];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      request_history_q <= 3'd0;
+    else
+      request_history_q <= {request_history_q[1:0], ld_req};
   end
 
   // Report idle in a BIST session too, where both slots are held free
@@ -496,11 +630,22 @@ module eng_ctrl (
       |=> clear !== 1'b0 || invariant;
   endproperty
 
-  assert property (holds_after_clear(ld_valid_pin && !ld_valid_q && load_column_q == 6'd0 -> ld_req));
-  assert property (holds_after_clear(ld_valid_q -> !dec_valid_q));
+  // A load answers a request that was high at most three cycles before its first beat
+  assert property (holds_after_clear(ld_valid_pin && !ld_valid_q && load_column_q == 6'd0 -> ld_req || request_history_q != 3'd0));
+  assert property (holds_after_clear(load_first && dec_running_q -> dec_iter_q == SPEC_ITERATION + 4'd1 && !dec_pass_q));
+  assert property (holds_after_clear(ld_spec -> ld_req));
+  assert property (holds_after_clear(load_c0 && dec_valid_q -> spec_open || check_q));
   assert property (holds_after_clear(ld_last_q && ld_valid_q -> load_column_q == LAST_COLUMN));
-  assert property (holds_after_clear(ul_read -> !(dec_valid_q && !dec_use_y)));
-  assert property (holds_after_clear(end_zero -> !(ld_valid_q || c1_valid && c1_load || c2_valid && c2_load || c3_valid && c3_load)));
+  assert property (holds_after_clear(ul_read -> !(dec_issue && !dec_use_y && !dec_pass_q)));
+  assert property (holds_after_clear(c3_valid && c3_load && c3_first && load_mode_q == LOAD_SPEC -> check_q));
+  assert property (holds_after_clear(pass_start -> busy_q[pass_slot_q] && !finished_q[pass_slot_q] && !ld_valid_q));
+  assert property (holds_after_clear(ld_valid_q && !load_c0 -> busy_q[write_slot_q] || load_first));
   assert property (holds_after_clear(ul_grant_q -> ul_req && !ul_run_q));
+
+  // Speculation outcomes
+  cover property (@(posedge clk) spec_confirm);
+  cover property (@(posedge clk) refuse);
+  cover property (@(posedge clk) load_first && first_mode == LOAD_HELD);
+  cover property (@(posedge clk) pass_start);
 
 endmodule

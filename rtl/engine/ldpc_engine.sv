@@ -7,6 +7,7 @@ module ldpc_engine #(
   input  logic             rst_n,
 
   output logic             ld_req,
+  output logic             ld_spec,
   input  logic             ld_valid,
   input  logic             ld_last,
   input  logic [LANES-1:0] ld_hard,
@@ -99,16 +100,17 @@ module ldpc_engine #(
   logic [6:0]  yf_read_addr;
   logic        x_read_enable;
   logic [6:0]  x_read_addr;
+  logic        yf_write_enable;
+  logic [6:0]  yf_write_addr;
   logic        c1_valid;
   logic        c1_load;
   logic        c1_use_y;
   logic [11:0] c1_levels;
   logic        c2_valid;
-  logic        c2_load;
+  logic        c2_pass_hard;
   logic        c2_flip_enable;
   logic        c3_active;
   logic        c3_replace;
-  logic        c3_load_write;
   logic [6:0]  c3_addr;
   logic        ul_fetch;
   logic        syndrome_zero;
@@ -133,19 +135,21 @@ module ldpc_engine #(
     .yf_read_addr     (yf_read_addr),
     .x_read_enable    (x_read_enable),
     .x_read_addr      (x_read_addr),
+    .yf_write_enable  (yf_write_enable),
+    .yf_write_addr    (yf_write_addr),
     .c1_valid         (c1_valid),
     .c1_load          (c1_load),
     .c1_use_y         (c1_use_y),
     .c1_levels        (c1_levels),
     .c2_valid         (c2_valid),
-    .c2_load          (c2_load),
+    .c2_pass_hard     (c2_pass_hard),
     .c2_flip_enable   (c2_flip_enable),
     .c3_active        (c3_active),
     .c3_replace       (c3_replace),
-    .c3_load_write    (c3_load_write),
     .c3_addr          (c3_addr),
     .ul_fetch         (ul_fetch),
     .ld_req           (ld_req),
+    .ld_spec          (ld_spec),
     .ul_req           (ul_req),
     .ul_valid         (ul_valid),
     .ul_last          (ul_last),
@@ -156,8 +160,6 @@ module ldpc_engine #(
 
   // Clock gates of the pipeline banks
   logic clk_load1;
-  logic clk_load2;
-  logic clk_load3;
   logic clk_score;
   logic clk_rotate;
   logic clk_syndrome;
@@ -168,20 +170,6 @@ module ldpc_engine #(
     .enable      (ld_valid_q),
     .test_enable (scan_en),
     .gated_clk   (clk_load1)
-  );
-
-  clock_gate u_cg_load2 (
-    .clk         (clk),
-    .enable      (c1_valid & c1_load),
-    .test_enable (scan_en),
-    .gated_clk   (clk_load2)
-  );
-
-  clock_gate u_cg_load3 (
-    .clk         (clk),
-    .enable      (c2_valid & c2_load),
-    .test_enable (scan_en),
-    .gated_clk   (clk_load3)
   );
 
   clock_gate u_cg_score (
@@ -217,7 +205,7 @@ module ldpc_engine #(
   logic [LANES-1:0] y_read_data;
   logic [LANES-1:0] f_read_data;
   logic [LANES-1:0] next_c3;
-  logic [LANES-1:0] flag_c3;
+  logic [LANES-1:0] hard_c1;
   logic             bist_read_enable;
   logic [6:0]       bist_read_addr;
   logic             bist_write_enable;
@@ -238,10 +226,10 @@ module ldpc_engine #(
     .yf_read_addr      (yf_read_addr),
     .y_read_data       (y_read_data),
     .f_read_data       (f_read_data),
-    .yf_write_enable   (c3_load_write),
-    .yf_write_addr     (c3_addr),
-    .y_write_data      (next_c3),
-    .f_write_data      (flag_c3),
+    .yf_write_enable   (yf_write_enable),
+    .yf_write_addr     (yf_write_addr),
+    .y_write_data      (ld_hard_q),
+    .f_write_data      (ld_flag_q),
     .bist_read_enable  (bist_read_enable),
     .bist_read_addr    (bist_read_addr),
     .bist_write_enable (bist_write_enable),
@@ -275,9 +263,6 @@ module ldpc_engine #(
   logic [GROUPS-1:0][3:0][6:0] shift_c2;
   logic [3:0][GROUPS-1:0][6:0] row_shift_c1;
   logic [3:0][GROUPS-1:0][6:0] row_shift_c2;
-  logic [LANES-1:0] hard_c1;
-  logic [LANES-1:0] flag_c1;
-  logic [LANES-1:0] flag_c2;
 
   shift_rom #(
     .COPIES (GROUPS)
@@ -289,14 +274,7 @@ module ldpc_engine #(
 
   always_ff @(posedge clk_load1) begin
     hard_c1 <= ld_hard_q;
-    flag_c1 <= ld_flag_q;
   end
-
-  always_ff @(posedge clk_load2)
-    flag_c2 <= flag_c1;
-
-  always_ff @(posedge clk_load3)
-    flag_c3 <= flag_c2;
 
   always_ff @(posedge clk_score)
     shift_c2 <= shift_c1;
@@ -349,7 +327,7 @@ module ldpc_engine #(
       .take_hard   (c1_load),
       .levels      (c1_levels),
       .flip_enable (c2_flip_enable),
-      .pass_hard   (c2_load),
+      .pass_hard   (c2_pass_hard),
       .rotate_bit  (rotate_c2[i]),
       .next_bit    (next_c2[i])
     );

@@ -9,6 +9,7 @@ module dispatch (
   input  logic           fifo_clear,
 
   input  logic [3:0]     ld_req,
+  input  logic [3:0]     ld_spec,
   input  logic [3:0]     unload_done,
   output logic [3:0]     engine_busy,
 
@@ -37,28 +38,48 @@ module dispatch (
 
   // Load requests beside each partition
   logic [3:0] request;
+  logic [3:0] speculative;
   logic [3:0] served;
   logic [3:0] candidate;
+  logic [3:0] idle_candidate;
+  logic [3:0] firm_candidate;
+  logic [3:0] preferred;
   logic [3:0] choice;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      request <= 4'd0;
-    else
-      request <= ld_req;
+    if (rst) begin
+      request     <= 4'd0;
+      speculative <= 4'd0;
+    end else begin
+      request     <= ld_req;
+      speculative <= ld_spec;
+    end
   end
 
   assign candidate = request & ~served & {4{~iso_en}};
 
+  // Prefer an idle engine, then a firm request, and a speculative request last
+  assign idle_candidate = candidate & ~engine_busy;
+  assign firm_candidate = candidate & ~speculative;
+
+  always_comb begin
+    if (idle_candidate != 4'd0)
+      preferred = idle_candidate;
+    else if (firm_candidate != 4'd0)
+      preferred = firm_candidate;
+    else
+      preferred = candidate;
+  end
+
   always_comb begin
     choice = 4'd0;
-    if (candidate[0])
+    if (preferred[0])
       choice = 4'b0001;
-    else if (candidate[1])
+    else if (preferred[1])
       choice = 4'b0010;
-    else if (candidate[2])
+    else if (preferred[2])
       choice = 4'b0100;
-    else if (candidate[3])
+    else if (preferred[3])
       choice = 4'b1000;
   end
 

@@ -240,6 +240,7 @@ module outrigger #(
 
   // Dispatch and configuration
   logic [3:0]       ld_req_clamped;
+  logic [3:0]       ld_spec_clamped;
   logic [3:0]       unload_done;
   logic [3:0]       ld_valid;
   logic [3:0]       ld_last;
@@ -258,6 +259,7 @@ module outrigger #(
     .dispatch_hold  (dispatch_hold),
     .fifo_clear     (fifo_clear),
     .ld_req         (ld_req_clamped),
+    .ld_spec        (ld_spec_clamped),
     .unload_done    (unload_done),
     .engine_busy    (engine_busy),
     .read_phase     (read_phase),
@@ -333,6 +335,7 @@ module outrigger #(
 
   // Engine 0
   logic        e0_ld_req;
+  logic        e0_ld_spec;
   logic        e0_ul_req;
   logic        e0_ul_valid;
   logic        e0_ul_last;
@@ -358,6 +361,7 @@ module outrigger #(
     .clk            (clk),
     .rst_n          (eng_rst_n[0]),
     .ld_req         (e0_ld_req),
+    .ld_spec        (e0_ld_spec),
     .ld_valid       (ld_valid[0]),
     .ld_last        (ld_last[0]),
     .ld_hard        (ld_hard[128*0 +: 128]),
@@ -387,11 +391,11 @@ module outrigger #(
     .scan_out       (e0_scan_out)
   );
 
-  iso_clamp #(.WIDTH(231)) u_clamp0 (
-    .data_in  ({e0_ld_req, e0_ul_req, e0_ul_valid, e0_ul_last, e0_ul_data, e0_ul_tag, e0_ul_status,
+  iso_clamp #(.WIDTH(232)) u_clamp0 (
+    .data_in  ({e0_ld_spec, e0_ld_req, e0_ul_req, e0_ul_valid, e0_ul_last, e0_ul_data, e0_ul_tag, e0_ul_status,
                 e0_st_idle, e0_bist_done, e0_bist_fail, e0_bist_log}),
     .isolate  (isolate[0]),
-    .data_out ({ld_req_clamped[0], ul_req_clamped[0], ul_valid_clamped[0], ul_last_clamped[0],
+    .data_out ({ld_spec_clamped[0], ld_req_clamped[0], ul_req_clamped[0], ul_valid_clamped[0], ul_last_clamped[0],
                 ul_data_clamped[128*0 +: 128], ul_tag_clamped[16*0 +: 16], ul_status_clamped[8*0 +: 8],
                 e0_st_idle_clamped, e0_bist_done_clamped, e0_bist_fail_clamped, e0_bist_log_clamped})
   );
@@ -421,6 +425,7 @@ module outrigger #(
 
   // Engine 1
   logic        e1_ld_req;
+  logic        e1_ld_spec;
   logic        e1_ul_req;
   logic        e1_ul_valid;
   logic        e1_ul_last;
@@ -446,6 +451,7 @@ module outrigger #(
     .clk            (clk),
     .rst_n          (eng_rst_n[1]),
     .ld_req         (e1_ld_req),
+    .ld_spec        (e1_ld_spec),
     .ld_valid       (ld_valid[1]),
     .ld_last        (ld_last[1]),
     .ld_hard        (ld_hard[128*1 +: 128]),
@@ -475,11 +481,11 @@ module outrigger #(
     .scan_out       (e1_scan_out)
   );
 
-  iso_clamp #(.WIDTH(231)) u_clamp1 (
-    .data_in  ({e1_ld_req, e1_ul_req, e1_ul_valid, e1_ul_last, e1_ul_data, e1_ul_tag, e1_ul_status,
+  iso_clamp #(.WIDTH(232)) u_clamp1 (
+    .data_in  ({e1_ld_spec, e1_ld_req, e1_ul_req, e1_ul_valid, e1_ul_last, e1_ul_data, e1_ul_tag, e1_ul_status,
                 e1_st_idle, e1_bist_done, e1_bist_fail, e1_bist_log}),
     .isolate  (isolate[1]),
-    .data_out ({ld_req_clamped[1], ul_req_clamped[1], ul_valid_clamped[1], ul_last_clamped[1],
+    .data_out ({ld_spec_clamped[1], ld_req_clamped[1], ul_req_clamped[1], ul_valid_clamped[1], ul_last_clamped[1],
                 ul_data_clamped[128*1 +: 128], ul_tag_clamped[16*1 +: 16], ul_status_clamped[8*1 +: 8],
                 e1_st_idle_clamped, e1_bist_done_clamped, e1_bist_fail_clamped, e1_bist_log_clamped})
   );
@@ -509,6 +515,7 @@ module outrigger #(
 
   // Engine 2
   logic        e2_ld_req;
+  logic        e2_ld_spec;
   logic        e2_ul_req;
   logic        e2_ul_valid;
   logic        e2_ul_last;
@@ -534,6 +541,7 @@ module outrigger #(
     .clk            (clk),
     .rst_n          (eng_rst_n[2]),
     .ld_req         (e2_ld_req),
+    .ld_spec        (e2_ld_spec),
     .ld_valid       (ld_valid[2]),
     .ld_last        (ld_last[2]),
     .ld_hard        (ld_hard[128*2 +: 128]),
@@ -563,11 +571,11 @@ module outrigger #(
     .scan_out       (e2_scan_out)
   );
 
-  iso_clamp #(.WIDTH(231)) u_clamp2 (
-    .data_in  ({e2_ld_req, e2_ul_req, e2_ul_valid, e2_ul_last, e2_ul_data, e2_ul_tag, e2_ul_status,
+  iso_clamp #(.WIDTH(232)) u_clamp2 (
+    .data_in  ({e2_ld_spec, e2_ld_req, e2_ul_req, e2_ul_valid, e2_ul_last, e2_ul_data, e2_ul_tag, e2_ul_status,
                 e2_st_idle, e2_bist_done, e2_bist_fail, e2_bist_log}),
     .isolate  (isolate[2]),
-    .data_out ({ld_req_clamped[2], ul_req_clamped[2], ul_valid_clamped[2], ul_last_clamped[2],
+    .data_out ({ld_spec_clamped[2], ld_req_clamped[2], ul_req_clamped[2], ul_valid_clamped[2], ul_last_clamped[2],
                 ul_data_clamped[128*2 +: 128], ul_tag_clamped[16*2 +: 16], ul_status_clamped[8*2 +: 8],
                 e2_st_idle_clamped, e2_bist_done_clamped, e2_bist_fail_clamped, e2_bist_log_clamped})
   );
@@ -597,6 +605,7 @@ module outrigger #(
 
   // Engine 3
   logic        e3_ld_req;
+  logic        e3_ld_spec;
   logic        e3_ul_req;
   logic        e3_ul_valid;
   logic        e3_ul_last;
@@ -622,6 +631,7 @@ module outrigger #(
     .clk            (clk),
     .rst_n          (eng_rst_n[3]),
     .ld_req         (e3_ld_req),
+    .ld_spec        (e3_ld_spec),
     .ld_valid       (ld_valid[3]),
     .ld_last        (ld_last[3]),
     .ld_hard        (ld_hard[128*3 +: 128]),
@@ -651,11 +661,11 @@ module outrigger #(
     .scan_out       (e3_scan_out)
   );
 
-  iso_clamp #(.WIDTH(231)) u_clamp3 (
-    .data_in  ({e3_ld_req, e3_ul_req, e3_ul_valid, e3_ul_last, e3_ul_data, e3_ul_tag, e3_ul_status,
+  iso_clamp #(.WIDTH(232)) u_clamp3 (
+    .data_in  ({e3_ld_spec, e3_ld_req, e3_ul_req, e3_ul_valid, e3_ul_last, e3_ul_data, e3_ul_tag, e3_ul_status,
                 e3_st_idle, e3_bist_done, e3_bist_fail, e3_bist_log}),
     .isolate  (isolate[3]),
-    .data_out ({ld_req_clamped[3], ul_req_clamped[3], ul_valid_clamped[3], ul_last_clamped[3],
+    .data_out ({ld_spec_clamped[3], ld_req_clamped[3], ul_req_clamped[3], ul_valid_clamped[3], ul_last_clamped[3],
                 ul_data_clamped[128*3 +: 128], ul_tag_clamped[16*3 +: 16], ul_status_clamped[8*3 +: 8],
                 e3_st_idle_clamped, e3_bist_done_clamped, e3_bist_fail_clamped, e3_bist_log_clamped})
   );

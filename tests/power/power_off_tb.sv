@@ -424,6 +424,7 @@ module power_off_tb;
   // Force every output pin of every partition to unknown
   `define POWER_OFF_FORCE(engine) \
     force dut.engine.ld_req = 1'bx; \
+    force dut.engine.ld_spec = 1'bx; \
     force dut.engine.ul_req = 1'bx; \
     force dut.engine.ul_valid = 1'bx; \
     force dut.engine.ul_last = 1'bx; \
@@ -438,6 +439,7 @@ module power_off_tb;
 
   `define POWER_OFF_RELEASE(engine) \
     release dut.engine.ld_req; \
+    release dut.engine.ld_spec; \
     release dut.engine.ul_req; \
     release dut.engine.ul_valid; \
     release dut.engine.ul_last; \

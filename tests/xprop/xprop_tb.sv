@@ -88,6 +88,7 @@ module xprop_top_tb;
       expect_known("pmc_down_ack", pmc_down_ack);
       expect_known("pmc_idle", pmc_idle);
       expect_known("u_engine0.ld_req", dut.u_engine0.ld_req);
+      expect_known("u_engine0.ld_spec", dut.u_engine0.ld_spec);
       expect_known("u_engine0.ul_req", dut.u_engine0.ul_req);
       expect_known("u_engine0.ul_valid", dut.u_engine0.ul_valid);
       expect_known("u_engine0.ul_last", dut.u_engine0.ul_last);
@@ -95,6 +96,7 @@ module xprop_top_tb;
       expect_known("u_engine0.bist_done", dut.u_engine0.bist_done);
       expect_known("u_engine0.bist_fail", dut.u_engine0.bist_fail);
       expect_known("u_engine1.ld_req", dut.u_engine1.ld_req);
+      expect_known("u_engine1.ld_spec", dut.u_engine1.ld_spec);
       expect_known("u_engine1.ul_req", dut.u_engine1.ul_req);
       expect_known("u_engine1.ul_valid", dut.u_engine1.ul_valid);
       expect_known("u_engine1.ul_last", dut.u_engine1.ul_last);
@@ -102,6 +104,7 @@ module xprop_top_tb;
       expect_known("u_engine1.bist_done", dut.u_engine1.bist_done);
       expect_known("u_engine1.bist_fail", dut.u_engine1.bist_fail);
       expect_known("u_engine2.ld_req", dut.u_engine2.ld_req);
+      expect_known("u_engine2.ld_spec", dut.u_engine2.ld_spec);
       expect_known("u_engine2.ul_req", dut.u_engine2.ul_req);
       expect_known("u_engine2.ul_valid", dut.u_engine2.ul_valid);
       expect_known("u_engine2.ul_last", dut.u_engine2.ul_last);
@@ -109,6 +112,7 @@ module xprop_top_tb;
       expect_known("u_engine2.bist_done", dut.u_engine2.bist_done);
       expect_known("u_engine2.bist_fail", dut.u_engine2.bist_fail);
       expect_known("u_engine3.ld_req", dut.u_engine3.ld_req);
+      expect_known("u_engine3.ld_spec", dut.u_engine3.ld_spec);
       expect_known("u_engine3.ul_req", dut.u_engine3.ul_req);
       expect_known("u_engine3.ul_valid", dut.u_engine3.ul_valid);
       expect_known("u_engine3.ul_last", dut.u_engine3.ul_last);
@@ -173,6 +177,7 @@ module xprop_engine_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         ld_req;
+  logic         ld_spec;
   logic         ul_req;
   logic         ul_valid;
   logic         ul_last;
@@ -192,6 +197,7 @@ module xprop_engine_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .ld_req         (ld_req),
+    .ld_spec        (ld_spec),
     .ld_valid       (1'b0),
     .ld_last        (1'b0),
     .ld_hard        (128'd0),
@@ -240,6 +246,7 @@ module xprop_engine_tb;
   always @(negedge clk) begin
     if (check) begin
       expect_known("ld_req", ld_req);
+      expect_known("ld_spec", ld_spec);
       expect_known("ul_req", ul_req);
       expect_known("ul_valid", ul_valid);
       expect_known("ul_last", ul_last);

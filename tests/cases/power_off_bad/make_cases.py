@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 
-# Clamp bit of ul_valid of engine 0: the clamp input is {ld_req, ul_req, ul_valid, ...}, 231 bits
+# Clamp bit of ul_valid of engine 0: the clamp input is {ld_spec, ld_req, ul_req, ul_valid, ...}, 232 bits
 CLAMP_GATE = "u_clamp0.g_bit[228].u_and"
 BUFFER_CELL = "BUFx2_ASAP7_75t_R"
 
