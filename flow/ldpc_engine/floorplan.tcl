@@ -15,7 +15,7 @@ read_constraints_strict flow/constraints/ldpc_engine_func.sdc
 check_constrained
 check_stop
 
-# Size the core from the synthesized cells and the macros
+# Sum the synthesized cell and macro area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -31,13 +31,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+
+# Keep the outline frozen at RTL freeze, sized then for 46% utilization
 set utilization 0.46
 set row_height 0.270
 set site_width 0.054
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_rows [expr {int(ceil($side / $row_height))}]
-set core_sites [expr {int(ceil($side / $site_width))}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" $cell_area $macro_area $core_rows $core_sites]
+set core_rows 373
+set core_sites 1862
+set core_use [expr {($cell_area + $macro_area) / ($core_rows * $row_height * $core_sites * $site_width)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows x %d sites, %.1f%% used" \
+    $cell_area $macro_area $core_rows $core_sites [expr {100.0 * $core_use}]]
 
 # Leave room at the die edge for the pins
 set margin 1.08
@@ -141,7 +144,7 @@ proc spread {names side layer} {
 set lanes {}
 foreach hard [bits ld_hard*] flag [bits ld_flag*] { lappend lanes $hard $flag }
 set half [expr {[llength $lanes] / 2}]
-set west [concat [bits rst_n] [bits ld_req] [bits ld_valid] [bits ld_last] [bits ld_frame_err] [bits ld_tag*] \
+set west [concat [bits rst_n] [bits ld_req] [bits ld_spec] [bits ld_valid] [bits ld_last] [bits ld_frame_err] [bits ld_tag*] \
     [lrange $lanes 0 [expr {$half - 1}]] [bits clk] [lrange $lanes $half end] \
     [bits cfg_weight*] [bits cfg_iter_limit*] [bits cfg_threshold*]]
 set east [concat [bits ul_req] [bits ul_grant] [bits ul_valid] [bits ul_last] [bits ul_status*] [bits ul_tag*] \
