@@ -38,7 +38,7 @@ $(ENGINE_FINAL)/ldpc_engine.gds: $(ENGINE_DIR)/gds.inputs
 	    --tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ENGINE_GDS_LEF)) $(addprefix --gds ,$(ENGINE_CELL_GDS)) \
 	    --allow-empty 'fakeregfile.*' --top ldpc_engine --out $(ENGINE_FINAL)/ldpc_engine.partial.gds > $(ENGINE_DIR)/gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/gds.log; exit 1; }
 	mv $(ENGINE_FINAL)/ldpc_engine.partial.gds $@
-	$(PIN_CPUS) $(PYTHON_EXE) flow/ldpc_engine/picture.py --gds $@ --lyp $(ASAP7)/KLayout/asap7.lyp --out $(ENGINE_FINAL)/ldpc_engine.png >> $(ENGINE_DIR)/gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/gds.log; exit 1; }
+	$(PIN_CPUS) $(PYTHON_EXE) flow/ldpc_engine/picture.py --gds $@ $(addprefix --lef ,$(ENGINE_GDS_LEF)) --out $(ENGINE_FINAL)/ldpc_engine.png >> $(ENGINE_DIR)/gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/gds.log; exit 1; }
 	@grep "^gds:\|^picture:" $(ENGINE_DIR)/gds.log
 
 # Abstract, timing model and parasitics of each corner, each in a session of

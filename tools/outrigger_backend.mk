@@ -56,7 +56,7 @@ $(OUTRIGGER_FINAL)/outrigger.gds: $(OUTRIGGER_FINAL)/outrigger.def flow/common/g
 	    --tech $(TOP_ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_LEF)) $(addprefix --gds ,$(TOP_CELL_GDS)) \
 	    --allow-empty 'fake.*' --top outrigger --out $(OUTRIGGER_FINAL)/outrigger.partial.gds > $(OUTRIGGER_DIR)/gds.log 2>&1 || { tail -20 $(OUTRIGGER_DIR)/gds.log; exit 1; }
 	mv $(OUTRIGGER_FINAL)/outrigger.partial.gds $@
-	$(PIN_CPUS) $(PYTHON_EXE) flow/ldpc_engine/picture.py --gds $@ --lyp $(TOP_ASAP7)/KLayout/asap7.lyp --show 20,30,40,50,60,70 --out $(OUTRIGGER_FINAL)/outrigger.png >> $(OUTRIGGER_DIR)/gds.log 2>&1 || { tail -20 $(OUTRIGGER_DIR)/gds.log; exit 1; }
+	$(PIN_CPUS) $(PYTHON_EXE) flow/ldpc_engine/picture.py --gds $@ $(addprefix --lef ,$(TOP_LEF)) --show 20,30,40,50,60,70 --power 80,90 --out $(OUTRIGGER_FINAL)/outrigger.png >> $(OUTRIGGER_DIR)/gds.log 2>&1 || { tail -20 $(OUTRIGGER_DIR)/gds.log; exit 1; }
 	@grep "^gds:\|^picture:" $(OUTRIGGER_DIR)/gds.log
 
 outrigger-cts: $(OUTRIGGER_DIR)/cts.odb
