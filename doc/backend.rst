@@ -260,9 +260,13 @@ more between detailed routing and the final views. You run them with
 both levels in turn.
 
 Unlike the partition, the top repairs timing in all four modes at SS and FF,
-eight scenes in all. Case analysis in ``engines_off`` slows some paths into
-the egress register files, and a top repaired in ``func`` and ``scan_shift``
-alone read -0.1 ps there in flat timing.
+eight scenes in all. With the case analysis of ``engines_off``, the router's
+timer takes slower conditional arcs of some complex gates on the paths into
+the egress register files than in ``func``, although none of their inputs is
+held. A top repaired in ``func`` and ``scan_shift`` alone therefore read
+-0.1 ps there in flat timing (run 12), where OpenSTA, the sign-off's timer,
+read +29.7 ps on the same SPEF (see :doc:`checks`, "What flat timing does not
+show").
 
 .. list-table::
    :header-rows: 1
@@ -314,4 +318,5 @@ BIST strip, so that the channels carry wires and repair buffers only (see
 :doc:`floorplan`). The run record *Top route 2* gives the figures of the
 routed top and the causes behind each of these steps, *Top route 3* the
 power grid over M8 and M9 and the two repair rounds, and *Top route 4* the
-clock tree with the regions released and the partitions' M7 straps.
+clock tree with the regions released, the partitions' M7 straps, and what
+sets the port registers' clock margin in run 13.

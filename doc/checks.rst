@@ -50,9 +50,13 @@ scan-shift-engine``.
      - every check on its bad inputs, each of which must fail for its stated reason (see `Bad inputs`_)
 
 ``ENGINE_NETLIST``, ``ENGINE_CHAINS``, ``ENGINE_LAYOUT`` and their
-``OUTRIGGER_`` twins name other inputs, for example a routed netlist once it
-exists. ``CPUS`` pins each simulation to a CPU list and ``THREADS`` sets its
-threads (4 by default). Each run writes its harness, file list and simulator
+``OUTRIGGER_`` twins name other inputs, for example a routed netlist.
+``make signoff`` runs the scan shift, four-state, power-off, SLVT and flat
+timing checks on the final netlists and layouts of both levels this way
+(``SIGNOFF_SCRIPTS`` in the ``Makefile``). In the clean-clone run that
+rebuilt run 13 every one of them passed (run record *Top route 4*).
+``CPUS`` pins each simulation to a CPU list and ``THREADS`` sets its threads
+(4 by default). Each run writes its harness, file list and simulator
 log into its own folder under ``build/checks/``.
 
 Scan shift
@@ -363,7 +367,7 @@ The run fails, and exits with 1, on any of these:
 Estimated top
 ~~~~~~~~~~~~~
 
-Until the routed top exists, ``make flat-timing-estimate`` times a placed top
+For a top that is placed but not routed, ``make flat-timing-estimate`` times it
 (``FLAT_ESTIMATE_DEF``, by default ``build/outrigger/cts.def``) with the
 routed partition. A first session reads the DEF, estimates the top's
 parasitics from the placement with the platform's wire values and M5 for
@@ -399,6 +403,14 @@ What flat timing does not show
   ``openroad`` cannot run the script, because it links a netlist only with
   LEF, and its hierarchical link loses the partition's copies
   (``tools/README.rst``).
+* In a mode with case analysis, the router's timer can take a slower
+  conditional arc of a complex gate than OpenSTA does, even where no input of
+  that gate is held. On run 12 of the record *Top route 4*, ``OA22x2`` A1 to
+  Y and ``OA331x1`` C1 to Y read 8.4 and 20.7 ps slower in ``engines_off``
+  than in ``func`` in the router's timer, and the same as ``func`` in
+  OpenSTA, so flat timing read -0.1 ps on a path that OpenSTA timed at
+  +29.7 ps with the same SPEF. Where a run fails in one mode only, time it
+  again in OpenSTA as above.
 * The top's ``mbist`` constraints select the BIST side of the top's macro
   muxes only. The select registers inside the partitions are not constant
   there, so the flat ``mbist`` run times both sides of the partitions' macro

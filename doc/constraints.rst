@@ -108,7 +108,7 @@ used inside.
 Scan ports
 ~~~~~~~~~~
 
-The top passes the 40 partition chains between its own scan ports and the
+The top passes the 48 partition chains between its own scan ports and the
 partitions, through buffers and, for ``scan_out``, through the clamps. The
 longest such wire runs about 480 um, the height of the top, which is taken as
 250 ps of buffered wire.

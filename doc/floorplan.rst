@@ -360,7 +360,9 @@ those do not exist, a planning abstract of 97.2 x 97.2 um is written by
 planned sides and its timing arcs are the partition's port budgets (an input
 is due 120 ps after the clock and an output is valid 100 ps before the next
 one, the scan ports 530 and 670 ps), so every figure taken with it is an
-estimate.
+estimate. ``make handoff`` and ``make signoff`` build the top on the
+partition's final LEF and SS Liberty from ``build/ldpc_engine/final/``
+instead, as run 13 was built.
 
 Placement runs global placement (timing and routability driven, target
 density 0.60), which also gives ``scan_en`` a buffer tree, stitches the scan
@@ -427,7 +429,7 @@ the floorplan and scan targets of either level. It exits with 1 and a line
      - signal pins and wires up to M7, supplies up to M9
      - signals and supplies up to M6
    * - scan
-     - 16 chains on ``clk``, 1 on ``tck``, 48 passed through the partitions, at most 400 flops, one clock a chain
+     - 20 chains on ``clk``, 1 on ``tck``, 48 passed through the partitions, at most 400 flops, one clock a chain
      - 12 chains on ``clk``, at most 400 flops
 
 The scan check traces every chain from its ``scan_in`` bit through the SI pin
@@ -539,27 +541,34 @@ typical-only SRAM models, so they are estimates.
 Open points
 -----------
 
-* Eight ``scan_out`` ports of the chains of ``u_engine0`` and ``u_engine1``
-  miss the functional output budget by up to 20.7 ps. Their wires cross about
-  370 um from the partition to the north edge.
-* With parasitics from the global route of the same placement, setup misses
-  by 70.7 ps, in the BIST record selection and the dispatch start. A change
-  of a few cells in the netlist moved the placed slack by tens of
-  picoseconds and brought back 811 tracks of overflow (run 23 of the same
-  record), so these margins are thin.
-* The case analysis of the ``engines_off`` mode and the UPF name the clamps
-  ``u_clamp0`` to ``u_clamp3`` and the single control ``isolate``. They do not
-  yet cover the scan clamps ``u_scan_clamp0`` to ``u_scan_clamp3``, their
-  control ``scan_isolate``, or the per-partition bits of ``isolate``.
-* The good cases in ``tests/cases/floorplan_bad/`` were written for 10 and 12
-  chains and fail the check's current counts of 12 and 16.
-* Utilization is 59% against the limit of 60%. A partition taller than about 104 um no longer fits a die of
-  480 um with the north region and channels that the floorplan needs.
-* No static IR drop was computed on this grid. The sign-off run reads it from
-  the bump feed points.
-* The bump check failed on the map of the record *Top route 1*
-  (``build/topback/run1``), because ``B22`` at (120, 115) um and ``B91`` at
-  (70, 465) um carried ``VDD_DEC`` over no partition. The map now carries
-  ``VSS`` at both sites and ``VDD`` at ``B23`` and ``B90``.
-* The via cut pitch between M7 and M8 is the grid generator's default and
-  was not checked against the rules.
+The open points of the placement runs above were closed by the routed runs,
+as follows. The figures are those of run 13 and of the clean-clone ``make
+signoff`` that rebuilt it (run record *Top route 4*).
+
+* The ``scan_out`` ports of the chains of ``u_engine0`` and ``u_engine1``,
+  which missed the functional output budget by up to 20.7 ps after placement,
+  meet it in the routed top. Sign-off setup passes in every mode at SS, with
+  +13.8 ps the worst of the top.
+* The case analysis of ``engines_off`` and the UPF cover the scan clamps
+  ``u_scan_clamp0`` to ``u_scan_clamp3`` with their control ``scan_isolate``,
+  and the functional clamps with one bit of ``isolate`` per partition
+  (:doc:`constraints`).
+* The good cases in ``tests/cases/floorplan_bad/`` follow the check's counts
+  of 12 partition chains and 20 top chains, and ``make
+  floorplan-check-cases`` passes.
+* The sign-off reads the static IR drop of the routed top from the bump feed
+  points: 1.31% on ``VDD``, 1.55% on ``VDD_DEC`` and 1.50% on ``VSS``,
+  against the top's share of 1.8%.
+* The sign-off's DRC of the routed top passes with the grid generator's
+  default via arrays between M7 and M8. Beyond that run, those arrays were
+  not checked against the rules.
+
+Two limits remain:
+
+* Utilization is 59.9% in the placed top of run 13 against the limit of 60%.
+  A partition taller than about 104 um no longer fits a die of 480 um with the
+  north region and channels that the floorplan needs.
+* Setup margins stay thin. The worst sign-off setup of the top is +13.8 ps
+  (``bist_run`` to an ingress RAM's ``wd_in``), and in run 23 of the record
+  *Top placement, clamps kept* a change of a few cells in the netlist moved
+  the placed slack by tens of picoseconds.

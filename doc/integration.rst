@@ -11,10 +11,11 @@ at them are in :doc:`interface`.
 Hand-off views
 --------------
 
-The partition's views are built by ``make final-views-engine`` into
-``build/ldpc_engine/final/``. The top's views are not built yet, because the
-top is placed but not routed (see ``signoff/pending``). The table lists the
-views that the hand-off will hold.
+``make handoff`` builds both levels from the RTL to their routed layouts and
+views and collects them in ``build/handoff/outrigger/`` and
+``build/handoff/ldpc_engine/``. The views below are those of run 13, which
+``make signoff`` rebuilt exactly in a clean clone, with both levels at
+SIGNOFF PASS (run record *Top route 4*).
 
 .. list-table::
    :header-rows: 1
@@ -35,10 +36,10 @@ views that the hand-off will hold.
      - ``outrigger.v``, ``ldpc_engine.v``
      - gate-level simulation and equivalence
    * - parasitics
-     - ``outrigger_*.spef``, ``ldpc_engine_*.spef``
+     - ``outrigger_SS.spef``, ``outrigger_TT.spef``, ``outrigger_FF.spef`` and the partition's
      - flat timing at the chip
    * - constraints
-     - ``outrigger_*.sdc``
+     - ``outrigger_*.sdc``, ``ldpc_engine_*.sdc``
      - the block's modes, for the chip's own constraints
    * - power intent
      - ``outrigger.upf``
@@ -59,6 +60,18 @@ mean arrival at its registers, is 461.9, 346.2 and 280.3 ps at SS, TT and FF
 (run 13 of the record *Top route 4*, from the views stage), and its timing
 views count their port arcs from it. ``tck`` is asynchronous to ``clk`` and
 runs at up to 50 MHz.
+
+The port registers have the least clock margin of the block. In run 13 they
+lie within 28.5 ps of the mean arrival at SS against the flow's target of
+30 ps, and within 30.1 ps in the sign-off's own measure against its limit of
+41.65 ps. The late end is the ``s_axis_tdata`` input registers
+(``u_ingress.in_data``), which sit with about 800 other registers of the
+ingress column behind one branch of the tree (``clkbuf_7_0_0_clk``), 23.3 to
+30.6 ps after the mean. The early end is the ``m_axis`` output and skid
+registers of ``u_egress``, up to 21.9 ps before it. The branch holds a chain
+of single-fanout buffers, so it could be made about 16 ps earlier by taking
+one of them out, but this was not done on the signed-off layout. The record
+*Top route 4*, section "Analysis of runs 12 and 13", gives the tree stages.
 
 ``rst_n`` and ``trst_n`` are synchronized inside the block. Hold ``rst_n`` low
 for at least 8 ``clk`` cycles with the clock running, and ``trst_n`` for at
@@ -92,6 +105,9 @@ handshake is in :doc:`spec`, section "Power sequencing". The bumps lie on a
 50 um grid: one column over the west region (``VDD`` and ``VSS``), two over
 the partition column (``VDD_DEC`` and ``VSS``) and one over the east region
 (``VDD`` and ``VSS``). Their coordinates are in ``flow/outrigger/bumps.tcl``.
+The sign-off reads the static IR drop of run 13 from these bumps at 1.31% on
+``VDD``, 1.55% on ``VDD_DEC`` and 1.50% on ``VSS``, against the top's share
+of 1.8%. The partition's own share is 0.6%, and it reads 0.40%.
 
 Test
 ----

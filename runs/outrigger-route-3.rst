@@ -41,48 +41,19 @@ The grid stage (``flow/outrigger/pdn.tcl``) was changed as follows:
 - Bump pads are 25 um, half the pitch, and the feed points lie every 1.6 um
   along each strap of the bump's net under the pad (2,220 points).
 
-A static analysis of the grid alone was run in a scratch session of the
-router's tool on run 11's grid database, with run 8's sign-off powers and the
-kit's layer resistances. It is an estimate for choosing the grid and is not a
-sign-off figure. On run 8's old grid the same analysis read 9.79% on VDD_DEC
-where the sign-off read 11.79%, so it reads low by about a sixth.
+Each change was chosen with a static analysis of the grid alone, run in a
+scratch session of the router's tool on the grid databases with run 8's
+sign-off powers. Its figures were first given here, but the same kind of
+analysis later read ``VSS`` at less than half the sign-off's figure, for a
+cause that was not found, and its script was not kept (record *Top route 4*,
+"Analysis of runs 12 and 13"). They have been taken out. The sign-off's
+figures for this grid are those of run 12 in *Top route 4*: 1.37% on
+``VDD``, 1.98% on ``VDD_DEC`` and 1.87% on ``VSS``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - grid
-     - VDD
-     - VDD_DEC
-     - VSS
-   * - run 8 (sign-off, whole run)
-     - 5.76%
-     - 11.79%
-     - 9.10%
-   * - run 8 (scratch analysis)
-     -
-     - 9.79%
-     -
-   * - M8/M9 spread, 16 um pads (scratch)
-     -
-     - 3.39%
-     -
-   * - and 25 um pads (scratch)
-     - 2.15%
-     - 2.49%
-     - 1.88%
-   * - and SRAM straps, partition M8 (scratch)
-     - 1.73%
-     - 2.10%
-     - 1.13%
-   * - and partition M7 at 5.76 um, run 11 (scratch)
-     - 1.73%
-     - 1.94%
-     - 1.13%
-
-The decoder rail stays above 1.8% in this estimate. Each partition is fed by
-two VDD_DEC bumps, since the 190 um die holds four bump columns of which two
-lie over the partitions, and ground takes every other site. The bump map is
-not changed here. The sign-off has not yet read run 11.
+Each partition is fed by two ``VDD_DEC`` bumps, since the 190 um die holds
+four bump columns of which two lie over the partitions, and ground takes
+every other site. The bump map is not changed here. The sign-off has not
+yet read run 11.
 
 Run 11
 ------

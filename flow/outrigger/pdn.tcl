@@ -81,8 +81,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M6 stripes from M7 straps of the decoder rail. No top
 # signal runs on M7 over the partitions, so each net's straps stand 1.92 um
-# apart there, which took the decoder rail's drop on run 12's grid from 1.93%
-# to 1.53% in a static analysis outside the sign-off.
+# apart there, which took the sign-off's drop on the decoder rail from 1.98%
+# (run 12) to 1.55% (run 13).
 define_pdn_grid -name engines -macro -instances {^u_engine[0-3]$} -grid_over_boundary -voltage_domains CORE \
     -halo [list $row_halo $row_halo $row_halo $row_halo]
 add_pdn_stripe -grid engines -layer M7 -width $m7_width -spacing $engine_m7_spacing -pitch $engine_m7_pitch -offset 1.0 \
