@@ -62,3 +62,15 @@ endef
 define equivalence_check
 	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; tail -15 check.log; exit $$status
 endef
+
+# Cells by unit of both levels, with the hierarchy kept for the count only
+COUNTS_DIR ?= build/counts
+
+.PHONY: unit-counts
+unit-counts:
+	mkdir -p $(COUNTS_DIR)
+	$(SYNTHESIS) tools/cell_counts.tcl ldpc_engine $(COUNTS_DIR)/ldpc_engine.rpt $(ENGINE_FILES) $(THREADS) > $(COUNTS_DIR)/ldpc_engine.log 2>&1 || { tail -20 $(COUNTS_DIR)/ldpc_engine.log; exit 1; }
+	python3 flow/outrigger/partition_abstract.py $(COUNTS_DIR)/partition > /dev/null
+	$(SYNTHESIS) tools/cell_counts.tcl outrigger $(COUNTS_DIR)/outrigger.rpt rtl/top/files.f $(THREADS) $(COUNTS_DIR)/partition/ldpc_engine.lib > $(COUNTS_DIR)/outrigger.log 2>&1 || { tail -20 $(COUNTS_DIR)/outrigger.log; exit 1; }
+	python3 scripts/unit_counts.py $(COUNTS_DIR)/ldpc_engine.rpt --top ldpc_engine
+	python3 scripts/unit_counts.py $(COUNTS_DIR)/outrigger.rpt --top outrigger
