@@ -681,18 +681,134 @@ The partition holds the syndrome (512 flops), the C1 to C3 pipeline, the edge
 registers, the slot and BIST state, 8 x 128 x 7 rotator muxes (7,168) and 128
 scorers. The rotator selects are copied four times, one copy a quarter of
 the lanes, to keep their fan-out off the loop's worst paths. The first
-synthesis at ``LANES`` = 128 gave 19,661 cells (3,990 registers), and the
-current RTL gives 20,503 cells (4,216 registers, 2,961 um2 of cells and
-1,685 um2 of macros). That is below the planned 25,000, so ``LANES`` stays at
-128 and the partition's planned size is taken as the synthesized one (see
-``runs/ldpc_engine-synth-1.rst``). At 46% utilization the core is about
-4,650 / 0.46 = 10,100 um2, or about 100 um square.
+synthesis at ``LANES`` = 128 gave 19,661 cells (3,990 registers). The RTL
+with the speculative load synthesizes to 20,035 cells (3,843 registers,
+2,858 um2 of cells and 1,685 um2 of macros), below the first estimate of
+25,000 even with ``LANES`` at its maximum, so the partition's planned size is
+the synthesized one. The top's own logic synthesizes to 22,554 cells, above
+the first estimate of 16,000, because of the clamps, the ingress descriptor
+FIFO, the six BIST logs and the per-partition copies of the reset, the clamp
+control and the configuration.
 
-The top's own logic synthesizes to 18,869 cells (5,798 registers), above the
-16,000 of the first estimate and within the ceiling of 32,000. The clamps
-alone are 980 cells, and the ingress descriptor FIFO, the per-partition
-configuration, reset and clamp-control copies and the BIST logs make up most
-of the rest.
+The tables give the cells by unit (``make unit-counts``, which synthesizes
+each level once more with the module borders kept only to count them, on
+the RTL of the speculative load). The borders cost about 3% at the
+partition, so the totals are above those of the flat synthesis. Macros
+count as one cell each, in their wrappers.
+
+.. list-table:: Partition ``ldpc_engine``
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - registers
+   * - ``rotator`` (4 forward, 4 reverse)
+     - 8
+     - 7,689
+     - 0
+   * - partition's own logic (edge registers, C1 to C3 data registers, unload register, selects)
+     - 1
+     - 4,001
+     - 1,375
+   * - ``scorer``
+     - 128
+     - 3,036
+     - 896
+   * - ``eng_mbist``
+     - 1
+     - 1,958
+     - 528
+   * - ``syndrome``
+     - 1
+     - 1,821
+     - 513
+   * - ``eng_ctrl``
+     - 1
+     - 1,099
+     - 419
+   * - ``sram_2p_128x64`` and ``col_store``
+     - 6 and 1
+     - 711
+     - 0
+   * - ``shift_rom``
+     - 1
+     - 379
+     - 112
+   * - ``clock_gate``
+     - 8
+     - 9
+     - 0
+   * - total
+     -
+     - 20,703
+     - 3,843
+
+.. list-table:: Top ``outrigger``, own logic
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+     - registers
+   * - ``axis_ingress``
+     - 1
+     - 4,794
+     - 1,419
+   * - ``dispatch``
+     - 1
+     - 4,244
+     - 1,657
+   * - ``march_log``
+     - 6
+     - 3,581
+     - 1,384
+   * - ``egress``
+     - 1
+     - 2,630
+     - 1,094
+   * - top's own logic (reset, clamp control and configuration copies)
+     - 1
+     - 1,865
+     - 4
+   * - ``top_mbist`` and ``march_seq``
+     - 1 and 2
+     - 1,522
+     - 415
+   * - ``iso_clamp``
+     - 8
+     - 996
+     - 0
+   * - ``sram_1p_256x128`` and ``sram_2p_128x64``
+     - 4 and 2
+     - 1,030
+     - 0
+   * - ``config_regs``
+     - 1
+     - 803
+     - 349
+   * - ``jtag_tap``
+     - 1
+     - 663
+     - 157
+   * - ``engine_edge``
+     - 4
+     - 332
+     - 316
+   * - ``power_seq``, ``sync_2ff``, ``reset_sync``
+     - 1, 6 and 3
+     - 119
+     - 42
+   * - total
+     - 
+     - 22,579
+     - 6,837
+
+The block as a whole is then about 4 x 20,000 + 22,600 = 102,600 cells from
+synthesis. The planned sizes of the partition (25,000) and of the top's own
+logic (16,000) are replaced by these counts. Layout adds buffers and the
+clock trees, and the sign-off counts 104,515 cells over both levels in
+run 13, the last routed run before the speculative load.
 
 Floorplan
 ---------
