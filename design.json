@@ -70,7 +70,7 @@
       "+test=config",
       "+test=framing",
       "+test=backpressure",
-      "+test=limit",
+      "+test=limit,mixed,queued",
       "+test=reset",
       "+test=power",
       "+test=bist",

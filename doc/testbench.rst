@@ -23,11 +23,11 @@ Each run is chosen by plusargs:
      - meaning
      - default
    * - ``+test=NAME``
-     - the run (below)
+     - the run (below), or several runs separated by commas, which follow each other in one simulation
      - ``workload``
    * - ``+case=NAME``
-     - the vector case, ``tests/cases/NAME.in.hex`` and ``NAME.exp.hex``
-     - the run's own case, else ``basic``
+     - the vector case, ``tests/cases/NAME.in.hex`` and ``NAME.exp.hex``, for every run of the simulation
+     - each run's own case (``mixed`` for ``test=queued``), else ``basic``
    * - ``+seed=N``
      - seed of the bench's own random generator (gaps, ready patterns, reset times)
      - 1
@@ -66,13 +66,15 @@ cells, so add the platform's standard-cell models
 (``$FLOW_HOME/platforms/asap7/verilog/stdcell``, the INVBUF, SEQ and SIMPLE
 files) in front of them::
 
-    verilator --binary --timing --timescale 1ns/1ps --top-module outrigger_tb \
+    verilator --binary --timing --timescale 1ns/1ps --top-module outrigger_tb -Wno-fatal \
         -j 4 --build-jobs 4 --output-groups 4 --output-split-cfuncs 1000 \
         -Mdir build/bench/obj -f build/bench/files.f
     build/bench/obj/Voutrigger_tb +test=reset +seed=2
 
-The build takes about 4 minutes on 4 threads, and the twelve runs about
-20 seconds together. Keep the two split options: without them the bench's
+The build takes 4 to 6 minutes on 4 threads, and the twelve runs about
+25 seconds together. Keep ``-Wno-fatal``. Without it Verilator 5.046 stops
+on the width warnings of the bench and the cell models, while the sign-off
+command's build goes on past warnings. Keep the two split options: without them the bench's
 inlined JTAG tasks land in one source file that the compiler took more than
 7 minutes over.
 
@@ -170,6 +172,15 @@ Checkers
        two slots in each engine, eight codewords in the ingress FIFO) before it refuses beats. With
        codewords that are valid after their load, which never keep an engine decoding, the first 18
        from an idle block go in at full rate without a single refused beat
+   * - passes compared
+     - in ``test=queued``, every codeword leaves as one packet of 60 beats in both passes, and each beat
+       of pass B carries the data, tag (without the pass's key) and status of the same beat of pass A
+   * - latency bound
+     - in pass A of ``test=queued``, every codeword leaves its first output beat at most 64k + 20 cycles
+       after its last input beat was taken, k being its iteration count from the model
+   * - throughput at limit 10
+     - in ``test=limit``, the mean interval between first output beats of codewords that converge in
+       iteration 3 under a limit of 10 is at most 64.00 cycles
    * - idle flag
      - ``pmc_idle`` is 0 when a codeword has been in the block for more than 8 cycles, and 1 at the end
        of a run once the block has drained with the engines on
@@ -202,7 +213,13 @@ Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the eleven below and ``test=reset +seed=2``. The
+``+period_ns`` added: the thirteen below and ``test=reset +seed=2``, with
+``test=limit``, ``test=mixed`` and ``test=queued`` in one simulation
+(``+test=limit,mixed,queued``), because the command takes at most twelve
+runs. In such a simulation each run starts on the block that the run before
+it left drained, loads its own case, and uses its own tag keys. A run that
+boots or faults the block in its own way (``test=reset``, ``test=jtag`` and
+``test=bist_fault``) can only come first. The
 faulty-macro run is ``test=bist_fault +stuck_addr=179 +stuck_bit=101
 +stuck_value=0``. Address 179 has the top address bit of the ingress FIFO
 macros set and is word 51 of the 128-word macros, and bit 101 lies in the
@@ -258,7 +275,22 @@ must read 0. It took 6.1 seconds on a quiet machine.
    * - ``test=limit``
      - ``limit``
      - the stream at full rate; prints ``FIGURE codeword_interval_limit10_cycles`` over the codewords
-       behind the limit-10 configuration (informational)
+       behind the limit-10 configuration, which all converge in iteration 3, and fails when it is above
+       64.00, the codeword interval of the specification's throughput budget
+   * - ``test=mixed``
+     - ``mixed``
+     - pass 1 sends the stream at full rate with the egress always ready; pass 2 sends it again with
+       25% ingress gaps and the egress ready in 60% of the cycles. Both passes are compared with the
+       model as in every run
+   * - ``test=queued``
+     - ``mixed``
+     - pass A sends each codeword only once the output packet of the one before has left, so that
+       every codeword finds an idle block; pass B sends the stream back to back at full rate, so that
+       codewords wait behind busy engines. Both passes are compared with the model, and then with each
+       other beat by beat (data, tag and status). Prints ``FIGURE latency_alone_kK_cycles`` for pass A
+       and ``FIGURE latency_back_to_back_kK_cycles`` for pass B, the worst latency from the last input
+       beat to the first output beat for each k of the case, and fails when a codeword of pass A takes
+       more than 64k + 20 cycles
    * - ``test=reset``
      - ``basic``
      - a random start (junk on every input for 40 cycles with no reset), then ``rst_n`` at its minimum
@@ -295,6 +327,29 @@ must read 0. It took 6.1 seconds on a quiet machine.
        6 and 29; READ_SEL index 30, which selects no record, must give known bits. No traffic runs,
        because the stuck cell would corrupt it
 
+Mixed case
+~~~~~~~~~~
+
+The ``mixed`` case starts with a configuration of the reset values with an
+iteration limit of 10, and holds 40 codewords in a seeded random order: 4
+with k = 0, 6 each with k = 1, 2 and 4, 7 with k = 3, one each with k = 5 to 9,
+and 6 that reach the limit, one of which decodes in iteration 10. Two
+of the k = 4 codewords and two of those at the limit give another result when
+columns 0 and 1 of iteration 4 are allowed to flip, so that a design without
+that rule fails the case.
+
+Before codewords 10 and 30 a configuration changes T[1], T[4], w[0] and
+w[1] (6, 5, 3 and 1, the limit staying at 10), and before codeword 20 the
+first configuration returns. The first two codewords behind each configuration packet,
+when they need an iteration, decode differently under the other
+configuration, so a codeword that is held behind a codeword of the other
+configuration must keep its own.
+
+At full rate the engines cannot keep up with this mix, so in pass B of
+``test=queued`` and pass 1 of ``test=mixed`` a codeword at the FIFO head finds
+every engine busy and goes to an engine in iteration 3 of a codeword that may
+end there (k = 3) or go on (k of 4 or more).
+
 Threshold sweep
 ~~~~~~~~~~~~~~~
 
@@ -304,9 +359,9 @@ T[k] = 15 except T[max(L, 1)] = -16, and a copy of the first codeword of the
 case that needs an iteration. With the read agreeing, a score is 2u - 7, at
 most 1, so nothing flips before iteration max(L, 1), and in that iteration
 every score reaches -16, so every bit flips except those of columns 0 and 1
-in iterations 1 and 2. Every check has weight 64, so the syndrome stays that
+in iterations 1, 2 and 4. Every check has weight 64, so the syndrome stays that
 of the hard read, which is not zero. The expected packet is therefore the
-hard read inverted (columns 0 and 1 kept for L <= 2) with status k =
+hard read inverted (columns 0 and 1 kept when max(L, 1) is 1, 2 or 4) with status k =
 max(L, 1), not decoded. Each configuration is followed by four copies of the
 codeword on an idle block, so that they load into engines 0 to 3 in turn and
 every engine decodes with each T[k] negative. The limit of 0 also adds to
@@ -409,7 +464,28 @@ Design review cases
      - BIST start with codewords queued; every codeword leaves once, none with a framing error
    * - R-6
      - ``test=limit``
-     - ``codeword_interval_limit10_cycles`` printed
+     - ``codeword_interval_limit10_cycles`` printed, and the run fails above 64.00
+   * - S-1
+     - ``test=queued``, ``test=mixed``
+     - every codeword bit-exact at full rate with every engine busy, and pass B of ``test=queued`` equal
+       to pass A beat by beat; the worst latency for each k is printed. The engine that takes a codeword
+       is not seen at the ports, so the dispatch order itself is left to the RTL's assertions
+   * - S-2
+     - ``test=queued`` pass A
+     - 64k + 20 on every codeword of the ``mixed`` case, k from 0 to 10, with one codeword in the block at
+       a time. The bound of 64k + 22 with more than four codewords in the block is not checked
+   * - S-3
+     - ``test=mixed`` pass 2
+     - random ingress gaps and egress back-pressure, every codeword bit-exact; whether a first load column
+       reached C0 in E + 4 is not seen at the ports
+   * - S-4
+     - ``test=mixed`` pass 2, ``test=power``
+     - codewords held behind a slow egress all leave once, within the drain limit of the pass
+   * - S-8
+     - ``test=mixed``, ``test=queued``
+     - configuration packets that change T[1], T[4], w[0] and w[1] every ten codewords, with the two
+       codewords behind each one chosen to decode differently under the other configuration; every
+       codeword bit-exact
 
 Results
 -------
@@ -419,11 +495,19 @@ three ``FIGURE`` lines are also what ``signoff run signoff/outrigger.toml
 --only lock,design,bench,mutants`` and the same run of
 ``signoff/ldpc_engine.toml`` recorded (both SIGNOFF PARTIAL with lock,
 design, bench and mutants passed), and the other rows are lines that the
-runs print. In the build of Running it the twelve runs took 17.2 seconds
-together on a quiet machine and 22.8 on a loaded one, of which
-``test=bist_fault`` took 6.0 and 8.4 and ``test=jtag`` 4.4 and 5.9. The sign-off command's bench check measured 25.6 seconds
-(``rtl_simulation_s``) at the top and 23.8 at the partition, where its build
-differs.
+runs print. The rows of ``test=limit`` and ``test=queued`` come from the
+build of Running it on the RTL with the speculative load, in the simulation
+``+test=limit,mixed,queued``. ``signoff run signoff/outrigger.toml --only
+design,bench`` on the same files passed both checks with the same figures
+(SIGNOFF PARTIAL), and measured 41.5 and 34.4 seconds (``rtl_simulation_s``)
+in two runs held to four cores, of which
+``test=limit,mixed,queued`` took 2.7 and 4.2 and ``test=bist_fault`` 15.9
+and 12.0. In the build of Running it the twelve runs took 24.0 seconds
+together, of which ``test=bist_fault`` took 7.3, ``test=jtag`` 6.4 and
+``test=limit,mixed,queued`` 2.4. Before the speculative load the same build
+took 17.2 seconds on a quiet machine and 22.8 on a loaded one, and the
+sign-off command's bench check measured 25.6 seconds (``rtl_simulation_s``)
+at the top and 23.8 at the partition, where its build differs.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +531,20 @@ differs.
      - at most 20
    * - ``codeword_interval_limit10_cycles``
      - ``test=limit``
-     - 66.00
+     - 64.00 (66.00 before the speculative load)
+     - at most 64
+   * - ``latency_alone_kK_cycles``, k = 0 to 10
+     - ``test=queued`` pass A
+     - 20, 84, 148, 212, 276, 339, 404, 468, 531, 596, 653
+     - 64k + 20 for each k
+   * - ``latency_back_to_back_kK_cycles``, k = 0 to 10
+     - ``test=queued`` pass B
+     - 543, 921, 989, 720, 653, 341, 921, 785, 995, 667, 1289
      - reported only
+   * - codewords that differ between passes A and B
+     - ``test=queued``
+     - 0 of 40
+     - none
    * - start latency L
      - ``test=jtag``
      - 4 cycles
@@ -473,8 +569,16 @@ are equal, and divided by the number of codewords between them in stream
 order.
 
 In the four-state simulator, with every register starting unknown, the
-twelve runs and the extra bench's run all end with ``BENCH PASS`` and exit
-with status 0.
+twelve runs and the extra bench's run all ended with ``BENCH PASS`` and exit
+status 0 on the RTL before the speculative load. On the RTL with it, only
+``+test=limit,mixed,queued`` was run there, from unknown registers and from
+two random start states of ``outrigger`` (``--two-state=random:1`` and
+``random:2``), and it ended with ``BENCH PASS`` each time with the figures of
+the Verilator run.
+
+Pass A of ``test=queued`` meets the latency bound with no cycle to spare for
+k = 0 to 4, 6, 7 and 9. In pass B the ingress refused a beat in 20 cycles,
+so the FIFO was full at times and codewords waited for busy engines.
 
 An assertion that a random power-up state can break is checked only after
 cycles in which it held or the reset was asserted: two cycles in the top's
@@ -503,6 +607,25 @@ restore to end, the power handshake checker reported the acknowledge falling
 while a new request was high. The new checks of the faulty-macro run, the
 threshold sweep and pass 4 of ``test=backpressure`` each failed on the
 mutants listed below as caught by them.
+
+The vectors were made again when the model took the rule for iteration 4.
+On the RTL before the speculative load, ``+test=limit,mixed,queued`` failed
+on the throughput check (66.00) and on the model, and ``test=config`` (the
+threshold sweep at L = 4, in columns 0 and 1), ``test=framing``,
+``test=backpressure``, ``test=reset``, ``test=power``, ``test=bist`` and
+``test=jtag`` failed on the model for codewords that need four or more
+iterations. ``test=workload``, ``test=latency`` and ``test=bist_fault``
+passed there. The two checks of ``test=queued`` that compare the design with
+itself were shown to fail with a copy of the bench under the build folder
+that does not stop after 12 errors, on that RTL, with an earlier draw of the
+``mixed`` case (without its configuration changes) whose expected packets
+were recomputed under the rule for iterations 1 and 2 alone. With the egress
+ready in half the cycles of pass A, 11 codewords were reported above
+64k + 20 (one with k = 1 at 87 cycles). With a cell stuck at 1 in the ingress
+FIFO macros (``+stuck_addr=5 +stuck_bit=3 +stuck_value=1
++stuck_scope=u_ingress``), which the two passes use at different entries,
+one codeword was reported to differ between passes A and B in its status,
+and the same codeword of pass A also differed from the model.
 
 Mutants
 ~~~~~~~
@@ -645,6 +768,11 @@ Limits of the bench
 * Dispatch is not visible at the ports, so the power-down sweep counts from
   the first input beat of the codeword, which is taken a few cycles before
   its dispatch, and spans 14 cycles to cover cycles 0 to 6 after dispatch.
+* The ports show neither which engine took a codeword nor whether its load
+  was speculative, refused or held. Pass B of ``test=queued`` and pass 1 of
+  ``test=mixed`` make these cases likely (in pass B the ingress refused
+  beats, so codewords waited behind busy engines), but no run shows that
+  each of them happened.
 * In Verilator every register starts at 0, so the random start state of the
   reset and TAP cases is exercised only in the four-state simulator and in
   the sign-off gate simulation, which start from random values.

@@ -213,6 +213,69 @@ def case_limit(case):
         case.add_codeword(hard, flag, "converges in iteration 3")
 
 
+def case_mixed(case):
+    defaults = Config(limit=10)
+    changed = Config(w0=3, w1=1, thresholds=(6, 4, 4, 5) + (4,) * 11, limit=10)
+
+    # List the wanted results: each k of 0 to 4 and the limit at least four times, and a few of 5 to 9
+    wanted = [0] * 4 + [1] * 6 + [2] * 6 + [3] * 7 + [4] * 6 + [5, 6, 7, 8, 9] + [10] * 6
+    rates = {2: 0.002, 3: 0.003, 4: 0.004, 5: 0.005, 6: 0.005, 7: 0.005, 8: 0.006, 9: 0.006, 10: 0.006}
+    # Make two of the k = 4 and two of the limit codewords end differently without the iteration 4 rule,
+    # and one limit codeword decode in its last iteration
+    rule_changes = {4: 2, 10: 2}
+    decoded_at_limit = 1
+    for index, k in enumerate(case.rng.permutation(wanted).tolist()):
+        # Switch T[1], T[4] and both weights every ten codewords. The first two codewords behind each
+        # switch decode differently with the other configuration, so a codeword that is held behind one
+        # of the other configuration shows whether it kept its own.
+        if index % 10 == 0:
+            config, other = (defaults, changed) if index % 20 == 0 else (changed, defaults)
+            case.add_config(config, "defaults, limit 10" if config is defaults else "T[1], T[4], w0, w1 changed, limit 10")
+        need_other = index % 10 < 2 and k != 0
+
+        if k == 0:
+            word, hard, flag, _ = pick(case.rng, clean, config, lambda r, w: r.iterations == 0, "k = 0")
+            case.add_codeword(hard, flag, "error-free")
+            continue
+
+        need_change = rule_changes.get(k, 0) > 0 and k != 1
+        need_decoded = k == 10 and not need_change and decoded_at_limit > 0 and config is defaults
+
+        def extra(result, hard, flag):
+            if need_other and not differs(result, engine.decode(hard, flag, other)):
+                return False
+            return not need_change or differs(result, engine.decode(hard, flag, config, no_flip=(1, 2)))
+
+        if k == 1:
+            source = light
+            note = "light"
+        else:
+            rate = 0.005 if need_decoded else rates[k]
+            read_channel = channel.RetryChannel(rate, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+            source = lambda rng: noisy(rng, read_channel)
+            note = f"noisy at raw error rate {rate}"
+        word, hard, flag, result = pick_further(case.rng, source, config,
+                                                lambda r, w: r.iterations == k and (r.decoded or not need_decoded),
+                                                extra, f"k = {k}")
+        if need_change:
+            rule_changes[k] -= 1
+            note += ", result changes without the iteration 4 rule"
+        if need_decoded:
+            decoded_at_limit -= 1
+        if need_other:
+            note += ", differs with the other configuration"
+        case.add_codeword(hard, flag, note)
+
+
+def pick_further(rng, source, config, accept, extra, what):
+    """Pick until extra(result, hard, flag) also holds."""
+    for _ in range(MAX_TRIES):
+        word, hard, flag, result = pick(rng, source, config, accept, what)
+        if extra(result, hard, flag):
+            return word, hard, flag, result
+    raise RuntimeError(f"no codeword found for {what} in {MAX_TRIES} picks")
+
+
 CASES = [
     ("workload", 0x1000, case_workload),
     ("latency", 0x2000, case_latency),
@@ -221,6 +284,7 @@ CASES = [
     ("backpressure", 0x5000, case_backpressure),
     ("basic", 0x6000, case_basic),
     ("limit", 0x7000, case_limit),
+    ("mixed", 0x8000, case_mixed),
 ]
 
 

@@ -173,6 +173,9 @@ module outrigger_tb;
     int start;
     logic [3:0] control;
 
+    packet_count = 0;
+    codeword_count = 0;
+    exp_count = 0;
     in_file = {"tests/cases/", case_name, ".in.hex"};
     exp_file = {"tests/cases/", case_name, ".exp.hex"};
     for (int i = 0; i < IN_LINES; i++) in_mem[i] = {4'hE, 276'd0};
@@ -569,6 +572,22 @@ module outrigger_tb;
     else outstanding_age = 0;
     if (known_on && pmc_idle === 1'b1 && outstanding_age > 8)
       fail($sformatf("pmc_idle is 1 with %0d codewords in the block", outstanding));
+  end
+
+  // Output beats by tag as sent, so that two passes of one stream can be compared
+  bit capture_on = 1'b0;
+  logic [151:0] captured_beat [int];
+  int captured_count [int];
+
+  always @(posedge clk) begin : capture
+    int tag;
+    if (capture_on && known_on && rst_n && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      tag = int'(m_axis_tuser[15:0]);
+      if (!captured_count.exists(tag)) captured_count[tag] = 0;
+      if (captured_count[tag] < OUTPUT_BEATS)
+        captured_beat[tag * OUTPUT_BEATS + captured_count[tag]] = {m_axis_tuser, m_axis_tdata};
+      captured_count[tag]++;
+    end
   end
 
   // Power controller
@@ -1014,7 +1033,7 @@ module outrigger_tb;
   // Threshold sweep: for each limit L of 0 to 15 a configuration with w[0] = w[1] = 7, T[k] = 15 but
   // T[max(L, 1)] = -16, and a codeword of the case that is not valid after its load. No score reaches 15 and
   // every score reaches -16, so the codeword keeps its hard read until iteration max(L, 1), which flips every
-  // bit but those of columns 0 and 1 in iterations 1 and 2. Every check has an even weight, so the syndrome
+  // bit but those of columns 0 and 1 in iterations 1, 2 and 4. Every check has an even weight, so the syndrome
   // stays that of the hard read, and the status is k = max(L, 1), not decoded.
   int sweep_config [16];
   int sweep_codeword [16];
@@ -1090,7 +1109,7 @@ module outrigger_tb;
     for (int b = 0; b < outputs; b++) begin
       hard = in_mem[line + 1 + b][127:0];
       exp_mem[exp_line + b] = {b == outputs - 1 ? 4'h1 : 4'h0, 4'h0, b == outputs - 1 ? status : 8'h00,
-                               16'h7A00 + 16'(limit), k <= 2 && b < 2 ? hard : ~hard};
+                               16'h7A00 + 16'(limit), (k <= 2 || k == 4) && b < 2 ? hard : ~hard};
     end
     exp_base[e] = exp_line;
     exp_tag[e] = 16'h7A00 + limit;
@@ -1290,8 +1309,133 @@ module outrigger_tb;
     end
     note($sformatf("limit 10 part: codewords %0d to %0d", first, last));
     interval = stream_interval(first + 2, last - 1, 0);
-    if (interval < 0) fail("limit: no pair of codewords with equal k at limit 10");
-    else $display("FIGURE codeword_interval_limit10_cycles %0.2f", interval);
+    if (interval < 0) begin
+      fail("limit: no pair of codewords with equal k at limit 10");
+      return;
+    end
+    $display("FIGURE codeword_interval_limit10_cycles %0.2f", interval);
+    if (interval > 64.0)
+      fail($sformatf("limit: %0.2f cycles per codeword at limit 10, above the 64 of the throughput budget", interval));
+  endtask
+
+  // Mixed iteration counts at limit 10
+  task automatic test_mixed();
+    note("pass 1: full rate, egress always ready");
+    queue_stream(0, 1'b0);
+    wait_drain(60000, "mixed pass 1");
+
+    note("pass 2: 25% ingress gaps, egress ready 60% of the cycles");
+    source_gap_percent = 25;
+    ready_mode = 1;
+    ready_percent = 60;
+    queue_stream(16'h0100, 1'b0);
+    wait_drain(80000, "mixed pass 2");
+    source_gap_percent = 0;
+    ready_mode = 0;
+  endtask
+
+  // Worst latency for each k over the codewords of one pass, from the last input beat to the first output
+  // beat. With bounded set, every codeword is held to 64k + 20.
+  task automatic report_latency(input int key, input string pass, input bit bounded);
+    int worst [16];
+    int count [16];
+    int over;
+    over = 0;
+    for (int k = 0; k < 16; k++) begin
+      worst[k] = -1;
+      count[k] = 0;
+    end
+    for (int c = 0; c < codeword_count; c++) begin
+      int tag;
+      int k;
+      int latency;
+      tag = packet_tag[codeword_packet(c)] ^ key;
+      k = expected_k(c);
+      if (!live_in_cycle.exists(tag) || !live_first_cycle.exists(tag)) begin
+        fail($sformatf("%s: no latency for codeword %h", pass, tag));
+        continue;
+      end
+      latency = live_first_cycle[tag] - live_in_cycle[tag];
+      count[k]++;
+      if (latency > worst[k]) worst[k] = latency;
+      if (bounded && latency > 64 * k + 20) begin
+        fail($sformatf("%s: codeword %h with k = %0d took %0d cycles, above 64k + 20 = %0d", pass, tag, k, latency,
+                       64 * k + 20));
+        over++;
+      end
+    end
+    for (int k = 0; k < 16; k++)
+      if (count[k] > 0) begin
+        note($sformatf("%s: k = %0d, %0d codewords, worst latency %0d cycles (64k + 20 = %0d)", pass, k, count[k],
+                       worst[k], 64 * k + 20));
+        $display("FIGURE latency_%s_k%0d_cycles %0d", pass, k, worst[k]);
+      end
+    if (bounded) note($sformatf("%s: %0d codewords above 64k + 20", pass, over));
+  endtask
+
+  // Compare two passes of the stream beat by beat: data, tag as sent and status
+  task automatic compare_passes(input int key_a, input int key_b);
+    int differing;
+    differing = 0;
+    for (int c = 0; c < codeword_count; c++) begin
+      int base_tag;
+      int tag_a;
+      int tag_b;
+      base_tag = packet_tag[codeword_packet(c)];
+      tag_a = base_tag ^ key_a;
+      tag_b = base_tag ^ key_b;
+      if (!captured_count.exists(tag_a) || !captured_count.exists(tag_b)
+          || captured_count[tag_a] != OUTPUT_BEATS || captured_count[tag_b] != OUTPUT_BEATS) begin
+        fail($sformatf("passes A and B: codeword %h was not captured as one packet in both", base_tag));
+        differing++;
+        continue;
+      end
+      for (int b = 0; b < OUTPUT_BEATS; b++) begin
+        logic [151:0] beat_a;
+        logic [151:0] beat_b;
+        beat_a = captured_beat[tag_a * OUTPUT_BEATS + b];
+        beat_b = captured_beat[tag_b * OUTPUT_BEATS + b];
+        if (beat_a[127:0] !== beat_b[127:0] || beat_a[151:144] !== beat_b[151:144]
+            || 16'(beat_a[143:128] ^ 16'(key_a)) !== 16'(base_tag) || 16'(beat_b[143:128] ^ 16'(key_b)) !== 16'(base_tag)) begin
+          fail($sformatf("passes A and B differ for codeword %h at beat %0d: %h against %h", base_tag, b, beat_a, beat_b));
+          differing++;
+          break;
+        end
+      end
+    end
+    note($sformatf("passes A and B compared beat by beat over %0d codewords, %0d differ", codeword_count, differing));
+  endtask
+
+  // The same codewords alone and queued behind busy engines must give the same packets
+  task automatic test_queued();
+    int key_a;
+    int key_b;
+    int stalls;
+    // Keep clear of the keys of test=mixed, so that both tests can share one simulation
+    key_a = 16'h0200;
+    key_b = 16'h0300;
+    capture_on = 1'b1;
+
+    note("pass A: each codeword sent once the previous output packet has left");
+    for (int p = 0; p < packet_count; p++) begin
+      queue_packet(p, key_a);
+      if (!packet_is_config[p]) begin
+        while (!source_idle()) @(posedge clk);
+        wait_delivered(packet_tag[p] ^ key_a, 3000, "pass A");
+      end
+    end
+    wait_drain(60000, "queued pass A");
+    report_latency(key_a, "alone", 1'b1);
+
+    note("pass B: the same codewords back to back at full rate");
+    stalls = ingress_stalls;
+    queue_stream(key_b, 1'b0);
+    wait_drain(60000, "queued pass B");
+    note($sformatf("pass B: the ingress refused a beat in %0d cycles", ingress_stalls - stalls));
+    report_latency(key_b, "back_to_back", 1'b0);
+
+    compare_passes(key_a, key_b);
+    capture_on = 1'b0;
   endtask
 
   // rst_n alone in mid-traffic
@@ -1823,6 +1967,48 @@ module outrigger_tb;
     wait_drain(60000, "traffic after the sweeps");
   endtask
 
+  // Several tests can run in one simulation, named in +test with commas between them
+  string test_text;
+  string test_list [$];
+  bit fixed_case;
+
+  task automatic split_tests(input string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  function automatic string own_case(input string name);
+    case (name)
+      "workload", "latency", "config", "framing", "backpressure", "limit", "mixed": return name;
+      "queued": return "mixed";
+      default: return "basic";
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "config": test_config();
+      "framing": test_framing();
+      "backpressure": test_backpressure();
+      "limit": test_limit();
+      "mixed": test_mixed();
+      "queued": test_queued();
+      "reset": test_reset();
+      "power": test_power();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "jtag": if (part == "read_sel") sweep_read_sel();  else test_jtag();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   // Watchdog
   initial begin
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 600000;
@@ -1837,43 +2023,44 @@ module outrigger_tb;
   end
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_text)) test_text = "workload";
+    split_tests(test_text);
+    test_name = test_list[0];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("part=%s", part)) part = "";
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (rng_state == 0) rng_state = 1;
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case (test_name)
-        "workload", "latency", "config", "framing", "backpressure", "limit": case_name = test_name;
-        default: case_name = "basic";
-      endcase
-    end
+    fixed_case = $value$plusargs("case=%s", case_name);
+    if (!fixed_case) case_name = own_case(test_name);
     current_limit = int'(DEFAULT_ITER_LIMIT);
-    $display("outrigger_tb: test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
+    $display("outrigger_tb: test %s, case %s, seed %0d, clk %0.3f ns", test_text, case_name, seed, period_ns);
     load_vectors();
     if (errors > 0) finish_run();
+    foreach (test_list[i])
+      if (i > 0 && (test_list[i] == "reset" || test_list[i] == "jtag" || test_list[i] == "bist_fault")) begin
+        fail($sformatf("test %s boots or faults the block in its own way and must come first", test_list[i]));
+        finish_run();
+      end
 
     if (test_name == "reset") boot(1'b1);
     else if (test_name != "jtag" || part != "") boot(1'b0);
-    if (test_name != "jtag" && test_name != "bist" && test_name != "bist_fault" && test_name != "config"
-        && test_name != "framing" && test_name != "reset")
-      tck_run = 1'b0;
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "config": test_config();
-      "framing": test_framing();
-      "backpressure": test_backpressure();
-      "limit": test_limit();
-      "reset": test_reset();
-      "power": test_power();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "jtag": if (part == "read_sel") sweep_read_sel();  else test_jtag();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        test_name = test_list[i];
+        note("next test of the run");
+        if (!fixed_case && own_case(test_name) != case_name) begin
+          case_name = own_case(test_name);
+          load_vectors();
+        end
+      end
+      if (test_name != "jtag" && test_name != "bist" && test_name != "bist_fault" && test_name != "config"
+          && test_name != "framing" && test_name != "reset")
+        tck_run = 1'b0;
+      else tck_run = 1'b1;
+      run_test();
+    end
     finish_run();
   end
 
