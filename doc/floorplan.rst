@@ -369,7 +369,7 @@ density 0.60), which also gives ``scan_en`` a buffer tree, stitches the scan
 chains, repairs slew and fanout (the scan ports too, which the functional
 constraints hold by case analysis), legalizes, repairs setup and legalizes
 again. Setup repair may swap pins and size cells but remaps no logic, because
-the UPF names the clamp gates, and the flow stops unless all 980 clamp cells
+the UPF names the clamp gates, and the flow stops unless all 984 clamp cells
 are left. It reports timing at SS before and after the
 setup repair and ends with a global route of the placed cells to read the
 congestion.

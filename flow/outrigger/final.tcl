@@ -35,7 +35,7 @@ report_stage_figures route
 
 # Count the clamp gates, which must all stay under their own names
 set clamp_cells [get_cells -quiet {u_clamp* u_scan_clamp*}]
-check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (231 + 1) + 4 * (12 + 1)}] \
+check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (232 + 1) + 4 * (12 + 1)}] \
     "[llength $clamp_cells] cells under u_clamp* and u_scan_clamp*"
 check_stop
 

@@ -90,7 +90,7 @@ check_supplies
 
 # Count the clamp gates, which must all stay under their own names
 set clamp_cells [get_cells -quiet {u_clamp* u_scan_clamp*}]
-check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (231 + 1) + 4 * (12 + 1)}] \
+check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (232 + 1) + 4 * (12 + 1)}] \
     "[llength $clamp_cells] cells under u_clamp* and u_scan_clamp*"
 
 # Report timing and the partitions' balance on the repaired routes

@@ -111,7 +111,7 @@ write_guides $out_dir/route.guide
 # Count the clamp gates, which must all stay under their own names
 set clamp_cells [get_cells -quiet {u_clamp* u_scan_clamp*}]
 puts "place: [llength $clamp_cells] clamp cells"
-check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (231 + 1) + 4 * (12 + 1)}] \
+check_report "every clamp gate kept" [expr {[llength $clamp_cells] != 4 * (232 + 1) + 4 * (12 + 1)}] \
     "[llength $clamp_cells] cells under u_clamp* and u_scan_clamp*"
 
 # Stop on a failed target once the results are written
