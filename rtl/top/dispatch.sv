@@ -279,6 +279,13 @@ module dispatch (
 
   for (genvar e = 0; e < 4; e++) begin : g_check
     a_one_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) (start & choice[e]) |-> !served[e] && request[e]);
+
+    // A busy engine is chosen only when no idle engine requests, and a speculative request only when
+    // no firm one is there
+    a_idle_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (start & choice[e] & engine_busy[e]) |-> idle_candidate == 4'd0);
+    a_firm_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (start & choice[e] & speculative[e]) |-> idle_candidate == 4'd0 && firm_candidate == 4'd0);
     a_busy_overflow: assert property (holds_after_reset((assigned[e] & !unload_done[e]) -> busy_count[e] != 2'd3));
     a_busy_underflow: assert property (holds_after_reset((unload_done[e] & !assigned[e]) -> busy_count[e] != 2'd0));
     a_busy_sum: assert property (holds_after_reset(!(assigned[e] & busy_count[e] == 2'd3)));
