@@ -212,10 +212,14 @@ proc report_macro_balance {stage macros} {
     }
 }
 
-# Keep V4 and V5 off each FIFO macro's pin edge, 0.3 um into the macro, so
-# that the router reaches the M4 pins from vias in the channel instead of
+# Keep V4, M5 and V5 off each FIFO macro's pin edge, 0.3 um into the macro,
+# so that the router reaches the M4 pins from vias in the channel instead of
 # stacking a via on every pin, where the stacks of neighbouring pins short.
-# Returns the obstructions, which stand for no shape and are taken off again.
+# The cut obstructions alone did not stop the pin access: in the first route
+# of the speculative load a VIA45 stood on rdata_out[14] of the second egress
+# macro, and its M4 cover lay 48 nm from the macro's VDD strap in three mend
+# rounds, so M5 is blocked there too. Returns the obstructions, which stand
+# for no shape and are taken off again.
 proc block_macro_pin_edges {macros} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -231,7 +235,7 @@ proc block_macro_pin_edges {macros} {
             set x0 [$box xMin]
             set x1 [expr {[$box xMin] + $edge}]
         }
-        foreach layer {V4 V5} {
+        foreach layer {V4 M5 V5} {
             lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]]
         }
     }
