@@ -167,6 +167,17 @@ Checkers
        rail's rise and the end of ``rst_n`` (``WAKE`` and ``RELEASE``). When it rose only after the
        request fell (a request withdrawn in ``ISOLATE`` or ``SLEEP``), it stays high for at least 4
        cycles (``RELEASE``)
+   * - power-down drain
+     - in ``test=drain``, ``pmc_down_ack`` rises within the drain bound (below) of ``pmc_down_req``; the
+       ingress takes beats after the request while the block drains; no codeword whose first beat was
+       taken more than 3 cycles after the request leaves before the restore; with the egress always
+       ready, ``m_axis_tvalid`` stays 0 from the acknowledge to the restore; with the rail down the
+       ingress refuses the beat on offer in every one of 300 cycles and holds 7 or 8 whole codewords
+   * - BIST start in traffic
+     - in ``test=bist_busy``, no codeword begins at the ingress more than 8 cycles after Update-DR of the
+       start while MBIST_STATUS reads busy; when it reads done, every codeword begun before that has
+       been taken whole and has left, and the status is done alone (not refused, no fail, every engine
+       tested)
    * - ingress capacity
      - behind a held egress the block takes at least 18 whole codewords (two packets in the egress FIFO,
        two slots in each engine, eight codewords in the ingress FIFO) before it refuses beats. With
@@ -213,10 +224,11 @@ Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the thirteen below and ``test=reset +seed=2``, with
-``test=limit``, ``test=mixed`` and ``test=queued`` in one simulation
-(``+test=limit,mixed,queued``), because the command takes at most twelve
-runs. In such a simulation each run starts on the block that the run before
+``+period_ns`` added: the sixteen below and ``test=reset +seed=2``, with
+``test=limit``, ``test=mixed``, ``test=queued``, ``test=reconfig``,
+``test=drain`` and ``test=bist_busy`` in one simulation
+(``+test=limit,mixed,queued,reconfig,drain,bist_busy``), because the command
+takes at most twelve runs. In such a simulation each run starts on the block that the run before
 it left drained, loads its own case, and uses its own tag keys. A run that
 boots or faults the block in its own way (``test=reset``, ``test=jtag`` and
 ``test=bist_fault``) can only come first. The
@@ -291,6 +303,21 @@ must read 0. It took 6.1 seconds on a quiet machine.
        and ``FIGURE latency_back_to_back_kK_cycles`` for pass B, the worst latency from the last input
        beat to the first output beat for each k of the case, and fails when a codeword of pass A takes
        more than 64k + 20 cycles
+   * - ``test=reconfig``
+     - ``reconfig``
+     - pass 1 sends the stream at full rate with the egress always ready, pass 2 at full rate with the
+       egress ready in 60% of the cycles; every codeword is compared with the model
+   * - ``test=drain``
+     - ``mixed``
+     - sends the stream twice at full rate, waits until the ingress has refused beats for 8 cycles and
+       then taken beats again, and 16 cycles later raises ``pmc_down_req``; drops the rail once
+       ``pmc_down_ack`` is 1, holds it down for 300 cycles with the source still offering beats, then
+       restores and lets every queued codeword decode (the power-down drain checks)
+   * - ``test=bist_busy``
+     - ``mixed``
+     - sends the stream twice at full rate, waits for the same point as ``test=drain`` and issues the
+       MBIST_CTRL start; polls MBIST_STATUS until done (the BIST start checks), lowers the request and
+       lets the rest of the stream decode
    * - ``test=reset``
      - ``basic``
      - a random start (junk on every input for 40 cycles with no reset), then ``rst_n`` at its minimum
@@ -349,6 +376,56 @@ At full rate the engines cannot keep up with this mix, so in pass B of
 ``test=queued`` and pass 1 of ``test=mixed`` a codeword at the FIFO head finds
 every engine busy and goes to an engine in iteration 3 of a codeword that may
 end there (k = 3) or go on (k of 4 or more).
+
+Reconfiguration case
+~~~~~~~~~~~~~~~~~~~~
+
+The ``reconfig`` case holds 16 codewords behind four configuration packets:
+the reset values with a limit of 10, then T[1] 6, T[4] 5, w[0] 3, w[1] 1
+with a limit of 6, then T[1] 7, T[4] 6, w[0] 4, w[1] 2 with a limit of 12,
+then the reset values with a limit of 10 again. Each packet is followed by
+four codewords. The first decodes differently when only the limit is taken
+from the configuration before the packet, and where the limit rises it
+decodes in an iteration above the old limit. The second decodes differently
+when only T[1] to T[15] and the weights are taken from the configuration
+before. Both also decode differently under the whole configuration before.
+The remaining codewords need five or more iterations under their own
+configuration, so at full rate every engine is past iteration 3 when the
+codewords behind the next packet arrive, and these most likely go to
+speculative requests that the running decode refuses.
+
+Drain bound
+~~~~~~~~~~~
+
+``test=drain`` fails when ``pmc_down_ack`` is still 0 a bound of cycles after
+``pmc_down_req`` rose. The worst case is a codeword assigned to a
+speculative request just before the request is seen, on an engine whose
+decode runs to the limit L, with every engine's two slots and the egress
+in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - request synchronizer and ``DRAIN``
+     - 4
+   * - dispatch latency to E + 1
+     - 8
+   * - wait of the held codeword, iterations 4 to L, the two-slot restart and its syndrome pass
+     - 64 (L - 3) + 66
+   * - decode of the held codeword and its last zero check
+     - 64 L + 4
+   * - egress, two packets of every engine at 64 cycles each
+     - 512
+   * - ``ISOLATE``, ``SLEEP`` and their state changes
+     - 20
+   * - total at L = 10
+     - 1,702
+
+L is the largest limit among the codewords in the block at the request.
+The egress time is counted in full although it overlaps the decodes, so the
+bound is loose.
 
 Threshold sweep
 ~~~~~~~~~~~~~~~
@@ -479,13 +556,21 @@ Design review cases
      - random ingress gaps and egress back-pressure, every codeword bit-exact; whether a first load column
        reached C0 in E + 4 is not seen at the ports
    * - S-4
-     - ``test=mixed`` pass 2, ``test=power``
-     - codewords held behind a slow egress all leave once, within the drain limit of the pass
+     - ``test=mixed`` pass 2, ``test=power``, ``test=drain``
+     - codewords held behind a slow egress all leave once, within the drain limit of the pass; a
+       power-down with codewords queued and, most likely, held gives the acknowledge within the drain
+       bound, every codeword taken leaves bit-exact, before the acknowledge or after the restore, and
+       the ingress fills while the block drains
+   * - S-7
+     - ``test=bist_busy``
+     - a BIST start at full rate with codewords queued: every codeword begun before the start leaves
+       bit-exact before done is read, the BIST passes, and the traffic after it decodes bit-exact
    * - S-8
-     - ``test=mixed``, ``test=queued``
+     - ``test=mixed``, ``test=queued``, ``test=reconfig``
      - configuration packets that change T[1], T[4], w[0] and w[1] every ten codewords, with the two
-       codewords behind each one chosen to decode differently under the other configuration; every
-       codeword bit-exact
+       codewords behind each one chosen to decode differently under the other configuration; in
+       ``test=reconfig`` the limit changes as well (10, 6, 12, 10), and the two codewords behind each
+       packet differ by the limit alone and by the levels alone; every codeword bit-exact
 
 Results
 -------
@@ -561,6 +646,18 @@ at the top and 23.8 at the partition, where its build differs.
      - ``test=bist_fault``
      - 30 of 30 with the engines on, 6 of 6 with them off
      - all
+   * - ``pmc_down_ack`` after ``pmc_down_req``, 11 codewords in the block
+     - ``test=drain``
+     - 710 cycles
+     - the drain bound, 1,702 at L = 10
+   * - beats taken while the block drained, whole codewords queued with the rail down
+     - ``test=drain``
+     - 106 beats, 8 codewords
+     - at least one beat, 7 or 8 codewords
+   * - MBIST_STATUS of a start with 11 codewords in the block
+     - ``test=bist_busy``
+     - ``00000010`` after 13 polls, every codeword begun before the start delivered
+     - done alone
 
 In ``test=workload`` the ingress refused no beat after the first 8 packets,
 so the block kept up with the line rate. Results leave in completion order,
@@ -607,6 +704,57 @@ restore to end, the power handshake checker reported the acknowledge falling
 while a new request was high. The new checks of the faulty-macro run, the
 threshold sweep and pass 4 of ``test=backpressure`` each failed on the
 mutants listed below as caught by them.
+
+``test=reconfig``, ``test=drain`` and ``test=bist_busy`` were run in the
+build of Running it on the RTL with the speculative load, alone and in
+``+test=limit,mixed,queued,reconfig,drain,bist_busy``, which ended with
+``BENCH PASS`` in 3.3 seconds against 1.8 for ``+test=limit,mixed,queued``
+in the same build. The other eleven runs of ``design.json`` passed in that
+build as well. Each new check was seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``test=reconfig``, limit of the codewords behind a packet
+     - expected packets made by the model with the limit of every packet but the first taken from the
+       packet before (vectors under the build folder)
+     - ``BENCH FAIL``, the first error on the status of ``0x9006`` (k = 6 against the expected k = 10,
+       neither decoded)
+   * - ``test=reconfig``, levels of the codewords behind a packet
+     - expected packets made with T[1] to T[15] and the weights of the packet before
+     - ``BENCH FAIL``, data errors from packet ``0x9006`` on
+   * - ``test=drain``, codewords bit-exact after the restore
+     - ``+stuck_addr=5 +stuck_bit=3 +stuck_value=1 +stuck_scope=u_ingress``
+     - ``BENCH FAIL``, status and data errors before the request and after the restore
+   * - ``test=drain``, acknowledge within the drain bound
+     - a copy of the bench under the build folder with a bound of 100 cycles
+     - ``BENCH FAIL``, ``pmc_down_ack not 1 within 100 cycles of pmc_down_req``
+   * - ``test=drain``, beats taken while the block drains
+     - the same copy, expecting no beat
+     - ``BENCH FAIL``
+   * - ``test=drain``, no codeword taken after the request leaves before the restore
+     - the same copy, with the limit moved to 5000 cycles before the request
+     - ``BENCH FAIL``
+   * - ``test=drain``, no output after the acknowledge
+     - the same copy, counting output beats from the request instead
+     - ``BENCH FAIL``, ``m_axis_tvalid high in 283 cycles``
+   * - ``test=drain``, 7 or 8 codewords queued with the rail down
+     - the same copy, expecting 9 or more
+     - ``BENCH FAIL``
+   * - ``test=bist_busy``, status done alone
+     - the same copy, expecting refused as well
+     - ``BENCH FAIL``, ``MBIST_STATUS 00000010``
+   * - ``test=bist_busy``, no codeword begun while busy
+     - the same copy, with the limit moved to 300 cycles before Update-DR
+     - ``BENCH FAIL``, ``5 codewords taken after the start while busy``
+   * - ``test=bist_busy``, every codeword begun before the start delivered at done
+     - the same copy, with the limit moved to 10,000 cycles after Update-DR
+     - ``BENCH FAIL``
+
+With no change selected, the copy passed ``test=drain`` and ``test=bist_busy``.
 
 The vectors were made again when the model took the rule for iteration 4.
 On the RTL before the speculative load, ``+test=limit,mixed,queued`` failed
@@ -769,10 +917,11 @@ Limits of the bench
   the first input beat of the codeword, which is taken a few cycles before
   its dispatch, and spans 14 cycles to cover cycles 0 to 6 after dispatch.
 * The ports show neither which engine took a codeword nor whether its load
-  was speculative, refused or held. Pass B of ``test=queued`` and pass 1 of
-  ``test=mixed`` make these cases likely (in pass B the ingress refused
-  beats, so codewords waited behind busy engines), but no run shows that
-  each of them happened.
+  was speculative, refused or held. Pass B of ``test=queued``, pass 1 of
+  ``test=mixed``, ``test=reconfig``, ``test=drain`` and ``test=bist_busy``
+  make these cases likely (in pass B the ingress refused beats, so codewords
+  waited behind busy engines, and the last two act once the ingress FIFO has
+  been full), but no run shows that each of them happened.
 * In Verilator every register starts at 0, so the random start state of the
   reset and TAP cases is exercised only in the four-state simulator and in
   the sign-off gate simulation, which start from random values.

@@ -3,6 +3,7 @@
 import os
 import sys
 import time
+from dataclasses import replace
 
 import numpy as np
 
@@ -267,6 +268,48 @@ def case_mixed(case):
         case.add_codeword(hard, flag, note)
 
 
+def case_reconfig(case):
+    first = Config(limit=10)
+    second = Config(w0=3, w1=1, thresholds=(6, 4, 4, 5) + (4,) * 11, limit=6)
+    third = Config(w0=4, w1=2, thresholds=(7, 4, 4, 6) + (4,) * 11, limit=12)
+    plan = [(first, None, "defaults, limit 10"),
+            (second, first, "T[1], T[4], w0, w1 changed, limit 6"),
+            (third, second, "T[1], T[4], w0, w1 changed, limit 12"),
+            (first, third, "defaults again, limit 10")]
+    busy_channel = channel.RetryChannel(0.004, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+    heavy_channel = channel.RetryChannel(0.005, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+
+    def busy(rng):
+        return noisy(rng, busy_channel)
+
+    def heavy(rng):
+        return noisy(rng, heavy_channel)
+
+    for config, before, label in plan:
+        case.add_config(config, label)
+        if before is not None:
+            # Behind the change, the first codeword depends on the new limit alone and the second on the new
+            # T[1], T[4] and weights alone, and both decode differently with the configuration before it
+            limit_only = replace(config, limit=before.limit)
+            levels_only = replace(before, limit=config.limit)
+            # Where the limit rises, the first one decodes in an iteration above the old limit
+            raised = config.limit > before.limit
+            picks = [(limit_only, "the limit", busy if raised else heavy,
+                      lambda r, w: r.decoded and r.iterations > before.limit if raised else r.iterations >= 4),
+                     (levels_only, "T[1], T[4], w0, w1", busy, lambda r, w: r.iterations >= 4)]
+            for variant, what, source, accept in picks:
+                def extra(result, hard, flag, variant=variant):
+                    return (differs(result, engine.decode(hard, flag, variant))
+                            and differs(result, engine.decode(hard, flag, before)))
+                word, hard, flag, result = pick_further(case.rng, source, config, accept, extra,
+                                                        f"{label}, differs by {what}")
+                case.add_codeword(hard, flag, f"differs with the configuration before in {what} alone")
+        # Keep every engine past iteration 3, so that the codeword behind the next change can be held
+        for _ in range(2 if before is not None else 4):
+            word, hard, flag, _ = pick(case.rng, busy, config, lambda r, w: 5 <= r.iterations, "k of 5 or more")
+            case.add_codeword(hard, flag, "needs 5 or more iterations")
+
+
 def pick_further(rng, source, config, accept, extra, what):
     """Pick until extra(result, hard, flag) also holds."""
     for _ in range(MAX_TRIES):
@@ -285,6 +328,7 @@ CASES = [
     ("basic", 0x6000, case_basic),
     ("limit", 0x7000, case_limit),
     ("mixed", 0x8000, case_mixed),
+    ("reconfig", 0x9000, case_reconfig),
 ]
 
 

@@ -268,6 +268,7 @@ module outrigger_tb;
   int live_limit [int];
   bit live_well_formed [int];
   int live_first_cycle [int];
+  int live_start_cycle [int];
   int outstanding = 0;
   int discarded = 0;
   int delivered = 0;
@@ -296,6 +297,7 @@ module outrigger_tb;
     live_limit.delete();
     live_well_formed.delete();
     live_first_cycle.delete();
+    live_start_cycle.delete();
     outstanding = 0;
   endtask
 
@@ -375,6 +377,7 @@ module outrigger_tb;
       if (live_state.exists(tag)) fail($sformatf("bench: tag %h sent twice in one epoch", tag));
       live_exp[tag] = packet_exp[source_packet];
       live_state[tag] = 1;
+      live_start_cycle[tag] = cycle;
       live_limit[tag] = effective_limit(current_limit);
       live_well_formed[tag] = source_length == CODEWORD_BEATS;
     end
@@ -1438,6 +1441,166 @@ module outrigger_tb;
     capture_on = 1'b0;
   endtask
 
+  // Configuration changes with the limit, back to back
+  task automatic test_reconfig();
+    note("pass 1: full rate, egress always ready");
+    queue_stream(0, 1'b0);
+    wait_drain(60000, "reconfig pass 1");
+
+    note("pass 2: full rate, egress ready 60% of the cycles");
+    ready_mode = 1;
+    ready_percent = 60;
+    queue_stream(16'h0100, 1'b0);
+    wait_drain(60000, "reconfig pass 2");
+    ready_mode = 0;
+  endtask
+
+  // Wait until the ingress FIFO has been full and a codeword has left it again. The block then holds
+  // queued codewords and, with every engine busy, most likely a held one.
+  task automatic wait_queue_full(input string what);
+    int refused;
+    int waited;
+    refused = 0;
+    waited = 0;
+    while (refused < 8 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      if (s_axis_tvalid && s_axis_tready === 1'b0) refused++;
+      else refused = 0;
+    end
+    while (!(s_axis_tvalid && s_axis_tready === 1'b1) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail($sformatf("%s: the ingress FIFO never filled and took beats again", what));
+    wait_cycles(16);
+    note($sformatf("%s: ingress FIFO full and taking beats again, %0d codewords in the block", what, outstanding));
+  endtask
+
+  // Drain bound under limit L, as derived in Testbench, Drain bound
+  function automatic int drain_bound(input int limit);
+    return 4 + 8 + 64 * (limit - 3) + 66 + 64 * limit + 4 + 8 * 64 + 20;
+  endfunction
+
+  // Power-down with codewords queued and held
+  task automatic test_drain();
+    int request;
+    int limit;
+    int bound;
+    int waited;
+    int beats_after;
+    int refused;
+    int left_after;
+    int queued;
+    queue_stream(16'h0400, 1'b0);
+    queue_stream(16'h0500, 1'b0);
+    wait_queue_full("drain");
+
+    limit = 1;
+    foreach (live_state[tag]) if (live_state[tag] != 3 && live_limit[tag] > limit) limit = live_limit[tag];
+    bound = drain_bound(limit);
+    @(posedge clk);
+    #0.2 pmc_down_req = 1'b1;
+    request = cycle;
+    note($sformatf("pmc_down_req with %0d codewords in the block, acknowledge due within %0d cycles (limit %0d)",
+                   outstanding, bound, limit));
+
+    // Count beats taken after the synchronizer, while DRAIN runs
+    waited = 0;
+    beats_after = 0;
+    while (pmc_down_ack !== 1'b1 && waited < bound) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 && s_axis_tvalid && s_axis_tready === 1'b1) beats_after++;
+    end
+    if (pmc_down_ack !== 1'b1) fail($sformatf("drain: pmc_down_ack not 1 within %0d cycles of pmc_down_req", bound));
+    else note($sformatf("pmc_down_ack rose %0d cycles after pmc_down_req", waited));
+    if (beats_after == 0) fail("drain: the ingress took no beat while the block drained");
+    else note($sformatf("the ingress took %0d beats while the block drained", beats_after));
+
+    // Every codeword that leaves during the power-down was taken before it
+    foreach (live_state[tag])
+      if (live_state[tag] == 3 && live_first_cycle[tag] > request && live_start_cycle[tag] > request + 3)
+        fail($sformatf("drain: codeword %h, first beat taken %0d cycles after pmc_down_req, left before the restore",
+                       tag, live_start_cycle[tag] - request));
+
+    // With the egress always ready, the drained packets have left before the acknowledge
+    wait_cycles(2);
+    pmc_rail_ok = 1'b0;
+    note("rail dropped");
+    left_after = 0;
+    refused = 0;
+    repeat (300) begin
+      @(posedge clk);
+      if (m_axis_tvalid === 1'b1) left_after++;
+      if (s_axis_tvalid && s_axis_tready === 1'b0) refused++;
+    end
+    if (left_after != 0) fail($sformatf("drain: m_axis_tvalid high in %0d cycles after pmc_down_ack", left_after));
+
+    // Eight codewords fill the data FIFO, seven with a configuration packet among them
+    queued = outstanding;
+    if (refused != 300) fail($sformatf("drain: the ingress took beats in %0d of 300 cycles with the rail down",
+                                       300 - refused));
+    if (queued < 7 || queued > 8)
+      fail($sformatf("drain: %0d whole codewords queued with the FIFO full, expected 7 or 8", queued));
+    else note($sformatf("%0d codewords queued in the ingress FIFO with the rail down", queued));
+
+    power_up();
+    wait_drain(60000, "drain, after the restore");
+  endtask
+
+  function automatic int count_delivered_before(input int last_start);
+    int count;
+    count = 0;
+    foreach (live_start_cycle[tag]) if (live_start_cycle[tag] <= last_start && live_state[tag] == 3) count++;
+    return count;
+  endfunction
+
+  // BIST start in full traffic with codewords queued and held
+  task automatic test_bist_busy();
+    logic [255:0] value;
+    logic [7:0] status;
+    int update;
+    int polls;
+    int started;
+    queue_stream(16'h0600, 1'b0);
+    queue_stream(16'h0700, 1'b0);
+    select_ir(IR_MBIST_CTRL);
+    wait_queue_full("bist_busy");
+    tap_dr_shift(1, 256'd1, value);
+    update = cycle;
+    tap_idle();
+    note($sformatf("MBIST_CTRL start with %0d codewords in the block", outstanding));
+
+    // Allow the packet in progress when the start reaches the clk side, through its synchronizer
+    started = 0;
+    foreach (live_start_cycle[tag]) if (live_start_cycle[tag] <= update + 8) started++;
+    polls = 0;
+    do begin
+      int poll_start;
+      int late;
+      poll_start = cycle;
+      read_status(status);
+      polls++;
+      late = 0;
+      foreach (live_start_cycle[tag]) if (live_start_cycle[tag] > update + 8 && live_start_cycle[tag] < poll_start) late++;
+      if (status[0] === 1'b1 && late > 0) fail($sformatf("bist_busy: %0d codewords taken after the start while busy", late));
+    end while (status[1] !== 1'b1 && status[3] !== 1'b1 && polls < 200);
+
+    // Every codeword begun before the start was taken whole and has left. Traffic resumes when the BIST
+    // ends, which can be a poll before done is read, so codewords begun later are not counted.
+    if (status !== 8'b0000_0010) fail($sformatf("bist_busy: MBIST_STATUS %b, expected done alone", status));
+    else note($sformatf("bist_busy: MBIST_STATUS %b after %0d polls", status, polls));
+    foreach (live_start_cycle[tag])
+      if (live_start_cycle[tag] <= update + 8 && live_state[tag] != 3)
+        fail($sformatf("bist_busy: codeword %h, begun before the start, %s at done", tag,
+                       live_state[tag] == 1 ? "taken in part" : "not delivered"));
+    note($sformatf("%0d codewords begun before the start, %0d delivered at done", started,
+                   count_delivered_before(update + 8)));
+    bist_request(1'b0);
+    wait_drain(60000, "bist_busy, traffic after the BIST");
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_reset();
     int key;
@@ -1984,8 +2147,8 @@ module outrigger_tb;
 
   function automatic string own_case(input string name);
     case (name)
-      "workload", "latency", "config", "framing", "backpressure", "limit", "mixed": return name;
-      "queued": return "mixed";
+      "workload", "latency", "config", "framing", "backpressure", "limit", "mixed", "reconfig": return name;
+      "queued", "drain", "bist_busy": return "mixed";
       default: return "basic";
     endcase
   endfunction
@@ -2000,6 +2163,9 @@ module outrigger_tb;
       "limit": test_limit();
       "mixed": test_mixed();
       "queued": test_queued();
+      "reconfig": test_reconfig();
+      "drain": test_drain();
+      "bist_busy": test_bist_busy();
       "reset": test_reset();
       "power": test_power();
       "bist": test_bist();
@@ -2056,7 +2222,7 @@ module outrigger_tb;
         end
       end
       if (test_name != "jtag" && test_name != "bist" && test_name != "bist_fault" && test_name != "config"
-          && test_name != "framing" && test_name != "reset")
+          && test_name != "framing" && test_name != "reset" && test_name != "bist_busy")
         tck_run = 1'b0;
       else tck_run = 1'b1;
       run_test();
