@@ -119,4 +119,23 @@ Runs
      - BIST through the TAP with one stuck cell in every macro model (``+stuck_addr``, ``+stuck_bit``,
        ``+stuck_value``), every macro's log read back and compared bit for bit
    * - ``test=limit``
-     - back-to-back codewords at the limit, and a limit of 10 with codewords that converge in iteration 3
+     - back-to-back codewords at the limit, and a limit of 10 with codewords that converge in iteration 3;
+       prints ``FIGURE codeword_interval_limit10_cycles N`` and fails above 64
+   * - ``test=mixed``
+     - a limit of 10 with codewords that converge in iterations 0 to 10 in random order, with
+       configuration changes, at full rate and again with ingress gaps and egress back-pressure
+   * - ``test=queued``
+     - the codewords of ``mixed`` one at a time (latency held to 64k + 20) and back to back
+       (speculative loads, refusals and held codewords); the two passes compared beat by beat
+   * - ``test=reconfig``
+     - configuration packets that change T[1], T[4], w[0], w[1] and the limit between codewords that
+       can be held behind them
+   * - ``test=drain``
+     - power-down with codewords held and queued, the acknowledge within its bound, and decoding
+       after the restore
+   * - ``test=bist_busy``
+     - BIST started under back-to-back traffic at a limit of 10
+
+The runs from ``limit`` to ``bist_busy`` share one simulation
+(``+test=limit,mixed,queued,reconfig,drain,bist_busy``), because the sign-off
+takes at most twelve bench runs.
