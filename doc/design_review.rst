@@ -217,7 +217,8 @@ case to the check inside its run.
      - serious
      - ``ld_req`` rises during a decode or a pass only in the two windows and after a zero end. The RTL
        asserts that no first load beat arrives during a pass or iterations 1 and 2.
-     - ``test=mixed`` pass 2 (egress back-pressure with held codewords), ``test=power``
+     - ``test=drain`` (power-down with held and queued codewords, acknowledge bound, restore),
+       ``test=mixed`` pass 2 (egress back-pressure with held codewords); the RTL's load assertion
    * - S-5 (B)
      - The cost of the iteration 4 rule in frame errors was left open.
      - serious
@@ -235,7 +236,7 @@ case to the check inside its run.
        start, where dispatch goes on until the FIFO is empty.
      - minor
      - The row now says that dispatch goes on, and that held codewords decode and leave before BIST.
-     - ``test=bist``
+     - ``test=bist_busy`` (BIST started under back-to-back traffic at a limit of 10), ``test=bist``
    * - S-8 (O)
      - Not a fault of the plan: an RTL that started a decode at every ``load_end`` and took the
        iteration 1 levels from the write slot would restart the running decode at a held load's end and
@@ -243,4 +244,5 @@ case to the check inside its run.
      - not a fault
      - The decode starts only at the end of a load that held C0. A syndrome pass runs as iteration 0 of
        its own slot, so iteration 1 takes that slot's T[1] and weights.
-     - ``test=mixed`` and ``test=queued`` (configuration changes between codewords, bit-exact)
+     - ``test=reconfig`` (T[1], T[4], w[0], w[1] and the limit changed between codewords),
+       ``test=mixed`` and ``test=queued``
