@@ -192,8 +192,9 @@ case to the check inside its run.
      - serious
      - The partition marks a speculative request with ``ld_spec``. Dispatch takes an idle engine first,
        then a firm request, then a speculative one.
-     - ``test=queued`` and ``test=mixed`` (every codeword bit-exact, latency per k reported); dispatch
-       order by the RTL's own assertions
+     - ``test=firm`` (a codeword meets engine 0 in its iteration 3 window and engine 1 unloading with a
+       firm request, in 24 trials, and must leave within 64k + 20); ``test=queued`` and ``test=mixed``
+       (every codeword bit-exact, latency per k reported); dispatch order by the RTL's own assertions
    * - S-2 (B)
      - A later codeword assigned speculatively and refused cost the running decode four slots in
        iteration 4, which pushed a codeword with k of 4 or more to 64k + 24, beyond the bound. The plan's

@@ -92,7 +92,8 @@ other runs reset the TAP and then stop ``tck``.
 Ingress source
     Sends queued packets from the input vectors. Between beats it can leave
     random gaps (``tvalid`` low, with random data, TUSER and TLAST on the bus)
-    and it can put random TUSER on every beat after the first. It holds a beat
+    or a queued pause of a set number of cycles, and it can put random TUSER
+    on every beat after the first. It holds a beat
     until it is taken. Each pass of a stream gets its own tag key, which is
     XORed into the tag of every codeword, so that one stream can be sent
     several times in a run and the checker still knows each codeword. A pass
@@ -189,6 +190,10 @@ Checkers
    * - latency bound
      - in pass A of ``test=queued``, every codeword leaves its first output beat at most 64k + 20 cycles
        after its last input beat was taken, k being its iteration count from the model
+   * - firm request first
+     - in ``test=firm``, the last codeword of every trial leaves its first output beat at most 64k + 20
+       cycles after its last input beat, k being 1 from the model. Given to the engine in its iteration 3
+       window, it would be held behind iterations 4 to 6 of that engine and its own syndrome pass
    * - throughput at limit 10
      - in ``test=limit``, the mean interval between first output beats of codewords that converge in
        iteration 3 under a limit of 10 is at most 64.00 cycles
@@ -224,10 +229,10 @@ Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the sixteen below and ``test=reset +seed=2``, with
+``+period_ns`` added: the seventeen below and ``test=reset +seed=2``, with
 ``test=limit``, ``test=mixed``, ``test=queued``, ``test=reconfig``,
-``test=drain`` and ``test=bist_busy`` in one simulation
-(``+test=limit,mixed,queued,reconfig,drain,bist_busy``), because the command
+``test=drain``, ``test=bist_busy`` and ``test=firm`` in one simulation
+(``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm``), because the command
 takes at most twelve runs. In such a simulation each run starts on the block that the run before
 it left drained, loads its own case, and uses its own tag keys. A run that
 boots or faults the block in its own way (``test=reset``, ``test=jtag`` and
@@ -318,6 +323,11 @@ must read 0. It took 6.1 seconds on a quiet machine.
      - sends the stream twice at full rate, waits for the same point as ``test=drain`` and issues the
        MBIST_CTRL start; polls MBIST_STATUS until done (the BIST start checks), lowers the request and
        lets the rest of the stream decode
+   * - ``test=firm``
+     - ``firm``
+     - 24 trials, each on an idle block: the first four codewords of the case back to back at full
+       rate, then the last one after a pause of 0 to 23 cycles, one cycle longer in each trial (Firm
+       case, below); prints the latency of the last codeword in each trial (the firm request check)
    * - ``test=reset``
      - ``basic``
      - a random start (junk on every input for 40 cycles with no reset), then ``rst_n`` at its minimum
@@ -393,6 +403,34 @@ The remaining codewords need five or more iterations under their own
 configuration, so at full rate every engine is past iteration 3 when the
 codewords behind the next packet arrive, and these most likely go to
 speculative requests that the running decode refuses.
+
+Firm case
+~~~~~~~~~
+
+The ``firm`` case makes a codeword meet a speculative request and a firm
+one with no engine idle. It holds a configuration of the reset values with
+a limit of 10 and five codewords, A0 (k = 6), A1 (k = 1), two that run to
+the limit (k = 10) and X (k = 1). Sent back to back to an idle block, the
+first four go to engines 0 to 3 in turn, because each finds the engines
+before it busy. With A0's first input beat in cycle t, its last load column
+enters C0 at about t + 70, so column 63 of its iteration 3 enters C0 in
+E0 = t + 262 or near it, and engine 0 raises its speculative request in
+E0 - 3 and keeps it to E0 + 5, since A0 goes on. A1 ends by its zero check
+after iteration 1, near t + 202, and engine 1 then requests firmly while A1
+unloads (busy count 1) until about t + 268. Engines 2 and 3 run until past
+t + 800. X sent straight behind them has its first beat at t + 256 and its
+first entry at the FIFO head a few cycles later, inside both windows.
+
+The window cannot be placed exactly from the ports, because the ingress
+parity and the dispatch latency move it by a few cycles, so the bench
+sweeps the pause before X from 0 (back to back, the earliest send that the
+stream allows) to 23 cycles. The trials past the window give X to engine
+1, idle or firm, and check the same bound. X then loads at once into the
+free slot of engine 1 and leaves its first beat within 64 + 20 cycles of
+its last input beat. Given to engine 0 instead, X would be held until A0
+ends in iteration 6 and its own syndrome pass has run, about 260 cycles
+late. X's unload ends before A0's, and engines 2 and 3 are still decoding,
+so nothing else delays it at the egress.
 
 Drain bound
 ~~~~~~~~~~~
@@ -543,10 +581,12 @@ Design review cases
      - ``test=limit``
      - ``codeword_interval_limit10_cycles`` printed, and the run fails above 64.00
    * - S-1
-     - ``test=queued``, ``test=mixed``
-     - every codeword bit-exact at full rate with every engine busy, and pass B of ``test=queued`` equal
-       to pass A beat by beat; the worst latency for each k is printed. The engine that takes a codeword
-       is not seen at the ports, so the dispatch order itself is left to the RTL's assertions
+     - ``test=firm``, ``test=queued``, ``test=mixed``
+     - in ``test=firm``, a codeword that reaches the FIFO head with engine 0 in its iteration 3 window
+       and engine 1 unloading with a firm request, in 24 trials, must leave within 64k + 20, which it
+       cannot when the speculative engine takes it; every codeword bit-exact at full rate with every
+       engine busy, and pass B of ``test=queued`` equal to pass A beat by beat. The engine that takes a
+       codeword is not seen at the ports, so the order in other runs is left to the RTL's assertions
    * - S-2
      - ``test=queued`` pass A
      - 64k + 20 on every codeword of the ``mixed`` case, k from 0 to 10, with one codeword in the block at
@@ -756,6 +796,36 @@ build as well. Each new check was seen to fail once:
 
 With no change selected, the copy passed ``test=drain`` and ``test=bist_busy``.
 
+``test=firm`` was run in a build made as in Running it, alone and in
+``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm``. On the RTL both
+ended with ``BENCH PASS`` with no assertion failed, alone in 1.4 seconds and
+together in 3.9 seconds, and the last codeword took 83 or 84 cycles in every
+trial against the bound of 84. The other eleven runs of ``design.json``
+passed in that build as well. The check was seen to fail on a copy of the
+RTL whose dispatch takes the lowest-numbered requesting engine after the
+idle ones, without the firm step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (pause before X)
+     - RTL
+     - copy without the firm step
+   * - 0 to 6
+     - 83 or 84 cycles
+     - ``a_firm_first`` fails on engine 0; with assertions off (``+verilator+noassert``), 281, 280, 279,
+       276, 275, 274 and 273 cycles, above 64k + 20 = 84
+   * - 7 to 23
+     - 83 or 84 cycles
+     - 83 or 84 cycles
+
+Both runs of ``test=firm`` end with ``BENCH FAIL`` on the copy. With
+assertions on, ``a_firm_first`` also stops ``test=config``, ``test=bist``
+and ``test=bist_busy`` there, so the case arises in those runs, but with
+assertions off every run but ``test=firm`` passes on the copy, because the
+held codeword decodes to the same packet. The mutant and coverage counts
+below were not run again with ``test=firm``.
+
 The vectors were made again when the model took the rule for iteration 4.
 On the RTL before the speculative load, ``+test=limit,mixed,queued`` failed
 on the throughput check (66.00) and on the model, and ``test=config`` (the
@@ -921,7 +991,10 @@ Limits of the bench
   ``test=mixed``, ``test=reconfig``, ``test=drain`` and ``test=bist_busy``
   make these cases likely (in pass B the ingress refused beats, so codewords
   waited behind busy engines, and the last two act once the ingress FIFO has
-  been full), but no run shows that each of them happened.
+  been full), but no run shows that each of them happened. ``test=firm``
+  shows the firm request taken ahead of the speculative one only through
+  the latency of its last codeword, and only in the trials whose timing
+  meets both windows.
 * In Verilator every register starts at 0, so the random start state of the
   reset and TAP cases is exercised only in the four-state simulator and in
   the sign-off gate simulation, which start from random values.

@@ -310,6 +310,27 @@ def case_reconfig(case):
             case.add_codeword(hard, flag, "needs 5 or more iterations")
 
 
+def case_firm(case):
+    config = Config(limit=10)
+    case.add_config(config, "defaults, limit 10")
+    slow_channel = channel.RetryChannel(0.005, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+    heavy_channel = channel.RetryChannel(0.008, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+
+    # Fill engines 0 to 3 in turn: engine 0 passes its iteration 3 window undecided, engine 1 ends early,
+    # engines 2 and 3 run to the limit, and the last codeword arrives while engine 1 still unloads
+    word, hard, flag, _ = pick(case.rng, lambda rng: noisy(rng, slow_channel), config,
+                               lambda r, w: r.iterations == 6 and r.decoded, "k = 6")
+    case.add_codeword(hard, flag, "noisy at raw error rate 0.005, converges in iteration 6")
+    word, hard, flag, _ = pick(case.rng, light, config, lambda r, w: r.iterations == 1 and r.decoded, "k = 1")
+    case.add_codeword(hard, flag, "light")
+    for _ in range(2):
+        word, hard, flag, _ = pick(case.rng, lambda rng: noisy(rng, heavy_channel), config,
+                                   lambda r, w: r.iterations == 10, "k = 10 at limit 10")
+        case.add_codeword(hard, flag, "noisy at raw error rate 0.008, ends at the limit")
+    word, hard, flag, _ = pick(case.rng, light, config, lambda r, w: r.iterations == 1 and r.decoded, "k = 1")
+    case.add_codeword(hard, flag, "light, sent after a sweep of delays")
+
+
 def pick_further(rng, source, config, accept, extra, what):
     """Pick until extra(result, hard, flag) also holds."""
     for _ in range(MAX_TRIES):
@@ -329,6 +350,7 @@ CASES = [
     ("limit", 0x7000, case_limit),
     ("mixed", 0x8000, case_mixed),
     ("reconfig", 0x9000, case_reconfig),
+    ("firm", 0xA000, case_firm),
 ]
 
 

@@ -15,6 +15,7 @@ module outrigger_tb;
 
   localparam int DEFAULT_CONFIG = -1;
   localparam int LONG_DEFAULT_CONFIG = -2;
+  localparam int PAUSE = -3;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -313,6 +314,7 @@ module outrigger_tb;
   bit source_hold = 1'b0;
   int source_gap_percent = 0;
   bit source_scramble = 1'b0;
+  int source_pause = 0;
   int source_codewords_in = 0;
   int codeword_start_cycle [$];
 
@@ -337,7 +339,7 @@ module outrigger_tb;
   endtask
 
   function automatic bit source_idle();
-    return !source_active && source_items.size() == 0;
+    return !source_active && source_items.size() == 0 && source_pause == 0;
   endfunction
 
   task automatic present_beat();
@@ -403,17 +405,23 @@ module outrigger_tb;
       source_items.delete();
       source_keys.delete();
       source_active = 1'b0;
+      source_pause = 0;
       source_flush = 1'b0;
       need_beat = 1'b1;
     end
     if (need_beat) begin
-      if (!source_active && source_items.size() > 0 && !source_hold) begin
+      // A PAUSE item holds the next packet back by its key in cycles, and a pause of 0 costs none
+      while (!source_active && source_items.size() > 0 && !source_hold && source_pause == 0) begin
         source_packet = source_items.pop_front();
         source_key = source_keys.pop_front();
-        source_length = item_length(source_packet);
-        source_beat = 0;
-        source_active = 1'b1;
+        if (source_packet == PAUSE) source_pause = source_key;
+        else begin
+          source_length = item_length(source_packet);
+          source_beat = 0;
+          source_active = 1'b1;
+        end
       end
+      if (source_pause > 0) source_pause--;
       if (source_active && !source_hold && !chance(source_gap_percent)) present_beat();
       else begin
         s_axis_tvalid <= 1'b0;
@@ -1601,6 +1609,60 @@ module outrigger_tb;
     wait_drain(60000, "bist_busy, traffic after the BIST");
   endtask
 
+  // Firm request against a speculative one: with no engine idle, the codeword behind four back-to-back
+  // codewords meets engine 0 in its iteration 3 window and engine 1 unloading a k = 1 result. Its send is
+  // swept in steps of one cycle, because the ports cannot place it exactly in that window.
+  localparam int FIRM_TRIALS = 24;
+  localparam int FIRM_KEY_STEP = 16'h0010;
+
+  task automatic test_firm();
+    int wanted_k [5];
+    int last_packet;
+    int over;
+    wanted_k = '{6, 1, 10, 10, 1};
+    if (codeword_count != 5) begin
+      fail($sformatf("firm: the case holds %0d codewords, expected 5", codeword_count));
+      return;
+    end
+    for (int c = 0; c < 5; c++)
+      if (expected_k(c) != wanted_k[c]) begin
+        fail($sformatf("firm: codeword %0d of the case has k = %0d, expected %0d", c, expected_k(c), wanted_k[c]));
+        return;
+      end
+    last_packet = codeword_packet(4);
+
+    over = 0;
+    for (int trial = 0; trial < FIRM_TRIALS; trial++) begin
+      int key;
+      int tag;
+      int latency;
+      key = FIRM_KEY_STEP * (trial + 1);
+
+      // Start each trial from an idle block
+      wait_drain(20000, "firm, before a trial");
+      wait_cycles(16);
+      for (int p = 0; p < last_packet; p++) queue_packet(p, key);
+      queue_packet(PAUSE, trial);
+      queue_packet(last_packet, key);
+      wait_drain(20000, $sformatf("firm trial %0d", trial));
+
+      // A codeword given to the speculative engine would be held behind iterations 4 to 6 and its own pass
+      tag = packet_tag[last_packet] ^ key;
+      if (!live_in_cycle.exists(tag) || !live_first_cycle.exists(tag)) begin
+        fail($sformatf("firm trial %0d: no latency for codeword %h", trial, tag));
+        continue;
+      end
+      latency = live_first_cycle[tag] - live_in_cycle[tag];
+      if (latency > 64 * wanted_k[4] + 20) begin
+        fail($sformatf("firm trial %0d, last codeword %0d cycles late: %h took %0d cycles, above 64k + 20 = %0d",
+                       trial, trial, tag, latency, 64 * wanted_k[4] + 20));
+        over++;
+      end
+      else note($sformatf("trial %0d, last codeword %0d cycles late: latency %0d cycles", trial, trial, latency));
+    end
+    note($sformatf("%0d of %0d trials above 64k + 20 for the last codeword", over, FIRM_TRIALS));
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_reset();
     int key;
@@ -2147,7 +2209,7 @@ module outrigger_tb;
 
   function automatic string own_case(input string name);
     case (name)
-      "workload", "latency", "config", "framing", "backpressure", "limit", "mixed", "reconfig": return name;
+      "workload", "latency", "config", "framing", "backpressure", "limit", "mixed", "reconfig", "firm": return name;
       "queued", "drain", "bist_busy": return "mixed";
       default: return "basic";
     endcase
@@ -2166,6 +2228,7 @@ module outrigger_tb;
       "reconfig": test_reconfig();
       "drain": test_drain();
       "bist_busy": test_bist_busy();
+      "firm": test_firm();
       "reset": test_reset();
       "power": test_power();
       "bist": test_bist();

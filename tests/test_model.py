@@ -15,7 +15,7 @@ from model import channel, code, encoder, engine, gen_package, hexio, shift_tabl
 from model.config import Config
 from model.shift_table import BLOCK_COLS, BLOCK_ROWS, CIRCULANT
 
-CASES = ["workload", "latency", "config", "framing", "backpressure", "basic", "limit", "mixed", "reconfig"]
+CASES = ["workload", "latency", "config", "framing", "backpressure", "basic", "limit", "mixed", "reconfig", "firm"]
 
 
 def plant_four_cycle(table):
