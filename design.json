@@ -70,7 +70,7 @@
       "+test=config",
       "+test=framing",
       "+test=backpressure",
-      "+test=limit,mixed,queued,reconfig,drain,bist_busy,firm",
+      "+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window",
       "+test=reset",
       "+test=power",
       "+test=bist",

@@ -229,10 +229,11 @@ Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the seventeen below and ``test=reset +seed=2``, with
+``+period_ns`` added: the nineteen below and ``test=reset +seed=2``, with
 ``test=limit``, ``test=mixed``, ``test=queued``, ``test=reconfig``,
-``test=drain``, ``test=bist_busy`` and ``test=firm`` in one simulation
-(``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm``), because the command
+``test=drain``, ``test=bist_busy``, ``test=firm``, ``test=cancel`` and
+``test=window`` in one simulation
+(``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``), because the command
 takes at most twelve runs. In such a simulation each run starts on the block that the run before
 it left drained, loads its own case, and uses its own tag keys. A run that
 boots or faults the block in its own way (``test=reset``, ``test=jtag`` and
@@ -328,6 +329,17 @@ must read 0. It took 6.1 seconds on a quiet machine.
      - 24 trials, each on an idle block: the first four codewords of the case back to back at full
        rate, then the last one after a pause of 0 to 23 cycles, one cycle longer in each trial (Firm
        case, below); prints the latency of the last codeword in each trial (the firm request check)
+   * - ``test=cancel``
+     - ``cancel``
+     - each configuration and codeword of the case on an idle block, the next codeword sent once the one
+       before has left (Cancel case, below); every codeword is compared with the model
+   * - ``test=window``
+     - ``window``
+     - 32 trials, each on an idle block: the configuration and four codewords back to back at full rate,
+       then the last codeword after a pause of 0 to 7 cycles, with or without the configuration packet
+       again just ahead of it, in two sweeps (Window case, below); every codeword is compared with the
+       model, and in the second sweep the last codeword must leave within 64k + 20 cycles. The first beat
+       of the last codeword reaches C0 of engine 0 in E + 1, 3, 5, 7 or 9, never in E + 4
    * - ``test=reset``
      - ``basic``
      - a random start (junk on every input for 40 cycles with no reset), then ``rst_n`` at its minimum
@@ -431,6 +443,71 @@ its last input beat. Given to engine 0 instead, X would be held until A0
 ends in iteration 6 and its own syndrome pass has run, about 260 cycles
 late. X's unload ends before A0's, and engines 2 and 3 are still decoding,
 so nothing else delays it at the egress.
+
+Cancel case
+~~~~~~~~~~~
+
+The ``cancel`` case checks that the zero check cancels every decode column
+in flight. It holds three configurations of the reset values with a limit
+of 10 and one threshold changed, T[2], T[3] and T[4] = -16, and behind each
+codewords that converge by a zero syndrome in the iteration before it: two
+with k = 1, three with k = 2 and two with k = 3. When the check ends the
+decode, columns 0, 1, 2 and 3 of the next iteration are in C3, C2, C1 and
+C0. Every count u is then 0, so with the reset thresholds no bit of those
+columns would flip anyway, but a score is at least -7, so under a threshold
+of -16 every bit of a scored column flips. A column that escapes the cancel
+therefore inverts all 128 bits of its column in the output. Columns 0 and 1
+never flip in iterations 2 and 4, so C3 and C2 are checked by the k = 2
+codewords alone, and C1 and C0 by all seven. Each codeword runs on an idle
+block, because a load that takes C0 after iteration 3 would stand in the
+place of the iteration 4 columns.
+
+Window case
+~~~~~~~~~~~
+
+The ``window`` case sends a load into engine 0 in the cycles after its
+iteration 3 check. It holds a configuration of the reset values with a limit
+of 10, A0 (k = 6), three codewords that run to the limit (k = 10), A3
+(k = 3) and X (k = 1). As in the firm case, the first four codewords sent back
+to back go to engines 0 to 3, and engines 1 to 3 then neither idle nor ask
+firmly until long after engine 0's window, so X can only go to engine 0's
+speculative request or, later, to engine 1's. The first sweep runs A0 in
+engine 0, which goes on after iteration 3. In the second A3 takes its place
+and ends by its zero check in E + 4, so X finds engine 0 free and must leave
+within 64 + 20 cycles.
+
+The FIFO read parity moves the first beat of X in C0 of engine 0 in steps of
+two cycles. A monitor of engine 0's control, bound into a copy of the bench
+in the build folder, gave these cycles for the pauses of 0 to 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trials
+     - first beat of X in C0
+     - load
+   * - pause 0
+     - E + 1
+     - speculative, refused in the first sweep and kept in the second
+   * - pauses 1 and 2, and 0 and 1 with the configuration ahead
+     - E + 3
+     - speculative, as above
+   * - pauses 3 and 4, and 2 and 3 with the configuration ahead
+     - E + 5
+     - held in the first sweep, ordinary after the end in the second
+   * - pauses 5 and 6, and 4 and 5 with the configuration ahead
+     - E + 7
+     - as above
+   * - the rest
+     - E + 9 (second sweep), or E1 + 1 of engine 1 (first sweep)
+     - ordinary, or speculative and refused
+
+The configuration packet ahead of X was meant to give the other parity, but
+it delays X by two cycles. In every trial E fell on the same parity of the
+read cycles, so no trial puts the first beat in C0 in E + 2, E + 4, E + 6 or
+E + 8. A load in E + 4 would need a decode moved by an odd number of cycles,
+for example by an iteration 2 that waits for an unload held by the egress,
+and no run builds that.
 
 Drain bound
 ~~~~~~~~~~~
@@ -592,9 +669,11 @@ Design review cases
      - 64k + 20 on every codeword of the ``mixed`` case, k from 0 to 10, with one codeword in the block at
        a time. The bound of 64k + 22 with more than four codewords in the block is not checked
    * - S-3
-     - ``test=mixed`` pass 2
-     - random ingress gaps and egress back-pressure, every codeword bit-exact; whether a first load column
-       reached C0 in E + 4 is not seen at the ports
+     - ``test=window``, ``test=mixed`` pass 2
+     - in ``test=window``, a first load beat in C0 of engine 0 in E + 1, 3, 5 and 7 with the decode going
+       on and after a zero end in iteration 3, every codeword bit-exact, and after the zero end the
+       codeword leaves within 64k + 20; random ingress gaps and egress back-pressure in ``test=mixed``.
+       No run puts a first load beat in C0 in E + 4 (Window case)
    * - S-4
      - ``test=mixed`` pass 2, ``test=power``, ``test=drain``
      - codewords held behind a slow egress all leave once, within the drain limit of the pass; a
@@ -826,6 +905,42 @@ assertions off every run but ``test=firm`` passes on the copy, because the
 held codeword decodes to the same packet. The mutant and coverage counts
 below were not run again with ``test=firm``.
 
+``test=cancel`` and ``test=window`` were run in a build made as in Running
+it, with a print-only monitor of the engines' control bound in from the build
+folder (it gave the cycles of the Window case), alone and in
+``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``. On
+the RTL all three ended with ``BENCH PASS``, ``test=cancel`` in 0.2 seconds,
+``test=window`` in 2.4 and the nine runs together in 6.5, against 3.9 for the
+seven before. The other eleven runs of ``design.json`` passed in that build
+as well, and the twelve took 34.5 seconds together, one after another on one
+core of a loaded machine. At each of the seven zero checks of ``test=cancel`` the monitor
+showed columns 0, 1, 2 and 3 of the next iteration in C3, C2, C1 and C0. In
+the second sweep of ``test=window`` the last codeword took 83 or 84 cycles in
+every trial, against the bound of 84. Each run was also built on a copy of
+the RTL with one mutation of ``eng_ctrl`` that an earlier mutant draw had left
+alive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation
+     - ``test=cancel``
+     - ``test=window``
+     - the nine runs together
+   * - the zero-end cancel of the column in C1 stuck at 0
+       (``c2_valid <= c1_valid & ~refuse``)
+     - ``BENCH FAIL``, every one of the 7 codewords (``0xb001`` to ``0xb009``) with beat 2, column 2,
+       inverted in all 128 bits
+     - ``BENCH PASS``
+     - ``BENCH FAIL``, the same 7 errors
+   * - the speculation window open in E + 4 (``spec_open = spec_q``)
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+
+The second mutation survives, because no trial of ``test=window`` puts a
+first load beat in C0 in E + 4 (Window case).
+
 The vectors were made again when the model took the rule for iteration 4.
 On the RTL before the speculative load, ``+test=limit,mixed,queued`` failed
 on the throughput check (66.00) and on the model, and ``test=config`` (the
@@ -882,7 +997,12 @@ and the ``march_log`` mutants of ingress macros 0 and 2. The threshold sweep
 caught the sign of T[6] stuck at 0 in one engine's copy of the
 configuration, and pass 4 of ``test=backpressure`` caught the ingress taking
 every accepted beat as a first beat, which costs one cycle of back-pressure
-when the seventh codeword of the FIFO completes. The survivors left:
+when the seventh codeword of the FIFO completes. Of two survivors that a
+later draw left in ``eng_ctrl``, ``test=cancel`` caught the zero-end cancel
+of the column in C1 stuck at 0, which no run had shown because a column
+scored after a zero syndrome flips nothing under the reset thresholds. These
+counts were not run again with ``test=cancel`` and ``test=window``. The
+survivors left:
 
 .. list-table::
    :header-rows: 1
@@ -916,6 +1036,11 @@ when the seventh codeword of the FIFO completes. The survivors left:
        3's input registers lost
      - the gate only runs more often, the isolated engine is held in reset and clamped, and the input
        registers follow their inputs one cycle after the start
+   * - later draw
+     - ``eng_ctrl``: ``spec_open`` kept high in E + 4 (``check_q`` stuck at 0 in it)
+     - a first load beat in C0 in E + 4 with the decode going on would be kept as speculative and never
+       refused, but ``test=window`` reaches only E + 1, 3, 5 and 7, because E keeps one parity of the FIFO
+       read cycles in its trials
 
 Coverage
 ~~~~~~~~

@@ -331,6 +331,52 @@ def case_firm(case):
     case.add_codeword(hard, flag, "light, sent after a sweep of delays")
 
 
+def case_cancel(case):
+    # Converge by a zero check in iteration k with T[k + 1] = -16, so that every bit of a scored column of
+    # iteration k + 1 would flip. Those columns are in C0 to C3 at the check and must be cancelled.
+    for k, count in [(1, 2), (2, 3), (3, 2)]:
+        thresholds = list(Config().thresholds)
+        thresholds[k] = -16
+        config = Config(thresholds=tuple(thresholds), limit=10)
+        case.add_config(config, f"defaults with T[{k + 1}] = -16, limit 10")
+        rate = {1: 0.002, 2: 0.002, 3: 0.003}[k]
+        read_channel = channel.RetryChannel(rate, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+        for index in range(count):
+            # Make the first one at k = 3 depend on the pipeline gap as well
+            def extra(result, hard, flag, config=config, sensitive=k == 3 and index == 0):
+                return not sensitive or all(differs(result, engine.decode(hard, flag, config, gap=gap))
+                                            for gap in (2, 4))
+
+            word, hard, flag, _ = pick_further(case.rng, lambda rng: noisy(rng, read_channel), config,
+                                               lambda r, w, k=k: r.iterations == k and r.decoded, extra, f"k = {k}")
+            note = f"noisy at raw error rate {rate}, converges in iteration {k}"
+            if k == 3 and index == 0:
+                note += ", result changes with a pipeline gap of 2 or 4"
+            case.add_codeword(hard, flag, note)
+
+
+def case_window(case):
+    config = Config(limit=10)
+    case.add_config(config, "defaults, limit 10")
+    slow_channel = channel.RetryChannel(0.005, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+    heavy_channel = channel.RetryChannel(0.008, channel.WORKLOAD.flag_on_error, channel.WORKLOAD.flag_on_correct)
+
+    # Engine 0 decodes past iteration 3 while engines 1 to 3 run to the limit
+    word, hard, flag, _ = pick(case.rng, lambda rng: noisy(rng, slow_channel), config,
+                               lambda r, w: r.iterations == 6 and r.decoded, "k = 6")
+    case.add_codeword(hard, flag, "noisy at raw error rate 0.005, converges in iteration 6")
+    for _ in range(3):
+        word, hard, flag, _ = pick(case.rng, lambda rng: noisy(rng, heavy_channel), config,
+                                   lambda r, w: r.iterations == 10, "k = 10 at limit 10")
+        case.add_codeword(hard, flag, "noisy at raw error rate 0.008, ends at the limit")
+
+    # Replace the first codeword by this one in the trials that end engine 0 at its iteration 3 check
+    word, hard, flag, _ = pick(case.rng, noisy, config, lambda r, w: r.iterations == 3 and r.decoded, "k = 3")
+    case.add_codeword(hard, flag, "workload, converges in iteration 3")
+    word, hard, flag, _ = pick(case.rng, light, config, lambda r, w: r.iterations == 1 and r.decoded, "k = 1")
+    case.add_codeword(hard, flag, "light, sent after a sweep of delays")
+
+
 def pick_further(rng, source, config, accept, extra, what):
     """Pick until extra(result, hard, flag) also holds."""
     for _ in range(MAX_TRIES):
@@ -351,6 +397,8 @@ CASES = [
     ("mixed", 0x8000, case_mixed),
     ("reconfig", 0x9000, case_reconfig),
     ("firm", 0xA000, case_firm),
+    ("cancel", 0xB000, case_cancel),
+    ("window", 0xC000, case_window),
 ]
 
 

@@ -1663,6 +1663,114 @@ module outrigger_tb;
     note($sformatf("%0d of %0d trials above 64k + 20 for the last codeword", over, FIRM_TRIALS));
   endtask
 
+  // Cancel at the zero check: each codeword converges in iteration k under T[k + 1] = -16, so every bit
+  // of a column of iteration k + 1 that escaped the cancel would flip. Each one runs on an idle block, so
+  // that no load takes C0 after its iteration 3 and columns 0 to 3 of the next iteration are in flight.
+  task automatic test_cancel();
+    int wanted_k [7];
+    int threshold_k;
+    int codeword;
+    wanted_k = '{1, 1, 2, 2, 2, 3, 3};
+    if (codeword_count != 7) begin
+      fail($sformatf("cancel: the case holds %0d codewords, expected 7", codeword_count));
+      return;
+    end
+    threshold_k = 0;
+    codeword = 0;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_is_config[p]) begin
+        logic [255:0] beat;
+        beat = in_mem[packet_base[p]][255:0];
+        threshold_k = 0;
+        for (int k = 2; k <= 15; k++) if (beat[16 + 5 * (k - 1) +: 5] == 5'b10000) threshold_k = k;
+        queue_packet(p, 0);
+        continue;
+      end
+      if (expected_k(codeword) != wanted_k[codeword] || threshold_k != wanted_k[codeword] + 1) begin
+        fail($sformatf("cancel: codeword %0d has k = %0d behind T[%0d] = -16, expected k = %0d behind T[%0d]",
+                       codeword, expected_k(codeword), threshold_k, wanted_k[codeword], wanted_k[codeword] + 1));
+        return;
+      end
+      wait_drain(5000, "cancel, before a codeword");
+      wait_cycles(16);
+      queue_packet(p, 0);
+      wait_drain(5000, $sformatf("cancel codeword %0d", codeword));
+      note($sformatf("codeword %h: k = %0d with T[%0d] = -16, delivered", packet_tag[p], wanted_k[codeword],
+                     threshold_k));
+      codeword++;
+    end
+  endtask
+
+  // Load in the cycles after iteration 3: engine 0 decodes the first codeword while engines 1 to 3 run to
+  // the limit, and the last codeword is sent after a pause swept in steps of one cycle. The FIFO read parity
+  // moves its first beat in C0 of engine 0 in steps of two cycles, from E + 1 on. Every pause is also tried
+  // with a configuration packet just ahead of it, which delays it by two cycles and keeps that parity, so
+  // E + 4 is not reached. In the second sweep engine 0 converges in iteration 3 and the last codeword must
+  // not be held.
+  localparam int WINDOW_PAUSES = 8;
+  localparam int WINDOW_KEY_STEP = 16'h0010;
+
+  task automatic test_window();
+    int wanted_k [6];
+    int over;
+    int trial;
+    wanted_k = '{6, 10, 10, 10, 3, 1};
+    if (codeword_count != 6 || !packet_is_config[0]) begin
+      fail($sformatf("window: the case holds %0d codewords, expected a configuration and 6", codeword_count));
+      return;
+    end
+    for (int c = 0; c < 6; c++)
+      if (expected_k(c) != wanted_k[c]) begin
+        fail($sformatf("window: codeword %0d of the case has k = %0d, expected %0d", c, expected_k(c), wanted_k[c]));
+        return;
+      end
+
+    over = 0;
+    trial = 0;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      int first;
+      first = sweep == 0 ? 0 : 4;
+      note($sformatf("sweep %0d: engine 0 decodes codeword %0d (k = %0d)", sweep, first, wanted_k[first]));
+      for (int ahead = 0; ahead < 2; ahead++)
+        for (int pause = 0; pause < WINDOW_PAUSES; pause++) begin
+          int key;
+          int tag;
+          int latency;
+          string label;
+          trial++;
+          key = WINDOW_KEY_STEP * trial;
+          label = $sformatf("window trial %0d (sweep %0d, pause %0d%s)", trial, sweep, pause,
+                            ahead ? ", configuration ahead" : "");
+
+          // Start each trial from an idle block
+          wait_drain(20000, "window, before a trial");
+          wait_cycles(16);
+          queue_packet(0, key);
+          queue_packet(codeword_packet(first), key);
+          for (int c = 1; c <= 3; c++) queue_packet(codeword_packet(c), key);
+          queue_packet(PAUSE, pause);
+          if (ahead) queue_packet(0, key);
+          queue_packet(codeword_packet(5), key);
+          wait_drain(20000, label);
+
+          tag = packet_tag[codeword_packet(5)] ^ key;
+          if (!live_in_cycle.exists(tag) || !live_first_cycle.exists(tag)) begin
+            fail($sformatf("%s: no latency for codeword %h", label, tag));
+            continue;
+          end
+          latency = live_first_cycle[tag] - live_in_cycle[tag];
+
+          // After a zero end in iteration 3 engine 0 is free, so the last codeword must not be held
+          if (sweep == 1 && latency > 64 * wanted_k[5] + 20) begin
+            fail($sformatf("%s: %h took %0d cycles, above 64k + 20 = %0d", label, tag, latency, 64 * wanted_k[5] + 20));
+            over++;
+          end
+          else note($sformatf("%s: latency of the last codeword %0d cycles", label, latency));
+        end
+    end
+    note($sformatf("%0d of %0d trials of sweep 1 above 64k + 20 for the last codeword", over, 2 * WINDOW_PAUSES));
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_reset();
     int key;
@@ -2209,7 +2317,8 @@ module outrigger_tb;
 
   function automatic string own_case(input string name);
     case (name)
-      "workload", "latency", "config", "framing", "backpressure", "limit", "mixed", "reconfig", "firm": return name;
+      "workload", "latency", "config", "framing", "backpressure", "limit", "mixed", "reconfig", "firm", "cancel",
+      "window": return name;
       "queued", "drain", "bist_busy": return "mixed";
       default: return "basic";
     endcase
@@ -2229,6 +2338,8 @@ module outrigger_tb;
       "drain": test_drain();
       "bist_busy": test_bist_busy();
       "firm": test_firm();
+      "cancel": test_cancel();
+      "window": test_window();
       "reset": test_reset();
       "power": test_power();
       "bist": test_bist();

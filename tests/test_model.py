@@ -15,7 +15,8 @@ from model import channel, code, encoder, engine, gen_package, hexio, shift_tabl
 from model.config import Config
 from model.shift_table import BLOCK_COLS, BLOCK_ROWS, CIRCULANT
 
-CASES = ["workload", "latency", "config", "framing", "backpressure", "basic", "limit", "mixed", "reconfig", "firm"]
+CASES = ["workload", "latency", "config", "framing", "backpressure", "basic", "limit", "mixed", "reconfig", "firm",
+         "cancel", "window"]
 
 
 def plant_four_cycle(table):
