@@ -166,29 +166,27 @@ module dispatch (
   end
 
   // Beat A in the cycle after the entry register is loaded, beat B in the next
-  logic beat_a;
-  logic beat_b;
-  logic last_a;
-  logic last_b;
-  logic beat_send;
-  logic [255:0] beat_data;
+  // Each engine's load registers take their beat select from a copy of their own,
+  // so that the select's fan-out stays beside the partition and the one path
+  // across the die runs from the entry register.
+  logic [3:0] beat_a;
+  logic [3:0] beat_b;
+  logic       last_a;
+  logic       last_b;
 
   always_ff @(posedge clk) begin
     if (rst | fifo_clear) begin
-      beat_a <= 1'b0;
-      beat_b <= 1'b0;
+      beat_a <= 4'd0;
+      beat_b <= 4'd0;
       last_a <= 1'b0;
       last_b <= 1'b0;
     end else begin
-      beat_a <= start | stream_read_q;
+      beat_a <= {4{start | stream_read_q}};
       beat_b <= beat_a;
       last_a <= last_read_q;
       last_b <= last_a;
     end
   end
-
-  assign beat_send = beat_a | beat_b;
-  assign beat_data = beat_a ? entry_head[255:0] : entry_head[511:256];
 
   // Load registers of each engine
   always_ff @(posedge clk) begin
@@ -197,17 +195,17 @@ module dispatch (
         ld_valid[e] <= 1'b0;
         ld_last[e] <= 1'b0;
       end else begin
-        ld_valid[e] <= beat_send & target[e];
-        ld_last[e] <= beat_b & last_b & target[e];
+        ld_valid[e] <= (beat_a[e] | beat_b[e]) & target[e];
+        ld_last[e] <= beat_b[e] & last_b & target[e];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (beat_send & target[e]) begin
-        ld_hard[128*e +: 128] <= beat_data[127:0];
-        ld_flag[128*e +: 128] <= beat_data[255:128];
+      if ((beat_a[e] | beat_b[e]) & target[e]) begin
+        ld_hard[128*e +: 128] <= beat_a[e] ? entry_head[127:0] : entry_head[383:256];
+        ld_flag[128*e +: 128] <= beat_a[e] ? entry_head[255:128] : entry_head[511:384];
       end
     end
   end
@@ -295,7 +293,8 @@ module dispatch (
   a_done_at_last: assert property (holds_after_reset((last_read | (fetch & head_config)) -> head_done));
 
   // The entry register is never reloaded while its second beat is still to leave
-  a_entry_kept: assert property (holds_after_reset(read_q -> !beat_a));
+  a_entry_kept: assert property (holds_after_reset(read_q -> beat_a == 4'd0));
+  a_beat_copies: assert property (holds_after_reset((beat_a == 4'd0 || beat_a == 4'hF) && (beat_b == 4'd0 || beat_b == 4'hF)));
   a_read_ahead_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch |-> !ahead && !streaming);
 
 endmodule
