@@ -210,10 +210,10 @@ case to the check inside its run.
      - minor
      - In E + 4 the load is ordinary when the zero check ends the decode and held otherwise. The last
        first beat of a refused request (port, E + 7) is stated.
-     - ``test=window`` (a codeword's first beat in C0 of engine 0 in E + 1, 3, 5 and 7, with the decode
-       going on and after a zero end in iteration 3, then within 64k + 20); ``test=mixed`` pass 2 (random
-       gaps); the RTL's request assertion. No run reaches a first beat in C0 in E + 4
-       (not covered)
+     - ``test=window`` (a codeword's first beat in C0 of engine 0 in E + 1 to E + 8, E + 4 among them,
+       with the decode going on, and in E + 1, 3, 5 and 7 after a zero end in iteration 3, then within
+       64k + 20); ``test=mixed`` pass 2 (random gaps); the RTL's request assertion. No run reaches a first
+       beat in C0 in E + 4 after a zero end (not covered)
    * - S-4 (L)
      - The plan did not say when ``ld_req`` may rise during a syndrome pass. A load during the pass would
        be held behind a codeword whose iteration 2 waits for the other slot, a deadlock that also stops

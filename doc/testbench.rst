@@ -335,11 +335,12 @@ must read 0. It took 6.1 seconds on a quiet machine.
        before has left (Cancel case, below); every codeword is compared with the model
    * - ``test=window``
      - ``window``
-     - 32 trials, each on an idle block: the configuration and four codewords back to back at full rate,
+     - 48 trials, each on an idle block: the configuration and four codewords back to back at full rate,
        then the last codeword after a pause of 0 to 7 cycles, with or without the configuration packet
-       again just ahead of it, in two sweeps (Window case, below); every codeword is compared with the
+       again just ahead of it, in two sweeps, and a third sweep in which an unload held by the egress
+       moves engine 0's E by one cycle (Window case, below); every codeword is compared with the
        model, and in the second sweep the last codeword must leave within 64k + 20 cycles. The first beat
-       of the last codeword reaches C0 of engine 0 in E + 1, 3, 5, 7 or 9, never in E + 4
+       of the last codeword reaches C0 of engine 0 in E + 1 to E + 9, in E + 4 with the decode going on
    * - ``test=reset``
      - ``basic``
      - a random start (junk on every input for 40 cycles with no reset), then ``rst_n`` at its minimum
@@ -503,11 +504,45 @@ in the build folder, gave these cycles for the pauses of 0 to 7:
      - ordinary, or speculative and refused
 
 The configuration packet ahead of X was meant to give the other parity, but
-it delays X by two cycles. In every trial E fell on the same parity of the
-read cycles, so no trial puts the first beat in C0 in E + 2, E + 4, E + 6 or
-E + 8. A load in E + 4 would need a decode moved by an odd number of cycles,
-for example by an iteration 2 that waits for an unload held by the egress,
-and no run builds that.
+it delays X by two cycles. In every trial of these sweeps E fell on the same
+parity of the read cycles, so none puts the first beat in C0 in E + 2, E + 4,
+E + 6 or E + 8.
+
+The third sweep moves E instead. With ``m_axis_tready`` low, two copies of X
+go to engines 0 and 1 and fill the egress with their results. A third copy
+of X then goes to engine 0, followed by the three codewords with k = 10 to
+engines 1 to 3 and A0, which takes the other slot of engine 0 on its firm
+request. The third copy cannot unload until the egress has room for a whole
+packet, and iteration 2 of A0 waits for that unload (specification, section
+Slot rules). The bench raises ``m_axis_tready`` 16 or 17 cycles after
+the last input beat of A0, so E of engine 0 follows the release cycle by
+cycle, and sends X after a pause of 250 to 257 cycles behind A0. Every copy
+of X has its own tag key. The monitor gave these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trials
+     - first beat of X in C0
+     - load
+   * - release 16, pauses 250 to 252
+     - E + 2
+     - speculative, refused
+   * - release 16, pauses 253 and 254
+     - E + 4
+     - held, because A0 goes on
+   * - release 16, pauses 255 and 256, and 257
+     - E + 6, and E + 8
+     - held
+   * - release 17, pauses 250 to 252, 253 and 254
+     - E + 1, and E + 3
+     - speculative, refused
+   * - release 17, pauses 255 and 256, and 257
+     - E + 5, and E + 7
+     - held
+
+X then waits for A0 and its own syndrome pass in every trial of this sweep,
+and its latency is printed but not bounded.
 
 Drain bound
 ~~~~~~~~~~~
@@ -670,10 +705,11 @@ Design review cases
        a time. The bound of 64k + 22 with more than four codewords in the block is not checked
    * - S-3
      - ``test=window``, ``test=mixed`` pass 2
-     - in ``test=window``, a first load beat in C0 of engine 0 in E + 1, 3, 5 and 7 with the decode going
-       on and after a zero end in iteration 3, every codeword bit-exact, and after the zero end the
-       codeword leaves within 64k + 20; random ingress gaps and egress back-pressure in ``test=mixed``.
-       No run puts a first load beat in C0 in E + 4 (Window case)
+     - in ``test=window``, a first load beat in C0 of engine 0 in E + 1 to E + 8 with the decode going
+       on, E + 4 among them, and in E + 1, 3, 5 and 7 after a zero end in iteration 3, every codeword
+       bit-exact, and after the zero end the codeword leaves within 64k + 20; random ingress gaps and
+       egress back-pressure in ``test=mixed``. No run puts a first load beat in C0 in E + 4 after a zero
+       end in iteration 3 (Window case)
    * - S-4
      - ``test=mixed`` pass 2, ``test=power``, ``test=drain``
      - codewords held behind a slow egress all leave once, within the drain limit of the pass; a
@@ -911,7 +947,12 @@ folder (it gave the cycles of the Window case), alone and in
 ``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``. On
 the RTL all three ended with ``BENCH PASS``, ``test=cancel`` in 0.2 seconds,
 ``test=window`` in 2.4 and the nine runs together in 6.5, against 3.9 for the
-seven before. The other eleven runs of ``design.json`` passed in that build
+seven before. With the third sweep of ``test=window`` and the monitor bound in
+as before, it took 4.1 seconds and the nine runs together 9.1, with four
+simulations side by side. The third sweep and its mutant runs were made on
+the RTL before the FIFOs took their own copies of ``bist_run`` and each
+engine's load registers their own beat select, and were not repeated after
+that change. The other eleven runs of ``design.json`` passed in that build
 as well, and the twelve took 34.5 seconds together, one after another on one
 core of a loaded machine. At each of the seven zero checks of ``test=cancel`` the monitor
 showed columns 0, 1, 2 and 3 of the next iteration in C3, C2, C1 and C0. In
@@ -935,11 +976,14 @@ alive:
      - ``BENCH FAIL``, the same 7 errors
    * - the speculation window open in E + 4 (``spec_open = spec_q``)
      - ``BENCH PASS``
-     - ``BENCH PASS``
-     - ``BENCH PASS``
+     - ``BENCH PASS`` before the third sweep. With it, ``BENCH FAIL`` in a build without assertions:
+       in trial 36 (release 16, pause 253) engine 0 takes the first beat in E + 4 as speculative, and
+       2 codewords are not delivered after 20,000 cycles, then 4 in every later trial. With assertions
+       on, an assertion of ``eng_ctrl`` on the load in C0 stops the run in that trial
+     - ``BENCH FAIL``, the same errors
 
-The second mutation survives, because no trial of ``test=window`` puts a
-first load beat in C0 in E + 4 (Window case).
+The second mutation survived until the third sweep of ``test=window`` put a
+first load beat in C0 in E + 4 with the decode going on (Window case).
 
 The vectors were made again when the model took the rule for iteration 4.
 On the RTL before the speculative load, ``+test=limit,mixed,queued`` failed
@@ -1038,9 +1082,9 @@ survivors left:
        registers follow their inputs one cycle after the start
    * - later draw
      - ``eng_ctrl``: ``spec_open`` kept high in E + 4 (``check_q`` stuck at 0 in it)
-     - a first load beat in C0 in E + 4 with the decode going on would be kept as speculative and never
-       refused, but ``test=window`` reaches only E + 1, 3, 5 and 7, because E keeps one parity of the FIFO
-       read cycles in its trials
+     - a first load beat in C0 in E + 4 with the decode going on is kept as speculative and never
+       refused. The first two sweeps of ``test=window`` reach only E + 1, 3, 5 and 7, because E keeps one
+       parity of the FIFO read cycles there. The third sweep, added for it, reaches E + 4 (Window case)
 
 Coverage
 ~~~~~~~~

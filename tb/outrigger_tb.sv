@@ -1704,11 +1704,14 @@ module outrigger_tb;
   // Load in the cycles after iteration 3: engine 0 decodes the first codeword while engines 1 to 3 run to
   // the limit, and the last codeword is sent after a pause swept in steps of one cycle. The FIFO read parity
   // moves its first beat in C0 of engine 0 in steps of two cycles, from E + 1 on. Every pause is also tried
-  // with a configuration packet just ahead of it, which delays it by two cycles and keeps that parity, so
-  // E + 4 is not reached. In the second sweep engine 0 converges in iteration 3 and the last codeword must
-  // not be held.
+  // with a configuration packet just ahead of it, which delays it by two cycles and keeps that parity. In the
+  // second sweep engine 0 converges in iteration 3 and the last codeword must not be held. The third sweep
+  // moves E itself by one cycle, so that the last codeword also reaches E + 2, 4, 6 and 8.
   localparam int WINDOW_PAUSES = 8;
   localparam int WINDOW_KEY_STEP = 16'h0010;
+  localparam int WINDOW_RELEASES = 2;
+  localparam int WINDOW_RELEASE = 16;
+  localparam int WINDOW_LATE_PAUSE = 250;
 
   task automatic test_window();
     int wanted_k [6];
@@ -1769,6 +1772,57 @@ module outrigger_tb;
         end
     end
     note($sformatf("%0d of %0d trials of sweep 1 above 64k + 20 for the last codeword", over, 2 * WINDOW_PAUSES));
+
+    // Sweep 2 holds the egress with two k = 1 results and sends a third k = 1 codeword to engine 0 ahead of
+    // codeword 0. Its unload waits for the egress, and the iteration 2 of codeword 0 waits for that unload, so
+    // the release of m_axis_tready moves engine 0's E by one cycle per step, off the FIFO read parity.
+    note("sweep 2: engine 0 decodes codeword 0 behind a held unload");
+    for (int release_step = 0; release_step < WINDOW_RELEASES; release_step++)
+      for (int pause = 0; pause < WINDOW_PAUSES; pause++) begin
+        int key;
+        int tag;
+        int first_tag;
+        int waited;
+        string label;
+        trial++;
+        key = WINDOW_KEY_STEP * trial;
+        label = $sformatf("window trial %0d (sweep 2, release %0d, pause %0d)", trial,
+                          WINDOW_RELEASE + release_step, WINDOW_LATE_PAUSE + pause);
+
+        // Fill the egress with two results while m_axis_tready is low
+        wait_drain(20000, "window, before a trial");
+        wait_cycles(16);
+        ready_mode = 2;
+        queue_packet(0, key);
+        queue_packet(codeword_packet(5), key | 8);
+        queue_packet(codeword_packet(5), key | 9);
+        queue_packet(PAUSE, 160);
+
+        // Queue the held codeword, the three long decodes, codeword 0 and the late load
+        queue_packet(codeword_packet(5), key | 10);
+        for (int c = 1; c <= 3; c++) queue_packet(codeword_packet(c), key);
+        queue_packet(codeword_packet(0), key);
+        queue_packet(PAUSE, WINDOW_LATE_PAUSE + pause);
+        queue_packet(codeword_packet(5), key);
+
+        // Release the egress a fixed number of cycles after the last input beat of codeword 0
+        first_tag = packet_tag[codeword_packet(0)] ^ key;
+        waited = 0;
+        while (!live_in_cycle.exists(first_tag) && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!live_in_cycle.exists(first_tag)) fail($sformatf("%s: codeword %h never entered", label, first_tag));
+        wait_cycles(WINDOW_RELEASE + release_step);
+        ready_mode = 0;
+        wait_drain(20000, label);
+
+        tag = packet_tag[codeword_packet(5)] ^ key;
+        if (!live_in_cycle.exists(tag) || !live_first_cycle.exists(tag))
+          fail($sformatf("%s: no latency for codeword %h", label, tag));
+        else note($sformatf("%s: latency of the last codeword %0d cycles", label,
+                            live_first_cycle[tag] - live_in_cycle[tag]));
+      end
   endtask
 
   // rst_n alone in mid-traffic
