@@ -195,10 +195,7 @@ foreach inst $engines {
 # word, and leave the per-engine registers in the regions beside their partitions.
 # The BIST record's selection stays north. Left free, it stood between the
 # logs of both sides, and the 548 bits of the ingress logs crowded the west
-# mouth of the middle channel. The FIFOs' copies of bist_run stay free too,
-# so that each stands by the macro muxes that it selects: held north, the
-# ingress copy reached the ingress macros' address pins through 22 buffers
-# and missed setup by 444 ps at the global route.
+# mouth of the middle channel.
 set north_cells {}
 foreach unit $north_units {
     set cells [get_cells -quiet -hierarchical $unit/*]
@@ -209,9 +206,6 @@ foreach unit $north_units {
         set exempt 0
         foreach part $north_exempt {
             if {[string first ".$part\[" $name] >= 0} { set exempt 1 }
-        }
-        foreach part $north_free {
-            if {[string first "$unit.$part" $name] == 0} { set exempt 1 }
         }
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [$inst getGroup] ne "NULL"} { set exempt 1 }

@@ -31,7 +31,6 @@ set return_width 8.64
 set test_height 4.32
 set north_units {u_jtag_tap u_power_seq u_config_regs u_top_mbist}
 set north_exempt {g_ingress_log g_egress_log}
-set north_free {bist_run_ingress bist_run_egress}
 
 # Leave free rows between each region and its partition's halo, for the wires
 # that fan into 362 pins on the west edge and 157 on the east

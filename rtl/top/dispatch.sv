@@ -166,35 +166,29 @@ module dispatch (
   end
 
   // Beat A in the cycle after the entry register is loaded, beat B in the next
-  // The beat select is held in four equal registers, each for a quarter of the
-  // beat, and the load enables in one copy for each engine, to keep their
-  // fan-out trees off the hop from the entry register to the load registers.
-  logic [3:0]   beat_a;
-  logic [3:0]   beat_b;
-  logic [3:0]   beat_select;
-  logic         last_a;
-  logic         last_b;
+  logic beat_a;
+  logic beat_b;
+  logic last_a;
+  logic last_b;
+  logic beat_send;
   logic [255:0] beat_data;
 
   always_ff @(posedge clk) begin
     if (rst | fifo_clear) begin
-      beat_a <= 4'd0;
-      beat_b <= 4'd0;
-      beat_select <= 4'd0;
+      beat_a <= 1'b0;
+      beat_b <= 1'b0;
       last_a <= 1'b0;
       last_b <= 1'b0;
     end else begin
-      beat_a <= {4{start | stream_read_q}};
+      beat_a <= start | stream_read_q;
       beat_b <= beat_a;
-      beat_select <= {4{start | stream_read_q}};
       last_a <= last_read_q;
       last_b <= last_a;
     end
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    assign beat_data[64*q +: 64] = beat_select[q] ? entry_head[64*q +: 64] : entry_head[256 + 64*q +: 64];
-  end
+  assign beat_send = beat_a | beat_b;
+  assign beat_data = beat_a ? entry_head[255:0] : entry_head[511:256];
 
   // Load registers of each engine
   always_ff @(posedge clk) begin
@@ -203,15 +197,15 @@ module dispatch (
         ld_valid[e] <= 1'b0;
         ld_last[e] <= 1'b0;
       end else begin
-        ld_valid[e] <= (beat_a[e] | beat_b[e]) & target[e];
-        ld_last[e] <= beat_b[e] & last_b & target[e];
+        ld_valid[e] <= beat_send & target[e];
+        ld_last[e] <= beat_b & last_b & target[e];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if ((beat_a[e] | beat_b[e]) & target[e]) begin
+      if (beat_send & target[e]) begin
         ld_hard[128*e +: 128] <= beat_data[127:0];
         ld_flag[128*e +: 128] <= beat_data[255:128];
       end
@@ -301,9 +295,7 @@ module dispatch (
   a_done_at_last: assert property (holds_after_reset((last_read | (fetch & head_config)) -> head_done));
 
   // The entry register is never reloaded while its second beat is still to leave
-  a_entry_kept: assert property (holds_after_reset(read_q -> beat_a == 4'd0));
-  a_beat_copies: assert property (holds_after_reset((beat_a == 4'd0 || beat_a == 4'hF) && (beat_b == 4'd0 || beat_b == 4'hF)
-                                                     && beat_select == beat_a));
+  a_entry_kept: assert property (holds_after_reset(read_q -> !beat_a));
   a_read_ahead_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch |-> !ahead && !streaming);
 
 endmodule

@@ -80,8 +80,6 @@ module outrigger #(
   logic         ingress_stop;
   logic         bist_active;
   logic         bist_run;
-  logic         bist_run_ingress;
-  logic         bist_run_egress;
   logic         fifo_clear;
   logic         eng_bist_en;
   logic         eng_bist_start;
@@ -170,8 +168,6 @@ module outrigger #(
     .ingress_stop   (ingress_stop),
     .bist_active    (bist_active),
     .bist_run       (bist_run),
-    .bist_run_ingress (bist_run_ingress),
-    .bist_run_egress  (bist_run_egress),
     .fifo_clear     (fifo_clear),
     .eng_bist_en    (eng_bist_en),
     .eng_bist_start (eng_bist_start),
@@ -234,7 +230,7 @@ module outrigger #(
     .head_done       (head_done),
     .head_frame_err  (head_frame_err),
     .head_pop        (head_pop),
-    .bist_run        (bist_run_ingress),
+    .bist_run        (bist_run),
     .bist_enable     (in_bist_enable),
     .bist_write      (in_bist_write),
     .bist_addr       (in_bist_addr),
@@ -325,7 +321,7 @@ module outrigger #(
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tlast  (m_axis_tlast),
-    .bist_run      (bist_run_egress),
+    .bist_run      (bist_run),
     .bist_read     (eg_bist_read),
     .bist_raddr    (eg_bist_raddr),
     .bist_write    (eg_bist_write),

@@ -14,8 +14,6 @@ module top_mbist (
   output logic           ingress_stop,
   output logic           bist_active,
   output logic           bist_run,
-  output logic           bist_run_ingress,
-  output logic           bist_run_egress,
   output logic           fifo_clear,
   output logic           eng_bist_en,
   output logic           eng_bist_start,
@@ -161,8 +159,6 @@ module top_mbist (
       settle_count <= 7'd0;
       bist_active <= 1'b0;
       bist_run <= 1'b0;
-      bist_run_ingress <= 1'b0;
-      bist_run_egress <= 1'b0;
       fifo_clear <= 1'b0;
       eng_bist_start <= 1'b0;
       eng_bist_mask <= 4'd0;
@@ -197,8 +193,6 @@ module top_mbist (
           end else if (drained) begin
             state <= S_LAUNCH;
             bist_run <= 1'b1;
-            bist_run_ingress <= 1'b1;
-            bist_run_egress <= 1'b1;
             eng_bist_mask <= {4{!iso_en}};
             seq_start <= 1'b1;
           end
@@ -213,8 +207,6 @@ module top_mbist (
           if (top_done && engines_done) begin
             state <= S_FINISH;
             bist_run <= 1'b0;
-            bist_run_ingress <= 1'b0;
-            bist_run_egress <= 1'b0;
             fifo_clear <= 1'b1;
             fail <= (|in_failed) || (|eg_failed) || (|(eng_bist_fail & eng_bist_mask));
             refused <= 1'b0;
@@ -438,7 +430,6 @@ module top_mbist (
   // Check the session invariants
   run_without_traffic: assert property (holds_after_reset(bist_run -> fifo_empty && engines_empty && egress_empty));
   macros_only_in_run: assert property (holds_after_reset(in_read || in_write || eg_enable -> bist_run));
-  copies_of_run: assert property (holds_after_reset(bist_run_ingress == bist_run && bist_run_egress == bist_run));
   run_inside_session: assert property (holds_after_reset(bist_run || fifo_clear -> bist_active));
   start_inside_enable: assert property (holds_after_reset(eng_bist_start -> eng_bist_en));
   // This one waits until both flags are known, which a four-state run from an unknown
