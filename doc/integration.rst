@@ -13,9 +13,13 @@ Hand-off views
 
 ``make handoff`` builds both levels from the RTL to their routed layouts and
 views and collects them in ``build/handoff/outrigger/`` and
-``build/handoff/ldpc_engine/``. The views below are those of run 13, which
-``make signoff`` rebuilt exactly in a clean clone, with both levels at
-SIGNOFF PASS (run record *Top route 4*).
+``build/handoff/ldpc_engine/``. The current RTL, with the speculative load,
+builds run 15 (run record *Top route 5*): its partition is at SIGNOFF PASS,
+and its top misses setup at SS by 1.6 ps, so the top's views are not
+signed off. The last signed-off views of both levels are those of run 13
+(run record *Top route 4*), on the RTL before the speculative load, whose
+partitions have no ``ld_spec`` port. The figures below are those of run 13
+unless a run is named.
 
 .. list-table::
    :header-rows: 1

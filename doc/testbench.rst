@@ -950,11 +950,11 @@ the RTL all three ended with ``BENCH PASS``, ``test=cancel`` in 0.2 seconds,
 seven before. With the third sweep of ``test=window`` and the monitor bound in
 as before, it took 4.1 seconds and the nine runs together 9.1, with four
 simulations side by side. The third sweep and its mutant runs were made on
-the RTL before the FIFOs took their own copies of ``bist_run`` and the beat
-select its four copies. On that later RTL the twelve runs of ``design.json``
-were run again and passed, and the monitor saw the third sweep put X's first
-beat in E + 4 twice with the zero check refusing, so the sweep still reaches
-the case. The mutant runs were not repeated there. The other eleven runs of ``design.json`` passed in that build
+the RTL that is in the design now. On an RTL that was tried later and
+withdrawn (register copies of ``bist_run`` and of the beat select, see the
+run record *Top route 5*), the twelve runs of ``design.json`` passed as well,
+and the monitor saw the third sweep put X's first beat in E + 4 twice with
+the zero check refusing. The other eleven runs of ``design.json`` passed in that build
 as well, and the twelve took 34.5 seconds together, one after another on one
 core of a loaded machine. At each of the seven zero checks of ``test=cancel`` the monitor
 showed columns 0, 1, 2 and 3 of the next iteration in C3, C2, C1 and C0. In

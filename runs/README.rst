@@ -264,6 +264,34 @@ estimates. Area is the placed cell area with macros unless noted.
      - 0
      - 0
      - 6,373.4 um2 of top cells
+   * - make signoff in a clean clone, run 14, speculative load (``outrigger-route-5``)
+     - both levels
+     - partition whole sign-off passes but ``record``; top stopped at its clamp count (984 cells), then at
+       two M4 markers at an egress macro pin, both fixed
+     - +37.2 (sign-off, partition)
+     - 0
+     - +5.8 (partition)
+     - 0
+     - 2, then 0
+     - 3,571.9 um2 of partition cells
+   * - make signoff in a clean clone, run 15 (``outrigger-route-5``)
+     - both levels
+     - SIGNOFF PASS ldpc_engine (29 checks); top whole sign-off fails ``slack`` alone
+     - -1.6 (sign-off, top); +11.6 (flow, top); +37.2 (partition)
+     - -18.1 (top)
+     - passes
+     - 0
+     - 0
+     - 55,130 um2 (top, flow)
+   * - outrigger runs 16 and 17, register copies (``outrigger-route-5``)
+     - top
+     - global route; withdrawn
+     - -444.2 and -136.6 (flow, global route)
+     -
+     -
+     - 1 congested gcell in the first try, then 0
+     -
+     -
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's
