@@ -101,12 +101,15 @@ def rtl_tree(modules, root, kit_cells):
     return types, cells
 
 
-# Give the names declared in a stretch of a module body
-def declared_names(text):
-    names = set()
-    for declaration in re.findall(r"(?:^|[;(,])\s*(?:input|output|inout)?\s*(?:logic|reg|bit)\b([^;()]*)", text, re.M):
+# Give the names declared in a stretch of a module body, each with its enumeration type or None
+def declared_names(text, enum_types=()):
+    names = {}
+    kinds = ["logic", "reg", "bit"] + list(enum_types)
+    pattern = r"(?:^|[;(,])\s*(?:input|output|inout)?\s*(" + "|".join(kinds) + r")\b([^;()]*)"
+    for kind, declaration in re.findall(pattern, text, re.M):
         declaration = re.sub(r"\[[^\]]*\]", " ", declaration)
-        names.update(re.findall(r"[A-Za-z_]\w*", declaration))
+        for name in re.findall(r"[A-Za-z_]\w*", declaration):
+            names[name] = kind if kind in enum_types else None
     return names
 
 
@@ -135,7 +138,9 @@ def split_blocks(body):
 # below the module, with the registers of a counted generate loop given once for each pass
 def rtl_registers(body):
     outside, blocks = split_blocks(body)
-    scopes = {name: [name] for name in declared_names(outside)}
+    enum_types = re.findall(r"typedef\s+enum\b[^{;]*\{[^}]*\}\s*(\w+)\s*;", body)
+    declared = declared_names(outside, enum_types)
+    scopes = {name: [(name, kind)] for name, kind in declared.items()}
     loop_re = re.compile(r"for\s*\(\s*genvar\s+\w+\s*=\s*(\d+)\s*;\s*\w+\s*<\s*(\d+)\s*;[^)]*\)\s*$")
     for start, block in blocks:
         loop = loop_re.search(body[:start])
@@ -143,8 +148,8 @@ def rtl_registers(body):
         if not loop or not label:
             continue
         inner, _ = split_blocks(block[len(label.group(0)):-len("end")])
-        for name in declared_names(inner):
-            scopes.setdefault(name, [f"{label.group(1)}[{index}].{name}"
+        for name, kind in declared_names(inner, enum_types).items():
+            scopes.setdefault(name, [(f"{label.group(1)}[{index}].{name}", kind)
                                      for index in range(int(loop.group(1)), int(loop.group(2)))])
     assigned = []
     for name in re.findall(r"^\s*([A-Za-z_]\w*)\s*(?:\[[^\]]*\]\s*)*<=", body, re.M):
@@ -167,7 +172,9 @@ def write_state_file(path, mode, cell_binds, rtl_scopes, buffers, flops):
                   "  end", "",
                   "  always @(power_off_tb.scramble) begin",
                   "    if (active) begin"]
-        lines += [f"      {module}.{register} = 'x;" for register in registers]
+        # An enumeration takes the unknown value only through a cast to its type
+        lines += [f"      {module}.{register} = {module}.{kind}'('x);" if kind else f"      {module}.{register} = 'x;"
+                  for register, kind in registers]
         lines += ["    end", "  end", "", "endmodule", "",
                   f"bind {module} power_off_rtl_{module} power_off_state ();"]
     pins = [f"power_off_tb.dut.{engine}.{component(buffer)}.Y" for engine in PARTITION_INSTANCES for buffer in buffers]
