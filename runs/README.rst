@@ -279,7 +279,7 @@ estimates. Area is the placed cell area with macros unless noted.
      - SIGNOFF PASS ldpc_engine (29 checks); top whole sign-off fails ``slack`` alone
      - -1.6 (sign-off, top); +11.6 (flow, top); +37.2 (partition)
      - -18.1 (top)
-     - passes
+     - +14.3 (top); +5.8 (partition)
      - 0
      - 0
      - 55,130 um2 (top, flow)

@@ -6,6 +6,11 @@ closed the throughput miss of run 13. This record covers the layout of both
 levels on that RTL. Runs 14 and 15 are ``make signoff`` in clean clones
 (``/var/cache/outrigger/msign5`` and ``msign6``, 10 cores, ``THREADS=8``,
 ``SIGNOFF_CORES=8``); runs 16 and 17 rebuilt the top alone in ``msign5``.
+Run 15 was cloned at ``868e619`` and took the test commits up to
+``7ce31df`` before its sign-off started; its RTL, flow, constraints and
+sign-off configuration are those of the final commit. Its ``make signoff``
+was stopped by hand during the top's sign-off, which was then run again
+whole on the same build with ``--record``.
 
 Throughput
 ----------
@@ -93,8 +98,10 @@ Run 14 stopped twice before the top was routed:
 Top sign-off miss
 -----------------
 
-Runs 14 and 15 (identical layouts) pass every check of the top's whole
-sign-off but ``slack`` and ``record``::
+In run 15 the top's whole sign-off passes every check but ``slack``
+(hold +14.3 ps at FF, 306.98 mW, 28 checks passed; the figures are recorded
+in ``runs/signoff.csv``). Run 14's layout is the same and read the same
+``slack`` lines before it was stopped::
 
    fail setup/func/SS: -0.001649 ns (at least 0), u_top_mbist.bist_run$_SDFFE_PP0P_/QN to u_egress.g_macro[0].u_regfile.u_macro/wdata_in[2]; 13 of 15902 endpoints miss, by 0.01809 ns in all
    fail setup/mbist/SS: -0.001208 ns (at least 0), u_dispatch.beat_a$_SDFF_PP0_/QN to u_dispatch.ld_flag[431]$_DFFE_PP_/D; 1 of 15893 endpoints miss, by 0.001208 ns in all
@@ -151,7 +158,8 @@ What is open
 
 - The top's setup at SS misses by 1.6 ps on 13 endpoints and by 1.2 ps on one,
   and the design is not signed off. The row stands in ``signoff/pending``.
-- The top's recorded figures were taken from run 15.
-- The partition's whole sign-off passed in run 15, and the project's own
-  checks were not run on run 15's layouts, because ``make signoff`` stops at
-  the top's sign-off.
+- The project's own checks on the final layouts (flat timing, scan shift,
+  power-off on the netlists, clock targets) were not run on run 15, because
+  ``make signoff`` stops at the top's sign-off. On the RTL the power-off
+  check passes after a fix for the enumerated ``load_mode_q``, and CI passes
+  on ``81c9ce8``.

@@ -15,19 +15,41 @@ ldpc_engine,synth_cells,20029
 ldpc_engine,timed_endpoints,25193
 ldpc_engine,wire_length_um,190921
 outrigger,bench_codeword_interval_cycles,64
-outrigger,bench_codeword_interval_limit10_cycles,66
+outrigger,bench_codeword_interval_limit10_cycles,64
+outrigger,bench_latency_alone_k0_cycles,20
+outrigger,bench_latency_alone_k10_cycles,653
+outrigger,bench_latency_alone_k1_cycles,84
+outrigger,bench_latency_alone_k2_cycles,148
+outrigger,bench_latency_alone_k3_cycles,212
+outrigger,bench_latency_alone_k4_cycles,276
+outrigger,bench_latency_alone_k5_cycles,339
+outrigger,bench_latency_alone_k6_cycles,404
+outrigger,bench_latency_alone_k7_cycles,468
+outrigger,bench_latency_alone_k8_cycles,531
+outrigger,bench_latency_alone_k9_cycles,596
+outrigger,bench_latency_back_to_back_k0_cycles,543
+outrigger,bench_latency_back_to_back_k10_cycles,1289
+outrigger,bench_latency_back_to_back_k1_cycles,921
+outrigger,bench_latency_back_to_back_k2_cycles,989
+outrigger,bench_latency_back_to_back_k3_cycles,720
+outrigger,bench_latency_back_to_back_k4_cycles,653
+outrigger,bench_latency_back_to_back_k5_cycles,341
+outrigger,bench_latency_back_to_back_k6_cycles,921
+outrigger,bench_latency_back_to_back_k7_cycles,785
+outrigger,bench_latency_back_to_back_k8_cycles,995
+outrigger,bench_latency_back_to_back_k9_cycles,667
 outrigger,bench_latency_overhead_cycles,20
-outrigger,cell_area_um2,6373.44
+outrigger,cell_area_um2,6448.28
 outrigger,core_area_um2,89704.6
 outrigger,die_area_um2,91200
 outrigger,excepted_endpoints,3048
 outrigger,exceptions,22
-outrigger,hold_slack_ns,0.01384
+outrigger,hold_slack_ns,0.014315
 outrigger,max_delays_ns,1.333
 outrigger,multicycles,10
 outrigger,period_ns,0.833
-outrigger,power_mw,307.88
-outrigger,setup_slack_ns,0.013832
-outrigger,synth_cells,22554
-outrigger,timed_endpoints,63505
-outrigger,wire_length_um,820177
+outrigger,power_mw,306.976
+outrigger,setup_slack_ns,-0.001649
+outrigger,synth_cells,22588
+outrigger,timed_endpoints,63533
+outrigger,wire_length_um,862724

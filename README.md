@@ -29,7 +29,7 @@ are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 833 ps, setup and hold | sign-off setup +37.2 ps, hold +5.8 ps (whole run passes, run 15) | `runs/outrigger-route-5.rst` |
-| clock, top | 833 ps, setup and hold | sign-off setup -1.6 ps at SS (miss, open), hold passes (run 15); run 13 +13.8 ps and +13.8 ps | `runs/outrigger-route-5.rst` |
+| clock, top | 833 ps, setup and hold | sign-off setup -1.6 ps at SS (miss, open), hold +14.3 ps at FF (run 15); run 13 +13.8 ps and +13.8 ps | `runs/outrigger-route-5.rst` |
 | clock, flat across both levels | 833 ps, every mode | setup +24.2 ps at SS, hold +3.9 ps at FF, every mode (run 13) | `make flat-timing`, `runs/outrigger-route-4.rst` |
 | clock tree, top | port registers within 30 ps of the mean, clock slew at most 60 ps | 28.5 ps and 53.6 ps at SS (run 13, final stage) | `make clock-check-top`, `runs/outrigger-route-4.rst` |
 | throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
