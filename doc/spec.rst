@@ -685,7 +685,7 @@ synthesis at ``LANES`` = 128 gave 19,661 cells (3,990 registers). The RTL
 with the speculative load synthesizes to 20,035 cells (3,843 registers,
 2,858 um2 of cells and 1,685 um2 of macros), below the first estimate of
 25,000 even with ``LANES`` at its maximum, so the partition's planned size is
-the synthesized one. The top's own logic synthesizes to 22,554 cells, above
+the synthesized one. The top's own logic synthesizes to 22,588 cells (run 15), above
 the first estimate of 16,000, because of the clamps, the ingress descriptor
 FIFO, the six BIST logs and the per-partition copies of the reset, the clamp
 control and the configuration.
