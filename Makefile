@@ -217,20 +217,38 @@ clock-check-top:
 SIGNOFF_SCRIPTS = engine-check outrigger-check clock-check-top scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top \
 	power-off-rtl power-off-top power-off-bad-cases vt-share-engine vt-share-top bump-check flat-timing
 signoff-scripts:
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed $(SIGNOFF_LOGS)/checks.txt; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$check"; \
 		if $(MAKE) --no-print-directory $(FINAL_CHECK_VARS) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
-			echo "signoff: $$check passed"; \
+			echo "signoff: $$check passed"; echo "check $$check passed" >> $(SIGNOFF_LOGS)/checks.txt; \
 		else \
 			echo "signoff: $$check FAILED (log $(SIGNOFF_LOGS)/$$check.log)"; echo $$check >> $(SIGNOFF_LOGS)/failed; \
+			echo "check $$check FAILED" >> $(SIGNOFF_LOGS)/checks.txt; \
 		fi; \
 	done; \
 	if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "signoff: $$(wc -l < $(SIGNOFF_LOGS)/failed) project check(s) failed"; exit 1; fi; \
 	echo "signoff: every project check passed"
 
-# Rebuild both levels from the checkout, sign each off whole, then run the project's checks
-signoff: handoff
-	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/outrigger.toml -j $(SIGNOFF_CORES)
-	$(MAKE) signoff-scripts
+# Rebuild both levels from the checkout, sign each off whole, then run the
+# project's checks. Every step runs even when one before it failed, so that
+# one miss does not hide the others, and the summary lists each verdict.
+SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
+signoff: top-final
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/levels.failed; \
+	start=$$(date +%s); \
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+	  echo "started $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; } > $(SIGNOFF_SUMMARY); \
+	for level in ldpc_engine outrigger; do \
+		echo "signoff: sign-off of $$level"; \
+		{ signoff run signoff/$$level.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_LOGS)/$$level.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || echo $$level >> $(SIGNOFF_LOGS)/levels.failed; \
+		grep -E "^SIGNOFF (PASS|FAIL)" $(SIGNOFF_LOGS)/$$level.log >> $(SIGNOFF_SUMMARY) || echo "SIGNOFF no verdict for $$level" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	rm -f $(SIGNOFF_LOGS)/checks.txt; \
+	$(MAKE) --no-print-directory signoff-scripts || echo scripts >> $(SIGNOFF_LOGS)/levels.failed; \
+	cat $(SIGNOFF_LOGS)/checks.txt >> $(SIGNOFF_SUMMARY) 2>/dev/null || echo "check results missing" >> $(SIGNOFF_SUMMARY); \
+	echo "sign-off and checks took $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_SUMMARY); \
+	cat $(SIGNOFF_SUMMARY); \
+	if [ -f $(SIGNOFF_LOGS)/levels.failed ]; then echo "signoff: failed in $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/levels.failed)"; exit 1; fi; \
+	echo "signoff: both levels signed off and every project check passed"
