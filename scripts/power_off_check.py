@@ -2,10 +2,14 @@
 # Four-state power-off check
 
 import argparse
+import hashlib
 import os
 import re
 import shlex
+import subprocess
 import sys
+import time
+from datetime import datetime, timezone
 from pathlib import Path
 
 sys.dont_write_bytecode = True
@@ -22,6 +26,22 @@ PARTITION = "ldpc_engine"
 PARTITION_INSTANCES = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
 REGFILE = "fakeregfile_128x64"
 MODULE_RE = re.compile(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", re.M | re.S)
+CLK_NS = 0.833
+SECOND_KEY = 0x0100
+
+# Phases that the bench closes, in order, as the record names them
+PHASES = {
+    "boot": "rst_n released to pmc_down_ack low",
+    "traffic": "traffic before pmc_down_req",
+    "power_down": "pmc_down_req to pmc_down_ack",
+    "isolated": "pmc_down_ack to the rail off",
+    "rail_off": "rail off",
+    "restore": "rail on to pmc_down_ack low (restore done)",
+    "drain": "traffic after the restore, to the last codeword out",
+    "tail": "idle after the last codeword",
+}
+OUTPUTS = ["s_axis_tready", "m_axis_tvalid", "m_axis_tdata", "m_axis_tuser", "m_axis_tlast", "pmc_down_ack",
+           "pmc_idle", "tdo"]
 
 
 def say(message):
@@ -191,6 +211,170 @@ def write_state_file(path, mode, cell_binds, rtl_scopes, buffers, flops):
     path.write_text("\n".join(lines) + "\n")
 
 
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Give the checkout's commit and its changed tracked files, or None and the reason
+def checkout_state():
+    try:
+        commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        status = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
+                                capture_output=True, text=True, check=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        return None, f"git gave no commit ({error})"
+    return commit, [line[3:] for line in status.splitlines() if line.strip()]
+
+
+# Read the bench's phases, codewords, output samples and counts from its log
+def read_run(lines):
+    run = {"phases": [], "taken": [], "delivered": [], "outputs": {}, "errors": [], "counts": None, "known": None,
+           "summary": None, "case": None, "rail_traffic": None, "verdict": None}
+    patterns = [
+        ("phases", r"power: \[(\d+)\] phase (\w+) (\d+) cycles, (\d+) beats taken, (\d+) codewords delivered$"),
+        ("taken", r"power: \[(\d+)\] codeword ([0-9a-f]+) taken$"),
+        ("delivered", r"power: \[(\d+)\] packet ([0-9a-f]+) delivered, status ([0-9a-f]+) "),
+        ("outputs", r"power: \[\d+\] output (\w+) (\d+) unknown of (\d+) samples$"),
+        ("counts", r"power: \[\d+\] (\d+) kit cells, (\d+) macro arrays and (\d+) RTL scopes"),
+        ("known", r"power: \[\d+\] (\d+) of (\d+) partition flops known"),
+        ("summary", r"power: \[\d+\] (\d+) codewords sent, (\d+) delivered, (\d+) lost; (\d+) unknown samples"),
+        ("case", r"power: \[\d+\] case \S+: (\d+) packets, (\d+) codewords$"),
+        ("rail_traffic", r"power: \[\d+\] rail off for \d+ cycles: (\d+) beats taken and (\d+) cycles stalled"),
+        ("errors", r"power: FAIL (.*)$"),
+    ]
+    for line in lines:
+        if line in ("BENCH PASS", "BENCH FAIL"):
+            run["verdict"] = line
+            continue
+        for key, pattern in patterns:
+            match = re.match(pattern, line)
+            if not match:
+                continue
+            fields = match.groups()
+            if key == "phases":
+                run["phases"].append((fields[1], int(fields[0]), int(fields[2]), int(fields[3]), int(fields[4])))
+            elif key == "taken":
+                run["taken"].append((int(fields[1], 16), int(fields[0])))
+            elif key == "delivered":
+                run["delivered"].append((int(fields[1], 16), int(fields[0]), fields[2]))
+            elif key == "outputs":
+                run["outputs"][fields[0]] = (int(fields[1]), int(fields[2]))
+            elif key == "errors":
+                run["errors"].append(fields[0])
+            else:
+                run[key] = tuple(int(field) for field in fields)
+            break
+    return run
+
+
+# Hold a passing run to a complete account: every phase, output and codeword in the log
+def check_run(run, codewords):
+    names = [phase[0] for phase in run["phases"]]
+    if names != list(PHASES):
+        raise CheckError(f"the bench closed the phases {', '.join(names) or 'none'}, not {', '.join(PHASES)}")
+    missing = [name for name in OUTPUTS if name not in run["outputs"]]
+    if missing:
+        raise CheckError(f"the bench gave no sample count of {', '.join(missing)}")
+    if run["summary"] is None:
+        raise CheckError("the bench gave no count of the codewords")
+    taken = [tag for tag, _ in run["taken"]]
+    delivered = [tag for tag, _, _ in run["delivered"]]
+    if len(taken) != 2 * codewords or len(set(taken)) != len(taken):
+        raise CheckError(f"{len(set(taken))} distinct codewords taken, the two passes hold {2 * codewords}")
+    if sorted(delivered) != sorted(taken):
+        raise CheckError(f"{len(delivered)} codewords delivered do not match the {len(taken)} taken")
+    unknown = sum(count for count, _ in run["outputs"].values())
+    if unknown != run["summary"][3]:
+        raise CheckError(f"the output counts give {unknown} unknown samples, the bench's total {run['summary'][3]}")
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+
+
+# Write the run record: what was simulated, from which commit, what the bench saw, and the verdict
+def write_record(path, facts, run, verdict, reason):
+    commit, changed = checkout_state()
+    lines = [f"# Four-state power-off record of {DESIGN_TOP}, generated by scripts/power_off_check.py; do not edit",
+             f"verdict: {verdict}",
+             f"reason: {reason}",
+             f"case: {facts['case']}"]
+    if run and run["case"]:
+        lines[-1] += f" ({run['case'][0]} packets, {run['case'][1]} codewords, sent twice)"
+    lines.append(f"design: {facts['design']}")
+    if commit:
+        lines.append(f"commit: {commit}")
+        lines.append("uncommitted changes: " + (f"{len(changed)} tracked files ({', '.join(changed)})" if changed
+                                                 else "none"))
+    else:
+        lines.append(f"commit: unknown, {changed}")
+    lines.append(f"started: {facts['started']}")
+    if "seconds" in facts:
+        lines.append(f"simulation: {facts['seconds']:.0f} s")
+    if "command" in facts:
+        lines.append(f"simulator: {facts['command']}")
+    lines.append(f"bench options: {' '.join(facts['options'])}")
+
+    lines += ["", "Sources simulated (sha256, path)"]
+    lines += [f"{sha256_of(source)}  {source}" for source in facts.get("sources", []) if Path(source).is_file()]
+
+    if run is None:
+        lines += ["", "The bench did not run."]
+        Path(path).write_text("\n".join(lines) + "\n")
+        return
+
+    lines += ["", f"Phases (clk cycles of {CLK_NS} ns)"]
+    rows = [(PHASES.get(name, name), end - cycles, cycles, beats, done)
+            for name, end, cycles, beats, done in run["phases"]]
+    lines += table(("phase", "from cycle", "cycles", "beats taken", "codewords out"), rows)
+    if run["rail_traffic"]:
+        lines.append(f"With the rail off the ingress took {run['rail_traffic'][0]} beats and stalled "
+                     f"{run['rail_traffic'][1]} cycles.")
+
+    left = {tag: (cycle, status) for tag, cycle, status in run["delivered"]}
+    codewords = run["case"][1] if run["case"] else 0
+    rows = []
+    for number, (tag, cycle) in enumerate(run["taken"]):
+        out_cycle, status = left.get(tag, ("never", "-"))
+        stay = out_cycle - cycle if isinstance(out_cycle, int) else "-"
+        rows.append((f"{tag:04x}", 1 if number < codewords else 2, cycle, out_cycle, stay, status))
+    lines += ["", f"Codewords (the second pass carries the tags XORed with {SECOND_KEY:#06x})"]
+    if run["summary"]:
+        sent, delivered, lost, _ = run["summary"]
+        lines.append(f"{sent} sent, {delivered} delivered, {lost} lost")
+    lines += table(("tag", "pass", "last beat in", "last beat out", "cycles in to out", "status"), rows)
+    strays = [f"{tag:04x}" for tag in left if tag not in {tag for tag, _ in run["taken"]}]
+    if strays:
+        lines.append(f"Delivered but never taken: {', '.join(strays)}")
+
+    lines += ["", "Unknown samples of the top outputs (clk side at each falling edge of clk, tdo at each rising "
+              "edge of tck)"]
+    rows = [(name, *run["outputs"].get(name, ("-", "-"))) for name in OUTPUTS]
+    lines += table(("output", "unknown", "samples"), rows)
+
+    lines += ["", "Partition state made unknown with the rail off"]
+    lines += facts["state"]
+    if run["known"]:
+        lines.append(f"{run['known'][1] - run['known'][0]} of {run['known'][1]} partition flops unknown in the last "
+                     f"cycle with the rail off")
+    if run["counts"]:
+        cells, macros, scopes = run["counts"]
+        if facts["design"].startswith("RTL"):
+            lines.append(f"{macros} register file arrays, {cells} kit cells and {scopes} RTL scopes probed")
+        else:
+            lines.append(f"{macros} register file arrays probed")
+
+    if run["errors"]:
+        lines += ["", "Errors of the bench"] + run["errors"]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power the engines off with their outputs unknown and check the top")
     source = parser.add_mutually_exclusive_group(required=True)
@@ -209,6 +393,19 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="seconds the simulation may take")
     args = parser.parse_args()
 
+    # Clear the records of an earlier run first, so that a run that stops leaves none that passed
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    record = work / "record.txt"
+    failed_record = work / "record.failed.txt"
+    for path in (record, failed_record):
+        path.unlink(missing_ok=True)
+    started = datetime.now(timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
+    facts = {"case": args.case, "design": "not read", "started": started,
+             "options": [f"+case={args.case}", f"+down_after={args.down_after}", f"+off_cycles={args.off_cycles}"],
+             "state": []}
+    run = None
+
     try:
         if not args.simulator or "{files}" not in args.simulator or "{top}" not in args.simulator:
             raise CheckError("no simulator command with {files} and {top} given (--simulator or POWER_OFF_SIMULATOR)")
@@ -218,13 +415,12 @@ def main():
         for suffix in ("in.hex", "exp.hex"):
             if not (ROOT / "tests" / "cases" / f"{args.case}.{suffix}").is_file():
                 raise CheckError(f"vector file tests/cases/{args.case}.{suffix} is missing")
-        work = Path(args.work)
-        work.mkdir(parents=True, exist_ok=True)
 
         # Collect the design sources, with any substitutes
         if args.rtl:
             design = read_file_list(args.rtl)
             say(f"RTL of {DESIGN_TOP} from {args.rtl}, {len(design)} files")
+            facts["design"] = f"RTL of {DESIGN_TOP} from {args.rtl}"
         else:
             design = list(args.netlist)
             modules = read_netlist(design)
@@ -237,6 +433,8 @@ def main():
                                  f"the bench forces {', '.join(PARTITION_INSTANCES)}")
             used = {cell for module in modules.values() for cell in module["cells"].values()}
             say(f"netlist of {DESIGN_TOP}: {len(modules)} module(s), {len(used)} cell types")
+            facts["design"] = (f"netlists of {DESIGN_TOP} and {PARTITION}, the partition's in "
+                               f"{', '.join(PARTITION_INSTANCES)}")
         substitutes = {}
         for entry in args.substitute:
             original, _, copy = entry.partition("=")
@@ -284,6 +482,10 @@ def main():
             expected_macros = len(PARTITION_INSTANCES) * partition_macros
             say(f"{PARTITION}: {len(buffers)} port buffers forced unknown, {len(flops)} flops and "
                 f"{partition_macros} macros in each instance")
+            facts["state"] = [f"{len(PARTITION_INSTANCES)} x {len(flops)} flops, made unknown through "
+                              f"{len(buffers)} port buffers of each instance forced unknown",
+                              f"{len(PARTITION_INSTANCES)} x {partition_macros} register file macros, every word "
+                              f"and read register set unknown in every cycle"]
         else:
             rtl = read_rtl(design)
             if PARTITION not in rtl:
@@ -297,6 +499,11 @@ def main():
                 skipped += [f"{module}.{name}" for name in inner]
             say(f"RTL of {PARTITION}: {len(types)} module types, {sum(map(len, rtl_scopes.values()))} registers "
                 f"in {len(rtl_scopes)} of them made unknown")
+            facts["state"] = [f"{sum(map(len, rtl_scopes.values()))} registers of {len(rtl_scopes)} module types "
+                              f"in each instance set unknown in every cycle",
+                              f"clock gate latches of {len(cell_binds)} kit cell types set unknown through their "
+                              f"notifier",
+                              "every word and read register of the register file macros set unknown in every cycle"]
             if skipped:
                 raise CheckError(f"registers that the probes cannot reach: {', '.join(skipped)}")
             missing_notifier = sorted(cell for cell in cell_binds if not sequential[cell][0])
@@ -315,25 +522,21 @@ def main():
         sources += [f"+case={args.case}", f"+down_after={args.down_after}", f"+off_cycles={args.off_cycles}"]
         file_list = work / "files.f"
         file_list.write_text("\n".join(sources) + "\n")
+        facts["sources"] = [source for source in sources if not source.startswith("+")]
 
         # Simulate and read the bench's verdict
         command = [part.replace("{files}", str(file_list.resolve())).replace("{top}", BENCH_TOP)
                    for part in shlex.split(args.simulator)]
         say(f"simulating {BENCH_TOP} on case {args.case}: {' '.join(command)}")
+        facts["command"] = " ".join(command)
         log_path = work / "simulation.log"
+        start = time.monotonic()
         status, lines = simulate(command, log_path, args.timeout, "power")
-        verdict = None
-        counts = None
-        known = None
-        for line in lines:
-            if line in ("BENCH PASS", "BENCH FAIL"):
-                verdict = line
-            match = re.match(r"power: \[\d+\] (\d+) kit cells, (\d+) macro arrays and (\d+) RTL scopes", line)
-            if match:
-                counts = tuple(int(group) for group in match.groups())
-            match = re.match(r"power: \[\d+\] (\d+) of (\d+) partition flops known", line)
-            if match:
-                known = (int(match.group(1)), int(match.group(2)))
+        facts["seconds"] = time.monotonic() - start
+        run = read_run(lines)
+        verdict = run["verdict"]
+        counts = run["counts"]
+        known = run["known"]
         if status != 0:
             for line in [line for line in lines if line.startswith("ERROR")][:3]:
                 say(f"simulator: {line}")
@@ -352,11 +555,21 @@ def main():
                 raise CheckError(f"{macros} macro arrays were made unknown, the partitions hold {expected_macros}")
         elif cells == 0 or macros == 0 or scopes == 0:
             raise CheckError(f"the bench probed {cells} kit cells, {macros} macro arrays and {scopes} RTL scopes")
+        check_run(run, run["case"][1] if run["case"] else 0)
     except CheckError as error:
         say(f"FAIL {error}")
+        write_record(failed_record, facts, run, "FAIL", str(error))
+        say(f"record of the failed run written to {failed_record}")
         print("POWER OFF FAIL", flush=True)
         return 1
-    say("every top output known, every codeword delivered once and correct after the restore")
+
+    # Write the record under a temporary name first, so that an interrupted write leaves no record
+    reason = "every top output known, every codeword delivered once and correct after the restore"
+    partial = work / "record.partial"
+    write_record(partial, facts, run, "PASS", reason)
+    partial.replace(record)
+    say(f"record written to {record}")
+    say(reason)
     print("POWER OFF PASS", flush=True)
     return 0
 

@@ -100,6 +100,7 @@ module power_off_tb;
     if (errors >= MAX_ERRORS && !finished) begin
       finished = 1'b1;
       $display("power: %0d errors, run stopped", errors);
+      report_samples();
       $display("BENCH FAIL");
       $finish;
     end
@@ -225,6 +226,19 @@ module power_off_tb;
   int accepted_beats = 0;
   int stalled_cycles = 0;
 
+  // Phases of the run, each closed with its length and traffic for the run record
+  int phase_start = 0;
+  int phase_beats = 0;
+  int phase_delivered = 0;
+
+  function automatic void end_phase(string name);
+    note($sformatf("phase %s %0d cycles, %0d beats taken, %0d codewords delivered", name, cycle - phase_start,
+                   accepted_beats - phase_beats, delivered - phase_delivered));
+    phase_start = cycle;
+    phase_beats = accepted_beats;
+    phase_delivered = delivered;
+  endfunction
+
   task automatic queue_stream(int key, bit default_first);
     if (default_first) begin
       source_items.push_back(DEFAULT_CONFIG);
@@ -270,6 +284,7 @@ module power_off_tb;
     if (source_beat == source_length - 1) begin
       live_state[tag] = 2;
       outstanding++;
+      note($sformatf("codeword %h taken", tag));
     end
   endtask
 
@@ -361,16 +376,27 @@ module power_off_tb;
   // Known-value checks of every top output
   int unknown = 0;
   bit reported [string];
+  int output_samples [string];
+  int output_unknown [string];
 
   task automatic expect_known(string name, logic [127:0] value);
+    output_samples[name]++;
+    if (!output_unknown.exists(name)) output_unknown[name] = 0;
     if ($isunknown(value)) begin
       unknown++;
+      output_unknown[name]++;
       if (!reported.exists(name)) begin
         reported[name] = 1'b1;
         fail($sformatf("%s is %0h", name, value));
       end
     end
   endtask
+
+  // Report the samples of each top output and how many were unknown
+  function automatic void report_samples();
+    foreach (output_samples[name])
+      note($sformatf("output %s %0d unknown of %0d samples", name, output_unknown[name], output_samples[name]));
+  endfunction
 
   // Sample the clk-side outputs before each rising edge, and tdo half a cycle after it changes
   always @(negedge clk) begin
@@ -489,6 +515,7 @@ module power_off_tb;
     if (errors > 0 && !finished && cycle == first_error_cycle + 500) begin
       finished = 1'b1;
       $display("power: run stopped 500 cycles after the first error, %0d errors", errors);
+      report_samples();
       $display("BENCH FAIL");
       $finish;
     end
@@ -498,6 +525,7 @@ module power_off_tb;
   initial begin
     repeat (RUN_LIMIT_CYCLES) @(posedge clk);
     fail($sformatf("the run did not end within %0d cycles", RUN_LIMIT_CYCLES));
+    report_samples();
     $display("BENCH FAIL");
     $finish;
   end
@@ -531,6 +559,7 @@ module power_off_tb;
     rst_n = 1'b1;
     check_clk = 1'b1;
     note("rst_n released");
+    phase_start = cycle;
     repeat (TRST_CYCLES) @(posedge tck);
     @(negedge tck);
     trst_n = 1'b1;
@@ -538,6 +567,7 @@ module power_off_tb;
     check_tck = 1'b1;
     note("trst_n released");
     wait_ack(1'b0, 200, "boot");
+    end_phase("boot");
 
     // Send the case and ask for power-down while its codewords are queued and in flight
     queue_stream(0, 1'b0);
@@ -546,14 +576,17 @@ module power_off_tb;
     #0.2 pmc_down_req = 1'b1;
     note($sformatf("pmc_down_req raised with %0d of %0d codewords begun, %0d delivered, %0d in the block",
                    first_beats, codeword_count, delivered, in_block()));
+    end_phase("traffic");
     if (in_block() < 2) fail("fewer than two codewords in the block when pmc_down_req rose");
     wait_ack(1'b1, 20000, "power-down");
+    end_phase("power_down");
     note($sformatf("engines isolated with %0d codewords delivered and %0d in the block", delivered, in_block()));
     if (in_block() == 0) fail("no codeword left queued through the power-down");
 
     // Drop the rail: every partition output and every partition state unknown, traffic still arriving
     repeat (2) @(posedge clk);
     #0.3 pmc_rail_ok = 1'b0;
+    end_phase("isolated");
     force_partitions();
     inputs.force_all();
     rail_down = 1'b1;
@@ -577,6 +610,7 @@ module power_off_tb;
     // Restore: rail up, forces released, request withdrawn after 10 cycles
     @(posedge clk);
     #0.3 pmc_rail_ok = 1'b1;
+    end_phase("rail_off");
     rail_down = 1'b0;
     inputs.release_all();
     release_partitions();
@@ -585,6 +619,7 @@ module power_off_tb;
     #0.1 pmc_down_req = 1'b0;
     note("pmc_down_req lowered");
     wait_ack(1'b0, 200, "restore");
+    end_phase("restore");
 
     // Let every codeword of both passes leave
     waited = 0;
@@ -592,7 +627,9 @@ module power_off_tb;
       @(posedge clk);
       waited++;
     end
+    end_phase("drain");
     repeat (40) @(posedge clk);
+    end_phase("tail");
     foreach (live_state[tag]) begin
       if (live_state[tag] != 3) fail($sformatf("codeword %h was sent but never left", tag));
     end
@@ -603,6 +640,7 @@ module power_off_tb;
 
     note($sformatf("%0d codewords sent, %0d delivered, %0d lost; %0d unknown samples of top outputs", sent, delivered,
                    sent - delivered, unknown));
+    report_samples();
     finished = 1'b1;
     $display("power: %0d errors", errors);
     if (errors == 0) $display("BENCH PASS");
