@@ -32,6 +32,15 @@ define power_off_runs
 	$(foreach case,$(POWER_OFF_VECTORS),$(POWER_OFF) --case $(case) $(1) --work $(2)_$(case) &&) true
 endef
 
+# Netlist runs keep the record of each case in their folder and run again only when the content of an input
+# changes. The input list names the netlists, so netlists of another stage in the same folder are never
+# taken for the ones recorded.
+POWER_OFF_TOP_DIR ?= $(CHECKS_DIR)/power_off_top
+POWER_OFF_TOP_RECORDS = $(foreach case,$(POWER_OFF_VECTORS),$(POWER_OFF_TOP_DIR)_$(case)/record.txt)
+POWER_OFF_TOP_INPUTS = $(POWER_OFF_TOP_RECORDS:record.txt=inputs.sha256)
+POWER_OFF_SOURCES = $(OUTRIGGER_NETLIST) $(ENGINE_NETLIST) $(filter-out --model,$(OUTRIGGER_MODELS)) rtl/common/ldpc_pkg.sv \
+	tests/power/power_off_tb.sv scripts/power_off_check.py scripts/scan_shift.py scripts/xprop_check.py
+
 .PHONY: scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top vt-share-engine vt-share-top \
 	power-off-rtl power-off-top power-off-bad-cases checks-engine checks-top checks-bad-cases
 
@@ -61,8 +70,17 @@ xprop-top:
 power-off-rtl:
 	$(call power_off_runs,--rtl rtl/top/files.f,$(CHECKS_DIR)/power_off_rtl)
 
-power-off-top:
-	$(call power_off_runs,--netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST),$(CHECKS_DIR)/power_off_top)
+power-off-top: $(POWER_OFF_TOP_RECORDS)
+	@for record in $^; do echo "power-off-top: $$(sed -n 's/^verdict: //p' $$record) in $$record"; done
+
+$(POWER_OFF_TOP_INPUTS): $(POWER_OFF_TOP_DIR)_%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(POWER_OFF_SOURCES) tests/cases/$*.in.hex tests/cases/$*.exp.hex > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_OFF_TOP_RECORDS): $(POWER_OFF_TOP_DIR)_%/record.txt: $(POWER_OFF_TOP_DIR)_%/inputs.sha256
+	$(POWER_OFF) --case $* --netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST) --work $(@D)
+	@test -s $@ || { echo "power-off-top: the check passed but wrote no record $@"; exit 1; }
 
 vt-share-engine:
 	python3 scripts/vt_share.py $(ENGINE_LAYOUT)
