@@ -150,7 +150,8 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow engine-check floorplan-check-cases bump-check-cases checks-engine checks-bad-cases ci-early
+ci: ci-model ci-function ci-flow engine-check floorplan-check-cases bump-check-cases checks-engine checks-bad-cases \
+	handoff-bad-cases ci-early
 	@echo "ci: every step passed"
 
 ci-model:
@@ -186,23 +187,70 @@ FINAL_CHECK_VARS = $(TOP_VARS) ENGINE_NETLIST=$(ENGINE_VIEWS_DIR)/ldpc_engine.v 
 HANDOFF_DIR = build/handoff
 SIGNOFF_LOGS = build/signoff-logs
 
-.PHONY: engine-final top-final handoff signoff signoff-scripts
+.PHONY: engine-final top-final power-off-final handoff handoff-bad-cases signoff signoff-scripts
 
 engine-final: gds-engine final-views-engine
 
 top-final: engine-final
 	$(MAKE) $(TOP_VARS) outrigger-gds outrigger-views
 
-# Collect the views that chip integration takes
-handoff: top-final
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/outrigger $(HANDOFF_DIR)/ldpc_engine
-	cp $(TOP_FINAL)/outrigger.gds $(TOP_FINAL)/outrigger.lef $(TOP_FINAL)/outrigger.v $(HANDOFF_DIR)/outrigger/
-	cp $(foreach corner,SS TT FF,$(TOP_FINAL)/outrigger_$(corner).lib $(TOP_FINAL)/outrigger_$(corner).spef) $(HANDOFF_DIR)/outrigger/
-	cp flow/constraints/outrigger_*.sdc upf/outrigger.upf $(HANDOFF_DIR)/outrigger/
-	cp $(ENGINE_VIEWS_DIR)/ldpc_engine.gds $(ENGINE_VIEWS_DIR)/ldpc_engine.lef $(ENGINE_VIEWS_DIR)/ldpc_engine.v $(HANDOFF_DIR)/ldpc_engine/
-	cp $(foreach corner,SS TT FF,$(ENGINE_VIEWS_DIR)/ldpc_engine_$(corner).lib $(ENGINE_VIEWS_DIR)/ldpc_engine_$(corner).spef) $(HANDOFF_DIR)/ldpc_engine/
-	cp flow/constraints/ldpc_engine_*.sdc $(HANDOFF_DIR)/ldpc_engine/
-	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
+# Power-off records of the final netlists, one for each vector case. The sign-off checks take the same
+# folder, so that make signoff after make handoff finds the records made and does not run them again.
+POWER_OFF_FINAL = $(CHECKS_DIR)/power_off_final
+POWER_OFF_FINAL_RECORDS = $(foreach case,$(POWER_OFF_VECTORS),$(POWER_OFF_FINAL)_$(case)/record.txt)
+FINAL_CHECK_VARS += POWER_OFF_TOP_DIR=$(POWER_OFF_FINAL)
+
+# Run the records in a make of their own after top-final, whose stages make the netlists that they read
+power-off-final: top-final
+	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) power-off-top
+
+# Hand-off set, by folder: the top with its partitions in the GDS, the partition, and the power-off records
+RUN_NAME ?= unnamed
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_TOP = outrigger.gds outrigger.lef outrigger.v \
+	$(foreach corner,$(HANDOFF_CORNERS),outrigger_$(corner).lib outrigger_$(corner).spef)
+HANDOFF_ENGINE = ldpc_engine.gds ldpc_engine.lef ldpc_engine.v \
+	$(foreach corner,$(HANDOFF_CORNERS),ldpc_engine_$(corner).lib ldpc_engine_$(corner).spef)
+HANDOFF_TOP_SDC = $(wildcard flow/constraints/outrigger_*.sdc)
+HANDOFF_ENGINE_SDC = $(wildcard flow/constraints/ldpc_engine_*.sdc)
+HANDOFF_FILES = $(addprefix outrigger/,$(HANDOFF_TOP) $(notdir $(HANDOFF_TOP_SDC)) outrigger.upf) \
+	$(addprefix ldpc_engine/,$(HANDOFF_ENGINE) $(notdir $(HANDOFF_ENGINE_SDC))) \
+	$(foreach case,$(POWER_OFF_VECTORS),power_off/$(case).txt)
+HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py
+
+# Copy a file into the hand-off folder where it exists, and leave a missing one to the manifest: $(1) source, $(2) name
+define handoff_copy
+if [ -f $(1) ]; then cp $(1) $(HANDOFF_DIR)/$(2); else echo "handoff: $(1) is missing"; fi;
+endef
+
+# Collect the views that chip integration takes and write their manifest, which fails on a missing or empty file
+handoff: top-final power-off-final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/outrigger $(HANDOFF_DIR)/ldpc_engine $(HANDOFF_DIR)/power_off
+	@$(foreach file,$(HANDOFF_TOP),$(call handoff_copy,$(TOP_FINAL)/$(file),outrigger/$(file))) true
+	@$(foreach file,$(HANDOFF_TOP_SDC) upf/outrigger.upf,$(call handoff_copy,$(file),outrigger/$(notdir $(file)))) true
+	@$(foreach file,$(HANDOFF_ENGINE),$(call handoff_copy,$(ENGINE_VIEWS_DIR)/$(file),ldpc_engine/$(file))) true
+	@$(foreach file,$(HANDOFF_ENGINE_SDC),$(call handoff_copy,$(file),ldpc_engine/$(notdir $(file)))) true
+	@$(foreach case,$(POWER_OFF_VECTORS),$(call handoff_copy,$(POWER_OFF_FINAL)_$(case)/record.txt,power_off/$(case).txt)) true
+	$(HANDOFF_MANIFEST) --dir $(HANDOFF_DIR) --run $(RUN_NAME) $(HANDOFF_FILES)
+	@echo "handoff: $(words $(HANDOFF_FILES)) files of both levels and their manifest in $(HANDOFF_DIR)"
+
+# Show that the manifest fails on a missing and on an empty file, each named, and on a file left out of the list
+HANDOFF_CASES = tests/cases/handoff_bad
+HANDOFF_GOOD = $(HANDOFF_MANIFEST) --dir $(BAD_DIR)/good --run cases
+HANDOFF_BAD = $(HANDOFF_MANIFEST) --dir $(BAD_DIR)/bad --list $(BAD_DIR)/missing_empty.list --run cases
+
+handoff-bad-cases: BAD_DIR = $(CHECKS_DIR)/bad/handoff
+handoff-bad-cases:
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR) && cp -r $(HANDOFF_CASES)/. $(BAD_DIR)/
+	echo "left from an earlier run" > $(BAD_DIR)/bad/manifest.txt
+	$(call expect_pass,handoff_good,$(HANDOFF_GOOD) --list $(BAD_DIR)/good.list)
+	@cd $(BAD_DIR)/good && awk 'length($$2) == 64 {print $$2 "  " $$3}' manifest.txt | sha256sum --check --quiet \
+		|| { echo "case handoff_good: the sums of the manifest do not check"; echo handoff_sums >> ../unexpected; }
+	$(call expect_failure,handoff_missing,$(HANDOFF_BAD),FAIL ldpc_engine/view_b.txt is missing)
+	$(call expect_failure,handoff_empty,$(HANDOFF_BAD),FAIL outrigger/view_empty.txt is empty)
+	@[ ! -e $(BAD_DIR)/bad/manifest.txt ] || { echo "case handoff_missing: an old manifest was left"; echo handoff_left >> $(BAD_DIR)/unexpected; }
+	$(call expect_failure,handoff_unlisted,$(HANDOFF_GOOD) --list $(BAD_DIR)/unlisted.list,FAIL ldpc_engine/view_b.txt is in the folder but not in the list)
+	$(call case_verdict,handoff-bad-cases)
 
 # Clock trees of the final top: slew at every tree pin, port registers and
 # partitions about the mean, as measured by the final stage

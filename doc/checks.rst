@@ -39,7 +39,8 @@ scan-shift-engine``.
      - the same run on the partition's and on the top's placed netlist
    * - ``power-off-rtl``, ``power-off-top``
      - power-off run of the top with the four engines, on the RTL and on the top's and the partition's netlists,
-       once for each vector case in ``POWER_OFF_VECTORS`` (``basic`` and ``workload``)
+       once for each vector case in ``POWER_OFF_VECTORS`` (``basic`` and ``workload``), each with its run
+       record (see `Power-off record`_)
    * - ``power-off-bad-cases``
      - the power-off run on a copy of the top's netlist with one clamp gate made a buffer, which must fail
    * - ``vt-share-engine``, ``vt-share-top``
@@ -48,6 +49,8 @@ scan-shift-engine``.
      - every check of one level
    * - ``checks-bad-cases``
      - every check on its bad inputs, each of which must fail for its stated reason (see `Bad inputs`_)
+   * - ``handoff-bad-cases``
+     - the hand-off manifest on its bad inputs (see `Hand-off set`_)
 
 ``ENGINE_NETLIST``, ``ENGINE_CHAINS``, ``ENGINE_LAYOUT`` and their
 ``OUTRIGGER_`` twins name other inputs, for example a routed netlist.
@@ -269,6 +272,82 @@ netlists, on 3 threads (run record *Top power-off simulation*). The RTL run is
 optimistic about unknown values, as the four-state reset run is, so the
 netlist run is the one that counts.
 
+Power-off record
+~~~~~~~~~~~~~~~~
+
+Every run writes a plain-text record into its folder, ``record.txt`` when it
+passes and ``record.failed.txt`` when it fails. The script deletes both when
+it starts, so a run that fails or is stopped never leaves a ``record.txt``
+behind. The first line says that the script generated the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+   * - header
+     - verdict and reason, case, design, the commit of the checkout (``git rev-parse HEAD``) with its changed
+       tracked files, start time, simulation time, simulator command and bench options
+   * - sources
+     - sha256 and path of every file simulated: cell and macro models, netlists or RTL, package, testbench and
+       the generated state file
+   * - phases
+     - first cycle, length in ``clk`` cycles, beats taken and codewords delivered of each phase below
+   * - codewords
+     - each codeword taken, with its tag, its pass, the cycles of its last input and last output beat and its
+       status
+   * - unknown samples
+     - unknown samples and samples taken of each top output
+   * - partition state
+     - the flops and macros made unknown, and how many flops were unknown in the last cycle with the rail off
+
+The testbench closes each phase with a ``phase`` line that the script reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - from
+     - to
+   * - ``boot``
+     - release of ``rst_n``
+     - ``pmc_down_ack`` low after the boot restore
+   * - ``traffic``
+     - first beat offered
+     - ``pmc_down_req`` raised
+   * - ``power_down``
+     - ``pmc_down_req`` raised
+     - ``pmc_down_ack`` high
+   * - ``isolated``
+     - ``pmc_down_ack`` high
+     - ``pmc_rail_ok`` low
+   * - ``rail_off``
+     - ``pmc_rail_ok`` low
+     - ``pmc_rail_ok`` high
+   * - ``restore``
+     - ``pmc_rail_ok`` high
+     - ``pmc_down_ack`` low (restore done)
+   * - ``drain``
+     - ``pmc_down_ack`` low
+     - the last codeword out
+   * - ``tail``
+     - the last codeword out
+     - 40 cycles later
+
+A passing run must account for itself in full. The script fails it when the
+bench closes other phases than these eight or in another order, gives no
+sample count of a top output, or when the codewords taken and delivered are
+not exactly the two passes of the case.
+
+``power-off-top`` makes the record of each case as a file
+(``build/checks/power_off_top_CASE/record.txt``) and simulates again only
+when the content of an input changes: the two netlists, the macro models, the
+package, the testbench, the three scripts and the case's vector files, whose
+sums ``inputs.sha256`` beside the record holds. The kit's cell models and the
+simulator are not in that list, so delete the folder to run again after a
+change of either. ``POWER_OFF_TOP_DIR`` names the folder without its
+``_CASE`` end. ``power-off-rtl`` simulates every time.
+
 What the power-off run does not show:
 
 * It simulates without delays, so the ramp of the rail, glitches on the
@@ -472,6 +551,77 @@ routed partition, so it runs outside CI.
 
 No case feeds the script a report that it cannot read, because no input of
 the design changes the timer's report format.
+
+Hand-off set
+------------
+
+``make handoff`` builds both levels to their final databases
+(``top-final``), runs the power-off check on the final netlists
+(``power-off-final``) and collects what chip integration takes into
+``build/handoff`` (``HANDOFF_DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - files
+   * - ``outrigger/``
+     - ``outrigger.gds`` (the merged top with its four partitions), ``outrigger.lef``, ``outrigger.v``,
+       ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib``, the SPEF of the same three corners,
+       every ``outrigger_*.sdc`` of ``flow/constraints`` and ``outrigger.upf``
+   * - ``ldpc_engine/``
+     - ``ldpc_engine.gds``, ``ldpc_engine.lef``, ``ldpc_engine.v``, the Liberty model and the SPEF of each corner
+       and every ``ldpc_engine_*.sdc``
+   * - ``power_off/``
+     - ``basic.txt`` and ``workload.txt``, the power-off records of the final netlists
+   * - top level
+     - ``manifest.txt``
+
+The SDC files include the pieces that the mode files read (clocks, drivers
+and ports) and the constraints from which the timing models were written
+(``*_views.sdc``). The power-off runs of ``power-off-final`` go to
+``build/checks/power_off_final_CASE/``. ``make signoff`` gives its checks the
+same folder (``POWER_OFF_TOP_DIR`` in ``FINAL_CHECK_VARS``), so after ``make
+handoff`` its ``power-off-top`` simulates nothing again unless an input has
+changed. A failed power-off run stops the hand-off.
+
+``scripts/handoff_manifest.py`` writes ``manifest.txt``. It opens with a line
+saying that it is generated, then gives the run name (``RUN_NAME``, for
+example ``make handoff RUN_NAME=release-1.0``, or ``unnamed``), the commit of
+the checkout with its changed tracked files, the build time in UTC and the
+count and bytes of the files. One line a file follows, with its size in
+bytes, its sha256 and its path. Note that the commit is that of the checkout
+that ran ``make handoff``, and the layouts are those that its build folder
+holds, which make rebuilds when their inputs change.
+
+Before it writes anything the script checks the set. A listed file that is
+missing or empty, or a file in the folder that the list does not name, fails
+the run with the file named, and no manifest is written (an old one is
+deleted first). A hand-off folder without ``manifest.txt`` is therefore
+incomplete. To check a copy of the set against its manifest, run this in its
+folder::
+
+   awk 'length($2) == 64 {print $2 "  " $3}' manifest.txt | sha256sum --check
+
+``make handoff-bad-cases``, which CI runs, takes the small sets of
+``tests/cases/handoff_bad/`` and fails unless every case ends as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - expected result
+   * - ``handoff_good``
+     - ``good/`` with ``good.list``
+     - a manifest whose sums ``sha256sum --check`` accepts
+   * - ``handoff_missing``, ``handoff_empty``
+     - ``bad/`` with ``missing_empty.list``, which names a file that is not there and an empty one, and an old
+       manifest in the folder
+     - both files named, and no manifest left
+   * - ``handoff_unlisted``
+     - ``good/`` with ``unlisted.list``, which leaves out one of its files
+     - the unlisted file named
 
 Bad inputs
 ----------
