@@ -1,125 +1,432 @@
 Integration notes
 =================
 
-Outrigger-LDPC is delivered as one hardened top, ``outrigger``, that holds
-four copies of the hardened partition ``ldpc_engine``. The chip places the
-top as a macro, joins its ports to the channel interface, the buffer manager,
-the power controller and the chip's test access, and feeds its bumps from the
-package. This page lists what you need for that. The ports and the protocol
-at them are in :doc:`interface`.
+Outrigger-LDPC is delivered as one hardened block, ``outrigger``, a tall
+always-on top on ``VDD`` that holds four copies of the hardened partition
+``ldpc_engine`` on the switched decoder rail ``VDD_DEC``. You place it as a
+macro, join its stream ports to the channel interface and the buffer
+manager, its ``pmc_`` ports to the chip's power controller and its test
+ports to the chip's test access, and feed its bumps from the package. The
+ports and the protocol at them are in :doc:`interface`, and the derivation
+of the sizes and budgets is in :doc:`spec`. Every figure below names the run
+that made it, and the runs are listed in the run table (*Runs*).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from the RTL to their routed layouts and
 views and collects them in ``build/handoff/outrigger/`` and
-``build/handoff/ldpc_engine/``. The current RTL, with the speculative load,
-builds run 15 (run record *Top route 5*): its partition is at SIGNOFF PASS,
-and its top misses setup at SS by 1.6 ps, so the top's views are not
-signed off. The last signed-off views of both levels are those of run 13
-(run record *Top route 4*), on the RTL before the speculative load, whose
-partitions have no ``ld_spec`` port. The figures below are those of run 13
-unless a run is named.
+``build/handoff/ldpc_engine/``.
 
-.. list-table::
-   :header-rows: 1
+============  =======================================================================================  ==================================================
+view          file                                                                                     use
+============  =======================================================================================  ==================================================
+layout        ``outrigger.gds``                                                                        the merged GDS of the top with the four partitions
+abstract      ``outrigger.lef``, ``ldpc_engine.lef``                                                   placement and routing at the chip
+timing        ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib`` and the partition's     static timing at the chip, one view per corner
+netlist       ``outrigger.v``, ``ldpc_engine.v``                                                       gate-level simulation and equivalence
+parasitics    ``outrigger_SS.spef``, ``outrigger_TT.spef``, ``outrigger_FF.spef`` and the partition's  flat timing at the chip
+constraints   ``outrigger_*.sdc``, ``ldpc_engine_*.sdc``                                               the block's modes, for the chip's own constraints
+power intent  ``outrigger.upf``                                                                        the two supply domains and the isolation
+============  =======================================================================================  ==================================================
 
-   * - view
-     - file
-     - use
-   * - layout
-     - ``outrigger.gds``
-     - the merged GDS of the top with the four partitions
-   * - abstract
-     - ``outrigger.lef``, ``ldpc_engine.lef``
-     - placement and routing at the chip
-   * - timing
-     - ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib`` and the partition's
-     - static timing at the chip, one view per corner
-   * - netlist
-     - ``outrigger.v``, ``ldpc_engine.v``
-     - gate-level simulation and equivalence
-   * - parasitics
-     - ``outrigger_SS.spef``, ``outrigger_TT.spef``, ``outrigger_FF.spef`` and the partition's
-     - flat timing at the chip
-   * - constraints
-     - ``outrigger_*.sdc``, ``ldpc_engine_*.sdc``
-     - the block's modes, for the chip's own constraints
-   * - power intent
-     - ``outrigger.upf``
-     - the two supply domains and the isolation
+The folder also holds ``manifest.txt``, which lists every file with its size
+and sha256 and names the commit and the run that built them, and in
+``power_off/`` the records of the four-state power-off run on the final
+netlists of both levels.
 
-The timing views rest on the kit's fakeram and fakeregfile models, which
-have a typical view only, so every figure near a macro is an estimate.
+The current RTL, with the speculative load, builds run 15 (run record *Top
+route 5*). Its partition is at SIGNOFF PASS with 29 checks, and its top
+passes every sign-off check but ``slack``, so the top's views are not signed
+off (see `Known limitations and open rows`_). The last views signed off at
+both levels are those of run 13 (run record *Top route 4*). They were built
+on the RTL before the speculative load, whose partitions have no ``ld_spec``
+port, so files of the two runs cannot be mixed.
 
-Clock and reset
+Placing the top
 ---------------
 
-``clk`` enters on the north edge. The partition's clock insertion delay at its
-``clk`` pin is 177.5, 132.2 and 106.8 ps at SS, TT and FF (run record
-``ldpc_engine-route-3``), and the top's registers are balanced to it. The
-chip's tree must deliver ``clk`` to the top's pin with the skew that the chip
-allows at a macro pin. The top's own insertion delay at its ``clk`` pin, the
-mean arrival at its registers, is 461.9, 346.2 and 280.3 ps at SS, TT and FF
-(run 13 of the record *Top route 4*, from the views stage), and its timing
-views count their port arcs from it. ``tck`` is asynchronous to ``clk`` and
-runs at up to 50 MHz.
+The outline is 190 x 480 um (die area 91,200 um2 in run 15), with its origin
+at the south-west corner. The abstract is a ``CLASS BLOCK`` macro that
+obstructs M1 to M9 over the whole outline, so the chip routes nothing across
+the block, and it states no symmetry. The edges below are those of R0, the
+orientation in which the block was built. Signal pins stand on the die edge,
+and the supply pins are M9 straps 1.92 um wide from y = 1.07 to 478.72 um,
+with ``VDD_DEC`` over the partition column and ``VDD`` beside it.
 
-The port registers have the least clock margin of the block. In run 13 they
-lie within 28.5 ps of the mean arrival at SS against the flow's target of
-30 ps, and within 30.1 ps in the sign-off's own measure against its limit of
-41.65 ps. The late end is the ``s_axis_tdata`` input registers
-(``u_ingress.in_data``), which sit with about 800 other registers of the
-ingress column behind one branch of the tree (``clkbuf_7_0_0_clk``), 23.3 to
-30.6 ps after the mean. The early end is the ``m_axis`` output and skid
-registers of ``u_egress``, up to 21.9 ps before it. The branch holds a chain
-of single-fanout buffers, so it could be made about 16 ps earlier by taking
-one of them out, but this was not done on the signed-off layout. The record
-*Top route 4*, section "Analysis of runs 12 and 13", gives the tree stages.
+================================================  =====  =====  ==========================================
+ports                                             edge   layer  span
+================================================  =====  =====  ==========================================
+``s_axis_*``                                      west   M4     the ingress FIFO column, with ``tvalid``, ``tready``,
+                                                                ``tlast`` and ``tuser`` between the halves of ``tdata``
+``m_axis_*``                                      east   M4     120 um centred on the egress FIFO macros
+``clk``, ``rst_n``, ``tck``, ``tms``, ``tdi``,    north  M5     west of the partition column
+``tdo``, ``trst_n``, ``scan_out[20:0]``
+``scan_out[68:21]``                               north  M5     over the partition column
+``pmc_down_req``, ``pmc_rail_ok``,                north  M5     east of the partition column
+``pmc_down_ack``, ``pmc_idle``
+``scan_mode``, ``scan_en``, ``scan_in[20:0]``     south  M5     west of the partition column
+``scan_in[68:21]``                                south  M5     over the partition column
+================================================  =====  =====  ==========================================
 
-``rst_n`` and ``trst_n`` are synchronized inside the block. Hold ``rst_n`` low
-for at least 8 ``clk`` cycles with the clock running, and ``trst_n`` for at
-least 4 ``tck`` cycles. After ``trst_n`` rises, hold TMS high for two ``tck``
-cycles before leaving Test-Logic-Reset, because the TAP's reset is
-synchronized.
+Inside the outline (:doc:`floorplan`, as in run 15's floorplan) the four
+partitions of 102.708 x 102.870 um stand R0 in one column at x = 43.632 um,
+``u_engine0`` to ``u_engine3`` at y = 6.480, 120.960, 235.440 and
+349.920 um. The four ingress FIFO macros stand MY at x = 5.616 um, the two
+egress FIFO macros R0 at x = 168.048 um, and the TAP, ``power_seq``,
+``config_regs`` and ``top_mbist`` fill the north region above y = 452.79 um.
 
-Power
------
+Bumps and rails
+---------------
 
-.. list-table::
-   :header-rows: 1
+The bump map, with the name, net and centre of every bump, is
+``flow/outrigger/bumps.tcl``. The 40 bumps stand in 10 rows and 4 columns at
+a pitch of 50 um (x = 20 to 170 um, y = 15 to 465 um), under pads of 25 um.
+``VSS`` alternates with the power net along every row and column. The rows at
+y = 115 and 465 um cross the partition column in a channel and in the north
+region, so their middle sites carry ``VSS``.
 
-   * - rail
-     - domain
-     - what it feeds
-   * - ``VDD``
-     - PD_TOP, always on
-     - the top's cells and macros, the clamps
-   * - ``VDD_DEC``
-     - PD_ENGINE, switched by the board
-     - the four partitions
-   * - ``VSS``
-     - common
-     - everything
+===========  ==========================  =======================================  ========================================
+rail         domain                      bumps                                    feeds
+===========  ==========================  =======================================  ========================================
+``VDD``      PD_TOP, always on           12, in the west and east columns         the top's cells and macros, the clamps
+``VDD_DEC``  PD_ENGINE, board-switched   8, in the middle columns, over a         the four partitions
+                                         partition each
+``VSS``      common                      20, in every column                      everything
+===========  ==========================  =======================================  ========================================
 
-Both rails run at the same voltage, so no level shifter is used. The board
-may drop ``VDD_DEC`` only while ``pmc_down_ack`` is 1, and must raise
-``pmc_rail_ok`` only when the rail is stable. The power-down and restore
-handshake is in :doc:`spec`, section "Power sequencing". The bumps lie on a
-50 um grid: one column over the west region (``VDD`` and ``VSS``), two over
-the partition column (``VDD_DEC`` and ``VSS``) and one over the east region
-(``VDD`` and ``VSS``). Their coordinates are in ``flow/outrigger/bumps.tcl``.
-The sign-off reads the static IR drop of run 13 from these bumps at 1.31% on
-``VDD``, 1.55% on ``VDD_DEC`` and 1.50% on ``VSS``, against the top's share
-of 1.8%. The partition's own share is 0.6%, and it reads 0.40%.
+The sign-off takes the bumps as ideal sources, so the drop in the package
+is not included. The limit of 3% per rail at 1.25 times peak is shared as
+1.8% at the top and 0.6% in the partition (specification, section IR drop).
 
-Test
-----
+====================  =====  ===============================  =============================
+static drop           limit  run 13 (record *Top route 4*)    run 15 (its sign-off report)
+====================  =====  ===============================  =============================
+``VDD``               1.8%   1.31%                            1.31%
+``VDD_DEC``           1.8%   1.55%                            1.54%
+``VSS``               1.8%   1.50%                            1.50%
+inside a partition    0.6%   0.40%                            0.40%
+====================  =====  ===============================  =============================
 
-The block has full scan with 69 chains (20 top chains on ``clk``, one TAP
-chain on ``tck``, 48 partition chains) and a JTAG TAP whose instructions are
-in :doc:`interface`. For a scan test hold ``scan_mode`` at 1 for the whole
-test and ``scan_en`` at 1 while shifting; the clamps are then transparent and
-``pmc_down_ack`` and ``pmc_idle`` stay at 0, so the power controller sees no
-request. Memory BIST runs from the TAP on every macro of the block and needs
-no tester pattern beyond the TAP sequence.
+The sign-off's power of the whole block is 307.88 mW in run 13, of which
+241.0 mW is drawn from ``VDD_DEC`` and 66.9 mW from ``VDD``, and 306.98 mW in
+run 15 (record *Top route 5*), whose split by rail is not given.
+
+Power intent
+------------
+
+``outrigger.upf`` defines the supply ports and nets ``VDD``, ``VDD_DEC`` and
+``VSS`` and two domains. PD_TOP holds the top on ``ss_top`` (``VDD``,
+``VSS``, state ON), and PD_ENGINE holds ``u_engine0`` to ``u_engine3`` on
+``ss_engine`` (``VDD_DEC``, ``VSS``, states ON and OFF). The board switches
+``VDD_DEC``, so the UPF holds no power switch and no retention, and both
+rails are at the same voltage, so no level shifter is needed.
+
+Each partition has two isolation strategies, both with clamp value 0, active
+high, on ``ss_top`` and located in the parent. The functional outputs of
+``u_engineE`` are clamped under ``isolate[E]`` and its ``scan_out`` under
+``scan_isolate``. ``use_interface_cell`` maps both onto ``AND2x2_ASAP7_75t_R``,
+the ``iso_clamp`` cells that the RTL already holds: ``u_clampE`` for the 232
+functional outputs and ``u_scan_clampE`` for the 12 scan outputs, each with
+one control inverter. The run 14 placement counted 984 clamp cells in all.
+Your flow must map the strategies onto these cells and insert no isolation
+cell of its own. The clamps stand beside their partition in the top's
+placement regions, most of them in the return region east of it, and the
+scan clamps are placed freely among the top's cells. Every row of the top is
+on ``VDD``, so every clamp sits in always-on area. The controls are
+``isolate = engine_iso AND NOT scan_mode`` and ``scan_isolate = scan_iso AND
+NOT scan_mode``, so the clamps are open while ``scan_mode`` is 1.
+
+Power-down and restore
+----------------------
+
+``power_seq`` sequences the rail with the chip's power controller through
+the four ports below. There is no other ``pmc_`` port. The inputs pass a
+two-stage synchronizer on ``clk``, and their wires are bounded to 500 ps.
+The outputs are timed on ``clk``, so synchronize them if the power
+controller runs on another clock.
+
+==================  ===  =====  ================================================================
+port                dir  clock  function
+==================  ===  =====  ================================================================
+``pmc_down_req``    in   async  asks to drop ``VDD_DEC``, held high until the restore
+``pmc_rail_ok``     in   async  ``VDD_DEC`` is up and stable
+``pmc_down_ack``    out  clk    the engines are isolated and in reset, and the rail may be off;
+                                0 while ``scan_mode`` is 1
+``pmc_idle``        out  clk    no packet in the block (ingress FIFO, engines and egress empty);
+                                0 while ``scan_mode`` is 1
+==================  ===  =====  ================================================================
+
+The states are those of the specification, section Power sequencing, and
+their cycles count after the synchronizer.
+
+#. Raise ``pmc_down_req``. In ``DRAIN`` dispatch assigns no new codeword,
+   and the codewords already assigned decode and leave on ``m_axis``. The
+   ingress keeps accepting into its FIFO, which is kept while the rail is
+   off, and back-pressures when it is full.
+#. When every engine's busy count is 0 and no BIST runs, the clamps close
+   (``ISOLATE``, 2 cycles), the engines are held in reset (``SLEEP``,
+   16 cycles), and ``pmc_down_ack`` rises (``OFF``).
+#. Drop ``VDD_DEC`` only while ``pmc_down_ack`` is 1, and keep
+   ``pmc_rail_ok`` at 0 whenever the rail is not up and stable.
+#. To restore, raise the rail, raise ``pmc_rail_ok`` once it is stable, and
+   lower ``pmc_down_req``. ``OFF`` is left only when both hold and no BIST
+   runs. The engines then stay isolated and in reset for 16 cycles
+   (``WAKE``) and isolated for 4 more (``RELEASE``).
+#. The clamps open, ``pmc_down_ack`` falls and dispatch resumes (``ON``).
+
+Lowering ``pmc_down_req`` before ``pmc_down_ack`` rises cancels the
+power-down, through the restore steps where the engines were already
+isolated. ``power_seq`` resets into ``OFF`` with ``pmc_down_ack`` at 1,
+so every boot runs the restore, and ``rst_n`` pulsed while the engines are
+off leaves them clamped. While BIST runs, ``pmc_down_ack`` is withheld and
+the sequencer holds its state.
+
+The first three rows below come from an older run, the run record *Top
+power-off simulation*, made before run 13 on a placed top with the partition
+of *ldpc_engine route 3*. In the table, ack is ``pmc_down_ack`` and the
+request is ``pmc_down_req``.
+
+=====================================================  =====================================  ========================================
+figure                                                 value                                  run
+=====================================================  =====================================  ========================================
+ack after the request rose, 5 codewords in the block   343 cycles                             *Top power-off simulation*
+ack after the request fell (restore)                   24 cycles                              *Top power-off simulation*
+rail off for 400 cycles                                96 of 96 codewords, 228 beats taken    *Top power-off simulation*
+ack after the request rose, 11 codewords in the block  710 cycles                             ``test=drain`` (:doc:`testbench`, Results)
+drain at an iteration limit of 10, worst case          1,702 cycles, a bound                  :doc:`testbench`, section Drain bound
+power-off run on the final netlists                    96 of 96 codewords, no unknown output  run 13 (record *Top route 4*), not run 15
+=====================================================  =====================================  ========================================
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 833 ps, and ``tck``, asynchronous to it, at 20 ns. Both run
+at 10 ns in ``scan_shift``. The top's port budgets count from the mean clock
+arrival at its registers, and the insertion delay is that mean seen from the
+``clk`` pin, so balance the chip's tree with the top's ``clk`` pin as a sink
+that carries this insertion. The timing views carry it as the clock tree
+path of ``clk`` and of ``tck``. The views stage writes the ``clk`` figure to
+``outrigger_CORNER_insertion.txt`` and none for ``tck``, and no ``tck``
+figure at TT is given.
+
+==============================================  ========  =============  ======  ==========================================
+insertion delay (ps)                            SS        TT             FF      run
+==============================================  ========  =============  ======  ==========================================
+``clk`` at the top's pin, views stage           446.8     337.3          274.9   run 15
+the same                                        461.9     346.2          280.3   run 13
+``clk``, final stage with the input driver      456.7     not measured   279.4   run 15
+``tck``, final stage with the input driver      151.8     not measured   91.7    run 15
+==============================================  ========  =============  ======  ==========================================
+
+The port registers have the least clock margin. In run 15 they lie within
+24.8 ps of the mean at SS in the final stage (target 30 ps) and within
+24.7 ps in the sign-off (limit 41.65 ps), against 28.5 and 30.1 ps in run
+13. The late end is the ``s_axis_tdata`` input registers (record *Top route
+4*, section Analysis of runs 12 and 13).
+
+The timing model assumes the budgets below (:doc:`constraints`), each a
+``-max`` figure with a ``-min`` of 0. Every input, the clocks included, is
+driven by ``BUFx4_ASAP7_75t_R``, and every output loads 10 fF. The timing
+views are written without the driver, because the model would count the
+clock port's driver into every arc, so your constraints must set the real
+drivers. ``tdo`` changes on the falling edge of ``tck``.
+
+========================================================  =====  ==================================  ===================
+ports                                                     clock  ``func``, ``engines_off``,          ``scan_shift``
+                                                                 ``mbist``
+========================================================  =====  ==================================  ===================
+``s_axis_*`` inputs, ``m_axis_tready``                    clk    330 ps in                           330 ps in
+``s_axis_tready``, ``m_axis_*`` outputs,                  clk    420 ps out                          420 ps out
+``pmc_down_ack``, ``pmc_idle``
+``scan_in``, ``scan_out`` but bit 20                      clk    330 ps in, 420 ps out, two cycles   2,000 ps in and out
+``tms``, ``tdi``, ``tdo``, ``scan_in[20]``,               tck    4,000 ps in and out                 2,000 ps in and out
+``scan_out[20]``
+``rst_n``, ``trst_n``, ``pmc_down_req``, ``pmc_rail_ok``  none   500 ps to the synchronizer          the same
+========================================================  =====  ==================================  ===================
+
+Hold ``rst_n`` low for at least 8 ``clk`` cycles with the clock running, and
+``trst_n`` for at least 4 ``tck`` cycles or for any length with ``tck``
+stopped. ``rst_n`` does not reset the TAP. After ``trst_n`` rises, hold TMS
+high for two ``tck`` cycles before leaving Test-Logic-Reset, because the
+TAP's reset passes a two-stage synchronizer.
+
+Scan and TAP access
+-------------------
+
+Every flop is a scan flop, and ``scan_in`` and ``scan_out`` are 69 bits wide.
+No chain holds more than 400 flops or crosses a clock. The lengths below are
+those of run 15's chain lists.
+
+=====================  ========================================  =====  ======================================
+scan bits              chains                                    clock  flops a chain, run 15
+=====================  ========================================  =====  ======================================
+0 to 19                20 top chains                             clk    326 to 334 (6,672 flops)
+20                     the TAP chain, falling-edge ``tdo`` last  tck    165
+21 + 12e to 32 + 12e   12 chains of engine e, 48 in all          clk    312 to 321 (3,843 flops a partition)
+=====================  ========================================  =====  ======================================
+
+Hold ``scan_mode`` at 1 for the whole test and ``scan_en`` at 1 while you
+shift, with both clocks at 10 ns. Clock gates take ``scan_en`` on their test
+enable. With ``scan_mode`` at 1 the clamps are open, so keep ``VDD_DEC`` up
+for every scan test, and ``pmc_down_ack`` and ``pmc_idle`` stay at 0, so the
+power controller sees no acknowledge. In functional use hold both at 0. All
+69 chains shifted in the scan shift check of run 13 (record *Top route 4*).
+That check was not run on run 15.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+``0001``. It has no boundary-scan register. Test-Logic-Reset selects IDCODE,
+and every code not listed selects BYPASS. The registers are specified in
+:doc:`interface`, section JTAG.
+
+=======================  ============  ========================================================================
+code                     instruction   data register
+=======================  ============  ========================================================================
+``0001``                 IDCODE        32 bits, ``0x10DEC001``; the manufacturer field (bits 11:1) is 0 and is
+                                       assigned at chip integration
+``1000``                 MBIST_CTRL    1 bit, the BIST start request
+``1001``                 MBIST_STATUS  8 bits, read only
+``1010``                 READ_SEL      5 bits, the index of the record to load
+``1011``                 READ_DATA     137 bits, read only, the record that READ_SEL loaded
+``1111`` and all others  BYPASS        1 bit
+=======================  ============  ========================================================================
+
+Memory BIST through the TAP
+---------------------------
+
+BIST runs March C- at ``clk`` speed on the six macros of the top and the six
+of every engine that is not isolated, and logs for each macro whether it
+failed, the first failing address and the failing bits of that read. It
+destroys the macro contents. Data registers shift least significant bit
+first.
+
+#. Take the TAP out of reset (see `Clocks and resets`_), load MBIST_CTRL,
+   shift in 1 and pass Update-DR. The ``clk`` side takes the rise of the
+   request as the start.
+#. The ingress takes the packet in progress up to its TLAST and then holds
+   ``s_axis_tready`` low. Every queued codeword decodes and leaves, so keep
+   ``m_axis_tready`` up. The run starts at least 128 cycles after the start,
+   and the ingress macros set its length at 2,560 cycles.
+#. Load MBIST_STATUS and read it until bit 1 (done) is 1. Bit 0 (busy) is 1
+   while BIST drains or runs. Bits 7:2 are captured only once done is 1, and
+   they stay static until the next start.
+#. Read bit 2 (fail), bit 3 (refused) and bits 7:4 (engine e not tested). A
+   start while the engines are isolated and codewords are queued is refused.
+   With the engines isolated and nothing queued, only the top's macros are
+   tested.
+#. For each record, load READ_SEL, shift in its index and pass Update-DR.
+   Wait at least 20 ``clk`` cycles and 2 ``tck`` cycles, then load READ_DATA
+   and shift out 137 bits.
+#. Load MBIST_CTRL and shift in 0, so that the next start is a new rise.
+   Test-Logic-Reset also clears the request.
+
+When BIST ends, the FIFO pointers, the descriptors and the engine slots are
+cleared and traffic resumes. In READ_DATA a failing bit is 1 where the first
+failing read differed from the value that March C- expected. Index 30
+selects no record.
+
+=========  ============================================  ===========================================================
+index      record                                        READ_DATA
+=========  ============================================  ===========================================================
+0 to 3     ingress FIFO macro m (entry bits 128m + 127   bit 0 failed, bits 8:1 first failing address, bits 136:9
+           to 128m)                                      failing bits (data bit j at bit 9 + j)
+4, 5       egress FIFO macro, bits 63:0 and 127:64       bit 0 failed, bits 7:1 address (bit 8 is 0), bits 72:9
+                                                         failing bits
+6 + 6e +   engine e, macro m: 0 x low, 1 x high, 2 y     as for the egress macros, with the address slot x 64 +
+m          low, 3 y high, 4 f low, 5 f high              column
+31         sticky status                                 bits 7:0 ``cfg_extra_beats``, bits 15:8 ``cfg_limit_zero``
+=========  ============================================  ===========================================================
+
+Order and latency
+-----------------
+
+The read scheduler can rely on the figures below (specification, sections
+Throughput and Latency). The run 15 figures are those that its whole
+sign-off recorded from the testbench (record *Top route 5*).
+
+=======================================================  =====================================  ===============================
+figure                                                   rule                                   run 15
+=======================================================  =====================================  ===============================
+codeword interval at an iteration limit of 3             one codeword per 64 cycles             64 cycles
+codeword interval at a limit of 10, codewords            one codeword per 64 cycles             64 cycles (66 in run 13)
+converging in iteration 3
+latency overhead, last input beat to first output        at most 20 cycles beyond 64k           20 cycles
+beat, without contention
+latency with one codeword in the block, k = 0 to 10      at most 64k + 20 cycles                20, 84, 148, 212, 276, 339, 404,
+                                                                                                468, 531, 596 and 653 cycles
+=======================================================  =====================================  ===============================
+
+"Without contention" means that the block holds at most four codewords,
+counted from the first input beat to the last output beat. With more, a
+codeword that needs four or more iterations can take 64k + 22 cycles, a
+bound that the testbench does not check. A codeword that converges in an
+iteration other than 3 costs its engine about eight slots more than
+64 (k + 1).
+
+=====================================  ===========================================================================
+case                                   outcome
+=====================================  ===========================================================================
+order of results                       completion order, not input order, so results are matched by tag
+two engines finish in the same cycle   the lower engine's packet leaves first
+codewords of one engine                unloads keep load order, also for a held codeword
+every codeword packet                  exactly one output packet of 60 beats with its tag; a short or long packet
+                                       sets the framing error
+configuration packet                   applies to every codeword behind it in the stream and to none before it
+``rst_n``                              every codeword accepted before it is discarded, and no output follows
+BIST start, power-down                 every codeword already assigned leaves first, and the rest wait in the
+                                       ingress FIFO
+=====================================  ===========================================================================
+
+Known limitations and open rows
+-------------------------------
+
+``signoff/pending`` holds one open sign-off row, ``outrigger:slack`` of run
+15 (record *Top route 5*), and the design is not signed off until it is
+closed. Setup at SS misses by 1.6 ps on 13 endpoints, from
+``u_top_mbist.bist_run`` to the ``wdata_in`` pins of egress macro 0 in
+``func`` and ``engines_off``, and by 1.2 ps on one, from ``u_dispatch.beat_a``
+to ``u_dispatch.ld_flag[431]`` in ``mbist``. The flow's own timing of the same
+layout reads +11.6 ps, and hold at FF is +14.3 ps. Repair, register copies and a swap to SLVT did not close both
+paths, and moving the launch clock of ``beat_a`` was not tried. The
+project's own checks (flat timing, scan shift, the power-off run on the
+netlists and the clock targets) were not run on run 15's layouts. On run 13
+every one of them passed.
+
+The FIFO macros have typical-only timing views, which the constraints derate
+by 10%, so every figure on a path near a macro is an estimate, the first
+failing path of run 15 among them. The merged GDS holds the SRAM macros as
+empty cells (``fakeram_256x128`` and ``fakeregfile_128x64``), because the kit
+gives them no layout. The kit's LEF has no antenna rules, so the antenna check can find
+nothing.
+
+The mutant check caught 27 of 30 mutants at the partition and 28 of 30 at
+the top, 17 and 19 of 20 in control logic (:doc:`testbench`, section
+Mutants), and its survivors are below. The counts were not run again after
+``test=cancel`` and ``test=window`` were added. Those two runs were written
+for the two survivors that run 15's partition draw left in the engine control
+(survivors 19 and 101), and both mutants fail them.
+
+=========  =============================================================================================
+level      survivor
+=========  =============================================================================================
+partition  load clock gate enable stuck at 1; read enable of a column store macro stuck at 1; level 5 of
+           the scorer read as 7
+partition  ``eng_mbist``: ``bist_done`` inverted outside a session; reset of ``bist_fail`` and ``bist_log``
+           lost
+partition  ``fetch_last_q`` set by the engine's clear
+top        test pin of a clock gate inverted; engine 0 given ``bist_en`` while isolated; a reset of
+           engine 3's input registers lost
+=========  =============================================================================================
+
+The checks leave these cases open (:doc:`testbench`, section Limits of the
+bench, and :doc:`checks`, section Four-state power-off):
+
+* No run shows at the ports that a load was speculative, refused or held.
+* The macro models hold one stuck cell. Address decoder, coupling and
+  transition faults are not modelled.
+* The scan shift check runs without delays and shifts only. Capture and the
+  fault coverage of any pattern set are not checked.
+* The power-off run has no delays, so neither the ramp of the rail nor
+  glitches on the clamp controls are modelled. It powers down once, with
+  scan, BIST and the TAP idle, and leaves the top's own scan outputs
+  unchecked.
