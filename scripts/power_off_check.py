@@ -522,7 +522,7 @@ def main():
         sources += [f"+case={args.case}", f"+down_after={args.down_after}", f"+off_cycles={args.off_cycles}"]
         file_list = work / "files.f"
         file_list.write_text("\n".join(sources) + "\n")
-        facts["sources"] = [source for source in sources if not source.startswith("+")]
+        facts["sources"] = [str(Path(source).resolve()) for source in sources if not source.startswith("+")]
 
         # Simulate and read the bench's verdict
         command = [part.replace("{files}", str(file_list.resolve())).replace("{top}", BENCH_TOP)
