@@ -99,6 +99,47 @@ set hold_margin 6
 if {[info exists ::env(ECO_SETUP_MARGIN)]} { set setup_margin $::env(ECO_SETUP_MARGIN) }
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 repair_timing -setup -setup_margin $setup_margin -skip_remap
+
+# Delay the clock of each register that still ends a path under
+# ECO_SKEW_MARGIN ps by one buffer on its clock pin, where its inputs keep
+# ECO_SKEW_HOLD ps of hold and the paths that it starts ECO_SKEW_SETUP ps.
+# Sizing could not mend u_dispatch.ld_flag[431] in run 15: its data crosses
+# 330 um from the ingress side, and its clock leaves arrive 30 ps before
+# those of u_dispatch.beat_a, which launches it.
+set skewed {}
+if {[info exists ::env(ECO_SKEW_MARGIN)]} {
+    set skew_margin $::env(ECO_SKEW_MARGIN)
+    set skew_hold $::env(ECO_SKEW_HOLD)
+    set skew_setup $::env(ECO_SKEW_SETUP)
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $skew_margin] {
+        set pin [get_property $path endpoint]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell] || ![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+        dict set candidates [get_full_name $cell] [get_property $path slack]
+    }
+    dict for {name slack} $candidates {
+        set clock_pin [get_pins $name/CLK]
+        set hold_path [lindex [find_timing_paths -path_delay min -to [get_pins $name/*] -group_path_count 1] 0]
+        set hold [get_property $hold_path slack]
+        set hold_pin [get_full_name [get_property $hold_path endpoint]]
+        set from [get_property [lindex [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1] 0] slack]
+        if {$hold < $skew_hold || $from < $skew_setup} {
+            puts [format "eco: clock of %s left, setup %.1f, hold %.1f at %s, setup of its outputs %.1f ps" $name $slack $hold $hold_pin $from]
+            continue
+        }
+        set box [[[$block findInst $name] findITerm CLK] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin -location $location \
+            -buffer_name eco_skew_buffer -net_name eco_skew_net]
+        lappend skewed [get_full_name $buffer]
+        # The two clock nets keep the extracted wires until they are routed
+        set after [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $name/*] -group_path_count 1] 0] slack]
+        puts [format "eco: clock of %s delayed by [get_full_name $buffer], setup %.1f to %.1f ps, hold was %.1f ps at %s" $name $slack $after $hold $hold_pin]
+    }
+    if {[llength $skewed]} { set_dont_touch $skewed }
+    puts "eco: [llength $skewed] register clocks delayed"
+}
 repair_timing -hold -hold_margin $hold_margin -skip_remap
 
 # Legalize the new and resized cells with the others held, then free those
@@ -154,6 +195,41 @@ global_connect
 check_placement -verbose
 check_supplies
 check_port_buffers {clk tck}
+
+# Swap the logic cells of the paths still under a setup margin (ECO_VT_MARGIN
+# in ps, timed on the wires just routed) to SLVT, which keeps each cell's
+# footprint and pins, so nothing moves and no wire changes. The sign-off of
+# run 15 read 13 ps less than this stage on u_top_mbist.bist_run to the
+# egress macros' wdata_in (-1.6 ps), which the repair above could not move.
+if {[info exists ::env(ECO_VT_MARGIN)]} {
+    set vt_margin $::env(ECO_VT_MARGIN)
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/${eco_output}_vt.spef
+    read_spef $out_dir/${eco_output}_vt.spef
+    report_stage_figures ${eco_output}_before_vt
+    set swapped 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set changed 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $vt_margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set cell [get_cells -quiet -of_objects $pin]
+                if {![llength $cell] || [string match clkbuf_* [get_full_name $cell]]} continue
+                set master [get_property $cell ref_name]
+                if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} continue
+                if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+                if {![llength [get_lib_cells -quiet */${stem}SL]]} continue
+                replace_cell $cell ${stem}SL
+                incr changed
+            }
+        }
+        puts "eco: round $round swapped $changed cells to SLVT on paths under $vt_margin ps"
+        if {!$changed} break
+        incr swapped $changed
+    }
+    puts "eco: $swapped cells swapped to SLVT"
+    report_stage_figures ${eco_output}_after_vt
+}
 
 write_db $out_dir/$eco_output.odb
 write_def $out_dir/$eco_output.def
