@@ -29,9 +29,11 @@ $(OUTRIGGER_DIR)/groute.odb: $(OUTRIGGER_DIR)/cts.odb flow/outrigger/groute.tcl 
 $(OUTRIGGER_DIR)/route.odb: $(OUTRIGGER_DIR)/groute.odb flow/outrigger/route.tcl $(TOP_BACKEND_COMMON)
 	$(call outrigger_backend_stage,route)
 
-# Two repair rounds on the routed layout, the second at wider margins
+# Two repair rounds on the routed layout, the second at wider margins, with
+# clock delays on the registers and SLVT on the paths that it leaves under 25 ps
 ECO_FIRST_MARGINS = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=6
-ECO_SECOND_MARGINS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=12
+ECO_SECOND_MARGINS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=12 \
+	ECO_SKEW_MARGIN=25 ECO_SKEW_HOLD=12 ECO_SKEW_SETUP=60 ECO_VT_MARGIN=25
 
 $(OUTRIGGER_DIR)/eco1.odb: $(OUTRIGGER_DIR)/route.odb flow/outrigger/eco.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
 	@echo "layout: outrigger eco round 1"
