@@ -282,14 +282,15 @@ signoff-scripts:
 # project's checks. Every step runs even when one before it failed, so that
 # one miss does not hide the others, and the summary lists each verdict.
 SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_FLAGS ?=
 signoff: top-final
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/levels.failed; \
 	start=$$(date +%s); \
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
-	  echo "started $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; } > $(SIGNOFF_SUMMARY); \
+	  echo "started $$(date -u +%Y-%m-%dT%H:%M:%SZ)$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS))"; } > $(SIGNOFF_SUMMARY); \
 	for level in ldpc_engine outrigger; do \
 		echo "signoff: sign-off of $$level"; \
-		{ signoff run signoff/$$level.toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_LOGS)/$$level.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+		{ signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOGS)/$$level.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || echo $$level >> $(SIGNOFF_LOGS)/levels.failed; \
 		grep -E "^SIGNOFF (PASS|FAIL)" $(SIGNOFF_LOGS)/$$level.log >> $(SIGNOFF_SUMMARY) || echo "SIGNOFF no verdict for $$level" >> $(SIGNOFF_SUMMARY); \
 	done; \
