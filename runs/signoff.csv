@@ -39,7 +39,7 @@ outrigger,bench_latency_back_to_back_k7_cycles,785
 outrigger,bench_latency_back_to_back_k8_cycles,995
 outrigger,bench_latency_back_to_back_k9_cycles,667
 outrigger,bench_latency_overhead_cycles,20
-outrigger,cell_area_um2,6448.28
+outrigger,cell_area_um2,6448.94
 outrigger,core_area_um2,89704.6
 outrigger,die_area_um2,91200
 outrigger,excepted_endpoints,3048
@@ -49,7 +49,7 @@ outrigger,max_delays_ns,1.333
 outrigger,multicycles,10
 outrigger,period_ns,0.833
 outrigger,power_mw,306.976
-outrigger,setup_slack_ns,-0.001649
+outrigger,setup_slack_ns,0.017221
 outrigger,synth_cells,22588
 outrigger,timed_endpoints,63533
-outrigger,wire_length_um,862724
+outrigger,wire_length_um,862719
