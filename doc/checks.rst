@@ -1,12 +1,13 @@
 Netlist checks
 ==============
 
-Five checks of the project's own cover what the sign-off command does not
+Six checks of the project's own cover what the sign-off command does not
 judge: a scan shift through every chain of a stitched netlist, a four-state
 simulation in which no control output may stay unknown after reset, a
 four-state simulation that powers the engines off with their outputs unknown,
+the testbench's TAP and BIST runs on the netlists of both levels together,
 the SLVT share of the cells, and flat timing of the top with its partitions
-(see `Flat timing`_). The three simulations run in the project's four-state
+(see `Flat timing`_). The four simulations run in the project's four-state
 simulator with the kit's cell models and no timing. The kit ships Verilog
 models of its RVT cells only, so the scripts copy them under the LVT and SLVT
 names into the run's build folder, since the function of a cell is the same
@@ -14,8 +15,8 @@ in every flavour. The command line of the simulator is kept in
 ``tools/checks.mk``, which also holds the make targets, and the scripts in
 ``scripts/`` take it as a template. Every script prints its
 progress as it runs and ends with a verdict line (``SCAN SHIFT PASS``,
-``XPROP PASS``, ``POWER OFF PASS``, ``VT SHARE PASS`` or the same with
-``FAIL``), and exits non-zero on a failure.
+``XPROP PASS``, ``POWER OFF PASS``, ``NETLIST BENCH PASS``, ``VT SHARE PASS``
+or the same with ``FAIL``), and exits non-zero on a failure.
 
 Running the checks
 ------------------
@@ -43,6 +44,12 @@ scan-shift-engine``.
        record (see `Power-off record`_)
    * - ``power-off-bad-cases``
      - the power-off run on a copy of the top's netlist with one clamp gate made a buffer, which must fail
+   * - ``netlist-bench-top``
+     - the testbench's ``jtag``, ``bist`` and ``bist_fault`` runs on the top's netlist with the partition's
+       netlist in each ``u_engine`` instance (see `Testbench on both netlists`_)
+   * - ``netlist-bench-bad-cases``
+     - that check on a top netlist whose ``tdo`` is tied and on a broken simulator command, each of which
+       must fail (see `Bad inputs`_)
    * - ``vt-share-engine``, ``vt-share-top``
      - SLVT share of the partition's and of the top's placed DEF
    * - ``checks-engine``, ``checks-top``
@@ -363,6 +370,112 @@ What the power-off run does not show:
   scan outputs (``scan_out[20:0]``) are not checked, because in functional
   mode they show the last flop of each chain, which need not be known.
 
+Testbench on both netlists
+--------------------------
+
+``scripts/netlist_bench.py`` runs the main testbench (``tb/outrigger_tb.sv``)
+on the top's netlist with the partition's netlist in all four ``u_engine``
+instances, with the macro models from ``models/``, the kit's cell models and
+the package ``ldpc_pkg``. The sign-off command runs every testbench run on
+each level's netlist with the other level as RTL, so only this check shows
+the TAP and the memory BIST working through the netlists of both levels at
+once. ``make netlist-bench-top`` gives it the three runs of ``design.json``
+that use them, each in a simulation of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what the testbench checks
+   * - ``+test=jtag``
+     - ``trst_n`` with ``tck`` stopped and at its minimum length, the IDCODE read (``10dec001``) after each
+       TAP reset, BYPASS, paused and empty scans, ``trst_n`` alone and with ``rst_n`` in traffic, both
+       resets in each cycle after Update-DR of ``MBIST_CTRL`` and ``READ_SEL``, and a BIST run after that
+   * - ``+test=bist``
+     - BIST on an idle block, in traffic and with the engines off, and a start refused while codewords are
+       queued with the engines off, with ``MBIST_STATUS`` and the BIST logs read through the TAP
+   * - ``+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0``
+     - BIST with bit 101 of address 179 stuck at 0 in every macro model: ``MBIST_STATUS`` and the
+       first-failure record of all 30 macros with the engines on, and of the 6 top macros with them off
+
+Every flop of the netlists starts at a random value (a simulator option in
+``tools/checks.mk``, seed ``NETLIST_BENCH_SEED``, 1 by default), where the
+other simulations start from X. The testbench requires every top output,
+``scan_out`` included, to be known from the release of ``rst_n``, and in
+functional mode each scan chain shows its last flop on ``scan_out``. From an
+unknown start, ``scan_out[11]`` stays unknown, because the top's chain 11
+ends on ``u_dispatch.ld_flag[509]``, a data flop without reset. In the
+``jtag`` run ``scan_out[20]``, the TAP chain, is unknown as well while
+``tck`` is stopped. Every run then stops with 12 errors within 143 cycles.
+A missing reset is the four-state reset check's to find. Set
+``NETLIST_BENCH_SEED`` empty to run from X.
+
+The script echoes the testbench's lines as each run goes, then prints a
+record and writes it to ``record.txt`` in its folder
+(``build/checks/netlist_bench_top/``). The record holds the verdict, the
+commit of the checkout with the number of changed tracked files, the
+simulator command, the sha256 of both netlists and of the testbench, and for
+each run its plusargs, verdict and reason, the last ``clk`` cycle that the
+testbench printed, the wall time, the log, and the testbench's lines that
+state a result (IDCODE and BYPASS reads, ``MBIST_STATUS``, the BIST logs
+read, packets delivered). Each run's file list and log are in a folder
+named after its plusargs.
+
+The check fails before any run on a missing testbench, package, netlist or
+macro model, a netlist without ``outrigger`` or ``ldpc_engine``, a top that
+does not hold the partition as ``u_engine0`` to ``u_engine3``, or a cell
+without a model. A run fails when the simulator does not start or exits
+non-zero, when it runs longer than ``--timeout`` (3600 s by default), when
+the testbench prints no ``BENCH PASS`` or ``BENCH FAIL``, runs another test
+than the one named, reports an error, or prints no result line.
+
+On the final netlists of the ``msign6`` build (top ``f92449c4``, partition
+``4946a698`` by sha256), with 4 threads on CPUs 10 to 13, every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``clk`` cycles
+     - wall time
+     - results read
+   * - ``jtag``
+     - 134,017
+     - 14 s
+     - IDCODE ``10dec001`` after each of 6 TAP resets, ``MBIST_STATUS 00000010`` after the sweeps
+   * - ``bist``
+     - 53,040
+     - 10 s
+     - ``MBIST_STATUS`` ``00000010`` idle and in traffic, ``11110010`` with the engines off, ``11111010``
+       for the refused start
+   * - ``bist_fault``
+     - 166,295
+     - 23 s
+     - ``MBIST_STATUS 00000110`` and 30 of 30 logs as expected with the engines on, ``11110110`` and 6 of 6
+       with them off
+
+Seed 2 gave the same cycle counts and results. The ``jtag`` run's counts
+differ from the sign-off's runs of the same test from its second
+``trst_n`` pulse in traffic on (134,017 cycles against 135,120), and the RTL
+gives 134,017 in this simulator too. The difference therefore comes from the
+order in which the two simulators run the testbench's processes, which share
+one random generator, and not from the netlists.
+
+What the netlist testbench runs do not show:
+
+* They run without timing. Setup and hold through the TAP and the BIST
+  paths belong to the sign-off timing in its ``mbist`` and ``func`` modes.
+* They start from one random state, not from X. A flop that needs a reset
+  and lacks it is left to the four-state reset check.
+* Only the three runs above are run. The other runs of ``design.json`` are
+  run on each level's netlist by the sign-off command alone.
+* The stuck cell is one behavioural fault of the macro models, at one address
+  and bit. The macros themselves are not simulated.
+* ``make signoff`` does not run this check, since ``SIGNOFF_SCRIPTS`` in the
+  ``Makefile`` does not list it. Run it on the final netlists with ``make
+  netlist-bench-top OUTRIGGER_NETLIST=build/outrigger/final/outrigger.v
+  ENGINE_NETLIST=build/ldpc_engine/final/ldpc_engine.v``.
+
 SLVT share
 ----------
 
@@ -635,8 +748,9 @@ chain list and netlist, into ``build/checks/bad/``, so that those cases follow
 the design as it changes. ``make checks-bad-cases-committed`` runs the cases
 that need no layout, and ``make checks-bad-cases-engine`` those made from the
 partition's placement, whose chain list and netlist must come from the same
-run. ``make checks-bad-cases`` runs both, and each fails unless the good cases
-pass and every bad one fails for its reason.
+run. ``make checks-bad-cases`` runs both and the netlist testbench cases
+below, and each fails unless the good cases pass and every bad one fails for
+its reason.
 
 ``tests/cases/power_off_bad/make_cases.py`` writes the power-off check's bad
 inputs in the same way: a copy of ``outrigger.sv`` whose clamps of
@@ -645,6 +759,17 @@ which the clamp gate of ``ul_valid`` of ``u_engine0``
 (``u_clamp0.g_bit[228].u_and``) is a buffer. The RTL case is one of the
 committed cases. ``make power-off-bad-cases`` runs the netlist case on
 ``OUTRIGGER_NETLIST`` and ``ENGINE_NETLIST``.
+
+``tests/cases/netlist_bench_bad/make_cases.py`` writes a copy of a top
+netlist in which the input of the cell that drives ``tdo`` (a buffer or an
+inverter) is tied low. ``make netlist-bench-bad-cases`` runs the ``jtag``
+run on the top's synthesized netlist (``NETLIST_BENCH_BAD_TOP``), which CI
+makes, with ``ENGINE_NETLIST``, then on the copy, and then on the good
+netlist with a simulator command that prints nothing, one that exits with 1
+and a time-out of 5 s. It took 34 s on the ``msign6`` build's synthesized
+top and placed partition and 46 s on its final netlists, with 4 threads, so
+``make checks-bad-cases`` runs it. It synthesizes the top first when that
+netlist is missing or older than its sources.
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +814,7 @@ committed cases. ``make power-off-bad-cases`` runs the netlist case on
    * - ``scan_missing_list``
      - a chain list that does not exist
      - missing input
-   * - ``scan_simulator_crash``, ``xprop_simulator_crash``
+   * - ``scan_simulator_crash``, ``xprop_simulator_crash``, ``netlist_bench_simulator_crash``
      - a simulator command that exits with 1
      - the simulator's exit status
    * - ``xprop_missing_reset``
@@ -707,6 +832,19 @@ committed cases. ``make power-off-bad-cases`` runs the netlist case on
    * - ``power_off_open_clamp``
      - top netlist with the clamp gate of ``ul_valid`` of ``u_engine0`` a buffer
      - ``m_axis_tvalid`` unknown 2 cycles after the rail drops (netlist)
+   * - ``netlist_bench_good``
+     - the top's synthesized netlist with ``ENGINE_NETLIST``, run ``+test=jtag``
+     - none, the case must pass
+   * - ``netlist_bench_tied_tdo``
+     - the same top netlist with the input of the ``tdo`` driver tied low
+     - the first IDCODE read, after ``trst_n``, gives ``ffffffff`` (an inverter drives ``tdo`` in the
+       synthesized netlist) or ``00000000`` (a buffer in the final one)
+   * - ``netlist_bench_no_verdict``
+     - a simulator command that exits with 0 and prints nothing
+     - no verdict of the testbench
+   * - ``netlist_bench_timeout``
+     - the good case with a time-out of 5 s
+     - the run is stopped at the time-out
    * - ``vt_slvt_heavy``
      - ``vt_slvt_heavy.v``, 3 SLVT cells of 10
      - 30.0% over the limit
