@@ -42,7 +42,8 @@ POWER_OFF_SOURCES = $(OUTRIGGER_NETLIST) $(ENGINE_NETLIST) $(filter-out --model,
 	tests/power/power_off_tb.sv scripts/power_off_check.py scripts/scan_shift.py scripts/xprop_check.py
 
 .PHONY: scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top vt-share-engine vt-share-top \
-	power-off-rtl power-off-top power-off-bad-cases checks-engine checks-top checks-bad-cases
+	power-off-rtl power-off-top power-off-bad-cases netlist-bench-top netlist-bench-bad-cases checks-engine checks-top \
+	checks-bad-cases
 
 scan-shift-engine:
 	python3 scripts/scan_shift.py --netlist $(ENGINE_NETLIST) --top ldpc_engine --chains $(ENGINE_CHAINS) \
@@ -81,6 +82,19 @@ $(POWER_OFF_TOP_INPUTS): $(POWER_OFF_TOP_DIR)_%/inputs.sha256: FORCE
 $(POWER_OFF_TOP_RECORDS): $(POWER_OFF_TOP_DIR)_%/record.txt: $(POWER_OFF_TOP_DIR)_%/inputs.sha256
 	$(POWER_OFF) --case $* --netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST) --work $(@D)
 	@test -s $@ || { echo "power-off-top: the check passed but wrote no record $@"; exit 1; }
+
+# Testbench runs on the netlists of both levels, the runs of design.json that use the TAP and the BIST.
+# Flops start at random values (-initreg), because the testbench wants every scan_out bit known after reset,
+# and in functional mode a chain can end on a flop without reset. Set NETLIST_BENCH_SEED empty to start
+# from X.
+NETLIST_BENCH_SEED ?= 1
+NETLIST_BENCH_SIMULATOR = $(CHECK_SIMULATOR)$(if $(NETLIST_BENCH_SEED), -initreg random:$(NETLIST_BENCH_SEED))
+NETLIST_BENCH = python3 scripts/netlist_bench.py $(OUTRIGGER_MODELS) --simulator '$(NETLIST_BENCH_SIMULATOR)'
+NETLIST_BENCH_RUNS = --run '+test=jtag' --run '+test=bist' --run '+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0'
+
+netlist-bench-top:
+	$(NETLIST_BENCH) --netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST) $(NETLIST_BENCH_RUNS) \
+		--work $(CHECKS_DIR)/netlist_bench_top
 
 vt-share-engine:
 	python3 scripts/vt_share.py $(ENGINE_LAYOUT)
@@ -121,7 +135,7 @@ ENGINE_SCAN = python3 scripts/scan_shift.py --top ldpc_engine $(ENGINE_MODELS) -
 
 .PHONY: checks-bad-cases-committed checks-bad-cases-engine
 
-checks-bad-cases: checks-bad-cases-committed checks-bad-cases-engine
+checks-bad-cases: checks-bad-cases-committed checks-bad-cases-engine netlist-bench-bad-cases
 
 # Cases on committed inputs and the RTL, which need no layout
 checks-bad-cases-committed: BAD_DIR = $(CHECKS_DIR)/bad/committed
@@ -187,3 +201,25 @@ power-off-bad-cases:
 	$(call expect_failure,power_off_open_clamp,$(POWER_OFF) --netlist $(BAD_DIR)/power_off_open_clamp.v \
 		--netlist $(ENGINE_NETLIST) --work $(BAD_DIR)/power_off_open_clamp,FAIL m_axis_tvalid is X)
 	$(call case_verdict,power-off-bad-cases)
+
+# Cases of the netlist bench check on the top's synthesized netlist, which CI makes, and the partition's
+# netlist. The bad copy has the input of the cell that drives tdo tied low.
+NETLIST_BENCH_BAD = tests/cases/netlist_bench_bad
+NETLIST_BENCH_BAD_TOP ?= $(OUTRIGGER_DIR)/synth/outrigger.v
+NETLIST_BENCH_JTAG = $(NETLIST_BENCH) --netlist $(ENGINE_NETLIST) --run '+test=jtag'
+
+netlist-bench-bad-cases: BAD_DIR = $(CHECKS_DIR)/bad/netlist_bench
+netlist-bench-bad-cases: $(NETLIST_BENCH_BAD_TOP)
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	python3 $(NETLIST_BENCH_BAD)/make_cases.py --netlist $(NETLIST_BENCH_BAD_TOP) --out $(BAD_DIR)
+	$(call expect_pass,netlist_bench_good,$(NETLIST_BENCH_JTAG) --netlist $(NETLIST_BENCH_BAD_TOP) \
+		--work $(BAD_DIR)/netlist_bench_good)
+	$(call expect_failure,netlist_bench_tied_tdo,$(NETLIST_BENCH_JTAG) --netlist $(BAD_DIR)/netlist_bench_tied_tdo.v \
+		--work $(BAD_DIR)/netlist_bench_tied_tdo,FAIL .*the first: .* ERROR after trst_n: IDCODE [0f]{8})
+	$(call expect_failure,netlist_bench_no_verdict,$(NETLIST_BENCH_JTAG) --netlist $(NETLIST_BENCH_BAD_TOP) \
+		--work $(BAD_DIR)/netlist_bench_no_verdict --simulator 'true {files} {top}',the bench ended without a verdict)
+	$(call expect_failure,netlist_bench_simulator_crash,$(NETLIST_BENCH_JTAG) --netlist $(NETLIST_BENCH_BAD_TOP) \
+		--work $(BAD_DIR)/netlist_bench_simulator_crash --simulator 'false {files} {top}',the simulator exited with 1)
+	$(call expect_failure,netlist_bench_timeout,$(NETLIST_BENCH_JTAG) --netlist $(NETLIST_BENCH_BAD_TOP) \
+		--work $(BAD_DIR)/netlist_bench_timeout --timeout 5,the simulation ran over 5 s)
+	$(call case_verdict,netlist-bench-bad-cases)
