@@ -263,7 +263,7 @@ clock-check-top:
 
 # Run the project's own checks on the final layouts, every one, and fail at the end if any failed
 SIGNOFF_SCRIPTS = engine-check outrigger-check clock-check-top scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top \
-	power-off-rtl power-off-top power-off-bad-cases vt-share-engine vt-share-top bump-check flat-timing
+	power-off-rtl power-off-top power-off-bad-cases netlist-bench-top vt-share-engine vt-share-top bump-check flat-timing
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed $(SIGNOFF_LOGS)/checks.txt; \
 	for check in $(SIGNOFF_SCRIPTS); do \
