@@ -221,5 +221,5 @@ netlist-bench-bad-cases: $(NETLIST_BENCH_BAD_TOP)
 	$(call expect_failure,netlist_bench_simulator_crash,$(NETLIST_BENCH_JTAG) --netlist $(NETLIST_BENCH_BAD_TOP) \
 		--work $(BAD_DIR)/netlist_bench_simulator_crash --simulator 'false {files} {top}',the simulator exited with 1)
 	$(call expect_failure,netlist_bench_timeout,$(NETLIST_BENCH_JTAG) --netlist $(NETLIST_BENCH_BAD_TOP) \
-		--work $(BAD_DIR)/netlist_bench_timeout --timeout 5,the simulation ran over 5 s)
+		--work $(BAD_DIR)/netlist_bench_timeout --simulator 'sh -c "sleep 60" {files} {top}' --timeout 2,the simulation ran over 2 s)
 	$(call case_verdict,netlist-bench-bad-cases)
