@@ -843,7 +843,8 @@ netlist is missing or older than its sources.
      - a simulator command that exits with 0 and prints nothing
      - no verdict of the testbench
    * - ``netlist_bench_timeout``
-     - the good case with a time-out of 5 s
+     - a simulator command that sleeps for 60 s, with a time-out of 2 s (the good case ran to its end
+       within 5 s on a fast machine, so it cannot stand for a run that hangs)
      - the run is stopped at the time-out
    * - ``vt_slvt_heavy``
      - ``vt_slvt_heavy.v``, 3 SLVT cells of 10
