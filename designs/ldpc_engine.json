@@ -59,7 +59,7 @@
       "+test=config",
       "+test=framing",
       "+test=backpressure",
-      "+test=limit",
+      "+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window",
       "+test=reset",
       "+test=power",
       "+test=bist",
