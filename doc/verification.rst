@@ -135,7 +135,24 @@ Runs
        after the restore
    * - ``test=bist_busy``
      - BIST started under back-to-back traffic at a limit of 10
+   * - ``test=firm``
+     - a codeword that meets one engine's speculative request and another engine's firm request
+       goes to the firm one and leaves within 64k + 20 cycles
+   * - ``test=cancel``
+     - codewords that converge by a zero syndrome under a threshold of -16, so that a decode column
+       that escapes the cancel inverts its column in the output
+   * - ``test=window``
+     - the first beat of a load in C0 of engine 0 from E + 1 to E + 9 around its iteration 3 zero
+       check, with the decode going on and after a zero end
 
-The runs from ``limit`` to ``bist_busy`` share one simulation
-(``+test=limit,mixed,queued,reconfig,drain,bist_busy``), because the sign-off
-takes at most twelve bench runs.
+The runs from ``limit`` to ``window`` share one simulation
+(``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``),
+because the sign-off takes at most twelve bench runs. The top and the
+partition give the bench the same twelve runs.
+
+With these runs the sign-off mutants check catches 28 of 30 mutants over all
+modules and 17 of 20 in control logic at the top, and 29 of 30 and 17 of 20
+at the partition (``signoff run signoff/outrigger.toml -j 4 --only
+design,bench,mutants,coverage`` and the same run of
+``signoff/ldpc_engine.toml``). *Testbench*, section *Mutants*, gives each
+survivor and why no test at the ports catches it.
