@@ -1,6 +1,28 @@
 name,figure,value
 ldpc_engine,bench_codeword_interval_cycles,64
 ldpc_engine,bench_codeword_interval_limit10_cycles,64
+ldpc_engine,bench_latency_alone_k0_cycles,20
+ldpc_engine,bench_latency_alone_k10_cycles,653
+ldpc_engine,bench_latency_alone_k1_cycles,84
+ldpc_engine,bench_latency_alone_k2_cycles,148
+ldpc_engine,bench_latency_alone_k3_cycles,212
+ldpc_engine,bench_latency_alone_k4_cycles,276
+ldpc_engine,bench_latency_alone_k5_cycles,339
+ldpc_engine,bench_latency_alone_k6_cycles,404
+ldpc_engine,bench_latency_alone_k7_cycles,468
+ldpc_engine,bench_latency_alone_k8_cycles,531
+ldpc_engine,bench_latency_alone_k9_cycles,596
+ldpc_engine,bench_latency_back_to_back_k0_cycles,543
+ldpc_engine,bench_latency_back_to_back_k10_cycles,1289
+ldpc_engine,bench_latency_back_to_back_k1_cycles,921
+ldpc_engine,bench_latency_back_to_back_k2_cycles,989
+ldpc_engine,bench_latency_back_to_back_k3_cycles,720
+ldpc_engine,bench_latency_back_to_back_k4_cycles,653
+ldpc_engine,bench_latency_back_to_back_k5_cycles,341
+ldpc_engine,bench_latency_back_to_back_k6_cycles,921
+ldpc_engine,bench_latency_back_to_back_k7_cycles,785
+ldpc_engine,bench_latency_back_to_back_k8_cycles,995
+ldpc_engine,bench_latency_back_to_back_k9_cycles,667
 ldpc_engine,bench_latency_overhead_cycles,20
 ldpc_engine,cell_area_um2,3571.9
 ldpc_engine,core_area_um2,10126.2
