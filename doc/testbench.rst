@@ -938,8 +938,7 @@ Both runs of ``test=firm`` end with ``BENCH FAIL`` on the copy. With
 assertions on, ``a_firm_first`` also stops ``test=config``, ``test=bist``
 and ``test=bist_busy`` there, so the case arises in those runs, but with
 assertions off every run but ``test=firm`` passes on the copy, because the
-held codeword decodes to the same packet. The mutant and coverage counts
-below were not run again with ``test=firm``.
+held codeword decodes to the same packet.
 
 ``test=cancel`` and ``test=window`` were run in a build made as in Running
 it, with a print-only monitor of the engines' control bound in from the build
@@ -1009,46 +1008,55 @@ and the same codeword of pass A also differed from the model.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/ldpc_engine.toml --only lock,design,bench,mutants``
-and the same run of ``signoff/outrigger.toml`` passed with the counts below
-(bars 26 of 30 over all modules and 14 of 20 in control logic). The column
-"before" is the bench before the faulty-macro run, the threshold sweep and
-pass 4 of ``test=backpressure``. The partition's last column adds the extra
-bench of each configuration (``test=bist_fault`` with a cell stuck at 1 in
-the macros of ``u_engine0`` alone, the instance that the partition's mutants
-change), which counts for mutants and coverage but not at a
-release. The extra bench caught no further mutant, and it stays because it
-is the only run in which the status fail bit comes from an engine alone and
-faultless logs stand beside failing ones.
+The counts below come from these two runs, each from a clean clone of the
+repository, in which the partition's bench holds the same twelve runs as the
+top's::
+
+    signoff run signoff/outrigger.toml -j 4 --only design,bench,mutants,coverage
+    signoff run signoff/ldpc_engine.toml -j 4 --only design,bench,mutants,coverage
+
+Both ended with SIGNOFF PARTIAL and the four checks passed. The bars are 26
+of 30 mutants over all modules and 14 of 20 in control logic. A mutant that
+makes a run hang counts as caught. The extra bench of each configuration
+(``test=bist_fault`` with a cell stuck at 1 in the macros of ``u_engine0``
+alone) counts for mutants and coverage but not at a release. The command
+gave the same counts for the design's own runs alone, so the extra bench
+caught no further mutant. It stays because it is the only run in which the
+status fail bit comes from an engine alone and faultless logs stand beside
+failing ones.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - before
-     - design's runs
-     - with the extra bench
+     - all modules
+     - control logic
+     - time of the mutants check
    * - partition
-     - 27 of 30, 14 of 20
-     - 27 of 30, 17 of 20
-     - 27 of 30, 17 of 20
+     - 29 of 30 (3 by a hang), one more replaced as proved equivalent
+     - 17 of 20 (6 by a hang)
+     - 481 s
    * - top
-     - 27 of 30, 16 of 20
-     - 28 of 30, 19 of 20
-     - 28 of 30, 19 of 20
+     - 28 of 30 (1 by a hang)
+     - 17 of 20 (1 by a hang)
+     - 781 s
 
-The faulty-macro run caught the ``eng_mbist`` mutants that never record a
-failure, invert the log condition or end March C- after its first element,
-and the ``march_log`` mutants of ingress macros 0 and 2. The threshold sweep
-caught the sign of T[6] stuck at 0 in one engine's copy of the
-configuration, and pass 4 of ``test=backpressure`` caught the ingress taking
-every accepted beat as a first beat, which costs one cycle of back-pressure
-when the seventh codeword of the FIFO completes. Of two survivors that a
-later draw left in ``eng_ctrl``, ``test=cancel`` caught the zero-end cancel
-of the column in C1 stuck at 0, which no run had shown because a column
-scored after a zero syndrome flips nothing under the reset thresholds. These
-counts were not run again with ``test=cancel`` and ``test=window``. The
-survivors left:
+The bench check of the same runs measured 13.3 seconds (``rtl_simulation_s``)
+for the twelve runs at the top and 15.3 at the partition.
+
+In earlier draws the faulty-macro run caught the ``eng_mbist`` mutants that
+never record a failure, invert the log condition or end March C- after its
+first element, and the ``march_log`` mutants of ingress macros 0 and 2. The
+threshold sweep caught the sign of T[6] stuck at 0 in one engine's copy of
+the configuration, and pass 4 of ``test=backpressure`` caught the ingress
+taking every accepted beat as a first beat, which costs one cycle of
+back-pressure when the seventh codeword of the FIFO completes.
+``test=cancel`` caught the zero-end cancel of the column in C1 stuck at 0,
+and the third sweep of ``test=window`` the speculation window kept open in
+E + 4 (Results).
+
+The survivors of the current draws, by their number in the command's
+``mutants/mutants.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -1056,37 +1064,115 @@ survivors left:
    * - level
      - survivor
      - why no port-level test catches it
-   * - partition
-     - load clock gate enable stuck at 1; read enable of a column store macro stuck at 1; level 5 of
-       the scorer read as 7
-     - the first two only add clocks or reads that nothing uses, and levels 5 and 7 both mean that
-       no count u (at most 4) flips the bit
-   * - partition
+   * - partition, 7
+     - ``col_store``: the BIST read enable of column store macro 0 stuck at 1 in a BIST session
+     - it adds reads that nothing uses. ``eng_mbist`` compares the read data only in the cycle
+       after its own reads, and the macro's read data changes only in the cycle after a read
+   * - partition, 91
+     - ``eng_mbist``: reset of ``bist_fail`` lost
+     - ``bist_fail`` is loaded in every cycle from registers that are reset, so it differs only in
+       the first cycle of a reset, and the engine reset comes only from ``power_seq``, whose clamps
+       are already on by then
+   * - partition, 93
      - ``eng_mbist``: ``bist_done`` inverted outside a session
      - the top reads the engines' done only in the run state, after the ingress March of 2,560
-       cycles, long after a new start has cleared it; it shows only at the partition's
+       cycles, long after a new start has cleared it. It shows only at the partition's
        ``bist_done`` port
-   * - partition
-     - ``eng_mbist``: reset of ``bist_fail`` and ``bist_log`` lost
-     - both are loaded in every cycle from registers that are reset, so they differ only in the
-       first cycle of a reset, and the engine reset comes only from ``power_seq``, whose clamps are
-       already on by then. The earlier list took it for a fail flag held in reset, which the
-       faulty-macro runs would have caught
-   * - partition
-     - ``fetch_last_q`` set by the engine's clear
+   * - partition, 109
+     - ``eng_ctrl``: ``fetch_last_q`` set by the engine's clear
      - the pulse of ``ul_last`` and ``ul_status`` after a clear comes without ``ul_valid``, and the
-       top's egress takes both only with ``ul_valid``; a partition bench that checks them without
+       top's egress takes both only with ``ul_valid``. A partition bench that checks them without
        ``ul_valid`` would catch it
-   * - top
-     - test pin of a clock gate inverted; engine 0 given ``bist_en`` while isolated; a reset of engine
-       3's input registers lost
-     - the gate only runs more often, the isolated engine is held in reset and clamped, and the input
-       registers follow their inputs one cycle after the start
-   * - later draw
-     - ``eng_ctrl``: ``spec_open`` kept high in E + 4 (``check_q`` stuck at 0 in it)
-     - a first load beat in C0 in E + 4 with the decode going on is kept as speculative and never
-       refused. The first two sweeps of ``test=window`` reach only E + 1, 3, 5 and 7, because E keeps one
-       parity of the FIFO read cycles there. The third sweep, added for it, reaches E + 4 (Window case)
+   * - top, 2
+     - test pin of engine 0's unload clock gate inverted, so the gate is always open
+     - the gate clocks only ``ul_data``, which is loaded with 0 in every cycle without
+       ``ul_fetch`` and so already holds 0 in the cycles that the gate skips
+   * - top, 17
+     - engine 0 given ``bist_en`` while isolated
+     - the isolated engine is held in reset and clamped
+   * - top, 102
+     - ``eng_ctrl``: ``dec_pass_q`` stuck at 0 in the condition that opens the speculation window
+       (``spec_q``)
+     - ``dec_pass_q`` is 1 only in a syndrome pass, which runs as iteration 0, so the term is 1
+       whenever column 63 of iteration 3 issues. The mutant changes nothing after the first reset
+       (below)
+   * - top, 103
+     - ``eng_ctrl``: the confirm of a speculative load compares the load mode with ``LOAD_PIPE``
+       instead of ``LOAD_SPEC``
+     - a confirmed speculative load keeps the mode ``LOAD_SPEC`` until its last beat instead of
+       ``LOAD_PIPE``. Both modes let its columns take C0, and the mode is read otherwise only by
+       the refusal at a zero check, which cannot come before the last beat, because the zero
+       check that confirmed the load ended the decode and cancelled its columns in flight. The
+       extra confirm in ``LOAD_PIPE`` sets ``LOAD_PIPE`` again (below)
+   * - top, 105
+     - a reset of engine 3's input registers lost
+     - the input registers follow their inputs one cycle after the start
+
+Mutants 102 and 103 were tested on a copy of the RTL in the build folder in
+which each mutation is switched on by a plusarg, with a monitor bound in
+that hashes every output port of ``outrigger`` and of each
+``ldpc_engine`` in every ``clk`` cycle and counts the cycles in which the
+mutation acts. Built as in Running it, the twelve runs of ``design.json``
+and the run of the extra bench ended with ``BENCH PASS`` with each mutation
+and without one, with assertions off (``+verilator+noassert``, because the
+sign-off command reads the RTL without them), and gave the same hash in
+every run. Over the 13 runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation
+     - where it acts
+     - hashes of the top's and the engines' ports
+   * - 102
+     - 0 cycles with ``dec_pass_q`` high as column 63 of iteration 3 issues
+     - equal in all 13 runs
+   * - 103
+     - 75 confirmed speculative loads (58 of them in
+       ``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``), after which the
+       mode stayed ``LOAD_SPEC`` for 4,868 cycles in all, with no zero check in any of them
+     - equal in all 13 runs
+
+The same comparison with a stuck cell in engine 0's macros
+(``+stuck_scope=u_engine0``) gave other hashes, so the hash does show a
+change at the ports. With assertions on, mutation 103 stops ``test=backpressure``
+and ``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``:
+the assertion of ``eng_ctrl`` that the first column of a speculative load
+reaches C3 only at the zero check fails, because the mode is still
+``LOAD_SPEC`` when the first column of a load that entered C0 in E + 2 or
+E + 3 reaches C3 after the zero check. That
+assertion is not part of the mutant runs.
+
+Formal checks of ``eng_ctrl`` alone were run with the open formal tools in
+the build folder, from a start of zeros with a reset in the first cycle.
+The clock gate wrapper was replaced by a latch and an AND gate, or, for the
+runs on one clock, the slot registers behind it by registers with its
+enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - inputs
+     - result
+   * - ``dec_pass_q`` high only with ``dec_iter_q`` at 0 (mutant 102)
+     - all free
+     - proved by k-induction (depth 4) and by PDR, in about a second each. The same property with
+       ``dec_running_q`` in place of ``dec_pass_q`` fails at step 3, as it must
+   * - outputs of the RTL and of mutant 103 equal in every cycle, one clock
+     - load beats only in answer to ``ld_req`` (at most three cycles after it), 64 beats a load
+       with the last on column 63, ``ld_valid_q`` one cycle after the pin, the rest free
+     - undecided. PDR gave no answer in 30 minutes, and bounded model checking found no
+       difference in the first 144 cycles, fewer than a first speculative load needs (a load and
+       three iterations, about 260 cycles)
+   * - no zero check and no first load beat from a confirm of a speculative load to its last beat
+     - as above
+     - undecided. PDR was stopped after about 7 minutes without an answer, and k-induction to
+       depth 8 failed from states that no reset reaches (a third load begun while a held codeword
+       waits), which it would need further invariants to exclude
+
+So mutant 102 is shown equivalent by proof, and mutant 103 by the reasoning
+in the table and by simulation only.
 
 Coverage
 ~~~~~~~~
@@ -1095,7 +1181,8 @@ Coverage
 RTL that all runs, the extra bench included, reach. Before is the bench
 without the faulty-macro runs, the threshold sweep, pass 4 of
 ``test=backpressure``, the idle withdrawals and the paused and empty scans.
-After is the bench as it stands, with the exclusions below.
+After is the bench as it stands, with the exclusions below, from the two
+runs named in Mutants. The design's own runs alone reached the same.
 
 .. list-table::
    :header-rows: 1
@@ -1108,13 +1195,13 @@ After is the bench as it stands, with the exclusions below.
    * - partition
      - 98.38% (303 of 308)
      - 97.54% (119 of 122)
-     - 100% (308 of 308)
-     - 100% (120 of 120)
+     - 100% (362 of 362)
+     - 100% (147 of 147)
    * - top
      - 97.91% (1077 of 1100)
      - 94.99% (512 of 539)
-     - 100% (1095 of 1095)
-     - 100% (534 of 534)
+     - 100% (1189 of 1189)
+     - 100% (571 of 571)
 
 The faulty-macro run reached the failure paths of ``eng_mbist`` and
 ``march_log`` and the engine log decode of READ_SEL, the paused and empty
