@@ -292,6 +292,55 @@ estimates. Area is the placed cell area with macros unless noted.
      - 1 congested gcell in the first try, then 0
      -
      -
+   * - outrigger run 18, clock delays and SLVT in the second ECO round (``outrigger-route-6``)
+     - top
+     - routed, GDS and views; whole sign-off passes but the stale pending row and ``levels``
+     - +17.2 (sign-off); +25.1 (flow)
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 6,448.9 um2 of top cells
+   * - make signoff --release in a clean clone, run 19 (``outrigger-route-6``)
+     - both levels
+     - cut off by a machine shutdown during the top's sign-off; partition SIGNOFF PASS, no record
+     -
+     -
+     -
+     -
+     -
+     -
+   * - make signoff --release and make handoff in a clean clone of ``ee8ff89``, run 20 (``release-1.0``)
+     - both levels
+     - SIGNOFF PASS at both levels, every project check passed; the partition's bench left eight of the
+       nine tests of the limit run out
+     - +17.2 (top); +37.2 (partition)
+     - 0
+     - +14.3 (top); +5.8 (partition)
+     - 0
+     - 0
+     - 6,448.9 um2 of top cells
+   * - make signoff --release in a clean clone of ``f08f0e2``, run 21 (``release-1.0``)
+     - both levels
+     - partition fails ``record`` alone (latency figures of its new bench run not in the record); stopped
+       during the top's sign-off
+     - +37.2 (partition)
+     - 0
+     - +5.8 (partition)
+     - 0
+     - 0
+     -
+   * - make signoff --release and make handoff in a clean clone of ``ec92b7f``, run 22, release 1.0
+       (``release-1.0``)
+     - both levels
+     - SIGNOFF PASS at both levels with the release bars, every project check passed, hand-off set of 37
+       files with its manifest
+     - +17.2 (top); +37.2 (partition); +25.1 (flat)
+     - 0
+     - +14.3 (top); +5.8 (partition); +6.0 (flat)
+     - 0
+     - 0
+     - 6,448.9 um2 of top cells
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's
