@@ -35,18 +35,17 @@ and sha256 and names the commit and the run that built them, and in
 ``power_off/`` the records of the four-state power-off run on the final
 netlists of both levels.
 
-The current RTL, with the speculative load, builds run 15 (run record *Top
-route 5*). Its partition is at SIGNOFF PASS with 29 checks, and its top
-passes every sign-off check but ``slack``, so the top's views are not signed
-off (see `Known limitations and open rows`_). The last views signed off at
-both levels are those of run 13 (run record *Top route 4*). They were built
-on the RTL before the speculative load, whose partitions have no ``ld_spec``
-port, so files of the two runs cannot be mixed.
+The views of release 1.0 come from run 22 (run record *Release 1.0*), a
+clean clone of commit ``ec92b7f`` in which ``make signoff`` with the release
+bars gave SIGNOFF PASS at both levels and every project check passed, and
+``make handoff`` wrote the set with the run name ``release-1.0``. Views of
+runs before the speculative load (run 13 and older) have partitions without
+the ``ld_spec`` port, so never mix their files with these.
 
 Placing the top
 ---------------
 
-The outline is 190 x 480 um (die area 91,200 um2 in run 15), with its origin
+The outline is 190 x 480 um (die area 91,200 um2 in run 22), with its origin
 at the south-west corner. The abstract is a ``CLASS BLOCK`` macro that
 obstructs M1 to M9 over the whole outline, so the chip routes nothing across
 the block, and it states no symmetry. The edges below are those of R0, the
@@ -69,7 +68,7 @@ ports                                             edge   layer  span
 ``scan_in[68:21]``                                south  M5     over the partition column
 ================================================  =====  =====  ==========================================
 
-Inside the outline (:doc:`floorplan`, as in run 15's floorplan) the four
+Inside the outline (:doc:`floorplan`, as in run 22's floorplan) the four
 partitions of 102.708 x 102.870 um stand R0 in one column at x = 43.632 um,
 ``u_engine0`` to ``u_engine3`` at y = 6.480, 120.960, 235.440 and
 349.920 um. The four ingress FIFO macros stand MY at x = 5.616 um, the two
@@ -99,18 +98,19 @@ The sign-off takes the bumps as ideal sources, so the drop in the package
 is not included. The limit of 3% per rail at 1.25 times peak is shared as
 1.8% at the top and 0.6% in the partition (specification, section IR drop).
 
-====================  =====  ===============================  =============================
-static drop           limit  run 13 (record *Top route 4*)    run 15 (its sign-off report)
-====================  =====  ===============================  =============================
-``VDD``               1.8%   1.31%                            1.31%
-``VDD_DEC``           1.8%   1.55%                            1.54%
-``VSS``               1.8%   1.50%                            1.50%
-inside a partition    0.6%   0.40%                            0.40%
-====================  =====  ===============================  =============================
+====================  =====  ==================================================
+static drop           limit  run 22 (sign-off reports)
+====================  =====  ==================================================
+``VDD``               1.8%   1.31%, 9.15 mV at egress FIFO macro 0
+``VDD_DEC``           1.8%   1.54%, 10.8 mV at ``u_engine0``
+``VSS``               1.8%   1.50%, 10.5 mV at ``u_engine2``
+inside a partition    0.6%   0.40%, 2.79 mV
+====================  =====  ==================================================
 
-The sign-off's power of the whole block is 307.88 mW in run 13, of which
-241.0 mW is drawn from ``VDD_DEC`` and 66.9 mW from ``VDD``, and 306.98 mW in
-run 15 (record *Top route 5*), whose split by rail is not given.
+The sign-off's power of the whole block is 306.99 mW at TT on the
+``test=workload`` run in run 22, and 59.96 mW for one partition in its own
+sign-off. The split by rail was last given for run 13 (record *Top route
+4*): 241.0 mW from ``VDD_DEC`` and 66.9 mW from ``VDD`` of 307.88 mW.
 
 Power intent
 ------------
@@ -182,21 +182,21 @@ so every boot runs the restore, and ``rst_n`` pulsed while the engines are
 off leaves them clamped. While BIST runs, ``pmc_down_ack`` is withheld and
 the sequencer holds its state.
 
-The first three rows below come from an older run, the run record *Top
-power-off simulation*, made before run 13 on a placed top with the partition
-of *ldpc_engine route 3*. In the table, ack is ``pmc_down_ack`` and the
-request is ``pmc_down_req``.
+The first four rows below come from the four-state power-off run on the
+final netlists of run 22 (its ``workload`` record in ``power_off/`` of the
+hand-off set). In the table, ack is ``pmc_down_ack`` and the request is
+``pmc_down_req``.
 
-=====================================================  =====================================  ========================================
-figure                                                 value                                  run
-=====================================================  =====================================  ========================================
-ack after the request rose, 5 codewords in the block   343 cycles                             *Top power-off simulation*
-ack after the request fell (restore)                   24 cycles                              *Top power-off simulation*
-rail off for 400 cycles                                96 of 96 codewords, 228 beats taken    *Top power-off simulation*
-ack after the request rose, 11 codewords in the block  710 cycles                             ``test=drain`` (:doc:`testbench`, Results)
-drain at an iteration limit of 10, worst case          1,702 cycles, a bound                  :doc:`testbench`, section Drain bound
-power-off run on the final netlists                    96 of 96 codewords, no unknown output  run 13 (record *Top route 4*), not run 15
-=====================================================  =====================================  ========================================
+=====================================================  ========================================  ========================================
+figure                                                 value                                     run
+=====================================================  ========================================  ========================================
+ack after the request rose                             342 cycles, 5 codewords out meanwhile     run 22, ``workload``
+ack low after the rail came back (restore)             33 cycles                                 run 22, ``workload``
+rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 22, ``workload``
+codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 22, ``workload`` and ``basic``
+ack after the request rose, 11 codewords in the block  710 cycles                                ``test=drain`` (:doc:`testbench`, Results)
+drain at an iteration limit of 10, worst case          1,702 cycles, a bound                     :doc:`testbench`, section Drain bound
+=====================================================  ========================================  ========================================
 
 Clocks and resets
 -----------------
@@ -213,13 +213,12 @@ figure at TT is given.
 ==============================================  ========  =============  ======  ==========================================
 insertion delay (ps)                            SS        TT             FF      run
 ==============================================  ========  =============  ======  ==========================================
-``clk`` at the top's pin, views stage           446.8     337.3          274.9   run 15
-the same                                        461.9     346.2          280.3   run 13
-``clk``, final stage with the input driver      456.7     not measured   279.4   run 15
-``tck``, final stage with the input driver      151.8     not measured   91.7    run 15
+``clk`` at the top's pin, views stage           446.9     337.3          274.9   run 22
+``clk``, final stage with the input driver      456.7     not measured   279.4   run 22
+``tck``, final stage with the input driver      151.8     not measured   91.7    run 22
 ==============================================  ========  =============  ======  ==========================================
 
-The port registers have the least clock margin. In run 15 they lie within
+The port registers have the least clock margin. In run 22 they lie within
 24.8 ps of the mean at SS in the final stage (target 30 ps) and within
 24.7 ps in the sign-off (limit 41.65 ps), against 28.5 and 30.1 ps in run
 13. The late end is the ``s_axis_tdata`` input registers (record *Top route
@@ -256,10 +255,10 @@ Scan and TAP access
 
 Every flop is a scan flop, and ``scan_in`` and ``scan_out`` are 69 bits wide.
 No chain holds more than 400 flops or crosses a clock. The lengths below are
-those of run 15's chain lists.
+those of run 22's chain lists.
 
 =====================  ========================================  =====  ======================================
-scan bits              chains                                    clock  flops a chain, run 15
+scan bits              chains                                    clock  flops a chain, run 22
 =====================  ========================================  =====  ======================================
 0 to 19                20 top chains                             clk    326 to 334 (6,672 flops)
 20                     the TAP chain, falling-edge ``tdo`` last  tck    165
@@ -271,8 +270,7 @@ shift, with both clocks at 10 ns. Clock gates take ``scan_en`` on their test
 enable. With ``scan_mode`` at 1 the clamps are open, so keep ``VDD_DEC`` up
 for every scan test, and ``pmc_down_ack`` and ``pmc_idle`` stay at 0, so the
 power controller sees no acknowledge. In functional use hold both at 0. All
-69 chains shifted in the scan shift check of run 13 (record *Top route 4*).
-That check was not run on run 15.
+69 chains shifted in the scan shift check on the final netlists of run 22.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 ``0001``. It has no boundary-scan register. Test-Logic-Reset selects IDCODE,
@@ -341,11 +339,11 @@ Order and latency
 -----------------
 
 The read scheduler can rely on the figures below (specification, sections
-Throughput and Latency). The run 15 figures are those that its whole
-sign-off recorded from the testbench (record *Top route 5*).
+Throughput and Latency). The run 22 figures are those that its sign-off
+recorded from the testbench (record *Release 1.0*).
 
 =======================================================  =====================================  ===============================
-figure                                                   rule                                   run 15
+figure                                                   rule                                   run 22
 =======================================================  =====================================  ===============================
 codeword interval at an iteration limit of 3             one codeword per 64 cycles             64 cycles
 codeword interval at a limit of 10, codewords            one codeword per 64 cycles             64 cycles (66 in run 13)
@@ -380,42 +378,37 @@ BIST start, power-down                 every codeword already assigned leaves fi
 Known limitations and open rows
 -------------------------------
 
-``signoff/pending`` holds one open sign-off row, ``outrigger:slack`` of run
-15 (record *Top route 5*), and the design is not signed off until it is
-closed. Setup at SS misses by 1.6 ps on 13 endpoints, from
-``u_top_mbist.bist_run`` to the ``wdata_in`` pins of egress macro 0 in
-``func`` and ``engines_off``, and by 1.2 ps on one, from ``u_dispatch.beat_a``
-to ``u_dispatch.ld_flag[431]`` in ``mbist``. The flow's own timing of the same
-layout reads +11.6 ps, and hold at FF is +14.3 ps. Repair, register copies and a swap to SLVT did not close both
-paths, and moving the launch clock of ``beat_a`` was not tried. The
-project's own checks (flat timing, scan shift, the power-off run on the
-netlists and the clock targets) were not run on run 15's layouts. On run 13
-every one of them passed.
+No sign-off row is open. Both levels give SIGNOFF PASS with the release
+bars in run 22, and the project's own checks on its final layouts (flat
+timing, scan shift, the power-off run, the TAP and BIST runs on the netlists,
+the clock targets, the floorplan, bump and SLVT checks) all pass (record
+*Release 1.0*). The smallest margins are setup at SS at the top, +17.2 ps
+from ``u_top_mbist.bist_run`` to the data inputs of ingress FIFO macro 0, and
+hold at FF in the partition, +5.8 ps alone and +6.0 ps in flat timing.
 
 The FIFO macros have typical-only timing views, which the constraints derate
-by 10%, so every figure on a path near a macro is an estimate, the first
-failing path of run 15 among them. The merged GDS holds the SRAM macros as
-empty cells (``fakeram_256x128`` and ``fakeregfile_128x64``), because the kit
-gives them no layout. The kit's LEF has no antenna rules, so the antenna check can find
-nothing.
+by 10%, so every figure on a path near a macro is an estimate, the top's
+worst setup path among them. The merged GDS holds the SRAM macros as empty
+cells (``fakeram_256x128`` and ``fakeregfile_128x64``), because the kit gives
+them no layout. The kit's LEF has no antenna rules, so the antenna check can
+find nothing.
 
-The mutant check caught 27 of 30 mutants at the partition and 28 of 30 at
-the top, 17 and 19 of 20 in control logic (:doc:`testbench`, section
-Mutants), and its survivors are below. The counts were not run again after
-``test=cancel`` and ``test=window`` were added. Those two runs were written
-for the two survivors that run 15's partition draw left in the engine control
-(survivors 19 and 101), and both mutants fail them.
+In run 22 the mutant check caught 29 of 30 mutants at the partition and 28
+of 30 at the top, and 17 of 20 in control logic at each (:doc:`testbench`,
+section Mutants, which gives the reason for every survivor). The survivors
+of that draw are below.
 
 =========  =============================================================================================
 level      survivor
 =========  =============================================================================================
-partition  load clock gate enable stuck at 1; read enable of a column store macro stuck at 1; level 5 of
-           the scorer read as 7
-partition  ``eng_mbist``: ``bist_done`` inverted outside a session; reset of ``bist_fail`` and ``bist_log``
-           lost
+partition  read enable of a column store macro stuck at 1
+partition  ``eng_mbist``: ``bist_done`` inverted outside a session; reset of ``bist_fail`` lost
 partition  ``fetch_last_q`` set by the engine's clear
 top        test pin of a clock gate inverted; engine 0 given ``bist_en`` while isolated; a reset of
            engine 3's input registers lost
+top        engine 0 ignores the syndrome pass flag when it opens the speculation window, which was
+           proved to change nothing; engine 0 keeps a confirmed speculative load in its speculative
+           mode up to the last beat, which no port shows
 =========  =============================================================================================
 
 The checks leave these cases open (:doc:`testbench`, section Limits of the
@@ -430,3 +423,7 @@ bench, and :doc:`checks`, section Four-state power-off):
   glitches on the clamp controls are modelled. It powers down once, with
   scan, BIST and the TAP idle, and leaves the top's own scan outputs
   unchecked.
+* The TAP and BIST runs on the final netlists start every register from a
+  random value (seed 1), not from unknown, because a scan chain that ends on
+  a register without reset leaves its ``scan_out`` bit unknown until the first
+  shift, and the testbench reads every output.

@@ -8,88 +8,122 @@ partitions on the switchable decoder rail `VDD_DEC` sit under an always-on
 top that buffers the AXI4-Stream ingress, dispatches codewords, returns the
 results and sequences the rail with the chip's power controller.
 
-![Routed top](runs/outrigger-routed.png)
+**Release 1.0**, commit `ec92b7f`. Every figure below comes from the release
+run, run 22 (`runs/release-1.0.rst`): `make signoff` with the release bars
+and `make handoff` in a clean clone of that commit. Later commits change
+documents and tests only, as the release record lists.
 
-The engines load the next codeword speculatively at the end of the third
-iteration, so codewords that converge there leave one every 64 cycles at
-any iteration limit (specification, Speculative load). On that RTL `make
-signoff` in a clean clone gives SIGNOFF PASS on the partition (29 checks,
-run 15). The top is **not signed off**: its whole sign-off passes every
-check but setup at SS, which misses by 1.6 ps on 13 endpoints and by 1.2 ps
-on one (`signoff/pending`, `runs/outrigger-route-5.rst`). The layout
-picture is run 13, the last signed-off top, drawn anew; the routed partition
-is in `runs/ldpc_engine-routed.png`.
+![Routed top, release 1.0](runs/outrigger-routed.png)
 
-## Targets
+The routed top of run 22 is 190 x 480 um, with the four partitions in the
+middle column, the four ingress FIFO macros on the west edge and the two
+egress FIFO macros on the east edge. The routed partition of the same run,
+with its six column store macros, is drawn in `runs/ldpc_engine-routed.png`.
 
-Figures at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold
+## Targets and results
+
+Slack is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold
 at FF. Figures near a macro rest on the kit's typical-only SRAM views, so they
 are estimates.
 
-| target | specification | measured | run |
+| target | specification | release 1.0 (run 22) | where |
 |---|---|---|---|
-| clock, partition | 833 ps, setup and hold | sign-off setup +37.2 ps, hold +5.8 ps (whole run passes, run 15) | `runs/outrigger-route-5.rst` |
-| clock, top | 833 ps, setup and hold | sign-off setup -1.6 ps at SS (miss, open), hold +14.3 ps at FF (run 15); run 13 +13.8 ps and +13.8 ps | `runs/outrigger-route-5.rst` |
-| clock, flat across both levels | 833 ps, every mode | setup +24.2 ps at SS, hold +3.9 ps at FF, every mode (run 13) | `make flat-timing`, `runs/outrigger-route-4.rst` |
-| clock tree, top | port registers within 30 ps of the mean, clock slew at most 60 ps | 28.5 ps and 53.6 ps at SS (run 13, final stage) | `make clock-check-top`, `runs/outrigger-route-4.rst` |
-| throughput | one codeword per 64 cycles at 3 iterations | 64.00 cycles | testbench `test=workload` |
-| throughput, codewords that converge in iteration 3 under a limit of 10 | 64 cycles | 64.00 cycles (66.00 before the speculative load) | testbench `test=limit` |
-| latency | at most 64k + 20 cycles | 64k + 20 | testbench `test=latency` |
+| clock, partition | 833 ps, setup at SS and hold at FF | setup +37.2 ps, hold +5.8 ps | sign-off of `ldpc_engine` |
+| clock, top | 833 ps, setup at SS and hold at FF | setup +17.2 ps, hold +14.3 ps | sign-off of `outrigger` |
+| clock, flat across both levels | 833 ps in every mode | setup +25.1 ps at SS, hold +6.0 ps at FF | `make flat-timing` |
+| top clock tree | port registers within 30 ps of the mean, slew at most 60 ps | 24.8 ps, 52.5 ps (SS, final stage) | `make clock-check-top` |
+| throughput at 3 iterations | one codeword per 64 cycles | 64.00 cycles | testbench `test=workload` |
+| throughput, codewords converging in iteration 3 under a limit of 10 | one codeword per 64 cycles | 64.00 cycles | testbench `test=limit` |
+| latency without contention | at most 64k + 20 cycles | 20, 84, 148, 212, 276, 339, 404, 468, 531, 596 and 653 cycles for k = 0 to 10 | testbench `test=latency`, `test=queued` |
 | syndrome loop | at most 4 cycles | 4 cycles (C0 to C3) | `doc/spec.rst` |
-| partition cells | planned 25,000, replaced by the count by unit | 20,029 at synthesis, 24,352 placed (run 15) | `doc/spec.rst`, `runs/outrigger-route-5.rst` |
-| top cells of its own | planned 16,000, replaced by the count by unit | 22,579 by unit (`make unit-counts`) | `doc/spec.rst` |
-| SLVT share | at most 28% | 11.6% partition, 24.5% top (routed, run 13) | `make vt-share-engine`, `make vt-share-top` |
-| partition floorplan | near-square, 46%, outline frozen at 10,566 um2 | 102.7 x 102.9 um (10,565.6 um2), 44.9% at synthesis | `flow/ldpc_engine/floorplan.tcl` |
-| top floorplan | tall, channels at most 12 um | 190 x 480 um, channels 11.61 um | `runs/outrigger-route-2.rst` |
-| scan chains | at most 400 flops | 352 partition, 334 top; every chain shifts in the final netlists (run 13) | `make scan-shift-top` |
-| static IR drop, partition share | 0.6% at peak | 0.40% | `runs/ldpc_engine-route-3.rst` |
-| static IR drop, top share | 1.8% at peak | 1.31% VDD, 1.55% VDD_DEC, 1.50% VSS from the bump feed points (run 13, sign-off) | `runs/outrigger-route-4.rst` |
-| engines powered off in four states | every top output known, no codeword lost | 96 of 96 codewords, no unknown output, on the routed netlists (run 13) | `make power-off-top`, `runs/outrigger-route-4.rst` |
+| partition outline | at most 10,566 um2 | 102.708 x 102.870 um (10,565.6 um2) | sign-off goals |
+| top outline | at most 91,200 um2, channels at most 12 um | 190 x 480 um (91,200 um2), channels 11.61 um | sign-off goals, `make outrigger-check` |
+| cells | counted by unit in the specification | partition 20,029 synthesized and 24,352 placed; top 22,588 of its own synthesized and 46,510 placed | sign-off `size` and `placement` |
+| SLVT share | at most 28% | 20.9% partition, 23.1% top (routed) | `make vt-share-engine`, `make vt-share-top` |
+| scan chains | at most 400 flops | 321 partition, 334 top; all 69 chains shift on the final netlists | `make scan-shift-engine`, `make scan-shift-top` |
+| static IR drop, partition share | 0.6% at 1.25 times peak | 0.40% | sign-off `ir` of `ldpc_engine` |
+| static IR drop, top share | 1.8% at 1.25 times peak | 1.31% `VDD`, 1.54% `VDD_DEC`, 1.50% `VSS`, from the bumps | sign-off `ir` of `outrigger` |
+| power, `test=workload` at TT | none | 307.0 mW for the block, 60.0 mW for one partition | sign-off `power` |
+| engines powered off in four states | every top output known, no codeword lost | 16 of 16 and 96 of 96 codewords, no unknown output, on the final netlists | `make power-off-top`, `build/handoff/power_off/` |
+| TAP and BIST on the final netlists | `test=jtag`, `test=bist` and the stuck-cell BIST pass | 3 of 3 runs pass | `make netlist-bench-top` |
+| design rules, LVS, routing | clean | 0 DRC, LVS match, 0 router violations at both levels | sign-off `drc`, `lvs`, `routing` |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; 100% of lines and branches at both levels | sign-off `mutants`, `coverage` |
 
-## Using the repository
+## Scan, TAP and BIST on the final netlists
+
+`make signoff` runs these on the routed netlists of both levels, the
+partition's in each of the four copies. Run 22 gave:
+
+| what | run | result |
+|---|---|---|
+| scan shift through the 12 chains of the partition | `make scan-shift-engine` | 12 of 12 chains pass, 321 flops each |
+| scan shift through the 69 chains of the top, the partitions' included | `make scan-shift-top` | 69 of 69 chains pass, 312 to 334 flops |
+| TAP: IDCODE, BYPASS, paused and empty scans, reset | `make netlist-bench-top`, `test=jtag` | BENCH PASS, 35 packets delivered |
+| memory BIST through the TAP, with traffic queued | `make netlist-bench-top`, `test=bist` | BENCH PASS, 20 packets delivered |
+| memory BIST with bit 101 of address 179 stuck at 0 in every macro model | `make netlist-bench-top`, `test=bist_fault` | BENCH PASS, 30 first-failure records read as expected with the engines on, 6 with them off |
+
+## Status
+
+Both levels give SIGNOFF PASS with the release bars (`--release`), and every
+project check on the final layouts passes (`runs/release-1.0.rst`). No
+sign-off row is open, so `signoff/` holds no pending list.
+
+Open points, with their figures in `doc/integration.rst` (Known limitations
+and open rows):
+
+* The FIFO and column store macros have typical-only timing views, derated by
+  10%, so every figure on a path near a macro is an estimate. The merged GDS
+  holds them as empty cells, because the kit gives them no layout.
+* The kit's LEF has no antenna rules, so the antenna check can find nothing.
+* The netlist testbench runs start from a random register state, because the
+  scan outputs of chains that end in a register without reset are unknown
+  until the first shift.
+* The power-off run has no delays, powers down once, and leaves the top's own
+  scan outputs unchecked. Capture and the fault coverage of a scan pattern set
+  are not checked.
+* Mutants that survive the draw are listed with their reasons in
+  `doc/testbench.rst` (Mutants).
+
+## Building and checking
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, the function checks of both levels (lock, design
-and testbench runs), the partition's flow through placement with its
-equivalence proof, the floorplan, scan-shift, reset and SLVT checks and the
-power-off check on the RTL, with their bad cases, the bump check's cases,
-and the early sign-off of both levels. It needs the machine's tools: the
-sign-off command `signoff` (the project's sign-off, configured in
-`signoff/`), OpenROAD, Verilator, Python 3 with NumPy and pytest, and the
-synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, which also gives their versions and the step each runs.
+It runs the model's tests, the function checks of both levels (lock, design,
+testbench, mutants and coverage), the partition's flow through placement with
+its equivalence proof, the floorplan, scan-shift, reset, power-off and SLVT
+checks with their bad cases, the bump and hand-off manifest cases, and the
+early sign-off of both levels. It takes about 20 minutes.
 
 | command | what it does |
 |---|---|
-| `make vectors` | writes the testbench vectors from the reference model |
-| `make place-engine` | partition from RTL to a placed database |
-| `make outrigger-place` | top from RTL to a placed database (needs `make views-engine`) |
-| `make handoff` | both levels to GDS with their views, collected in `build/handoff` |
-| `make signoff` | `make handoff`, the sign-off command on both levels, then every project check on the final layouts |
-| `make ci` | the CI checks |
+| `make ci` | the CI checks above |
+| `make signoff` | both levels from the RTL to GDS and views, the sign-off command on each level, then every project check on the final layouts; the verdicts go to `build/signoff-logs/summary.txt`. `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | the hand-off set in `build/handoff`: merged GDS, UPF, LEF, Liberty and SPEF per corner and netlists of both levels, the SDC of every mode, the power-off records of the final netlists and `manifest.txt` with sizes, checksums, commit and run (`RUN_NAME`) |
+| `make vectors` | the testbench vectors from the reference model |
+| `make place-engine`, `make outrigger-place` | either level from the RTL to a placed database |
+| `make flat-timing` | timing of the routed top with the routed partition in each copy |
 
-Documents are in `doc/`: the specification (`spec.rst`), the interface
-(`interface.rst`), the review table (`design_review.rst`), the verification
-plan, the testbench, the model, the constraints, the flow, the floorplan, the
-project's own checks and the integration notes. Run records and the table of
-runs are in `runs/`.
+A full `make signoff` takes about three hours on 10 cores (`THREADS=8
+CPUS=0-9 SIGNOFF_CORES=8`, the settings of every recorded run; the layout
+depends on the thread count).
 
-## Status
+## Tools
 
-| level | stage reached | sign-off |
-|---|---|---|
-| `ldpc_engine` | routed, GDS, LEF, Liberty and SPEF per corner (run 15) | whole run in `make signoff`: SIGNOFF PASS, 29 checks |
-| `outrigger` | routed with two repair rounds, GDS, LEF, Liberty and SPEF per corner (run 15) | whole run: every check but `slack` (setup at SS, -1.6 ps), which stands in `signoff/pending` |
+The sign-off command `signoff` is the project's sign-off; only its SIGNOFF
+PASS signs a level off, and its configuration is in `signoff/`. The flow also
+needs OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`), Python 3
+with NumPy and pytest, and the synthesis, layout, simulation and equivalence
+tools named in `tools/README.rst`, which gives their versions and the step
+that each runs.
 
-Open items stand in `signoff/pending` with their figures and reasons. The
-testbench passes all twelve runs on the RTL, the mutant draw passes at both
-levels, and coverage is 100% of lines and branches; CI runs the coverage
-check at both levels. The project's own checks on the final layouts (flat
-timing, scan shift, power-off, clock targets) were last run on run 13; the
-rows of the table above that name run 13 come from there.
+## Documents
+
+The specification, the interface, the review table, the verification plan,
+the testbench, the model, the constraints, the flow, the floorplan, the
+project's own checks and the integration notes are in `doc/`. Run records and
+the table of runs are in `runs/`.
 
 ## RTL freeze
 
