@@ -105,9 +105,10 @@ early sign-off of both levels. It takes about 20 minutes.
 | `make place-engine`, `make outrigger-place` | either level from the RTL to a placed database |
 | `make flat-timing` | timing of the routed top with the routed partition in each copy |
 
-A full `make signoff` takes about three hours on 10 cores (`THREADS=8
-CPUS=0-9 SIGNOFF_CORES=8`, the settings of every recorded run; the layout
-depends on the thread count).
+`make signoff` and `make handoff` took 57 minutes together in run 22 on 10
+cores (`THREADS=8 CPUS=0-9 SIGNOFF_CORES=8`, the settings of every recorded
+run; the layout depends on the thread count), 45 of them in the two
+sign-offs and the project checks.
 
 ## Tools
 
