@@ -394,6 +394,186 @@ The order is written to ``scan_chains.txt``, one flop a line after its chain
 number (the ``scan_in`` bit), in shift order. This is the list that the scan
 shift simulation reads.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+can be made by a metal-only change. The spare stage (``flow/common/spares.tcl``
+with the settings in ``flow/ldpc_engine/spares.tcl`` and
+``flow/outrigger/spares.tcl``) runs after the power grid and before the signal
+placement. It places the groups, ties their inputs, fixes them and marks them
+``dont_touch``, and writes the plan list ``spares.txt`` into the level's build
+folder.
+
+Content
+~~~~~~~
+
+A group holds the functions that a late fix in this design most likely
+needs, read from each level's synthesized cell mix (release 1.0). The
+partition is dominated by ``AO32x1`` (the rotators' selects, 7,557 of 20,029
+cells), flops, inverters, ``OAI22x1``, ``AND2x2`` and the scorers' ``XOR2x2``.
+The top is dominated by flops (6,836 of 22,588 cells), inverters, ``AO32x1``,
+``AND2x2`` and ``OAI22x1``. The kit has no multiplexer cell, so ``AO22x1``
+with an inverter on the select gives the multiplexing function, and
+``AO32x1`` gives the rotators' own select form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - partition group
+     - top group
+     - use in a fix
+   * - ``INVx2``
+     - 2
+     - 2
+     - inversion, a select's complement
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 1 each
+     - gating and decoding
+   * - ``AOI21x1``, ``OAI22x1``
+     - 1 each
+     - 1 each
+     - compound gates of the mix
+   * - ``XOR2x2`` (partition), ``XNOR2x1`` (top)
+     - 1
+     - 1
+     - parity, compare, the scorers' function
+   * - ``AO22x1``, ``AO32x1``
+     - 1 each
+     - 1 each
+     - multiplexing
+   * - ``BUFx4``
+     - 1
+     - 1
+     - repeater, delay for a hold fix
+   * - ``SDFHx1``
+     - 1
+     - 2
+     - a register, scan-ready like every flop of the design
+   * - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - 1 each
+     - 1 each
+     - the tie-low holds every input of the group; the tie-high is a constant for a fix
+   * - width, area
+     - 5.616 um, 1.516 um2
+     - 7.020 um, 1.895 um2
+     -
+
+Every spare but the ties is SLVT. The worst setup path of release 1.0 has
++37.2 ps at the partition and +17.2 ps at the top (``bist_run`` to ingress
+macro 0), so a gate added there must be as fast as the kit allows, and an SLVT
+spare can stand on either path. At the top, the groups nearest that path are
+those of the west column (``load`` regions and beside the ingress macros), up
+to half a lattice pitch (about 18 um) away, and the wire to such a spare and
+back costs more than the path's margin. A fix on the top's worst path
+therefore needs the repair of that path first (a copy of ``bist_run`` for each
+ingress macro), and the plan does not count on a spare alone there. The ties
+never switch and use RVT. The spares add 564 SLVT cells to the partition and
+816 to the top, which keeps both levels under the SLVT limit of 28% (figures
+in the run records).
+
+Amount
+~~~~~~
+
+The amount is 2% of each level's standard-cell area in release 1.0 (run 22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell area, release 1.0
+     - 2%
+     - groups
+     - cells
+     - spare area
+   * - ``ldpc_engine``
+     - 3,571.9 um2
+     - 71.4 um2
+     - 47
+     - 611
+     - 71.3 um2
+   * - ``outrigger``
+     - 6,448.9 um2
+     - 129.0 um2
+     - 68
+     - 952
+     - 128.9 um2
+
+Placement
+~~~~~~~~~
+
+The groups stand on a regular lattice over the core, with a second set on the
+lattice's inner corners where the logic is densest. The stage finds that
+logic by query. A trial global placement of the grid stage's database (the
+same density as the signal placement, not timing driven) places every cell.
+The stage counts the cells of the dense units within a lattice cell of each
+inner corner, and the trial placement is then dropped. At the partition the
+dense units are the rotators and scorers, found by their registers
+(``rotated_c3``, ``shift_c2``, ``next_c3``, ``g_lane``), since the rest of
+their cells lose their names in synthesis. At the top they are ``u_dispatch``,
+``u_ingress``, ``u_egress``, ``u_config_regs`` and ``u_jtag_tap``, whose
+cells keep their unit names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lattice
+     - pitch
+     - dense units
+   * - ``ldpc_engine``
+     - 6 x 6
+     - 16.76 x 16.79 um
+     - ``rotated_c3*``, ``shift_c2*``, ``next_c3*``, ``g_lane*``
+   * - ``outrigger``
+     - 5 x 13
+     - 37.56 x 36.74 um
+     - ``u_dispatch*``, ``u_ingress*``, ``u_egress*``, ``u_config_regs*``, ``u_jtag_tap*``
+
+A group goes into one row, within half a pitch of its lattice point, at the
+nearest free stretch that holds it. Lattice points with no such stretch are
+left out. The inner corners are then taken in turns, most crowded first,
+until the planned count is reached. A group keeps out of taps, of every
+macro and partition with its halo of 1.08 um, of every placement blockage
+(the channels between the partitions at the top), and of every channel: a
+gap narrower than 9 um at the partition (the pin-access channels beside the
+column store macros) or 12 um at the top between two macros, or between a
+macro and the core edge.
+
+Connection
+~~~~~~~~~~
+
+Each group's tie-low drives one net, ``spare_gNNN_low``, which holds every
+input of the group, the flops' ``D``, ``SI``, ``SE`` and ``CLK`` included.
+Every output is left open. The spare flops therefore stand on no clock tree
+and in no chain: the scan stitch skips the ``spare_`` names. The cells and
+their tie nets are fixed and ``dont_touch`` in the database, so repair, the
+clock tree, routing and the repair stage keep them as placed. Instance names
+are ``spare_gNNN_uKK``, ``spare_gNNN_tielo`` and ``spare_gNNN_tiehi``, so
+the checks and the sign-off can name them. They count in LVS, in the cell
+counts (listed apart in the run records) and in the SLVT share.
+
+A metal-only change that uses a spare flop must connect its clock to a leaf
+of the clock tree near it, which changes that leaf's load, and must set its
+``SE`` and ``SI`` (or stitch it into a chain between two neighbours), because
+all four come tied low.
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off's ``equiv`` and ``rtl`` checks compare the final netlist with
+the synthesized netlist and with the RTL from the ports and registers. A
+spare reaches no port and no register, because its outputs are open, and a
+spare flop has a constant clock and constant inputs. The spares are therefore
+cells outside every compared cone, and no ``[[inserted]]`` entry names them.
+The run records give what the checks reported.
+
+The spare check (``make spare-check-engine``, ``make spare-check-top``, in
+``make signoff`` on the final layouts) holds each final DEF to the plan list.
+It is described in the project's checks document (Spare cells).
+
 Floorplan check
 ---------------
 
