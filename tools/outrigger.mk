@@ -17,15 +17,15 @@ TOP_ENGINE_LIB = $(if $(wildcard $(ENGINE_LIB)),$(ENGINE_LIB),$(PLANNED_ENGINE).
 TOP_LAYOUT_ENV = OUTRIGGER_DIR=$(OUTRIGGER_DIR) THREADS=$(THREADS) ENGINE_LEF=$(TOP_ENGINE_LEF) \
 	ENGINE_LIB=$(TOP_ENGINE_LIB) NETLIST=$(OUTRIGGER_DIR)/synth/outrigger.v SDC=$(OUTRIGGER_SDC)
 
-# Run one top layout stage: $(1) stage name
+# Run one top layout stage: $(1) stage name, $(2) more settings, $(3) log name if not the stage's
 define outrigger_stage
-	@echo "layout: outrigger $(1)"
-	@$(TOP_LAYOUT_ENV) $(LAYOUT) flow/outrigger/$(1).tcl > $(OUTRIGGER_DIR)/$(1).log 2>&1; status=$$?; \
-	grep -E "^(CHECK|(floorplan|scan|pdn|place):)" $(OUTRIGGER_DIR)/$(1).log; \
-	if [ $$status -ne 0 ]; then tail -30 $(OUTRIGGER_DIR)/$(1).log; exit $$status; fi
+	@echo "layout: outrigger $(1) $(2)"
+	@$(TOP_LAYOUT_ENV) $(2) $(LAYOUT) flow/outrigger/$(1).tcl > $(OUTRIGGER_DIR)/$(or $(3),$(1)).log 2>&1; status=$$?; \
+	grep -E "^(CHECK|(floorplan|scan|pdn|place|spares):)" $(OUTRIGGER_DIR)/$(or $(3),$(1)).log; \
+	if [ $$status -ne 0 ]; then tail -30 $(OUTRIGGER_DIR)/$(or $(3),$(1)).log; exit $$status; fi
 endef
 
-.PHONY: outrigger-synth outrigger-floorplan outrigger-scan outrigger-pdn outrigger-place outrigger-check
+.PHONY: outrigger-synth outrigger-floorplan outrigger-scan outrigger-pdn outrigger-spares outrigger-place outrigger-check
 
 $(PLANNED_ENGINE).lef $(PLANNED_ENGINE).lib: flow/outrigger/partition_abstract.py
 	python3 flow/outrigger/partition_abstract.py $(OUTRIGGER_DIR)/partition
@@ -48,7 +48,12 @@ $(OUTRIGGER_DIR)/scan.odb: $(OUTRIGGER_DIR)/floorplan.odb flow/outrigger/scan_sw
 $(OUTRIGGER_DIR)/pdn.odb: $(OUTRIGGER_DIR)/scan.odb flow/outrigger/pdn.tcl flow/outrigger/bumps.tcl flow/outrigger/settings.tcl
 	$(call outrigger_stage,pdn)
 
-$(OUTRIGGER_DIR)/placed.odb: $(OUTRIGGER_DIR)/pdn.odb flow/outrigger/place.tcl flow/outrigger/scan_stitch.tcl \
+# Spare cell groups, placed where a trial placement puts the dispatch, FIFO, configuration and TAP logic
+$(OUTRIGGER_DIR)/spares.odb: $(OUTRIGGER_DIR)/pdn.odb flow/outrigger/spares.tcl flow/common/spares.tcl flow/outrigger/settings.tcl
+	$(call outrigger_stage,spares,SPARE_STEP=query,spare_query)
+	$(call outrigger_stage,spares,SPARE_STEP=insert)
+
+$(OUTRIGGER_DIR)/placed.odb: $(OUTRIGGER_DIR)/spares.odb flow/outrigger/place.tcl flow/outrigger/scan_stitch.tcl \
 		flow/outrigger/settings.tcl
 	$(call outrigger_stage,place)
 
@@ -56,6 +61,7 @@ outrigger-synth: $(OUTRIGGER_DIR)/synth/outrigger.v
 outrigger-floorplan: $(OUTRIGGER_DIR)/floorplan.odb
 outrigger-scan: $(OUTRIGGER_DIR)/scan.odb
 outrigger-pdn: $(OUTRIGGER_DIR)/pdn.odb
+outrigger-spares: $(OUTRIGGER_DIR)/spares.odb
 outrigger-place: $(OUTRIGGER_DIR)/placed.odb
 
 # Hold the placed top to its floorplan and scan targets

@@ -22,12 +22,12 @@ define synthesize_engine
 	@grep -E "FLOW-040|FLOW-042|PROOF-001" $(1)/synth.log || true
 endef
 
-# Run one layout stage: $(1) script, $(2) log, $(3) corner of a view
+# Run one layout stage: $(1) script, $(2) log, $(3) corner of a view, $(4) more settings
 define layout_stage
 	@echo "layout: $(1) $(3)"
-	ENGINE_DIR=$(ENGINE_DIR) THREADS=$(THREADS) VIEW_CORNER=$(3) $(LAYOUT) $(1) > $(2) 2>&1; status=$$?; \
-	grep -E "^(CHECK|(floorplan|scan|place|timing|pdn|views|proof):)" $(2); \
-	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|(floorplan|scan|place|timing|pdn|views|proof):)" $(2) | tail -20; exit $$status; fi
+	ENGINE_DIR=$(ENGINE_DIR) THREADS=$(THREADS) VIEW_CORNER=$(3) $(4) $(LAYOUT) $(1) > $(2) 2>&1; status=$$?; \
+	grep -E "^(CHECK|(floorplan|scan|place|timing|pdn|views|proof|spares):)" $(2); \
+	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|(floorplan|scan|place|timing|pdn|views|proof|spares):)" $(2) | tail -20; exit $$status; fi
 endef
 
 # Write the reference of the RTL for equivalence: $(1) folder, $(2) file list
