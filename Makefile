@@ -15,10 +15,11 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth-engine floorplan-engine place-engine views-engine equiv-engine vectors ci-flow clean FORCE
+.PHONY: synth-engine floorplan-engine spares-engine place-engine views-engine equiv-engine vectors ci-flow clean FORCE
 
 synth-engine: $(ENGINE_DIR)/synth/ldpc_engine.v
 floorplan-engine: $(ENGINE_DIR)/pdn.odb
+spares-engine: $(ENGINE_DIR)/spares.odb
 place-engine: $(ENGINE_DIR)/placed.odb
 views-engine: $(ENGINE_DIR)/views.done
 equiv-engine: $(ENGINE_DIR)/proof/passed
@@ -54,8 +55,14 @@ $(ENGINE_DIR)/pdn.inputs: $(ENGINE_DIR)/scan.odb flow/ldpc_engine/pdn.tcl $(LAYO
 $(ENGINE_DIR)/pdn.odb: $(ENGINE_DIR)/pdn.inputs
 	$(call layout_stage,flow/ldpc_engine/pdn.tcl,$(ENGINE_DIR)/pdn.log)
 
+# Spare cell groups, placed where a trial placement puts the rotators and scorers
+$(ENGINE_DIR)/spares.inputs: $(ENGINE_DIR)/pdn.odb flow/ldpc_engine/spares.tcl flow/common/spares.tcl $(LAYOUT_COMMON)
+$(ENGINE_DIR)/spares.odb: $(ENGINE_DIR)/spares.inputs
+	$(call layout_stage,flow/ldpc_engine/spares.tcl,$(ENGINE_DIR)/spare_query.log,,SPARE_STEP=query)
+	$(call layout_stage,flow/ldpc_engine/spares.tcl,$(ENGINE_DIR)/spares.log,,SPARE_STEP=insert)
+
 # Placement with scan stitching
-$(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/pdn.odb flow/ldpc_engine/place.tcl flow/ldpc_engine/scan_stitch.tcl flow/ldpc_engine/report_stages.tcl $(LAYOUT_COMMON) $(ENGINE_SDC)
+$(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/spares.odb flow/ldpc_engine/place.tcl flow/ldpc_engine/scan_stitch.tcl flow/ldpc_engine/report_stages.tcl $(LAYOUT_COMMON) $(ENGINE_SDC)
 $(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/place.inputs
 	$(call layout_stage,flow/ldpc_engine/place.tcl,$(ENGINE_DIR)/place.log)
 
@@ -82,6 +89,72 @@ $(ENGINE_DIR)/proof/passed: $(ENGINE_DIR)/proof.inputs
 engine-check: $(ENGINE_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --level partition --def $(ENGINE_DIR)/placed.def \
 		--settings flow/ldpc_engine/floorplan.tcl --settings flow/common/platform.tcl
+
+# Spare cell checks, on a layout, plan list and chain list of the same run
+SPARE_ENGINE_LAYOUT ?= $(ENGINE_LAYOUT)
+ENGINE_SPARES ?= $(ENGINE_DIR)/spares.txt
+ENGINE_SPARE_PLAN ?= flow/ldpc_engine/spares.tcl
+SPARE_OUTRIGGER_LAYOUT ?= $(OUTRIGGER_LAYOUT)
+OUTRIGGER_SPARES ?= $(OUTRIGGER_DIR)/spares.txt
+OUTRIGGER_SPARE_PLAN ?= flow/outrigger/spares.tcl
+SPARE_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+SPARE_CELL_LEFS = $(foreach vt,L R SL,$(SPARE_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_ENGINE_LEFS = $(SPARE_CELL_LEFS) $(SPARE_KIT_LEF)/fakeregfile_128x64.lef
+# The partition LEF lets the top's check see a spare that overlaps an engine
+SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(SPARE_KIT_LEF)/fakeram_256x128.lef $(SPARE_KIT_LEF)/fakeregfile_128x64.lef \
+	$(TOP_ENGINE_LEF)
+SPARE_BAD = tests/cases/spares_bad
+
+# Run the spare check: $(1) DEF, $(2) plan list, $(3) stage script, $(4) chain list, $(5) LEFs
+spare_check = python3 scripts/check_spares.py --def $(1) --spares $(2) --plan $(3) --chains $(4) $(addprefix --lef ,$(5))
+spare_engine = $(call spare_check,$(1),$(2),$(3),$(4),$(SPARE_ENGINE_LEFS))
+
+.PHONY: spare-check-engine spare-check-top spare-check-cases
+
+spare-check-engine:
+	$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(ENGINE_SPARES),$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS))
+
+spare-check-top:
+	$(call spare_check,$(SPARE_OUTRIGGER_LAYOUT),$(OUTRIGGER_SPARES),$(OUTRIGGER_SPARE_PLAN),$(OUTRIGGER_CHAINS),$(SPARE_TOP_LEFS))
+
+# Cases made from the partition's layout and plan list, each with one fault that the check must name
+spare-check-cases: BAD_DIR = $(CHECKS_DIR)/bad/spares
+spare-check-cases:
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	python3 $(SPARE_BAD)/make_cases.py --def $(SPARE_ENGINE_LAYOUT) --spares $(ENGINE_SPARES) --plan $(ENGINE_SPARE_PLAN) \
+		--chains $(ENGINE_CHAINS) $(addprefix --lef ,$(SPARE_CELL_LEFS)) --out $(BAD_DIR)
+	$(call expect_pass,spare_good,$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(ENGINE_SPARES),$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)))
+	$(call expect_failure,spare_used_by_logic,$(call spare_engine,$(BAD_DIR)/spare_used_by_logic.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL open_outputs: spare_g[0-9]+_u[0-9]+/[A-Z0-9]+ drives net .* which holds)
+	$(call expect_failure,spare_missing_group,$(call spare_engine,$(BAD_DIR)/missing_group.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL placement: spare_g[0-9]+_u00 is not in the DEF)
+	$(call expect_failure,spare_moved,$(call spare_engine,$(BAD_DIR)/moved_spare.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL placement: spare_g[0-9]+_u[0-9]+ is at .* listed)
+	$(call expect_failure,spare_resized,$(call spare_engine,$(BAD_DIR)/resized_spare.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL placement: spare_g[0-9]+_u[0-9]+ is [A-Za-z0-9_]+ in the DEF)
+	$(call expect_failure,spare_not_fixed,$(call spare_engine,$(BAD_DIR)/placed_spare.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL placement: spare_g[0-9]+_u[0-9]+ is PLACED)
+	$(call expect_failure,spare_open_input,$(call spare_engine,$(BAD_DIR)/open_spare_input.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL tie_nets: spare_g[0-9]+_u[0-9]+/[A-Z0-9]+ is on no net)
+	$(call expect_failure,spare_clock_on_tree,$(call spare_engine,$(BAD_DIR)/spare_clock_on_tree.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL clock_and_scan: clock pin spare_g[0-9]+_u[0-9]+/CLK is on)
+	$(call expect_failure,spare_in_chain,$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(BAD_DIR)/spare_in_chain.txt),FAIL clock_and_scan: spare_g[0-9]+_u[0-9]+ is in scan chain)
+	$(call expect_failure,spare_unlisted,$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(BAD_DIR)/unlisted_spare.txt,\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL unlisted_spares: component spare_g[0-9]+_u[0-9]+ .* is not in the list)
+	$(call expect_failure,spare_wrong_content,$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(ENGINE_SPARES),\
+		$(BAD_DIR)/wrong_content.tcl,$(ENGINE_CHAINS)),FAIL group_content: group [0-9]+ holds [0-9]+ x [A-Za-z0-9_]+.* planned)
+	$(call expect_failure,spare_truncated_def,$(call spare_engine,$(BAD_DIR)/truncated_def.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL inputs: DEF: .* ends before END DESIGN)
+	$(call expect_failure,spare_unparsed_list,$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(BAD_DIR)/unparsed_list_line.txt,\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL inputs: .*unparsed line: cell)
+	$(call expect_failure,spare_empty_list,$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(BAD_DIR)/empty_list.txt,\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL inputs: plan list: .*no group)
+	$(call expect_failure,spare_missing_setting,$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(ENGINE_SPARES),\
+		$(BAD_DIR)/missing_plan_setting.tcl,$(ENGINE_CHAINS)),FAIL inputs: plan: .*spare_tie_high is missing)
+	$(call expect_failure,spare_missing_def,$(call spare_engine,$(BAD_DIR)/no_such_layout.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL inputs: DEF .* is missing)
+	$(call case_verdict,spare-check-cases)
 
 # Bump map of the top against its floorplan and the grid's feed points
 BUMP_CASES = tests/cases/bumps_bad
@@ -150,8 +223,8 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow engine-check floorplan-check-cases bump-check-cases checks-engine checks-bad-cases \
-	handoff-bad-cases ci-early
+ci: ci-model ci-function ci-flow engine-check spare-check-engine spare-check-cases floorplan-check-cases bump-check-cases \
+	checks-engine checks-bad-cases handoff-bad-cases ci-early
 	@echo "ci: every step passed"
 
 ci-model:
@@ -263,7 +336,8 @@ clock-check-top:
 
 # Run the project's own checks on the final layouts, every one, and fail at the end if any failed
 SIGNOFF_SCRIPTS = engine-check outrigger-check clock-check-top scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top \
-	power-off-rtl power-off-top power-off-bad-cases netlist-bench-top vt-share-engine vt-share-top bump-check flat-timing
+	power-off-rtl power-off-top power-off-bad-cases netlist-bench-top vt-share-engine vt-share-top bump-check flat-timing \
+	spare-check-engine spare-check-top
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed $(SIGNOFF_LOGS)/checks.txt; \
 	for check in $(SIGNOFF_SCRIPTS); do \

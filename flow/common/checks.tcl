@@ -41,10 +41,29 @@ proc read_constraints_strict {file} {
     check_report "constraints match the design ($file)" $failed $message
 }
 
-# Fail on endpoints that no clock constrains
+# Fail on endpoints that no clock constrains. The spare flops' clock pins are
+# tied low on purpose, so a warning that lists only spare pins is told, not failed.
 proc check_constrained {} {
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-    set faults [regexp -all -line {^Warning: There (?:is|are) [0-9]+} $text]
+    set faults 0
+    set warning ""
+    set pins {}
+    foreach line [concat [split $text "\n"] [list "Warning: end"]] {
+        if {[string match "Warning: *" $line]} {
+            if {$warning ne ""} {
+                set others [lsearch -all -inline -not $pins spare_*]
+                if {[llength $pins] && ![llength $others]} {
+                    puts "timing: [llength $pins] spare clock pins tied low, as planned ($warning)"
+                } else {
+                    incr faults
+                }
+            }
+            set warning [string trim $line]
+            set pins {}
+        } elseif {[string trim $line] ne ""} {
+            lappend pins [string trim $line]
+        }
+    }
     check_report "every endpoint constrained" $faults [string trim $text]
 }
 

@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 # Read the design with its grid
 read_physical $macro
 read_corner SS $macro
-read_db $engine_dir/pdn.odb
+read_db $engine_dir/spares.odb
 read_constraints_strict flow/constraints/ldpc_engine_func.sdc
 set_wires
 

@@ -5,10 +5,11 @@ set chain_limit 400
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect the scan flops with their centres
+# Collect the scan flops with their centres, the spare flops left out
 set flops {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

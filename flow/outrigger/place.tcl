@@ -12,7 +12,7 @@ read_physical $top_macros
 read_lef $::env(ENGINE_LEF)
 read_corner SS $top_macros
 read_liberty $::env(ENGINE_LIB)
-read_db $out_dir/pdn.odb
+read_db $out_dir/spares.odb
 read_constraints_strict $::env(SDC)
 check_stop
 source $platform/setRC.tcl

@@ -26,12 +26,13 @@ proc clock_port {inst} {
     return ""
 }
 
-# Collect the scan flops with their centres, by clock
+# Collect the scan flops with their centres, by clock, the spare flops left out
 set clk_flops {}
 set tck_flops {}
 set other_flops {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     switch [clock_port $inst] {
