@@ -141,3 +141,32 @@ proc report_clock_network {stage slew_limit enforce {port_limit 30.0} {clock clk
     close $report
     return $failures
 }
+
+# Upsize the tree buffers that leave a pin of their net over the slew limit in
+# any scene, one size a round, because the tree builder can hang a long
+# branch on a small buffer. Returns the number of swaps.
+proc upsize_clock_drivers {slew_limit sizes {clock clk}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set swapped 0
+    set drivers {}
+    foreach item [clock_network $clock] {
+        lassign $item pin kind
+        if {$kind ne "buffer" || [get_property $pin direction] ne "input"} continue
+        set worst 0
+        foreach scene [sta::scenes] { set worst [expr {max($worst, [scene_pin_slew $pin [$scene name]])}] }
+        if {$worst <= $slew_limit} continue
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr swapped
+    }
+    return $swapped
+}

@@ -117,6 +117,18 @@ detailed_placement
 set ::clock_tree_built 1
 read_repair_constraints
 estimate_parasitics -placement
+
+# Upsize the tree buffers that drive a pin over the target, in up to three
+# rounds, then legalize. In run 23 one BUFx6f drove five leaf buffers over
+# 80 um of wire, which left 61 ps at a leaf input.
+set tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+for {set round 1} {$round <= 3} {incr round} {
+    set swapped [upsize_clock_drivers $clock_slew_target $tree_sizes]
+    puts "timing: tree round $round, $swapped buffers upsized"
+    if {!$swapped} break
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clock_network built $clock_slew_target 0
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $engine_dir/reports/built_hold.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $engine_dir/reports/built_hold_paths.rpt
