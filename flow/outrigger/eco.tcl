@@ -118,7 +118,16 @@ if {[info exists ::env(ECO_SKEW_MARGIN)]} {
         if {![llength $cell] || ![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
         dict set candidates [get_full_name $cell] [get_property $path slack]
     }
+    # Leave the port registers, whose clocks the top's clock target holds
+    # within 30 ps of the mean. In run 23 the second round delayed 23 egress
+    # port registers, which took them to 34.5 ps.
+    set port_cells [dict create]
+    foreach cell [port_registers] { dict set port_cells $cell 1 }
     dict for {name slack} $candidates {
+        if {[dict exists $port_cells $name]} {
+            puts [format "eco: clock of %s left, setup %.1f, a port register" $name $slack]
+            continue
+        }
         set clock_pin [get_pins $name/CLK]
         set hold_path [lindex [find_timing_paths -path_delay min -to [get_pins $name/*] -group_path_count 1] 0]
         set hold [get_property $hold_path slack]
