@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/outrigger_backend.mk
 -include tools/flat.mk
+-include tools/capture.mk
 
 .DELETE_ON_ERROR:
 
@@ -224,7 +225,7 @@ SIGNOFF_CORES ?= 12
 
 .PHONY: ci ci-model ci-function ci-early
 ci: ci-model ci-function ci-flow engine-check spare-check-engine spare-check-cases floorplan-check-cases bump-check-cases \
-	checks-engine checks-bad-cases handoff-bad-cases ci-early
+	checks-engine scan-capture-engine checks-bad-cases scan-capture-bad-cases handoff-bad-cases ci-early
 	@echo "ci: every step passed"
 
 ci-model:
@@ -277,17 +278,18 @@ FINAL_CHECK_VARS += POWER_OFF_TOP_DIR=$(POWER_OFF_FINAL)
 power-off-final: top-final
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) power-off-top
 
-# Hand-off set, by folder: the top with its partitions in the GDS, the partition, and the power-off records
+# Hand-off set, by folder: the top with its partitions in the GDS, the partition, and the power-off records.
+# The routed DEF, netlist and spare list of each level are the start of a metal-only change.
 RUN_NAME ?= unnamed
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_TOP = outrigger.gds outrigger.lef outrigger.v \
+HANDOFF_TOP = outrigger.gds outrigger.def outrigger.lef outrigger.v \
 	$(foreach corner,$(HANDOFF_CORNERS),outrigger_$(corner).lib outrigger_$(corner).spef)
-HANDOFF_ENGINE = ldpc_engine.gds ldpc_engine.lef ldpc_engine.v \
+HANDOFF_ENGINE = ldpc_engine.gds ldpc_engine.def ldpc_engine.lef ldpc_engine.v \
 	$(foreach corner,$(HANDOFF_CORNERS),ldpc_engine_$(corner).lib ldpc_engine_$(corner).spef)
 HANDOFF_TOP_SDC = $(wildcard flow/constraints/outrigger_*.sdc)
 HANDOFF_ENGINE_SDC = $(wildcard flow/constraints/ldpc_engine_*.sdc)
-HANDOFF_FILES = $(addprefix outrigger/,$(HANDOFF_TOP) $(notdir $(HANDOFF_TOP_SDC)) outrigger.upf) \
-	$(addprefix ldpc_engine/,$(HANDOFF_ENGINE) $(notdir $(HANDOFF_ENGINE_SDC))) \
+HANDOFF_FILES = $(addprefix outrigger/,$(HANDOFF_TOP) $(notdir $(HANDOFF_TOP_SDC)) outrigger.upf spares.txt) \
+	$(addprefix ldpc_engine/,$(HANDOFF_ENGINE) $(notdir $(HANDOFF_ENGINE_SDC)) spares.txt) \
 	$(foreach case,$(POWER_OFF_VECTORS),power_off/$(case).txt)
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py
 
@@ -303,6 +305,7 @@ handoff: top-final power-off-final
 	@$(foreach file,$(HANDOFF_TOP_SDC) upf/outrigger.upf,$(call handoff_copy,$(file),outrigger/$(notdir $(file)))) true
 	@$(foreach file,$(HANDOFF_ENGINE),$(call handoff_copy,$(ENGINE_VIEWS_DIR)/$(file),ldpc_engine/$(file))) true
 	@$(foreach file,$(HANDOFF_ENGINE_SDC),$(call handoff_copy,$(file),ldpc_engine/$(notdir $(file)))) true
+	@$(call handoff_copy,$(TOP_DIR)/spares.txt,outrigger/spares.txt) $(call handoff_copy,$(ENGINE_DIR)/spares.txt,ldpc_engine/spares.txt) true
 	@$(foreach case,$(POWER_OFF_VECTORS),$(call handoff_copy,$(POWER_OFF_FINAL)_$(case)/record.txt,power_off/$(case).txt)) true
 	$(HANDOFF_MANIFEST) --dir $(HANDOFF_DIR) --run $(RUN_NAME) $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files of both levels and their manifest in $(HANDOFF_DIR)"
@@ -337,7 +340,7 @@ clock-check-top:
 # Run the project's own checks on the final layouts, every one, and fail at the end if any failed
 SIGNOFF_SCRIPTS = engine-check outrigger-check clock-check-top scan-shift-engine scan-shift-top xprop-rtl xprop-engine xprop-top \
 	power-off-rtl power-off-top power-off-bad-cases netlist-bench-top vt-share-engine vt-share-top bump-check flat-timing \
-	spare-check-engine spare-check-top
+	spare-check-engine spare-check-top scan-capture-engine scan-capture-top
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed $(SIGNOFF_LOGS)/checks.txt; \
 	for check in $(SIGNOFF_SCRIPTS); do \

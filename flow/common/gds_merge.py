@@ -60,7 +60,10 @@ def main():
     if missing:
         sys.exit(f"gds: {len(missing)} cells have no layout: {' '.join(sorted(missing)[:20])}")
 
-    merged.write(args.out)
+    # Write no time stamps, so that a rebuild of the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds: wrote {args.out}, {merged.cells()} cells")
 
 
