@@ -1,8 +1,10 @@
 Netlist checks
 ==============
 
-Six checks of the project's own cover what the sign-off command does not
-judge: a scan shift through every chain of a stitched netlist, a four-state
+Eight checks of the project's own cover what the sign-off command does not
+judge: a scan shift through every chain of a stitched netlist, a scan
+capture compared with the synthesized netlist, the spare cells of each
+layout against their plan, a four-state
 simulation in which no control output may stay unknown after reset, a
 four-state simulation that powers the engines off with their outputs unknown,
 the testbench's TAP and BIST runs on the netlists of both levels together,
@@ -50,6 +52,15 @@ scan-shift-engine``.
    * - ``netlist-bench-bad-cases``
      - that check on a top netlist whose ``tdo`` is tied and on a broken simulator command, each of which
        must fail (see `Bad inputs`_)
+   * - ``scan-capture-engine``, ``scan-capture-top``
+     - scan capture of the partition's and of the top's placed netlist, compared with the synthesized
+       netlists (see `Scan capture`_)
+   * - ``scan-capture-bad-cases``
+     - that check on a partition netlist with one flop's data input moved, which must fail
+   * - ``spare-check-engine``, ``spare-check-top``
+     - the spare cells of the partition's and of the top's placed DEF against their plan list (see `Spare cells`_)
+   * - ``spare-check-cases``
+     - that check on bad copies of the partition's layout and list, each of which must fail
    * - ``vt-share-engine``, ``vt-share-top``
      - SLVT share of the partition's and of the top's placed DEF
    * - ``checks-engine``, ``checks-top``
@@ -61,8 +72,9 @@ scan-shift-engine``.
 
 ``ENGINE_NETLIST``, ``ENGINE_CHAINS``, ``ENGINE_LAYOUT`` and their
 ``OUTRIGGER_`` twins name other inputs, for example a routed netlist.
-``make signoff`` runs the scan shift, four-state, power-off, SLVT and flat
-timing checks on the final netlists and layouts of both levels this way
+``make signoff`` runs the scan shift, scan capture, spare, four-state,
+power-off, SLVT and flat timing checks on the final netlists and layouts of
+both levels this way
 (``SIGNOFF_SCRIPTS`` in the ``Makefile``). In the clean-clone run that
 rebuilt run 13 every one of them passed (run record *Top route 4*).
 ``CPUS`` pins each simulation to a CPU list and ``THREADS`` sets its threads
@@ -135,6 +147,103 @@ What the scan shift does not show:
 * Both clocks are driven in phase, so a chain that crossed from ``clk`` to
   ``tck`` would pass here. The floorplan check of the placed top
   (``scripts/check_floorplan.py``) holds each chain to one clock.
+
+Scan capture
+------------
+
+``scripts/scan_capture.py`` shows the capture cycle on a stitched netlist. It
+loads a state into every flop through the chains, gives one functional edge of
+``clk``, unloads the chains and compares every bit with the next state of the
+synthesized netlist before scan insertion, started from the same state. The
+model and the netlist under test run in two separate simulations, so their
+modules of the same name never meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``scan-capture-engine``
+     - capture check of ``ENGINE_NETLIST`` against ``ENGINE_SYNTH``
+   * - ``scan-capture-top``
+     - capture check of the top with the partition's netlist in each ``u_engine`` instance, against
+       ``OUTRIGGER_SYNTH`` with ``ENGINE_SYNTH`` in each instance
+   * - ``scan-capture-bad-cases``
+     - the check on a copy of the partition's netlist with one flop's data input moved, which must fail
+
+The chains are traced as for the scan shift, but position by position: the
+script counts the inversions from ``scan_in`` to each flop and from each flop
+to ``scan_out``, and holds each chain's total to the shift check's own trace.
+At the top, a partition's chain is also traced through the top's buffers to the
+partition's pin and from its scan output through the clamp gate to the port.
+Flops keep their names from synthesis, so the state maps by name. A chain flop
+without a counterpart in the synthesized netlist fails the check, and so does a
+synthesized flop in no chain. Flops in no chain whose names start with
+``spare_`` are counted as spares and left out. Any other flop in no chain fails
+the check.
+
+In the model, every flop of the synthesized netlist is replaced by a flop that
+the testbench loads and reads, every clock gate records its enable, and every
+macro's outputs are unknown. Each load is simulated twice: once with the macro
+outputs unknown, which gives the expected values, and once with them at 0. A bit
+that is unknown only in the first run is masked as macro read data, because
+the macros' read data before the capture edge follows from the shift cycles
+and the memory contents, which the model does not hold. A bit that is unknown
+in both runs is masked as unknown from another source. An unknown at
+``scan_out`` where the model is known counts as a mismatch.
+
+Each load is shifted in as in the scan shift check, with ``clk`` and ``tck``
+at 100 MHz, ``scan_en`` and ``scan_mode`` at 1. In the capture cycle,
+``scan_en`` falls and the pattern's inputs are applied 1 ns in, ``clk`` alone
+rises at 5 ns and falls at 7.5 ns, and ``scan_en`` rises again at 8 ns.
+``tck`` stays low. The unload of each pattern overlaps the load of the next.
+Every other input takes a random value for each pattern and holds it across
+the capture edge. That includes ``rst_n``, ``trst_n``, ``pmc_down_req`` and
+``pmc_rail_ok``. Scan flops have no reset pin, so these inputs reach only the
+first stage of their synchronizers, and the reset state comes from the loaded
+synchronizer registers. The first stages are compared, not masked, because
+their inputs are stable.
+
+The TAP flops on ``tck`` keep their loaded value and are compared at it.
+``u_jtag_tap.tdo`` captures on the falling edge of ``tck`` after a
+rising-edge flop. It takes the same shift bit as that flop, so it is loaded as
+a copy of it. In the unload, the flop ahead of it is overwritten before it can
+shift out, so that flop's held value is not compared.
+
+The loads are 64 random ones (seed 1), all zeros and all ones (with the inputs
+at 0 and at 1), and loads taken from biased draws (1,024 in a round, four rounds
+at most) until every clock gate's enable has been seen at 0 and at 1 at a
+capture. The partition's clock gates take ``scan_en`` as test enable, so in the
+capture cycle they follow their functional enable. The record gives each gate's
+counts as the model sees them. ``scan_mode`` stays at 1, as the scan shift
+constraints set it, which holds the top's isolation clamps open and the power
+controller's acknowledges low. The top target also counts the loads with
+``engine_iso``, ``scan_iso`` and ``iso_en`` at 0 and at 1, so captures with
+isolation requested are shown.
+
+The check passes when no bit mismatches, every chain flop corresponds by name,
+every clock gate's enable and every watched flop have been seen both ways, and
+no flop other than a spare is left out of the chains. A crash, a missing file,
+an unparsed line, a time-out or a missing result fails the check. The last line
+is ``SCAN CAPTURE PASS`` or ``SCAN CAPTURE FAIL``. The figures go to
+``record.txt`` in the run's folder, and the flops that never captured both
+values go to ``never_toggled.txt``. The run records give the figures of each
+release.
+
+The flop figure is a toggle figure of the capture logic, not a stuck-at fault
+coverage, because no fault simulator is installed in the project's tools and
+no fault simulation was run. The check runs without delays, does not exercise
+the macros, does not compare the primary outputs (so the masking of
+``pmc_down_ack`` and ``pmc_idle`` by ``scan_mode`` is not checked here) and
+gives no capture edge to the ``tck`` domain. The clock gates' enables are read
+from the model, not from the netlist under test, and a bit masked as unknown
+from another source lowers the compared count without failing the check.
+
+In ``scan-capture-bad-cases``, ``tests/cases/scan_capture_bad/make_cases.py``
+moves the data input of the flop in the middle of chain 0 to the data net of
+the next flop in the chain. The check must fail with ``FAIL N mismatches in M
+compared bits``. On the partition's netlist of run 22 it gave 33 mismatches,
+all at the moved flop.
 
 Four-state reset
 ----------------
@@ -665,6 +774,97 @@ routed partition, so it runs outside CI.
 No case feeds the script a report that it cannot read, because no input of
 the design changes the timer's report format.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for later metal-only changes (Top
+floorplan, section Spare cells). The spare stage places and fixes them before
+signal placement and writes the plan list ``spares.txt`` into the level's
+build folder. ``scripts/check_spares.py`` reads the level's DEF, that list,
+the settings ``spare_prefix``, ``spare_cells``, ``spare_tie_low`` and
+``spare_tie_high`` of the level's spare stage script, the scan chain list,
+and the kit's cell LEFs (with the macro LEFs, and at the top the partition
+LEF). You run it with ``make spare-check-engine`` or ``make
+spare-check-top``. In ``make signoff`` it reads the final DEF of each level;
+in CI it reads the partition's placed DEF.
+
+The check requires the following:
+
+* Every group of the list holds exactly the planned cells and counts, one
+  tie-low and one tie-high cell, named ``<prefix>gNNN_uKK``, ``_tielo`` and
+  ``_tiehi``.
+* Every listed spare is a DEF component with the listed master, place and
+  orientation, status FIXED, one row high, inside its group, on a row of
+  matching orientation, and overlapping no other component.
+* No DEF component or net carries the prefix unless it belongs to a listed
+  spare.
+* Every input pin of a spare, the flip-flop's D, SI, SE and CLK included, is on
+  the group's net ``<prefix>gNNN_low``. That net holds only those inputs and the
+  tie-low output L, and no port.
+* Every spare output (Y, QN and the tie-high's H) has no net, or a net with no
+  other pin.
+* No spare flip-flop is in the scan chain list, and no spare clock pin is on a
+  net other than its tie net.
+
+A missing file, an unparsed line, a wrong statement count, a DEF cut before END
+DESIGN, an empty list or a check that stops is a failure. Each check prints
+``check_spares: PASS <name>`` or ``check_spares: FAIL <name>: <first faults>``,
+and the last line is ``check_spares: PASS`` or
+``check_spares: FAIL in N of M checks: <names>``.
+
+For the level the check also prints the following figures:
+
+* the groups, base and dense, and the count of cells per master
+* the spare area from the LEF sizes, and its share of the standard-cell area,
+  with and without fill, tap and decap cells
+* the largest Manhattan distance from any point of a row to the nearest group
+  centre, and where it occurs, computed exactly along each row's centre line
+
+The check reads the DEF only. It does not read the Verilog netlist or check
+the macro halos, which the floorplan check does for every cell, and it sets
+no limit on the largest distance, which is a figure.
+
+``make spare-check-cases``, which CI runs, makes bad copies of the
+partition's layout, list, chain list and stage script with
+``tests/cases/spares_bad/make_cases.py``. It requires the good set to pass
+and each bad copy to fail with its own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+   * - ``spare_used_by_logic``
+     - a spare output drives a logic input, which left its own net
+   * - ``spare_missing_group``
+     - one group removed with its nets and pins
+   * - ``spare_moved``
+     - one spare moved by a site
+   * - ``spare_resized``
+     - one spare of another drive strength
+   * - ``spare_not_fixed``
+     - one spare PLACED
+   * - ``spare_open_input``
+     - one spare input off the tie net
+   * - ``spare_clock_on_tree``
+     - a spare flip-flop's CLK on the logic's clock net
+   * - ``spare_in_chain``
+     - a spare flip-flop in the chain list
+   * - ``spare_unlisted``
+     - one spare left out of the list
+   * - ``spare_wrong_content``
+     - the plan asks for one more inverter per group
+   * - ``spare_truncated_def``
+     - the DEF cut before the tie nets
+   * - ``spare_unparsed_list``
+     - a cell line cut short
+   * - ``spare_empty_list``
+     - comments only
+   * - ``spare_missing_setting``
+     - ``spare_tie_high`` left out of the plan
+   * - ``spare_missing_def``
+     - no DEF
+
 Hand-off set
 ------------
 
@@ -679,12 +879,13 @@ Hand-off set
    * - folder
      - files
    * - ``outrigger/``
-     - ``outrigger.gds`` (the merged top with its four partitions), ``outrigger.lef``, ``outrigger.v``,
-       ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib``, the SPEF of the same three corners,
-       every ``outrigger_*.sdc`` of ``flow/constraints`` and ``outrigger.upf``
+     - ``outrigger.gds`` (the merged top with its four partitions), ``outrigger.def`` (the routed top),
+       ``outrigger.lef``, ``outrigger.v``, ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib``,
+       the SPEF of the same three corners, every ``outrigger_*.sdc`` of ``flow/constraints``,
+       ``outrigger.upf`` and ``spares.txt`` (the spare plan list)
    * - ``ldpc_engine/``
-     - ``ldpc_engine.gds``, ``ldpc_engine.lef``, ``ldpc_engine.v``, the Liberty model and the SPEF of each corner
-       and every ``ldpc_engine_*.sdc``
+     - ``ldpc_engine.gds``, ``ldpc_engine.def``, ``ldpc_engine.lef``, ``ldpc_engine.v``, the Liberty model and
+       the SPEF of each corner, every ``ldpc_engine_*.sdc`` and ``spares.txt``
    * - ``power_off/``
      - ``basic.txt`` and ``workload.txt``, the power-off records of the final netlists
    * - top level
@@ -692,7 +893,10 @@ Hand-off set
 
 The SDC files include the pieces that the mode files read (clocks, drivers
 and ports) and the constraints from which the timing models were written
-(``*_views.sdc``). The power-off runs of ``power-off-final`` go to
+(``*_views.sdc``). The routed DEF with the netlist of each level and the spare
+lists are the start of a metal-only change (Integration notes, section
+Metal-only changes). The merged GDS is written without time stamps, so a
+rebuild of the same layout gives the same file. The power-off runs of ``power-off-final`` go to
 ``build/checks/power_off_final_CASE/``. ``make signoff`` gives its checks the
 same folder (``POWER_OFF_TOP_DIR`` in ``FINAL_CHECK_VARS``), so after ``make
 handoff`` its ``power-off-top`` simulates nothing again unless an input has

@@ -266,6 +266,20 @@ Two groups of top paths on ``clk`` get more than one cycle.
        ``a_record_stable`` checks that the selection does not change from the
        third to the eleventh cycle.
 
+Every other path on ``clk`` is a single-cycle path, the BIST select
+among them. ``u_top_mbist.bist_run`` is a register of the functional logic:
+a BIST session is started through the TAP while the block is in its
+functional mode, and ``bist_run`` then rises after the drain, with the FIFOs
+and engines empty, and falls at the end of the March runs. It selects the
+address, data and enables of the six FIFO macros. In ``mbist`` the case
+analysis holds it at 1, so only ``func`` and ``engines_off`` time its
+transitions. A second cycle would rest on the BIST never enabling a macro in
+the cycle after ``bist_run`` changes. The RTL asserts that a macro is
+enabled only while ``bist_run`` is high (``macros_only_in_run``), which does
+not cover that cycle, so no exception is written and the path is timed in
+one cycle of 833 ps. It is the top's worst setup path in release 1.0
+(+17.2 ps at SS, ``bist_run`` to ingress macro 0).
+
 Timing views
 ------------
 

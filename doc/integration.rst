@@ -25,6 +25,7 @@ layout        ``outrigger.gds``                                                 
 abstract      ``outrigger.lef``, ``ldpc_engine.lef``                                                   placement and routing at the chip
 timing        ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib`` and the partition's     static timing at the chip, one view per corner
 netlist       ``outrigger.v``, ``ldpc_engine.v``                                                       gate-level simulation and equivalence
+routed layout ``outrigger.def``, ``ldpc_engine.def``, with ``spares.txt`` of each level                    the start of a metal-only change
 parasitics    ``outrigger_SS.spef``, ``outrigger_TT.spef``, ``outrigger_FF.spef`` and the partition's  flat timing at the chip
 constraints   ``outrigger_*.sdc``, ``ldpc_engine_*.sdc``                                               the block's modes, for the chip's own constraints
 power intent  ``outrigger.upf``                                                                        the two supply domains and the isolation
@@ -374,6 +375,54 @@ configuration packet                   applies to every codeword behind it in th
 BIST start, power-down                 every codeword already assigned leaves first, and the rest wait in the
                                        ingress FIFO
 =====================================  ===========================================================================
+
+Metal-only changes
+------------------
+
+Both levels carry spare cells for a logic fix after tape-out (Top
+floorplan, section Spare cells): 47 groups in each partition and 68 in the
+top, with every input tied low and every output open. A metal-only change
+starts from the routed DEF and netlist of the release (``outrigger.def``,
+``ldpc_engine.def``, ``outrigger.v`` and ``ldpc_engine.v`` in the hand-off
+set, with their sha256 in ``manifest.txt``), and from the spare list
+``spares.txt`` of the level, which gives every spare's name, cell, place and
+group.
+
+The change may alter the metal and via layers from the lowest layer that
+routing uses. The router draws signal wires on M1 to M6 in the partition and
+M1 to M7 in the top, and the grid's straps reach M9 at the top, so M1 to M9
+and V1 to V8 may change. M1 is shared with the cells' own layouts, whose M1
+shapes must stay as drawn. Every layer below M1 stays fixed: the wells, the
+active and gate layers and the fins, the threshold implants (``LVTN`` to
+``SLVTP`` in the LEF), the local interconnect and ``V0``. No cell may be
+added, removed, moved, resized or swapped to another threshold, because each
+of these changes a base layer.
+
+To use a spare, you cut its input from the group's tie net
+``spare_gNNN_low`` and route the new connections to it, and route its output
+to the loads that the fix needs. A spare flop also needs its ``CLK`` joined to
+a nearby leaf net of the clock tree, and its ``SE`` and ``SI`` tied low or
+joined into a chain between two neighbours. The tie-high of each group
+gives a constant 1.
+
+The change is judged by the sign-off's ``frozen`` check (sign-off help,
+section logic, item frozen), with the release's routed DEF of the level as
+its start. A level's configuration for such a change adds, for example::
+
+   [frozen]
+   start = "build/handoff/ldpc_engine/ldpc_engine.def"
+   keep = ["ports", "pins", "outline", "placement", "base_layers"]
+
+``base_layers`` requires the same cells in the same places, fill included,
+and ``placement`` that no start cell moved or was removed, so the check fails
+on any change below M1. ``logic`` and ``netlist`` are left out, because the
+fix changes connections; the fix itself is shown by the bench and the
+equivalence checks against the new RTL, with the new synthesized netlist as
+``files.synth``. The level's other checks then run as for a release.
+
+A rebuild of this commit from a clean clone at the same thread count gives
+the release's databases: the run record *Release 1.1* compares the
+checksums of a second build with those of the release manifest.
 
 Known limitations and open rows
 -------------------------------
