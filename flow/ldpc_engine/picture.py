@@ -32,12 +32,14 @@ STYLES = {
     "power": (0xf4d2d2, 0xf4d2d2, True, 1),
     "macro": (0xf4d59e, 0x9a6418, True, 1),
     "partition": (0x1d4f91, 0x1d4f91, False, 2),
+    "spare": (0xd62728, 0xd62728, True, 1),
     "pin": (0x0d7a55, 0x0d7a55, True, 1),
     "halo": (0xffffff, 0xffffff, True, 1),
     "text": (0x1e1e1e, 0x1e1e1e, True, 1),
 }
 
 PIN_DATATYPE = 251
+SPARE_PREFIX = "spare_"
 BOUNDARY = (235, 0)
 
 
@@ -195,6 +197,26 @@ def main():
         instances.next()
     print(f"picture: {canvas.shapes(layers['macro']).size()} macros")
 
+    # Mark the spare groups, in the drawn cell and in its partitions, each at
+    # least three pixels across so that they stay visible
+    spares = db.Region()
+    instances = top.begin_instances_rec()
+    while not instances.at_end():
+        name = str(instances.current_inst_element().inst().property(1) or "")
+        if name.startswith(SPARE_PREFIX):
+            spares.insert((instances.dtrans() * instances.inst_dtrans() * instances.inst_cell().dbbox()).to_itype(dbu))
+        instances.next()
+    join = int(round(1.0 / dbu))
+    least = 3.0 * um_per_px
+    groups = 0
+    for group in spares.sized(join).merged().sized(-join).each():
+        box = group.bbox().to_dtype(dbu)
+        grow_x = max(0.0, least - box.width()) / 2
+        grow_y = max(0.0, least - box.height()) / 2
+        canvas.shapes(layers["spare"]).insert(box.enlarged(grow_x, grow_y).to_itype(dbu))
+        groups += 1
+    print(f"picture: {spares.count()} spare cells in {groups} groups")
+
     # Mark each signal pin on the die edge with a tick outside it
     tick = 4 * um_per_px
     half = 0.5 * um_per_px
@@ -281,6 +303,8 @@ def main():
     entries = [(["signal"], f"signal {shown}"), (["power"], f"power {powered}"), (["macro"], "macro")]
     if partitions:
         entries.append((["partition_signal", "partition"], "partition"))
+    if groups:
+        entries.append((["spare"], "spare group"))
     entries.append((["pin"], "pin"))
     legend_height = 0.8 * text_height
     row_pitch = 1.6 * legend_height
