@@ -151,6 +151,25 @@ if {[info exists ::env(ECO_SKEW_MARGIN)]} {
 }
 repair_timing -hold -hold_margin $hold_margin -skip_remap
 
+# Pad each scan hop that hold repair leaves under its margin with a buffer at
+# the scan input, because a chain hop has the whole shift period for setup.
+# In run 23 the hop from u_top_mbist.bist_run into the ingress March
+# sequencer, whose clock came 37 ps later, stayed at +8.9 ps at FF.
+set padded 0
+set padded_flops [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {![regexp {^(.*)/SI$} [get_full_name $pin] -> flop] || [dict exists $padded_flops $flop]} continue
+    dict set padded_flops $flop 1
+    set box [[[$block findInst $flop] findITerm SI] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+        -buffer_name eco_scan_hold_buffer -net_name eco_scan_hold_net
+    puts [format "eco: scan hop into %s padded, hold was %.1f ps" $flop [get_property $path slack]]
+    incr padded
+}
+puts "eco: $padded scan hops padded for hold"
+
 # Legalize the new and resized cells with the others held, then free those
 # again. A port buffer may have to go some way from its pin, since the rows
 # west of the ingress macros are too short to hold cells.
