@@ -753,7 +753,7 @@ routed partition, so it runs outside CI.
      - ``tight_clock/``, the functional mode at 780 ps
      - negative setup slack
    * - ``flat_hold_uncertainty``
-     - ``hold_uncertainty/``, 20 ps of hold uncertainty in place of 8
+     - ``hold_uncertainty/``, 60 ps of hold uncertainty in place of 8, more than the partition's hold slack at SS (+25.2 ps in run 26)
      - negative hold slack
    * - ``flat_no_output_delay``
      - ``no_output_delay/``, with input budgets only

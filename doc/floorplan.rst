@@ -336,6 +336,8 @@ Running the flow
      - ``scan.odb`` and ``scan.def``, every flop swapped for its scan twin
    * - ``outrigger-pdn``
      - ``pdn.odb``, ``pdn.def`` and ``power_sources.toml``
+   * - ``outrigger-spares``
+     - ``spare_density.txt``, ``spares.odb``, ``spares.def`` and the plan list ``spares.txt``
    * - ``outrigger-place``
      - ``global.odb``, ``legal.odb``, ``placed.odb`` (each with its DEF), ``placed.v``,
        ``scan_chains.txt``, ``reports/``
@@ -537,10 +539,40 @@ nearest free stretch that holds it. Lattice points with no such stretch are
 left out. The inner corners are then taken in turns, most crowded first,
 until the planned count is reached. A group keeps out of taps, of every
 macro and partition with its halo of 1.08 um, of every placement blockage
-(the channels between the partitions at the top), and of every channel: a
-gap narrower than 9 um at the partition (the pin-access channels beside the
-column store macros) or 12 um at the top between two macros, or between a
-macro and the core edge.
+(the channels between the partitions at the top), of every channel (a gap
+narrower than 9 um at the partition, the pin-access channels beside the
+column store macros, or 12 um at the top, between two macros or between a
+macro and the core edge), and of every fence no wider than a channel
+together with the 3.24 um gap around it. The last rule keeps the top's
+groups out of the load and return regions and out of the rows that are left
+free beside them for the wires into the partitions' pins. In run 23 the top
+had 12 groups there, and its repair delayed 23 egress port registers to 34.5
+ps from the mean, against the clock target of 30 ps (run record *Spare
+cells at both levels*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups on the lattice
+     - lattice points left out
+     - groups at inner corners
+     - largest distance from a row to a group
+   * - ``ldpc_engine``
+     - 24
+     - 12 (over the macros and their channels)
+     - 23
+     - 44.0 um, at the west core edge beside the y pair's channel
+   * - ``outrigger``
+     - 26
+     - 39 (over the partitions, the macros and the fences)
+     - 42
+     - 64.7 um, in a channel row between ``u_engine2`` and ``u_engine3``
+
+The distances are Manhattan distances to a group's centre, measured by the
+spare check on the final layouts of run 26. The largest lie in rows that the
+plan keeps free of spares, so a fix there takes a spare from the nearest
+group beside the channel.
 
 Connection
 ~~~~~~~~~~
@@ -590,7 +622,7 @@ the floorplan and scan targets of either level. It exits with 1 and a line
    * - die
      - 190 x 480 um within 5%
      - near-square, aspect 0.9 to 1.1
-   * - utilization
+   * - utilization, without the spare cells (their share is printed apart)
      - at most ``max_utilization`` of the settings (0.60)
      - the flow plans 0.46, and the placed level lies between 44% and 56%
    * - macros

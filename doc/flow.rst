@@ -21,6 +21,8 @@ Run every command from the root of the checkout.
      - synthesizes the partition at the SS corner from ``rtl/engine/files.f``
    * - ``make floorplan-engine``
      - floorplan, scan flops and power grid
+   * - ``make spares-engine``
+     - the spare cell groups, placed and fixed after a trial placement (Top floorplan, section Spare cells)
    * - ``make place-engine``
      - global placement, scan stitching, port buffers, repair, detailed placement and the placed timing report
    * - ``make views-engine``
@@ -70,6 +72,10 @@ read only by the router, so every stage that others read also writes DEF.
    * - power grid
      - ``flow/ldpc_engine/pdn.tcl``
      - ``pdn.odb``, ``pdn.def``
+   * - spare cells
+     - ``flow/ldpc_engine/spares.tcl`` with ``flow/common/spares.tcl``, run twice (``SPARE_STEP=query`` for the
+       trial placement, then ``insert``)
+     - ``spare_density.txt``, ``spares.odb``, ``spares.def``, ``spares.txt`` (the plan list), ``spare_query.log``
    * - placement
      - ``flow/ldpc_engine/place.tcl``, ``scan_stitch.tcl``, ``report_stages.tcl``
      - ``placed.odb``, ``placed.def``, ``placed.v``, ``scan_chains.txt``, ``reports/place_*.rpt``

@@ -49,6 +49,7 @@ TARGETS = {
 }
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
+SPARE_PREFIX = "spare_"
 LAYER_RANK = {f"M{index}": index for index in range(1, 10)}
 
 
@@ -227,11 +228,18 @@ def check_area(report, level, targets, design, lef, settings):
     unknown = sorted({part[0] for part in design.components.values() if part[0] not in lef.size})
     report.result("every master has a LEF", unknown)
     area = 0.0
+    spare_area = 0.0
     for name, part in design.components.items():
         if part[0] in lef.size and not lef.kind.get(part[0], "").startswith("CORE SPACER"):
             width, height = lef.size[part[0]]
-            area += width * height
+            if name.startswith(SPARE_PREFIX):
+                spare_area += width * height
+            else:
+                area += width * height
+    # The spare groups are fixed before placement and carry no logic, so the
+    # limit holds the other cells, and the spares are told apart
     utilization = area / core_size
+    spares = f", spare cells {spare_area / core_size:.2%} more" if spare_area else ""
     if level == "top":
         want_width, want_height = targets["die"]
         tolerance = targets["die_tolerance"]
@@ -243,7 +251,7 @@ def check_area(report, level, targets, design, lef, settings):
         faults = [] if utilization <= limit else [f"{utilization:.1%} over the limit of {limit:.0%}"]
         if limit != limit:
             faults = ["max_utilization missing from the settings"]
-        report.result("utilization", faults, f"{utilization:.1%} of the core")
+        report.result("utilization", faults, f"{utilization:.1%} of the core{spares}")
     else:
         low, high = targets["aspect"]
         aspect = die_width / die_height
@@ -256,7 +264,7 @@ def check_area(report, level, targets, design, lef, settings):
         if not targets["utilization"] - 0.02 <= utilization <= targets["utilization"] + targets["utilization_growth"]:
             faults.append(f"placed {utilization:.1%}, outside {targets['utilization']:.0%} to "
                           f"{targets['utilization'] + targets['utilization_growth']:.0%}")
-        report.result("utilization", faults, f"{utilization:.1%} of the core")
+        report.result("utilization", faults, f"{utilization:.1%} of the core{spares}")
     return core
 
 

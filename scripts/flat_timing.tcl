@@ -6,6 +6,36 @@ fconfigure stdout -buffering line
 set script_file [file normalize [info script]]
 
 # Read a setting from the environment
+
+# Give the lines of a check_setup report that are faults. The spare flops'
+# clock pins are tied low on purpose, so a warning that lists only spare
+# clock pins is told and left out.
+proc spare_free_gaps {scene text} {
+    set gaps {}
+    set warning ""
+    set pins {}
+    foreach line [concat [split $text "\n"] [list "Warning: end"]] {
+        if {[string match "Warning: *" $line]} {
+            if {$warning ne ""} {
+                set others [lsearch -all -inline -not -regexp $pins {(^|/)spare_[^/]*/CLK$}]
+                if {[llength $pins] && ![llength $others]} {
+                    puts "flat: $scene: [llength $pins] spare clock pins tied low, as planned"
+                } else {
+                    lappend gaps $warning {*}$pins
+                }
+            }
+            set warning [string trim $line]
+            set pins {}
+        } elseif {[string trim $line] ne ""} {
+            if {$warning eq ""} {
+                lappend gaps [string trim $line]
+            } else {
+                lappend pins [string trim $line]
+            }
+        }
+    }
+    return $gaps
+}
 proc setting {name {default ""}} {
     set key FLAT_$name
     if {[info exists ::env($key)] && [string trim $::env($key)] ne ""} { return [string trim $::env($key)] }
@@ -263,7 +293,7 @@ proc run_scene {mode corner} {
     set out [open $scene_dir/check_setup.rpt w]
     puts $out $text
     close $out
-    set gaps [lsearch -all -inline -regexp [split $text "\n"] {\S}]
+    set gaps [spare_free_gaps $scene $text]
     scene_check "$scene every endpoint and port constrained" [llength $gaps] [lindex $gaps 0]
     write_sdc -digits 3 $scene_dir/constraints.sdc
     set handle [open $scene_dir/constraints.sdc]
