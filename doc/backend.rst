@@ -101,7 +101,12 @@ or deeper, are taken, so that no macro is fed from a branch near the root.
 
 After the tree the constraints are read again with ``::clock_tree_built`` set,
 so that the port budgets count from the mean clock arrival at the registers.
-Timing is then repaired for setup and hold and the cells are legalized.
+Every tree buffer whose net then leaves a pin over the aim of 50 ps is
+upsized by one size, in up to three rounds, and the cells are legalized. The
+tree builder can hang a long branch on a small buffer: in run 23 one
+``BUFx6f`` drove five leaf buffers over 80 um of wire and left 61.3 ps at a
+leaf input (run record *Spare cells at both levels*). Timing is then repaired
+for setup and hold and the cells are legalized.
 
 Global routing
 --------------
@@ -299,8 +304,11 @@ show").
        margin (``ECO_INPUT``, ``ECO_OUTPUT``, ``ECO_SETUP_MARGIN``,
        ``ECO_HOLD_MARGIN``); times the extracted routes, buffers any port that
        still meets logic, upsizes the driver of any clock pin over 58 ps at SS,
-       repairs setup and hold, legalizes only the cells it changed and routes
-       their nets again
+       repairs setup, delays the clocks of registers still short of setup
+       (never of a port register), repairs hold, pads with a ``BUFx2`` each
+       scan input that hold repair leaves under its margin, legalizes only the
+       cells it changed and routes their nets again, then swaps the cells of
+       paths still under 25 ps to SLVT
    * - final
      - ``final.tcl``
      - writes the final database, DEF and netlist, times the extracted layout

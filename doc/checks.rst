@@ -242,8 +242,9 @@ from another source lowers the compared count without failing the check.
 In ``scan-capture-bad-cases``, ``tests/cases/scan_capture_bad/make_cases.py``
 moves the data input of the flop in the middle of chain 0 to the data net of
 the next flop in the chain. The check must fail with ``FAIL N mismatches in M
-compared bits``. On the partition's netlist of run 22 it gave 33 mismatches,
-all at the moved flop.
+compared bits``. On the partition's final netlist of run 22 it gave 33
+mismatches, and on its placed netlist in CI on commit ``1771de8`` 35, all
+at the moved flop.
 
 Four-state reset
 ----------------

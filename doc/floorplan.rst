@@ -600,7 +600,10 @@ the synthesized netlist and with the RTL from the ports and registers. A
 spare reaches no port and no register, because its outputs are open, and a
 spare flop has a constant clock and constant inputs. The spares are therefore
 cells outside every compared cone, and no ``[[inserted]]`` entry names them.
-The run records give what the checks reported.
+Both checks passed at both levels with the spares in the final netlists in
+runs 26 and 27 (records *Spare cells at both levels* and *Release 1.1*), as
+did the sign-off's ``constrained`` check with the spare flops' clock pins
+tied low.
 
 The spare check (``make spare-check-engine``, ``make spare-check-top``, in
 ``make signoff`` on the final layouts) holds each final DEF to the plan list.

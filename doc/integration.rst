@@ -36,17 +36,19 @@ and sha256 and names the commit and the run that built them, and in
 ``power_off/`` the records of the four-state power-off run on the final
 netlists of both levels.
 
-The views of release 1.0 come from run 22 (run record *Release 1.0*), a
-clean clone of commit ``ec92b7f`` in which ``make signoff`` with the release
+The views of release 1.1 come from run 27 (run record *Release 1.1*), a
+clean clone of commit ``1771de8`` in which ``make signoff`` with the release
 bars gave SIGNOFF PASS at both levels and every project check passed, and
-``make handoff`` wrote the set with the run name ``release-1.0``. Views of
-runs before the speculative load (run 13 and older) have partitions without
-the ``ld_spec`` port, so never mix their files with these.
+``make handoff`` wrote the set with the run name ``release-1.1``. Release 1.1
+holds the spare cells of both levels, which release 1.0 (run 22, commit
+``ec92b7f``) lacks, so its views never mix with release 1.0's. Views of runs
+before the speculative load (run 13 and older) have partitions without the
+``ld_spec`` port.
 
 Placing the top
 ---------------
 
-The outline is 190 x 480 um (die area 91,200 um2 in run 22), with its origin
+The outline is 190 x 480 um (die area 91,200 um2 in run 27), with its origin
 at the south-west corner. The abstract is a ``CLASS BLOCK`` macro that
 obstructs M1 to M9 over the whole outline, so the chip routes nothing across
 the block, and it states no symmetry. The edges below are those of R0, the
@@ -69,7 +71,7 @@ ports                                             edge   layer  span
 ``scan_in[68:21]``                                south  M5     over the partition column
 ================================================  =====  =====  ==========================================
 
-Inside the outline (:doc:`floorplan`, as in run 22's floorplan) the four
+Inside the outline (:doc:`floorplan`, as in run 27's floorplan) the four
 partitions of 102.708 x 102.870 um stand R0 in one column at x = 43.632 um,
 ``u_engine0`` to ``u_engine3`` at y = 6.480, 120.960, 235.440 and
 349.920 um. The four ingress FIFO macros stand MY at x = 5.616 um, the two
@@ -100,16 +102,16 @@ is not included. The limit of 3% per rail at 1.25 times peak is shared as
 1.8% at the top and 0.6% in the partition (specification, section IR drop).
 
 ====================  =====  ==================================================
-static drop           limit  run 22 (sign-off reports)
+static drop           limit  run 27 (sign-off reports)
 ====================  =====  ==================================================
-``VDD``               1.8%   1.31%, 9.15 mV at egress FIFO macro 0
-``VDD_DEC``           1.8%   1.54%, 10.8 mV at ``u_engine0``
-``VSS``               1.8%   1.50%, 10.5 mV at ``u_engine2``
-inside a partition    0.6%   0.40%, 2.79 mV
+``VDD``               1.8%   1.36%, 9.55 mV at an egress port buffer
+``VDD_DEC``           1.8%   1.53%, 10.7 mV at ``u_engine0``
+``VSS``               1.8%   1.49%, 10.4 mV at ``u_engine2``
+inside a partition    0.6%   0.50%, 3.5 mV
 ====================  =====  ==================================================
 
-The sign-off's power of the whole block is 306.99 mW at TT on the
-``test=workload`` run in run 22, and 59.96 mW for one partition in its own
+The sign-off's power of the whole block is 306.57 mW at TT on the
+``test=workload`` run in run 27, and 59.70 mW for one partition in its own
 sign-off. The split by rail was last given for run 13 (record *Top route
 4*): 241.0 mW from ``VDD_DEC`` and 66.9 mW from ``VDD`` of 307.88 mW.
 
@@ -184,17 +186,17 @@ off leaves them clamped. While BIST runs, ``pmc_down_ack`` is withheld and
 the sequencer holds its state.
 
 The first four rows below come from the four-state power-off run on the
-final netlists of run 22 (its ``workload`` record in ``power_off/`` of the
+final netlists of run 27 (its ``workload`` record in ``power_off/`` of the
 hand-off set). In the table, ack is ``pmc_down_ack`` and the request is
 ``pmc_down_req``.
 
 =====================================================  ========================================  ========================================
 figure                                                 value                                     run
 =====================================================  ========================================  ========================================
-ack after the request rose                             342 cycles, 5 codewords out meanwhile     run 22, ``workload``
-ack low after the rail came back (restore)             33 cycles                                 run 22, ``workload``
-rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 22, ``workload``
-codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 22, ``workload`` and ``basic``
+ack after the request rose                             342 cycles, 5 codewords out meanwhile     run 27, ``workload``
+ack low after the rail came back (restore)             33 cycles                                 run 27, ``workload``
+rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 27, ``workload``
+codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 27, ``workload`` and ``basic``
 ack after the request rose, 11 codewords in the block  710 cycles                                ``test=drain`` (:doc:`testbench`, Results)
 drain at an iteration limit of 10, worst case          1,702 cycles, a bound                     :doc:`testbench`, section Drain bound
 =====================================================  ========================================  ========================================
@@ -214,15 +216,15 @@ figure at TT is given.
 ==============================================  ========  =============  ======  ==========================================
 insertion delay (ps)                            SS        TT             FF      run
 ==============================================  ========  =============  ======  ==========================================
-``clk`` at the top's pin, views stage           446.9     337.3          274.9   run 22
-``clk``, final stage with the input driver      456.7     not measured   279.4   run 22
-``tck``, final stage with the input driver      151.8     not measured   91.7    run 22
+``clk`` at the top's pin, views stage           473.3     354.7          287.2   run 27
+``clk``, final stage with the input driver      483.2     not measured   291.7   run 27
+``tck``, final stage with the input driver      160.5     not measured   97.2    run 27
 ==============================================  ========  =============  ======  ==========================================
 
-The port registers have the least clock margin. In run 22 they lie within
-24.8 ps of the mean at SS in the final stage (target 30 ps) and within
-24.7 ps in the sign-off (limit 41.65 ps), against 28.5 and 30.1 ps in run
-13. The late end is the ``s_axis_tdata`` input registers (record *Top route
+The port registers have the least clock margin. In run 27 they lie within
+23.1 ps of the mean at SS in the final stage (target 30 ps) and within
+21.4 ps in the sign-off (limit 41.65 ps), against 24.8 and 24.7 ps in run 22
+and 28.5 and 30.1 ps in run 13. The late end is the ``s_axis_tdata`` input registers (record *Top route
 4*, section Analysis of runs 12 and 13).
 
 The timing model assumes the budgets below (:doc:`constraints`), each a
@@ -256,10 +258,10 @@ Scan and TAP access
 
 Every flop is a scan flop, and ``scan_in`` and ``scan_out`` are 69 bits wide.
 No chain holds more than 400 flops or crosses a clock. The lengths below are
-those of run 22's chain lists.
+those of run 27's chain lists, which leave the spare flops out.
 
 =====================  ========================================  =====  ======================================
-scan bits              chains                                    clock  flops a chain, run 22
+scan bits              chains                                    clock  flops a chain, run 27
 =====================  ========================================  =====  ======================================
 0 to 19                20 top chains                             clk    326 to 334 (6,672 flops)
 20                     the TAP chain, falling-edge ``tdo`` last  tck    165
@@ -271,7 +273,10 @@ shift, with both clocks at 10 ns. Clock gates take ``scan_en`` on their test
 enable. With ``scan_mode`` at 1 the clamps are open, so keep ``VDD_DEC`` up
 for every scan test, and ``pmc_down_ack`` and ``pmc_idle`` stay at 0, so the
 power controller sees no acknowledge. In functional use hold both at 0. All
-69 chains shifted in the scan shift check on the final netlists of run 22.
+69 chains shifted in the scan shift check on the final netlists of run 27,
+and the scan capture check compared 1,416,483 captured bits of the top with
+its partitions against the synthesized netlists with no mismatch
+(:doc:`checks`, section Scan capture).
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 ``0001``. It has no boundary-scan register. Test-Logic-Reset selects IDCODE,
@@ -340,11 +345,12 @@ Order and latency
 -----------------
 
 The read scheduler can rely on the figures below (specification, sections
-Throughput and Latency). The run 22 figures are those that its sign-off
-recorded from the testbench (record *Release 1.0*).
+Throughput and Latency). The run 27 figures are those that its sign-off
+read from the testbench (record *Release 1.1*), equal to those recorded in
+run 22.
 
 =======================================================  =====================================  ===============================
-figure                                                   rule                                   run 22
+figure                                                   rule                                   run 27
 =======================================================  =====================================  ===============================
 codeword interval at an iteration limit of 3             one codeword per 64 cycles             64 cycles
 codeword interval at a limit of 10, codewords            one codeword per 64 cycles             64 cycles (66 in run 13)
@@ -428,12 +434,15 @@ Known limitations and open rows
 -------------------------------
 
 No sign-off row is open. Both levels give SIGNOFF PASS with the release
-bars in run 22, and the project's own checks on its final layouts (flat
-timing, scan shift, the power-off run, the TAP and BIST runs on the netlists,
-the clock targets, the floorplan, bump and SLVT checks) all pass (record
-*Release 1.0*). The smallest margins are setup at SS at the top, +17.2 ps
-from ``u_top_mbist.bist_run`` to the data inputs of ingress FIFO macro 0, and
-hold at FF in the partition, +5.8 ps alone and +6.0 ps in flat timing.
+bars in run 27, and the project's own checks on its final layouts (flat
+timing, scan shift and capture, the spare cells, the power-off run, the TAP
+and BIST runs on the netlists, the clock targets, the floorplan, bump and
+SLVT checks) all pass (record *Release 1.1*). The smallest margins are flat
+timing, +8.8 ps of setup at SS from ``m_axis_tready`` to the write enable of
+egress FIFO macro 0 and +4.3 ps of hold at FF at ``m_axis_tdata[112]``, the
+top's setup at SS, +16.7 ps from ``u_power_seq.dispatch_hold`` to
+``u_dispatch.target[1]``, and the partition's hold at FF, +8.9 ps. The top's
+SLVT share is 27.2%, 0.8 points under the limit.
 
 The FIFO macros have typical-only timing views, which the constraints derate
 by 10%, so every figure on a path near a macro is an estimate, the top's
@@ -442,7 +451,7 @@ cells (``fakeram_256x128`` and ``fakeregfile_128x64``), because the kit gives
 them no layout. The kit's LEF has no antenna rules, so the antenna check can
 find nothing.
 
-In run 22 the mutant check caught 29 of 30 mutants at the partition and 28
+In run 27 the mutant check caught 29 of 30 mutants at the partition and 28
 of 30 at the top, and 17 of 20 in control logic at each (:doc:`testbench`,
 section Mutants, which gives the reason for every survivor). The survivors
 of that draw are below.
@@ -466,8 +475,15 @@ bench, and :doc:`checks`, section Four-state power-off):
 * No run shows at the ports that a load was speculative, refused or held.
 * The macro models hold one stuck cell. Address decoder, coupling and
   transition faults are not modelled.
-* The scan shift check runs without delays and shifts only. Capture and the
-  fault coverage of any pattern set are not checked.
+* The scan shift and capture checks run without delays. The capture check
+  masks the bits that take macro read data (about 10% at each level),
+  compares no primary output and gives no capture edge to ``tck``, and no
+  fault simulation was run, so no stuck-at coverage of a pattern set is
+  claimed.
+* The largest distance from a row to the nearest spare group is 44.0 um in
+  the partition and 64.7 um in the top, in rows beside channels that the
+  plan keeps free of spares. A spare flop needs its clock joined to a leaf of
+  the tree.
 * The power-off run has no delays, so neither the ramp of the rail nor
   glitches on the clamp controls are modelled. It powers down once, with
   scan, BIST and the TAP idle, and leaves the top's own scan outputs

@@ -341,6 +341,45 @@ estimates. Area is the placed cell area with macros unless noted.
      - 0
      - 0
      - 6,448.9 um2 of top cells
+   * - spare cells, partition and first top, run 23 (``spares-1``)
+     - both levels
+     - partition stopped at its clock tree (tree pins at 61.3 ps), then routed with the tree buffers
+       upsized; top final stage failed the port register target (34.5 ps)
+     - +26.9 (partition, sign-off); +17.2 (top, flow)
+     - 0
+     - +8.9 (partition, sign-off); +11.7 (top, flow)
+     - 0
+     - 0
+     - 3,657.3 um2 of partition cells
+   * - spare cells kept out of narrow fences, ECO leaves port registers, run 24 (``spares-1``)
+     - top
+     - final stage, every clock target met
+     - +17.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     -
+   * - scan hops padded for hold in the ECO, run 25 (``spares-1``)
+     - top
+     - final stage
+     - +28.5 (flow)
+     - 0
+     - +14.5 (flow)
+     - 0
+     - 0
+     -
+   * - make signoff --record on ``fa043d3``, run 26 (``spares-1``)
+     - both levels
+     - SIGNOFF PASS at both levels; floorplan and flat timing checks failed on the spares, passed after
+       their fix
+     - +16.7 (top); +26.9 (partition); +8.8 (flat)
+     - 0
+     - +13.9 (top); +8.9 (partition); +4.3 (flat)
+     - 0
+     - 0
+     - 6,589.0 um2 of top cells
+RELEASE_ROWS
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's

@@ -8,17 +8,22 @@ partitions on the switchable decoder rail `VDD_DEC` sit under an always-on
 top that buffers the AXI4-Stream ingress, dispatches codewords, returns the
 results and sequences the rail with the chip's power controller.
 
-**Release 1.0**, commit `ec92b7f`. Every figure below comes from the release
-run, run 22 (`runs/release-1.0.rst`): `make signoff` with the release bars
-and `make handoff` in a clean clone of that commit. Later commits change
-documents and tests only, as the release record lists.
+**Release 1.1**, commit `1771de8`. Every figure below comes from the release
+run, run 27 (`runs/release-1.1.rst`): `make signoff` with the release bars
+and `make handoff` in a clean clone of that commit. Release 1.1 adds spare
+cells at both levels for metal-only changes and shows scan capture on the
+final netlists. Later commits change documents and run records only, as the
+release record lists. Release 1.0 (commit `ec92b7f`, run 22) is recorded in
+`runs/release-1.0.rst`.
 
-![Routed top, release 1.0](runs/outrigger-routed.png)
+![Routed top, release 1.1](runs/outrigger-routed-1.1.png)
 
-The routed top of run 22 is 190 x 480 um, with the four partitions in the
+The routed top of run 27 is 190 x 480 um, with the four partitions in the
 middle column, the four ingress FIFO macros on the west edge and the two
-egress FIFO macros on the east edge. The routed partition of the same run,
-with its six column store macros, is drawn in `runs/ldpc_engine-routed.png`.
+egress FIFO macros on the east edge. The red marks are the spare groups of
+the top and of each partition. The routed partition of the same run, with
+its six column store macros and its spare groups, is drawn in
+`runs/ldpc_engine-routed-1.1.png`.
 
 ## Targets and results
 
@@ -26,47 +31,76 @@ Slack is at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold
 at FF. Figures near a macro rest on the kit's typical-only SRAM views, so they
 are estimates.
 
-| target | specification | release 1.0 (run 22) | where |
+| target | specification | release 1.1 (run 27) | where |
 |---|---|---|---|
-| clock, partition | 833 ps, setup at SS and hold at FF | setup +37.2 ps, hold +5.8 ps | sign-off of `ldpc_engine` |
-| clock, top | 833 ps, setup at SS and hold at FF | setup +17.2 ps, hold +14.3 ps | sign-off of `outrigger` |
-| clock, flat across both levels | 833 ps in every mode | setup +25.1 ps at SS, hold +6.0 ps at FF | `make flat-timing` |
-| top clock tree | port registers within 30 ps of the mean, slew at most 60 ps | 24.8 ps, 52.5 ps (SS, final stage) | `make clock-check-top` |
+| clock, partition | 833 ps, setup at SS and hold at FF | setup +26.9 ps, hold +8.9 ps | sign-off of `ldpc_engine` |
+| clock, top | 833 ps, setup at SS and hold at FF | setup +16.7 ps, hold +13.9 ps | sign-off of `outrigger` |
+| clock, flat across both levels | 833 ps in every mode | setup +8.8 ps at SS, hold +4.3 ps at FF | `make flat-timing` |
+| top clock tree | port registers within 30 ps of the mean, slew at most 60 ps | 23.1 ps, 50.5 ps (SS, final stage) | `make clock-check-top` |
 | throughput at 3 iterations | one codeword per 64 cycles | 64.00 cycles | testbench `test=workload` |
 | throughput, codewords converging in iteration 3 under a limit of 10 | one codeword per 64 cycles | 64.00 cycles | testbench `test=limit` |
 | latency without contention | at most 64k + 20 cycles | 20, 84, 148, 212, 276, 339, 404, 468, 531, 596 and 653 cycles for k = 0 to 10 | testbench `test=latency`, `test=queued` |
 | syndrome loop | at most 4 cycles | 4 cycles (C0 to C3) | `doc/spec.rst` |
 | partition outline | at most 10,566 um2 | 102.708 x 102.870 um (10,565.6 um2) | sign-off goals |
 | top outline | at most 91,200 um2, channels at most 12 um | 190 x 480 um (91,200 um2), channels 11.61 um | sign-off goals, `make outrigger-check` |
-| cells | counted by unit in the specification | partition 20,029 synthesized and 24,352 placed; top 22,588 of its own synthesized and 46,510 placed | sign-off `size` and `placement` |
-| SLVT share | at most 28% | 20.9% partition, 23.1% top (routed) | `make vt-share-engine`, `make vt-share-top` |
+| cells | counted by unit in the specification | partition 20,029 synthesized and 25,077 placed, 611 of them spares; top 22,598 of its own synthesized and 47,474 placed, 952 of them spares | sign-off `size` and `placement`, `make spare-check-engine`, `make spare-check-top` |
+| spare cells | about 2% of each level's cell area | partition 47 groups, 71.3 um2 (1.95% of the cells without fill and taps); top 68 groups, 128.9 um2 (1.96%) | `make spare-check-engine`, `make spare-check-top` |
+| SLVT share | at most 28% | 6.8% partition, 27.2% top (routed, spares included) | `make vt-share-engine`, `make vt-share-top` |
 | scan chains | at most 400 flops | 321 partition, 334 top; all 69 chains shift on the final netlists | `make scan-shift-engine`, `make scan-shift-top` |
-| static IR drop, partition share | 0.6% at 1.25 times peak | 0.40% | sign-off `ir` of `ldpc_engine` |
-| static IR drop, top share | 1.8% at 1.25 times peak | 1.31% `VDD`, 1.54% `VDD_DEC`, 1.50% `VSS`, from the bumps | sign-off `ir` of `outrigger` |
-| power, `test=workload` at TT | none | 307.0 mW for the block, 60.0 mW for one partition | sign-off `power` |
+| scan capture | none | 0 mismatches in 234,688 bits (partition) and 1,416,483 bits (top) | `make scan-capture-engine`, `make scan-capture-top` |
+| static IR drop, partition share | 0.6% at 1.25 times peak | 0.50% | sign-off `ir` of `ldpc_engine` |
+| static IR drop, top share | 1.8% at 1.25 times peak | 1.36% `VDD`, 1.53% `VDD_DEC`, 1.49% `VSS`, from the bumps | sign-off `ir` of `outrigger` |
+| power, `test=workload` at TT | none | 306.6 mW for the block, 59.7 mW for one partition | sign-off `power` |
 | engines powered off in four states | every top output known, no codeword lost | 16 of 16 and 96 of 96 codewords, no unknown output, on the final netlists | `make power-off-top`, `build/handoff/power_off/` |
 | TAP and BIST on the final netlists | `test=jtag`, `test=bist` and the stuck-cell BIST pass | 3 of 3 runs pass | `make netlist-bench-top` |
 | design rules, LVS, routing | clean | 0 DRC, LVS match, 0 router violations at both levels | sign-off `drc`, `lvs`, `routing` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; 100% of lines and branches at both levels | sign-off `mutants`, `coverage` |
 
+Against release 1.0 the top's setup and hold are within 0.5 ps, and the
+partition's hold is 3.1 ps better. The partition's setup is 10.3 ps less
+than release 1.0's +37.2 ps and the flat setup 16.3 ps less than its +25.1
+ps; the run record *Spare cells at both levels* names both causes.
+
 ## Scan, TAP and BIST on the final netlists
 
 `make signoff` runs these on the routed netlists of both levels, the
-partition's in each of the four copies. Run 22 gave:
+partition's in each of the four copies. Run 27 gave:
 
 | what | run | result |
 |---|---|---|
 | scan shift through the 12 chains of the partition | `make scan-shift-engine` | 12 of 12 chains pass, 321 flops each |
 | scan shift through the 69 chains of the top, the partitions' included | `make scan-shift-top` | 69 of 69 chains pass, 312 to 334 flops |
+| scan capture of the partition, against its synthesized netlist | `make scan-capture-engine` | 68 loads, 234,688 bits compared, 26,636 masked as macro read data, 0 mismatches; 6 of 3,843 flops never captured both values |
+| scan capture of the top with its partitions | `make scan-capture-top` | 70 loads, 1,416,483 bits compared, 138,077 masked as macro read data, 0 mismatches; 687 of 22,044 flops on `clk` never captured both values |
 | TAP: IDCODE, BYPASS, paused and empty scans, reset | `make netlist-bench-top`, `test=jtag` | BENCH PASS, 35 packets delivered |
 | memory BIST through the TAP, with traffic queued | `make netlist-bench-top`, `test=bist` | BENCH PASS, 20 packets delivered |
 | memory BIST with bit 101 of address 179 stuck at 0 in every macro model | `make netlist-bench-top`, `test=bist_fault` | BENCH PASS, 30 first-failure records read as expected with the engines on, 6 with them off |
 
+The capture figures are a toggle figure of the capture logic, not a stuck-at
+fault coverage: no fault simulation was run. The capture check is described
+in `doc/checks.rst` (Scan capture).
+
+## Spare cells and metal-only changes
+
+Both levels carry groups of spare cells (inverters, NAND, NOR, AOI, OAI, XOR
+or XNOR, AO22 and AO32 for multiplexing, a buffer, scan flops and ties), all
+SLVT but the ties, with every input tied low and every output open. The
+plan, with its reasons, is in `doc/floorplan.rst` (Spare cells), the check in
+`doc/checks.rst` (Spare cells), and how a metal-only change starts from the
+release's routed DEF and is judged by the sign-off's `frozen` check in
+`doc/integration.rst` (Metal-only changes).
+
+| level | groups | cells | area | largest distance from a row to a group |
+|---|---|---|---|---|
+| `ldpc_engine` | 47 (24 on the lattice, 23 in the rotators and scorers) | 611 | 71.3 um2 | 44.0 um |
+| `outrigger` | 68 (26 on the lattice, 42 in dispatch, FIFO, configuration and TAP logic) | 952 | 128.9 um2 | 64.7 um |
+
 ## Status
 
 Both levels give SIGNOFF PASS with the release bars (`--release`), and every
-project check on the final layouts passes (`runs/release-1.0.rst`). No
-sign-off row is open, so `signoff/` holds no pending list.
+project check on the final layouts passes, the spare and capture checks
+included (`runs/release-1.1.rst`). No sign-off row is open, so `signoff/`
+holds no pending list.
 
 Open points, with their figures in `doc/integration.rst` (Known limitations
 and open rows):
@@ -79,8 +113,15 @@ and open rows):
   scan outputs of chains that end in a register without reset are unknown
   until the first shift.
 * The power-off run has no delays, powers down once, and leaves the top's own
-  scan outputs unchecked. Capture and the fault coverage of a scan pattern set
-  are not checked.
+  scan outputs unchecked.
+* The scan capture check runs without delays, masks the bits that take macro
+  read data (about 10% of the bits at each level), compares no primary
+  output and gives no capture edge to `tck`. No fault simulation was run, so
+  no stuck-at coverage is claimed.
+* The top's SLVT share is 27.2%, 0.8 points under the limit, of which the
+  spares give 1.7 points.
+* A spare flop comes with its clock tied low; a metal-only change that uses
+  one must join it to a leaf of the clock tree.
 * Mutants that survive the draw are listed with their reasons in
   `doc/testbench.rst` (Mutants).
 
@@ -92,15 +133,16 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, the function checks of both levels (lock, design,
 testbench, mutants and coverage), the partition's flow through placement with
-its equivalence proof, the floorplan, scan-shift, reset, power-off and SLVT
-checks with their bad cases, the bump and hand-off manifest cases, and the
-early sign-off of both levels. It takes about 20 minutes.
+its spare cells and its equivalence proof, the floorplan, spare, scan-shift,
+scan-capture, reset, power-off and SLVT checks with their bad cases, the bump
+and hand-off manifest cases, and the early sign-off of both levels. It takes
+about 20 minutes.
 
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks above |
 | `make signoff` | both levels from the RTL to GDS and views, the sign-off command on each level, then every project check on the final layouts; the verdicts go to `build/signoff-logs/summary.txt`. `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | the hand-off set in `build/handoff`: merged GDS, UPF, LEF, Liberty and SPEF per corner and netlists of both levels, the SDC of every mode, the power-off records of the final netlists and `manifest.txt` with sizes, checksums, commit and run (`RUN_NAME`) |
+| `make handoff` | the hand-off set in `build/handoff`: merged GDS, routed DEF, UPF, LEF, Liberty and SPEF per corner, netlists and spare lists of both levels, the SDC of every mode, the power-off records of the final netlists and `manifest.txt` with sizes, checksums, commit and run (`RUN_NAME`) |
 | `make vectors` | the testbench vectors from the reference model |
 | `make place-engine`, `make outrigger-place` | either level from the RTL to a placed database |
 | `make flat-timing` | timing of the routed top with the routed partition in each copy |
