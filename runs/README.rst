@@ -379,7 +379,27 @@ estimates. Area is the placed cell area with macros unless noted.
      - 0
      - 0
      - 6,589.0 um2 of top cells
-RELEASE_ROWS
+   * - make signoff --release and make handoff in a clean clone of ``1771de8``, run 27, release 1.1
+       (``release-1.1``)
+     - both levels
+     - SIGNOFF PASS at both levels with the release bars, every project check passed (spare and capture
+       checks included), hand-off set of 41 files with its manifest
+     - +16.7 (top); +26.9 (partition); +8.8 (flat)
+     - 0
+     - +13.9 (top); +8.9 (partition); +4.3 (flat)
+     - 0
+     - 0
+     - 6,589.0 um2 of top cells
+   * - make handoff in a second clean clone of ``1771de8``, run 28 (``release-1.1``)
+     - both levels
+     - hand-off set of 41 files; 39 with the release's sha256, the two power-off records apart in their
+       times and paths
+     - same layout as run 27
+     -
+     -
+     -
+     -
+     -
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's

@@ -147,10 +147,12 @@ about 20 minutes.
 | `make place-engine`, `make outrigger-place` | either level from the RTL to a placed database |
 | `make flat-timing` | timing of the routed top with the routed partition in each copy |
 
-`make signoff` and `make handoff` took 57 minutes together in run 22 on 10
+`make signoff` and `make handoff` took 65 minutes together in run 27 on 10
 cores (`THREADS=8 CPUS=0-9 SIGNOFF_CORES=8`, the settings of every recorded
-run; the layout depends on the thread count), 45 of them in the two
-sign-offs and the project checks.
+run; the layout depends on the thread count, not on the cores), 50 of them in
+the two sign-offs and the project checks. A second clean clone of the same
+commit built on five other cores with `THREADS=8` gave the same GDS, DEF,
+netlists and views, file for file (run 28).
 
 ## Tools
 
