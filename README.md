@@ -69,7 +69,7 @@ partition's in each of the four copies. Run 27 gave:
 | what | run | result |
 |---|---|---|
 | scan shift through the 12 chains of the partition | `make scan-shift-engine` | 12 of 12 chains pass, 321 flops each |
-| scan shift through the 69 chains of the top, the partitions' included | `make scan-shift-top` | 69 of 69 chains pass, 312 to 334 flops |
+| scan shift through the 69 chains of the top, the partitions' included | `make scan-shift-top` | 69 of 69 chains pass, the TAP chain of 165 flops and the others of 312 to 334 |
 | scan capture of the partition, against its synthesized netlist | `make scan-capture-engine` | 68 loads, 234,688 bits compared, 26,636 masked as macro read data, 0 mismatches; 6 of 3,843 flops never captured both values |
 | scan capture of the top with its partitions | `make scan-capture-top` | 70 loads, 1,416,483 bits compared, 138,077 masked as macro read data, 0 mismatches; 687 of 22,044 flops on `clk` never captured both values |
 | TAP: IDCODE, BYPASS, paused and empty scans, reset | `make netlist-bench-top`, `test=jtag` | BENCH PASS, 35 packets delivered |
