@@ -25,7 +25,7 @@ layout        ``outrigger.gds``                                                 
 abstract      ``outrigger.lef``, ``ldpc_engine.lef``                                                   placement and routing at the chip
 timing        ``outrigger_SS.lib``, ``outrigger_TT.lib``, ``outrigger_FF.lib`` and the partition's     static timing at the chip, one view per corner
 netlist       ``outrigger.v``, ``ldpc_engine.v``                                                       gate-level simulation and equivalence
-routed layout ``outrigger.def``, ``ldpc_engine.def``, with ``spares.txt`` of each level                    the start of a metal-only change
+routed DEF    ``outrigger.def``, ``ldpc_engine.def``, with ``spares.txt`` of each level                the start of a metal-only change
 parasitics    ``outrigger_SS.spef``, ``outrigger_TT.spef``, ``outrigger_FF.spef`` and the partition's  flat timing at the chip
 constraints   ``outrigger_*.sdc``, ``ldpc_engine_*.sdc``                                               the block's modes, for the chip's own constraints
 power intent  ``outrigger.upf``                                                                        the two supply domains and the isolation
