@@ -286,7 +286,7 @@ and every code not listed selects BYPASS. The registers are specified in
 =======================  ============  ========================================================================
 code                     instruction   data register
 =======================  ============  ========================================================================
-``0001``                 IDCODE        32 bits, ``0x10DEC001``; the manufacturer field (bits 11:1) is 0 and is
+``0001``                 IDCODE        32 bits, ``0x20DEC001``; the manufacturer field (bits 11:1) is 0 and is
                                        assigned at chip integration
 ``1000``                 MBIST_CTRL    1 bit, the BIST start request
 ``1001``                 MBIST_STATUS  8 bits, read only
@@ -338,7 +338,8 @@ index      record                                        READ_DATA
                                                          failing bits
 6 + 6e +   engine e, macro m: 0 x low, 1 x high, 2 y     as for the egress macros, with the address slot x 64 +
 m          low, 3 y high, 4 f low, 5 f high              column
-31         sticky status                                 bits 7:0 ``cfg_extra_beats``, bits 15:8 ``cfg_limit_zero``
+31         sticky status                                 bits 7:0 ``cfg_extra_beats``, bits 15:8 ``cfg_limit_zero``,
+                                                         bits 23:16 ``undecoded_count``
 =========  ============================================  ===========================================================
 
 Order and latency

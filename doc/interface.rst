@@ -241,6 +241,21 @@ Sticky status
    * - ``cfg_limit_zero``
      - 8
      - configuration packets with an iteration limit of 0
+   * - ``undecoded_count``
+     - 8
+     - codewords whose result is undecoded (status bit 20, TUSER bit 20 of the last beat, is 0)
+
+``undecoded_count`` counts a codeword when the last beat of its result enters
+the egress, that is, when a return register beside a partition holds it. The
+count is one higher from the second ``clk`` cycle after that. The event is
+taken inside the egress so that the count does not depend on
+``m_axis_tready``. A result that back-pressure holds in the egress is
+therefore already counted, and a read while traffic runs can include up to
+two results that have not yet left at ``m_axis``. Configuration packets give
+no result and are never counted. Every codeword packet gives one result, so a
+packet with a framing error is counted when its result is undecoded. A
+``rst_n`` clears the count together with every codeword in the block, so no
+discarded codeword is counted. The counts stop at 255.
 
 JTAG
 ----
@@ -256,7 +271,7 @@ selects IDCODE.
      - data register
    * - ``0001``
      - IDCODE
-     - 32 bits, ``0x10DEC001`` (version 1, part ``0x0DEC``; the manufacturer field is assigned at chip integration)
+     - 32 bits, ``0x20DEC001`` (version 2, part ``0x0DEC``; the manufacturer field is assigned at chip integration). The version field (bits 31:28) is new in each metal revision of the part
    * - ``1000``
      - MBIST_CTRL
      - 1 bit; Update-DR sets the start request to the shifted value. The start is the request's rise as seen on the ``clk`` side
@@ -309,7 +324,7 @@ Capture-DR of READ_DATA.
    * - 6 + 6e + m
      - engine e, macro m: 0 x low, 1 x high, 2 y low, 3 y high, 4 f low, 5 f high
    * - 31
-     - sticky status: bits 7:0 ``cfg_extra_beats``, bits 15:8 ``cfg_limit_zero``, others 0
+     - sticky status: bits 7:0 ``cfg_extra_beats``, bits 15:8 ``cfg_limit_zero``, bits 23:16 ``undecoded_count``, others 0
 
 .. list-table:: READ_DATA for a BIST log
    :header-rows: 1

@@ -146,6 +146,9 @@ the packets in stream order.
   interface document (Ingress packets). Extra beats are dropped and counted in
   ``cfg_extra_beats``, and a limit of 0 is counted in ``cfg_limit_zero``. The
   configuration applies to the codewords after it in the stream.
+* Each codeword whose result is undecoded is counted in ``undecoded_count``
+  when its result is made, which is the order in which results enter the
+  egress.
 * Every codeword packet gives 60 output beats, columns 0 to 59, with TUSER
   {8'h00, tag} and {status, tag} on the last beat.
 

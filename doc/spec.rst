@@ -424,6 +424,18 @@ The egress FIFO is two ``fakeregfile_128x64`` macros (128 entries of 128 bits,
 two packets). When it is empty the first beat bypasses the macros. The
 AXI4-Stream master keeps TVALID and its data stable until TREADY.
 
+The egress counts undecoded results in ``undecoded_count``, a saturating
+8-bit count in the sticky status (READ_SEL index 31, bits 23:16), cleared by
+``rst_n``. A codeword is counted when the last beat of its result, with
+status bit 20 at 0, enters a return register. A register after the return
+registers holds that event for one cycle, and the count takes it in the next
+cycle. The count is taken there, not at the ``m_axis`` handshake, so that it
+does not load ``m_axis_tready``, the output with the least margin, and so that
+it can be added in metal to a block whose return registers already exist.
+The count therefore includes results that back-pressure still holds in the
+egress, at most two packets. The interface document (Sticky status) gives
+the rules for configuration packets, framing errors and resets.
+
 Power sequencing
 ----------------
 

@@ -418,7 +418,7 @@ def listing(name, records, notes, model):
                          f"{int(result.decoded):7}  {int(record.framing_error):7}  {note}, {result.flips} flips, "
                          f"status 0x{record.status():02x}")
     lines += ["", f"sticky status at the end: cfg_extra_beats {model.cfg_extra_beats}, "
-                  f"cfg_limit_zero {model.cfg_limit_zero}", ""]
+                  f"cfg_limit_zero {model.cfg_limit_zero}, undecoded_count {model.undecoded_count}", ""]
     return "\n".join(lines)
 
 

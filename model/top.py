@@ -65,6 +65,7 @@ class TopModel:
     config: Config = field(default_factory=Config)
     cfg_extra_beats: int = 0
     cfg_limit_zero: int = 0
+    undecoded_count: int = 0
 
     def packets(self, beats):
         """Split the ingress stream at TLAST; an unfinished tail is no packet."""
@@ -95,6 +96,8 @@ class TopModel:
         result = engine.decode(hard, flag, self.config)
         record = Record(tag, "codeword", len(packet), framing_error, self.config, result, (hard, flag))
         status = result.status(framing_error)
+        if not result.decoded:
+            self.undecoded_count = min(self.undecoded_count + 1, COUNTER_MAX)
         for c in range(DATA_COLS):
             last = c == DATA_COLS - 1
             tuser = ((status << 16) if last else 0) | tag
