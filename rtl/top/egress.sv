@@ -16,6 +16,7 @@ module egress (
   input  logic [4*8-1:0]   ul_status,
   output logic [3:0]       ul_grant,
   output logic [3:0]       unload_done,
+  output logic [7:0]       undecoded_count,
 
   output logic             m_axis_tvalid,
   input  logic             m_axis_tready,
@@ -62,6 +63,30 @@ module egress (
   end
 
   assign unload_done = valid_q & last_q;
+
+  // Count undecoded results as their last beat enters the egress, one cycle later
+  logic [3:0] decoded_q;
+  logic       undecoded_last;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      decoded_q[e] = status_q[8*e + 4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      undecoded_last <= 1'b0;
+    else
+      undecoded_last <= (unload_done & ~decoded_q) != 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      undecoded_count <= 8'd0;
+    else if (undecoded_last & (undecoded_count != 8'hff))
+      undecoded_count <= undecoded_count + 8'd1;
+  end
 
   // Requests in the order first seen, the lower engine first on a tie
   logic [3:0] unloading;

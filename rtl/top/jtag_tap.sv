@@ -38,7 +38,7 @@ module jtag_tap (
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_READ_SEL     = 4'b1010;
   localparam logic [3:0]  IR_READ_DATA    = 4'b1011;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h10DEC001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h20DEC001;
 
   tap_state_t   state;
   tap_state_t   state_next;

@@ -101,6 +101,7 @@ module outrigger #(
   logic [127:0] eg_bist_rdata;
   logic [7:0]   cfg_extra_beats;
   logic [7:0]   cfg_limit_zero;
+  logic [7:0]   undecoded_count;
 
   // Clamp control of each partition from its own copy of iso_en, held off in scan so
   // that shifted data cannot clamp the partition chains
@@ -187,7 +188,7 @@ module outrigger #(
     .eg_waddr       (eg_bist_waddr),
     .eg_wdata       (eg_bist_wdata),
     .eg_rdata       (eg_bist_rdata),
-    .sticky_status  ({cfg_limit_zero, cfg_extra_beats}),
+    .sticky_status  ({undecoded_count, cfg_limit_zero, cfg_extra_beats}),
     .mbist_status   (mbist_status),
     .read_record    (read_record),
     .record_valid   (record_valid)
@@ -316,6 +317,7 @@ module outrigger #(
     .ul_status     (ul_status_clamped),
     .ul_grant      (ul_grant),
     .unload_done   (unload_done),
+    .undecoded_count (undecoded_count),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),

@@ -33,7 +33,7 @@ module top_mbist (
   output logic [6:0]     eg_waddr,
   output logic [63:0]    eg_wdata,
   input  logic [2*64-1:0] eg_rdata,
-  input  logic [15:0]    sticky_status,
+  input  logic [23:0]    sticky_status,
   output logic [7:0]     mbist_status,
   output logic [136:0]   read_record,
   output logic           record_valid
@@ -383,7 +383,7 @@ module top_mbist (
         record_next[72:0] = {engine_log[71:8], 1'b0, engine_log[7:0]};
       end
       R_STICKY: begin
-        record_next[15:0] = sticky_status;
+        record_next[23:0] = sticky_status;
       end
       default: begin
       end
