@@ -98,6 +98,8 @@ ENGINE_SPARE_PLAN ?= flow/ldpc_engine/spares.tcl
 SPARE_OUTRIGGER_LAYOUT ?= $(OUTRIGGER_LAYOUT)
 OUTRIGGER_SPARES ?= $(OUTRIGGER_DIR)/spares.txt
 OUTRIGGER_SPARE_PLAN ?= flow/outrigger/spares.tcl
+# Used list of the top's metal change, empty while every spare is unused
+OUTRIGGER_SPARES_USED ?=
 SPARE_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 SPARE_CELL_LEFS = $(foreach vt,L R SL,$(SPARE_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_ENGINE_LEFS = $(SPARE_CELL_LEFS) $(SPARE_KIT_LEF)/fakeregfile_128x64.lef
@@ -106,9 +108,10 @@ SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(SPARE_KIT_LEF)/fakeram_256x128.lef $(SPARE
 	$(TOP_ENGINE_LEF)
 SPARE_BAD = tests/cases/spares_bad
 
-# Run the spare check: $(1) DEF, $(2) plan list, $(3) stage script, $(4) chain list, $(5) LEFs
-spare_check = python3 scripts/check_spares.py --def $(1) --spares $(2) --plan $(3) --chains $(4) $(addprefix --lef ,$(5))
-spare_engine = $(call spare_check,$(1),$(2),$(3),$(4),$(SPARE_ENGINE_LEFS))
+# Run the spare check: $(1) DEF, $(2) plan list, $(3) stage script, $(4) chain list, $(5) LEFs, $(6) used list
+spare_check = python3 scripts/check_spares.py --def $(1) --spares $(2) --plan $(3) --chains $(4) $(addprefix --lef ,$(5)) \
+	$(addprefix --used ,$(6))
+spare_engine = $(call spare_check,$(1),$(2),$(3),$(4),$(SPARE_ENGINE_LEFS),$(5))
 
 .PHONY: spare-check-engine spare-check-top spare-check-cases
 
@@ -116,7 +119,8 @@ spare-check-engine:
 	$(call spare_engine,$(SPARE_ENGINE_LAYOUT),$(ENGINE_SPARES),$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS))
 
 spare-check-top:
-	$(call spare_check,$(SPARE_OUTRIGGER_LAYOUT),$(OUTRIGGER_SPARES),$(OUTRIGGER_SPARE_PLAN),$(OUTRIGGER_CHAINS),$(SPARE_TOP_LEFS))
+	$(call spare_check,$(SPARE_OUTRIGGER_LAYOUT),$(OUTRIGGER_SPARES),$(OUTRIGGER_SPARE_PLAN),$(OUTRIGGER_CHAINS),$(SPARE_TOP_LEFS),\
+		$(OUTRIGGER_SPARES_USED))
 
 # Cases made from the partition's layout and plan list, each with one fault that the check must name
 spare-check-cases: BAD_DIR = $(CHECKS_DIR)/bad/spares
@@ -155,6 +159,22 @@ spare-check-cases:
 		$(BAD_DIR)/missing_plan_setting.tcl,$(ENGINE_CHAINS)),FAIL inputs: plan: .*spare_tie_high is missing)
 	$(call expect_failure,spare_missing_def,$(call spare_engine,$(BAD_DIR)/no_such_layout.def,$(ENGINE_SPARES),\
 		$(ENGINE_SPARE_PLAN),$(ENGINE_CHAINS)),FAIL inputs: DEF .* is missing)
+	$(call expect_pass,spare_used_good,$(call spare_engine,$(BAD_DIR)/spare_used.def,$(ENGINE_SPARES),$(ENGINE_SPARE_PLAN),\
+		$(BAD_DIR)/spare_used_chains.txt,$(BAD_DIR)/spare_used.txt))
+	$(call expect_failure,spare_used_no_list,$(call spare_engine,$(BAD_DIR)/spare_used.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(BAD_DIR)/spare_used_chains.txt),FAIL tie_nets: spare_g[0-9]+_u[0-9]+/[A-Z0-9]+ is on)
+	$(call expect_failure,spare_used_unlisted,$(call spare_engine,$(BAD_DIR)/spare_used.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(BAD_DIR)/spare_used_chains.txt,$(BAD_DIR)/spare_used_unlisted.txt),\
+		FAIL used_spares: .*spare_g[0-9]+_u[0-9]+ .* is used and not in the used list)
+	$(call expect_failure,spare_used_still_tied,$(call spare_engine,$(BAD_DIR)/spare_used.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(BAD_DIR)/spare_used_chains.txt,$(BAD_DIR)/spare_used_tied.txt),\
+		FAIL used_spares: .*spare_g[0-9]+_u[0-9]+/[A-Z0-9]+ is still on its tie net)
+	$(call expect_failure,spare_used_unparsed,$(call spare_engine,$(BAD_DIR)/spare_used.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(BAD_DIR)/spare_used_chains.txt,$(BAD_DIR)/spare_used_unparsed.txt),\
+		FAIL inputs: used list: .*unparsed line: used)
+	$(call expect_failure,spare_used_not_spare,$(call spare_engine,$(BAD_DIR)/spare_used.def,$(ENGINE_SPARES),\
+		$(ENGINE_SPARE_PLAN),$(BAD_DIR)/spare_used_chains.txt,$(BAD_DIR)/spare_used_not_spare.txt),\
+		FAIL inputs: used list: .* is not a spare of the plan list)
 	$(call case_verdict,spare-check-cases)
 
 # Bump map of the top against its floorplan and the grid's feed points

@@ -20,8 +20,10 @@ COUNTED = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS")
 NUMBER = r"-?\d+(?:\.\d+)?"
 GROUP_LINE = re.compile(rf"group\s+(\d+)\s+(\S+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})")
 CELL_LINE = re.compile(rf"cell\s+(\d+)\s+(\S+)\s+(\S+)\s+({NUMBER})\s+({NUMBER})\s+(\S+)")
+USED_LINE = re.compile(r"used\s+(\S+)\s+(\S+)\s+([^\s=]+)((?:\s+\w+=\S+)+)")
 SHOWN = 5
-INPUT_NAMES = {"lef": "LEFs", "plan": "plan", "list": "plan list", "chains": "chain list", "def": "DEF"}
+INPUT_NAMES = {"lef": "LEFs", "plan": "plan", "list": "plan list", "chains": "chain list", "def": "DEF",
+               "used": "used list"}
 
 
 class CheckError(Exception):
@@ -207,6 +209,57 @@ def read_chains(path):
     if not chains:
         raise CheckError(f"chain list {path} holds no flop")
     return chains
+
+
+# Used list written by the metal change: one line a spare, with the net of every signal pin
+def read_used(path):
+    used = {}
+    faults = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = USED_LINE.fullmatch(text)
+        if not match:
+            faults.append(f"line {number}: unparsed line: {text}")
+            continue
+        name = match.group(1)
+        pins = {}
+        for word in match.group(4).split():
+            pin, net = word.split("=", 1)
+            if pin in pins:
+                faults.append(f"line {number}: {name}/{pin} listed twice")
+            pins[pin] = net
+        if name in used:
+            faults.append(f"line {number}: {name} listed twice")
+        used[name] = {"master": match.group(2), "function": match.group(3), "pins": pins, "line": number}
+    if not used and not faults:
+        faults.append("no used line")
+    if faults:
+        shown = "; ".join(faults[:SHOWN]) + (f"; and {len(faults) - SHOWN} more" if len(faults) > SHOWN else "")
+        raise CheckError(f"{path}: {shown}")
+    return used
+
+
+def match_used(used, cells, lef):
+    faults = []
+    for name, entry in sorted(used.items(), key=lambda item: item[1]["line"]):
+        where = f"line {entry['line']}"
+        cell = cells.get(name)
+        if cell is None:
+            faults.append(f"{where}: {name} is not a spare of the plan list")
+            continue
+        if entry["master"] != cell["master"]:
+            faults.append(f"{where}: {name} is listed as {entry['master']}, the plan list has {cell['master']}")
+            continue
+        signals = set(lef.signal_pins(cell["master"], "INPUT") + lef.signal_pins(cell["master"], "OUTPUT"))
+        if not signals:
+            faults.append(f"{where}: {cell['master']} of {name} has no signal pin in the LEFs")
+        for pin in sorted(set(entry["pins"]) - signals):
+            faults.append(f"{where}: {cell['master']} has no signal pin {pin}")
+        for pin in sorted(signals - set(entry["pins"])):
+            faults.append(f"{where}: {name}/{pin} has no net in the list")
+    return faults
 
 
 # DEF of the level, read in one pass; routing and supply wires are skipped, and nets are kept only where they
@@ -517,14 +570,19 @@ def row_end(row, lef, units):
 
 def check_tie_nets(inputs):
     plan, (groups, cells), layout, lef = inputs["plan"], inputs["list"], inputs["def"], inputs["lef"]
+    used = inputs.get("used") or {}
     prefix = plan["spare_prefix"]
     faults = []
+    listed_on = defaultdict(set)
+    for name, entry in used.items():
+        for pin, net in entry["pins"].items():
+            listed_on[net].add((name, pin))
     for index, group in sorted(groups.items()):
         net = f"{prefix}g{index:03d}_low"
         tie = f"{prefix}g{index:03d}_tielo"
-        expected = set()
+        expected = set(listed_on[net])
         for name in group["cells"]:
-            if name == tie or name.endswith("_tiehi"):
+            if name == tie or name.endswith("_tiehi") or name in used:
                 continue
             inputs_of = lef.signal_pins(cells[name]["master"], "INPUT")
             if not inputs_of and cells[name]["master"] in lef.size:
@@ -540,10 +598,11 @@ def check_tie_nets(inputs):
         if len(tie_output) != 1:
             faults.append(f"{plan['spare_tie_low']} has {len(tie_output)} outputs in the LEF, not one")
             continue
-        expected.add((tie, tie_output[0]))
         on = layout.spare_pins.get((tie, tie_output[0]), []) + layout.special_pins.get((tie, tie_output[0]), [])
-        if on != [net]:
-            faults.append(f"{tie}/{tie_output[0]} is on {', '.join(on) or 'no net'}, not {net}")
+        if tie not in used:
+            expected.add((tie, tie_output[0]))
+            if on != [net]:
+                faults.append(f"{tie}/{tie_output[0]} is on {', '.join(on) or 'no net'}, not {net}")
         connections = layout.nets.get(net)
         if connections is None:
             faults.append(f"net {net} is not in the DEF")
@@ -560,6 +619,9 @@ def check_tie_nets(inputs):
         for component, pin in sorted(expected - found):
             if component == tie:
                 faults.append(f"net {net} lacks the tie output {component}/{pin}")
+        if tie in used and used[tie]["pins"].get(tie_output[0]) != net and found:
+            faults.append(f"net {net} holds {len(found)} pins, and its tie {tie} is listed on "
+                          f"{used[tie]['pins'].get(tie_output[0])}")
         if len(connections) != len(found):
             faults.append(f"net {net} names a pin twice")
         faults += [f"port {port} is on net {net}" for port, on in layout.pin_nets.items() if on == net]
@@ -568,6 +630,7 @@ def check_tie_nets(inputs):
 
 def check_open_outputs(inputs):
     (_, cells), layout, lef = inputs["list"], inputs["def"], inputs["lef"]
+    used = inputs.get("used")
     faults = []
     ports = defaultdict(list)
     for port, net in layout.pin_nets.items():
@@ -583,7 +646,7 @@ def check_open_outputs(inputs):
             elif not special and lef.pins[master][pin]["use"] in ("POWER", "GROUND"):
                 faults.append(f"supply pin {name}/{pin} is on the signal net {nets[0]}")
     for name, cell in sorted(cells.items()):
-        if name.endswith("_tielo"):
+        if name.endswith("_tielo") or (used and name in used):
             continue
         for pin in lef.signal_pins(cell["master"], "OUTPUT"):
             outputs += 1
@@ -597,17 +660,24 @@ def check_open_outputs(inputs):
                     others.append("a supply net")
                 if others:
                     faults.append(f"{name}/{pin} drives net {net}, which holds {', '.join(others[:3])}")
+    if used is not None:
+        return faults, f"{outputs} outputs of the unused spares open"
     return faults, f"{outputs} spare outputs open"
 
 
 def check_clock_scan(inputs):
     plan, (_, cells), layout, lef, chains = (inputs["plan"], inputs["list"], inputs["def"], inputs["lef"],
                                              inputs["chains"])
+    used = inputs.get("used")
     prefix = plan["spare_prefix"]
     faults = []
     flops = 0
+    used_flops = 0
     for name, cell in sorted(cells.items()):
         clocks = lef.clock_pins(cell["master"])
+        if used and name in used:
+            used_flops += bool(clocks)
+            continue
         if clocks:
             flops += 1
         net = f"{prefix}g{cell['group']:03d}_low"
@@ -617,7 +687,88 @@ def check_clock_scan(inputs):
                 faults.append(f"clock pin {name}/{pin} is on {', '.join(on) or 'no net'}, not the tie net {net}")
         if name in chains:
             faults.append(f"{name} is in scan chain {chains[name]} of the chain list")
+    if used is not None:
+        return faults, (f"{flops} unused spare flip-flops off the clock tree and the {len(set(chains.values()))} "
+                        f"chains, {used_flops} used")
     return faults, f"{flops} spare flip-flops off the clock tree and the {len(set(chains.values()))} chains"
+
+
+def check_used(inputs):
+    plan, (groups, cells), layout, lef, chains, used = (inputs["plan"], inputs["list"], inputs["def"], inputs["lef"],
+                                                        inputs["chains"], inputs["used"])
+    prefix = plan["spare_prefix"]
+    tie_nets = {f"{prefix}g{index:03d}_low" for index in groups}
+    ports = defaultdict(list)
+    for port, net in layout.pin_nets.items():
+        ports[unescape(net)].append(port)
+    faults = []
+
+    def nets_of(name, pin):
+        return layout.spare_pins.get((name, pin), []) + layout.special_pins.get((name, pin), [])
+
+    def loads(name, pin, net):
+        return [(component, other) for component, other in layout.nets.get(net, []) if (component, other) != (name, pin)]
+
+    # Check each listed spare against its line
+    for name, entry in sorted(used.items()):
+        cell = cells[name]
+        own = f"{prefix}g{cell['group']:03d}_low"
+        for pin, listed in sorted(entry["pins"].items()):
+            on = [unescape(net) for net in nets_of(name, pin)]
+            if on == [listed]:
+                continue
+            if not on:
+                faults.append(f"{name}/{pin} is on no net, listed on {listed}")
+            elif on == [own]:
+                faults.append(f"{name}/{pin} is still on its tie net {own}, listed on {listed}")
+            else:
+                faults.append(f"{name}/{pin} is on {', '.join(on)}, listed on {listed}")
+        for pin in lef.signal_pins(cell["master"], "OUTPUT"):
+            raw = nets_of(name, pin)
+            if len(raw) != 1 or unescape(raw[0]) != entry["pins"].get(pin):
+                continue
+            others = loads(name, pin, raw[0])
+            if not others and not ports.get(unescape(raw[0])):
+                faults.append(f"{name}/{pin} drives net {entry['pins'][pin]}, which holds no other pin")
+            if name.endswith(("_tielo", "_tiehi")):
+                # A used tie may drive inputs of its own group's spares only, to keep its high or low local
+                outside = [f"{component}/{other}" for component, other in others
+                           if cells.get(component, {}).get("group") != cell["group"]]
+                outside += [f"port {port}" for port in ports.get(unescape(raw[0]), [])]
+                if outside:
+                    faults.append(f"tie {name}/{pin} drives {', '.join(outside[:3])}, outside the spares of group "
+                                  f"{cell['group']}")
+
+        # Hold a used flop's scan input to its chain list entry
+        if lef.clock_pins(cell["master"]) and "SI" in entry["pins"]:
+            tied = entry["pins"]["SI"] in tie_nets
+            if not tied and name not in chains:
+                faults.append(f"{name} takes SI from {entry['pins']['SI']} and is in no chain of the chain list")
+            elif tied and name in chains:
+                faults.append(f"{name} is in scan chain {chains[name]} of the chain list with SI on the tie net")
+
+    # Name every spare outside the list that is connected as if used
+    for name, cell in sorted(cells.items()):
+        if name in used:
+            continue
+        own = f"{prefix}g{cell['group']:03d}_low"
+        uses = []
+        for pin in lef.signal_pins(cell["master"], "INPUT"):
+            on = nets_of(name, pin)
+            if on and on != [own]:
+                uses.append(f"{pin} on {', '.join(unescape(net) for net in on)}")
+        for pin in lef.signal_pins(cell["master"], "OUTPUT"):
+            for net in nets_of(name, pin):
+                if name.endswith("_tielo") and net == own:
+                    logic = [f"{component}/{other}" for component, other in loads(name, pin, net)
+                             if component not in cells] + [f"port {port}" for port in ports.get(net, [])]
+                    if logic:
+                        uses.append(f"{pin} drives {', '.join(logic[:3])} on {net}")
+                elif loads(name, pin, net) or ports.get(unescape(net)):
+                    uses.append(f"{pin} drives {unescape(net)}")
+        if uses:
+            faults.append(f"{name} ({cell['master']}) is used and not in the used list: {', '.join(uses[:4])}")
+    return faults, f"{len(used)} used spares connected as listed, the other {len(cells) - len(used)} unused"
 
 
 def check_figures(inputs):
@@ -629,6 +780,14 @@ def check_figures(inputs):
     say(f"{level}: {len(groups)} groups ({kinds['base']} base, {kinds['dense']} dense) of {len(cells)} cells")
     masters = Counter(cell["master"] for cell in cells.values())
     say(f"{level}: cells: " + ", ".join(f"{count} x {master}" for master, count in sorted(masters.items())))
+    used = inputs.get("used")
+    if used is not None:
+        roles = Counter("tie" if name.endswith(("_tielo", "_tiehi")) else
+                        "flip-flop" if lef.clock_pins(cells[name]["master"]) else "logic" for name in used)
+        by_master = Counter(cells[name]["master"] for name in used)
+        say(f"{level}: used spares: {len(used)} of {len(cells)} ({roles['logic']} logic, {roles['flip-flop']} "
+            f"flip-flop, {roles['tie']} tie): " + ", ".join(f"{count} x {master}"
+                                                            for master, count in sorted(by_master.items())))
 
     # Add up the spare and standard-cell areas
     spare_area = 0.0
@@ -719,8 +878,12 @@ CHECKS = [
     ("tie_nets", check_tie_nets, ("plan", "list", "def", "lef")),
     ("open_outputs", check_open_outputs, ("plan", "list", "def", "lef")),
     ("clock_and_scan", check_clock_scan, ("plan", "list", "def", "lef", "chains")),
+    ("used_spares", check_used, ("plan", "list", "def", "lef", "chains", "used")),
     ("figures", check_figures, ("plan", "list", "def", "lef")),
 ]
+
+
+USED_BY = ("tie_nets", "open_outputs", "clock_and_scan", "used_spares", "figures")
 
 
 class Report:
@@ -739,7 +902,7 @@ class Report:
 
 
 def read_inputs(args):
-    inputs = dict.fromkeys(("lef", "plan", "list", "chains", "def"))
+    inputs = dict.fromkeys(("lef", "plan", "list", "chains", "def", "used"))
     faults = []
 
     def load(key, reader, *paths):
@@ -767,6 +930,18 @@ def read_inputs(args):
     load("plan", read_plan, args.plan)
     load("list", read_list, args.spares)
     load("chains", read_chains, args.chains)
+    if args.used:
+        load("used", read_used, args.used)
+        if inputs["used"] is not None and (inputs["list"] is None or inputs["lef"] is None):
+            faults.append("used list: not matched to the plan list and LEFs, which did not read")
+            inputs["used"] = None
+        elif inputs["used"] is not None:
+            mismatches = match_used(inputs["used"], inputs["list"][1], inputs["lef"])
+            if mismatches:
+                shown = "; ".join(mismatches[:SHOWN])
+                more = f"; and {len(mismatches) - SHOWN} more" if len(mismatches) > SHOWN else ""
+                faults.append(f"used list: {args.used}: {shown}{more}")
+                inputs["used"] = None
     if inputs["list"] is not None or inputs["plan"] is not None:
         listed = inputs["list"][1] if inputs["list"] else {}
         prefix = inputs["plan"]["spare_prefix"] if inputs["plan"] else None
@@ -792,12 +967,17 @@ def main():
     parser.add_argument("--plan", required=True, help="spare stage script of the level, which holds the settings")
     parser.add_argument("--chains", required=True, help="scan chain list of the level")
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, once a file")
+    parser.add_argument("--used", help="used list of the metal change: the spares it connects and their nets")
     args = parser.parse_args()
 
     report = Report()
     inputs, faults = read_inputs(args)
-    report.result("inputs", faults, "plan, list, chain list, LEFs and DEF read")
+    report.result("inputs", faults, "plan, list, chain list, LEFs and DEF read" + (", used list read" if args.used else ""))
     for name, check, needs in CHECKS:
+        if args.used and name in USED_BY:
+            needs = tuple(dict.fromkeys(needs + ("used",)))
+        elif "used" in needs:
+            continue
         missing = [INPUT_NAMES[key] for key in needs if inputs[key] is None]
         if missing:
             report.result(name, [f"not run, since the {' and the '.join(missing)} did not read"])

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
@@ -313,7 +314,135 @@ def main():
     (out / "wrong_content.tcl").write_text(f"# {planned + 1} x {master} planned, {head}\n"
                                            + count.sub(lambda match: f"{match.group(1)}{planned + 1}", settings))
     say(f"wrong_content.tcl: {planned + 1} x {master} planned")
+
+    write_used_cases(args, design, plan, groups, cells, lef, out)
     return 0
+
+
+# Connect a NAND2, the tie-high and the flip-flop of one group as a metal change would, with the used list
+# and chain list to match, then break the list
+def write_used_cases(args, design, plan, groups, cells, lef, out):
+    prefix = plan["spare_prefix"]
+    first = min(groups)
+    tie_net = f"{prefix}g{first:03d}_low"
+    members = [name for name in groups[first]["cells"] if re.search(r"_u\d+$", name)]
+    gates = [name for name in members if cells[name]["master"].startswith("NAND2")
+             and len(lef.signal_pins(cells[name]["master"], "INPUT")) == 2]
+    flops = [name for name in members if lef.clock_pins(cells[name]["master"])]
+    tied = [name for name in members if name not in gates[:1] + flops[:1]
+            and not lef.clock_pins(cells[name]["master"]) and len(lef.signal_pins(cells[name]["master"], "OUTPUT")) == 1]
+    tie_high = f"{prefix}g{first:03d}_tiehi"
+    if not gates or not flops or not tied or tie_high not in cells:
+        fail(f"group {first} lacks a NAND2, a flip-flop, another gate or its tie-high")
+    gate, flop, spare = gates[0], flops[0], tied[0]
+    gate_a, gate_b = lef.signal_pins(cells[gate]["master"], "INPUT")
+    gate_out = lef.signal_pins(cells[gate]["master"], "OUTPUT")[0]
+    high_out = lef.signal_pins(cells[tie_high]["master"], "OUTPUT")[0]
+    flop_pins = set(lef.signal_pins(cells[flop]["master"], "INPUT") + lef.signal_pins(cells[flop]["master"], "OUTPUT"))
+    if flop_pins != {"CLK", "D", "SE", "SI", "QN"}:
+        fail(f"{cells[flop]['master']} has the pins {', '.join(sorted(flop_pins))}, the case needs CLK, D, SE, SI, QN")
+
+    say("indexing the nets of the good DEF")
+    net_of = {}
+    pin_count = {}
+    for net in design.nets:
+        connections = design.connections(net)
+        for connection in connections:
+            net_of[connection] = net
+        pin_count[net] = Counter(pin for _, pin in connections)
+    spare_nets = {net for connection, net in net_of.items() if connection[0] in cells} | \
+        {net for net in design.nets if net.startswith(prefix)}
+
+    # Find the busiest clock and scan enable nets of the logic
+    def busiest(pin):
+        found = max((net for net in design.nets if net not in spare_nets), key=lambda net: pin_count[net][pin])
+        if pin_count[found][pin] < 2:
+            fail(f"no net of the logic holds two {pin} pins")
+        return found
+    clock_net, enable_net = busiest("CLK"), busiest("SE")
+
+    # Splice the flop between two neighbours of a chain whose scan input comes straight from the one before
+    chain_lines = Path(args.chains).read_text().splitlines()
+    entries = [(index, line.split()) for index, line in enumerate(chain_lines)
+               if line.strip() and not line.lstrip().startswith("#")]
+    splice = None
+    for (_, before), (index, after) in zip(entries, entries[1:]):
+        if before[0] != after[0]:
+            continue
+        scan_net = net_of.get((after[1], "SI"))
+        if scan_net and scan_net == net_of.get((before[1], "QN")) and scan_net not in (clock_net, enable_net):
+            splice = (index, after[0], before[1], after[1], scan_net)
+            break
+    if splice is None:
+        fail(f"no two neighbours in {args.chains} joined QN to SI by one net")
+    chain_index, chain, previous, following, scan_net = splice
+
+    # Take a logic input of a net of three or more pins for the NAND2 to drive
+    taken = None
+    for net in design.nets:
+        if net in spare_nets or net in (clock_net, enable_net, scan_net) or sum(pin_count[net].values()) < 3:
+            continue
+        for component, pin in design.connections(net):
+            if component != "PIN" and component in design.components \
+                    and pin in lef.signal_pins(design.master(component), "INPUT"):
+                taken = (net, component, pin)
+                break
+        if taken:
+            break
+    if taken is None:
+        fail("no logic input on a net of three or more pins")
+    logic_net, logic_cell, logic_pin = taken
+
+    # Rewire the three spares
+    gate_net, high_net, scan_out = f"eco_g{first:03d}_nand", f"eco_g{first:03d}_high", f"eco_g{first:03d}_scan"
+    edits = {}
+    for name, pin in [(gate, gate_a), (gate, gate_b), (flop, "CLK"), (flop, "D"), (flop, "SE"), (flop, "SI")]:
+        remove_connection(design, edits, tie_net, name, pin)
+    remove_connection(design, edits, logic_net, logic_cell, logic_pin)
+    add_connection(design, edits, logic_net, gate, gate_a)
+    remove_connection(design, edits, scan_net, following, "SI")
+    add_connection(design, edits, scan_net, flop, "SI")
+    add_connection(design, edits, clock_net, flop, "CLK")
+    add_connection(design, edits, enable_net, flop, "SE")
+    extra = [f"    - {gate_net} ( {gate} {gate_out} ) ( {logic_cell} {logic_pin} ) ( {flop} D ) + USE SIGNAL ;",
+             f"    - {high_net} ( {tie_high} {high_out} ) ( {gate} {gate_b} ) + USE SIGNAL ;",
+             f"    - {scan_out} ( {flop} QN ) ( {following} SI ) + USE SIGNAL ;"]
+    design.write(out / "spare_used.def", f"{gate} inverts {logic_net} into {logic_cell}/{logic_pin} with "
+                 f"{gate_b} on {tie_high}, {flop} captures it on {clock_net} between {previous} and {following}",
+                 edits, nets=extra)
+
+    # Write the chain list with the flop spliced in
+    spliced = chain_lines[:chain_index] + [f"{chain} {flop}"] + chain_lines[chain_index:]
+    (out / "spare_used_chains.txt").write_text(
+        f"# {flop} spliced into chain {chain} after {previous}, generated by {SCRIPT} from {args.chains}\n"
+        + "\n".join(spliced) + "\n")
+    say(f"spare_used_chains.txt: {flop} spliced into chain {chain}")
+
+    # Write the used list, then the lists that must fail
+    unescape = check_spares.unescape
+    lines = {gate: f"used {gate} {cells[gate]['master']} invert_{unescape(logic_pin)} {gate_a}={unescape(logic_net)} "
+                   f"{gate_b}={high_net} {gate_out}={gate_net}",
+             tie_high: f"used {tie_high} {cells[tie_high]['master']} nand_enable {high_out}={high_net}",
+             flop: f"used {flop} {cells[flop]['master']} capture_inverted CLK={unescape(clock_net)} D={gate_net} "
+                   f"SE={unescape(enable_net)} SI={unescape(scan_net)} QN={scan_out}"}
+    head = f"generated by {SCRIPT} from {args.def_file}"
+
+    def write_list(name, title, entries):
+        (out / name).write_text("\n".join([f"# {title}, {head}"] + entries) + "\n")
+        say(f"{name}: {title}")
+
+    good = [lines[gate], lines[tie_high], lines[flop]]
+    write_list("spare_used.txt", f"{gate}, {tie_high} and {flop} used", good)
+    write_list("spare_used_unlisted.txt", f"{gate} used and left out", [lines[tie_high], lines[flop]])
+    spare_inputs = lef.signal_pins(cells[spare]["master"], "INPUT")
+    spare_output = lef.signal_pins(cells[spare]["master"], "OUTPUT")[0]
+    still_tied = (f"used {spare} {cells[spare]['master']} unconnected {spare_inputs[0]}={unescape(logic_net)} "
+                  + " ".join(f"{pin}={tie_net}" for pin in spare_inputs[1:]) + f" {spare_output}=eco_g{first:03d}_open")
+    write_list("spare_used_tied.txt", f"{spare} listed and still tied", good + [still_tied.replace("  ", " ")])
+    write_list("spare_used_unparsed.txt", f"pins of {gate} cut off",
+               [" ".join(lines[gate].split()[:4]), lines[tie_high], lines[flop]])
+    write_list("spare_used_not_spare.txt", f"logic cell {logic_cell} listed", good + [
+        f"used {logic_cell} {design.master(logic_cell)} logic {logic_pin}={gate_net}"])
 
 
 if __name__ == "__main__":
