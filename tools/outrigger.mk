@@ -65,8 +65,10 @@ outrigger-spares: $(OUTRIGGER_DIR)/spares.odb
 outrigger-place: $(OUTRIGGER_DIR)/placed.odb
 
 # Hold the placed top to its floorplan and scan targets
-outrigger-check: $(OUTRIGGER_DIR)/placed.odb
-	python3 scripts/check_floorplan.py --level top --def $(OUTRIGGER_DIR)/placed.def \
+OUTRIGGER_CHECK_DEF ?= $(OUTRIGGER_DIR)/placed.def
+OUTRIGGER_CHECK_INPUT ?= $(OUTRIGGER_DIR)/placed.odb
+outrigger-check: $(OUTRIGGER_CHECK_INPUT)
+	python3 scripts/check_floorplan.py --level top --def $(OUTRIGGER_CHECK_DEF) \
 		--settings flow/outrigger/settings.tcl --lef $(TOP_ENGINE_LEF)
 
 # Show that the floorplan check passes its good cases and fails every bad one
