@@ -361,6 +361,8 @@ metal-eco-scope: $(BASE_DIR)/checked $(TOP_DIR)/synth/outrigger.v
 
 top-final: engine-final
 	$(MAKE) $(TOP_VARS) outrigger-gds outrigger-views
+	python3 scripts/def_nets_diff.py --start $(BASE_TOP)/final/outrigger.def --final $(TOP_FINAL)/outrigger.def \
+		--out $(TOP_DIR)/reports/metal_eco_rerouted.txt
 
 # Power-off records of the final netlists, one for each vector case. The sign-off checks take the same
 # folder, so that make signoff after make handoff finds the records made and does not run them again.

@@ -235,6 +235,28 @@ class ClockTracer:
 
 
 # Read the chains and the partition chains that the top passes through
+# Read the used spare flops of a metal-only change: instance and the register it implements
+def read_renames(path, ids):
+    renamed = {}
+    if not Path(path).is_file():
+        raise CheckError(f"used spare list {path} is missing")
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] != "used" or len(words) < 4:
+            raise CheckError(f"{path}: line {number}: unparsed line: {line}")
+        if not words[2].startswith("SDFH"):
+            continue
+        matches = [name for name in ids if name.split("$", 1)[0] == words[3]]
+        if len(matches) != 1:
+            raise CheckError(f"{path}: line {number}: {words[3]} matches {len(matches)} flops of the synthesized netlist")
+        renamed[words[1]] = matches[0]
+    if not renamed:
+        raise CheckError(f"{path}: no used spare flop")
+    return renamed
+
+
 def read_all_chains(args, modules):
     chains = read_chains(args.chains)
     passed = {}
@@ -671,6 +693,7 @@ def main():
     parser.add_argument("--partition", action="append", default=[],
                         help="INSTANCE[:FIRST], a partition instance and the top's scan bit of its chain 0")
     parser.add_argument("--model", action="append", default=[], help="macro model file")
+    parser.add_argument("--rename", help="used spare list of a metal-only change, whose flops stand for new registers")
     parser.add_argument("--capture-clock", default="clk", help="clock that gives the capture edge")
     parser.add_argument("--held-clock", action="append", default=None, help="clock held still in the capture cycle")
     parser.add_argument("--watch", action="append", default=[],
@@ -770,18 +793,24 @@ def main():
         if design_partitions != model_partitions:
             raise CheckError(f"the partition instances differ: {', '.join(design_partitions) or 'none'} under test, "
                              f"{', '.join(model_partitions) or 'none'} in the model")
+        # Take each used spare flop as the register of the synthesized netlist that it implements
+        renamed = read_renames(args.rename, ids) if args.rename else {}
+        for spare, register in renamed.items():
+            ids[spare] = ids[register]
+        if renamed:
+            say(f"{len(renamed)} spare flops taken as registers of the synthesized netlist, from {args.rename}")
         unmatched = [flop for flop in in_chains if flop not in ids]
         if unmatched:
             failures.add(f"{len(unmatched)} chain flops have no counterpart in the synthesized netlist, "
                          f"the first: {', '.join(unmatched[:5])}")
-        extra = [name for name in ids if name not in set(in_chains)]
+        extra = [name for name in ids if name not in set(in_chains) and name not in set(renamed.values())]
         if extra:
             failures.add(f"{len(extra)} flops of the synthesized netlist are in no chain, the first: "
                          f"{', '.join(extra[:5])}")
         if unmatched or extra:
             raise CheckError("the netlist under test and the synthesized netlist hold different flops")
         for flop in in_chains:
-            model_cell = cell_of(synth, args.top, flop)
+            model_cell = cell_of(synth, args.top, renamed.get(flop, flop))
             if sequential[model_cell]["edge"] != scan_cells[design_flops[flop]]["edge"]:
                 raise CheckError(f"{flop} is a {design_flops[flop]} under test and a {model_cell} in the model")
         say(f"every chain flop has its counterpart by name in the synthesized netlist, "

@@ -9,6 +9,12 @@ synth = "build/outrigger/synth/outrigger.v"
 def = "build/outrigger/final/outrigger.def"
 gds = "build/outrigger/final/outrigger.gds"
 
+# Release 1.2 is a metal-only change on release 1.1's routed top, rebuilt
+# from its commit by make base-1.1
+[frozen]
+start = "build/base-1.1/src/build/outrigger/final/outrigger.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
 # Top chains are stitched after placement; the RTL ties their scan outputs low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

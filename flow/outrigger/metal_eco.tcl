@@ -244,7 +244,10 @@ proc build {label kind point operands output {chosen ""}} {
 }
 
 # Undecoded event: a return register holds an engine's last beat whose
-# decoded bit (status bit 4 of the engine, TUSER bit 20) is 0
+# decoded bit (status bit 4 of the engine, TUSER bit 20) is 0. The last beat
+# is taken from the release's own unload_done gate: a NOR on the return
+# registers' outputs in the first trial loaded valid_q[0], which starts the
+# egress macro's write data, and took 3.4 ps from that path.
 set engine_points {}
 for {set engine 0} {$engine < 4} {incr engine} {
     set valid [register "u_egress.valid_q\[$engine\]"]
@@ -253,7 +256,8 @@ for {set engine 0} {$engine < 4} {incr engine} {
     set point [centroid [list [inst_point $valid] [inst_point $last] [inst_point $decoded]]]
     lappend engine_points $point
     set not_decoded($engine) [pin_net $decoded QN]
-    build unload_done_$engine nor2 $point [list x [pin_net $valid QN] y [pin_net $last QN]] eco_unload_done_$engine
+    set done_not [nearest_tap unload_done_$engine complement $point]
+    build unload_done_$engine inv $point [list x $done_not] eco_unload_done_$engine
 }
 build undecoded_pair_0 ao22 [centroid [lrange $engine_points 0 1]] \
     [list a eco_unload_done_0 b $not_decoded(0) c eco_unload_done_1 d $not_decoded(1)] eco_undecoded_pair_0

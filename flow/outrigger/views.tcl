@@ -14,7 +14,7 @@ read_physical $top_macros
 read_lef $::env(ENGINE_LEF)
 read_corner $corner $top_macros
 read_liberty $engine_views/ldpc_engine_$corner.lib
-read_db $out_dir/eco.odb
+read_db $final/outrigger.odb
 set ::clock_tree_built 1
 read_constraints_strict flow/constraints/outrigger_views.sdc
 source $platform/setRC.tcl
