@@ -18,7 +18,7 @@ scan-capture-top:
 	$(SCAN_CAPTURE) --netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST) --top outrigger \
 		--chains $(OUTRIGGER_CHAINS) --partition-chains $(ENGINE_CHAINS) $(PARTITIONS) \
 		--synth $(OUTRIGGER_SYNTH) --synth $(ENGINE_SYNTH) $(OUTRIGGER_MODELS) $(CAPTURE_WATCH_TOP) \
-		--work $(CHECKS_DIR)/capture_top
+		$(if $(OUTRIGGER_SPARES_USED),--rename $(OUTRIGGER_SPARES_USED)) --work $(CHECKS_DIR)/capture_top
 
 # Case made from the partition's netlist and chain list, with the data input of one flop moved to the
 # data net of the next flop in its chain
