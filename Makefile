@@ -353,7 +353,7 @@ $(TOP_DIR)/metal_eco.odb: $(BASE_DIR)/checked $(ENGINE_FROM_BASE) $(TOP_DIR)/met
 # synthesized netlists compared by next state over random register states.
 # This lists the scope of the patch; the equivalence of the result is for sign-off.
 .PHONY: metal-eco-scope
-metal-eco-scope: $(BASE_DIR)/checked $(TOP_DIR)/synth/outrigger.v
+metal-eco-scope: $(BASE_DIR)/checked
 	@mkdir -p $(TOP_DIR)/reports
 	python3 scripts/eco_nets.py --netlist $(BASE_TOP)/synth/outrigger.v $(ECO_LIBERTY) $(ECO_FUNCTIONAL) \
 		--against $(TOP_DIR)/synth/outrigger.v > $(TOP_DIR)/reports/metal_eco_scope.txt; \
@@ -363,6 +363,7 @@ top-final: engine-final
 	$(MAKE) $(TOP_VARS) outrigger-gds outrigger-views
 	python3 scripts/def_nets_diff.py --start $(BASE_TOP)/final/outrigger.def --final $(TOP_FINAL)/outrigger.def \
 		--out $(TOP_DIR)/reports/metal_eco_rerouted.txt
+	$(MAKE) --no-print-directory metal-eco-scope
 
 # Power-off records of the final netlists, one for each vector case. The sign-off checks take the same
 # folder, so that make signoff after make handoff finds the records made and does not run them again.

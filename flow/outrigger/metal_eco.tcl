@@ -264,6 +264,20 @@ build undecoded_pair_0 ao22 [centroid [lrange $engine_points 0 1]] \
 build undecoded_pair_1 ao22 [centroid [lrange $engine_points 2 3]] \
     [list a eco_unload_done_2 b $not_decoded(2) c eco_unload_done_3 d $not_decoded(3)] eco_undecoded_pair_1
 
+# Repeat each pair's wire up the east side with spare buffers: from the
+# engine 0 and 1 pair the AO22 alone gave 438 ps of slew at the event
+# register in the first sign-off of this change (limit 320 ps)
+proc repeat_wire {label net from to stops} {
+    for {set stop 1} {$stop <= $stops} {incr stop} {
+        set share [expr {($stop - 1.0) / $stops}]
+        set point [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+            [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+        build ${label}_repeater_$stop buf $point [list x $net] ${net}_$stop
+        set net ${net}_$stop
+    }
+    return $net
+}
+
 # Count point: the north-east corner, above the return registers and east of
 # the record registers, so that the event wire runs up the east side and the
 # count bits run west along the north rows
@@ -309,8 +323,10 @@ proc flop_operands {flop d} {
 
 # Event register (undecoded_last), cleared by the reset
 set event_point [inst_point $event_flop]
+set pair_net(0) [repeat_wire undecoded_pair_0 eco_undecoded_pair_0 [centroid [lrange $engine_points 0 1]] $event_point 2]
+set pair_net(1) [repeat_wire undecoded_pair_1 eco_undecoded_pair_1 [centroid [lrange $engine_points 2 3]] $event_point 1]
 build undecoded_last_d ao22 $event_point \
-    [list a eco_undecoded_pair_0 b $reset_low c eco_undecoded_pair_1 d $reset_low] eco_undecoded_last_d
+    [list a $pair_net(0) b $reset_low c $pair_net(1) d $reset_low] eco_undecoded_last_d
 build u_egress.undecoded_last flop $event_point [flop_operands $event_flop eco_undecoded_last_d] eco_undecoded_last_n $event_flop
 
 # Saturation: every count bit at 1
@@ -536,6 +552,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/metal_eco.spef
 read_spef $out_dir/metal_eco.spef
 report_stage_figures metal_eco
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+set over [regexp -all {VIOLATED} $electrical]
+check_report "no slew or capacitance over its limit" [expr {$over > 0}] "$over pins, see $reports/metal_eco_electrical.rpt"
 proc pin_slack {pin scene side} {
     with_output_to_variable text {report_checks -scenes $scene -path_delay $side -to $pin -format end}
     if {![regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text -> slack]} { return "unconstrained" }
