@@ -180,7 +180,10 @@ Flops keep their names from synthesis, so the state maps by name. A chain flop
 without a counterpart in the synthesized netlist fails the check, and so does a
 synthesized flop in no chain. Flops in no chain whose names start with
 ``spare_`` are counted as spares and left out. Any other flop in no chain fails
-the check.
+the check. After a metal-only change, ``--rename`` gives the used spare list:
+each used spare flop stands for the register of the synthesized netlist that
+its function names (``u_egress.undecoded_count[3]`` for ``spare_g024_u10``,
+for example), since the spares keep their own names in the layout.
 
 In the model, every flop of the synthesized netlist is replaced by a flop that
 the testbench loads and reads, every clock gate records its enable, and every
@@ -821,9 +824,28 @@ For the level the check also prints the following figures:
 * the largest Manhattan distance from any point of a row to the nearest group
   centre, and where it occurs, computed exactly along each row's centre line
 
+After a metal-only change the check also reads the list of used spares
+(``--used``, set by ``OUTRIGGER_SPARES_USED`` in ``make signoff`` to
+``flow/outrigger/spares_used.txt``, which the change stage writes). Each
+line is ``used INSTANCE MASTER FUNCTION PIN=NET ...`` and names every signal
+pin of the cell, with the net that it must be on. The check ``used_spares``
+passes when every listed spare is connected exactly as listed, every listed
+output drives a pin, a used tie-high drives spares of its own group only,
+and a used flip-flop whose ``SI`` is on a net is in the chain list. Every
+spare that is not listed must pass the checks above as before. An unlisted
+spare with any pin off its tie net, or with a driven output, fails as used
+and not listed. A listed pin still on its tie net fails. An unparsed line, a
+pin listed twice, a listed instance that is not a spare of the plan list or
+of another master, or a list without a used line fails as an input that
+cannot be read. The check then also prints the used spares by role and
+master.
+
 The check reads the DEF only. It does not read the Verilog netlist or check
 the macro halos, which the floorplan check does for every cell, and it sets
-no limit on the largest distance, which is a figure.
+no limit on the largest distance, which is a figure. It does not check the
+order of a used flop in its chain, or that a used flop's clock net is a
+clock net. The scan shift and capture checks and the sign-off's clock checks
+cover those.
 
 ``make spare-check-cases``, which CI runs, makes bad copies of the
 partition's layout, list, chain list and stage script with
@@ -865,6 +887,19 @@ and each bad copy to fail with its own message.
      - ``spare_tie_high`` left out of the plan
    * - ``spare_missing_def``
      - no DEF
+   * - ``spare_used_good``
+     - a NAND2, a tie-high and a flop of group 0 wired into the logic, the
+       clock tree and chain 0, and listed as used (must pass)
+   * - ``spare_used_no_list``
+     - the same layout checked without the used list
+   * - ``spare_used_unlisted``
+     - the same layout with the NAND2 left out of the used list
+   * - ``spare_used_still_tied``
+     - a used list that names a spare still on its tie net
+   * - ``spare_used_unparsed``
+     - a used line cut short
+   * - ``spare_used_not_spare``
+     - a used line that names a logic cell
 
 Hand-off set
 ------------
