@@ -431,6 +431,46 @@ A rebuild of this commit from a clean clone at the same thread count gives
 the release's databases: the run record *Release 1.1* compares the
 checksums of a second build with those of the release manifest.
 
+ECO history
+~~~~~~~~~~~
+
+Release 1.2 is the first metal-only change. ``make base-1.1`` rebuilds
+release 1.1 from its commit and checks its routed DEFs against the release's
+sums, and the change stage wires spares of the top on that database (Top
+back end, section Metal-only change of release 1.2). The top's sign-off
+configuration names the rebuilt release 1.1 DEF as the start of its
+``[frozen]`` table, with ``keep = ["base_layers", "pins", "pin_order",
+"outline"]``. The spares used are listed by group, cell and connection in
+``flow/outrigger/spares_used.txt``, which the spare check reads. Every metal
+revision of the part reads a new IDCODE version (bits 31:28).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what changed
+     - layers changed
+     - IDCODE
+   * - 1.0
+     - ``ec92b7f``
+     - first release
+     - all
+     - ``0x10DEC001``
+   * - 1.1
+     - ``1771de8``
+     - spare cells at both levels, scan capture shown; a new placement
+     - all
+     - ``0x10DEC001``
+   * - 1.2
+     - see the README
+     - undecoded count in sticky status bits 23:16 and IDCODE version 2,
+       built from 103 spare cells of the top (80 gates, 9 flip-flops and 14
+       tie-high cells); the partition is release 1.1's
+     - top: wires and vias of the changed nets on M1 to M7 and V1 to V6;
+       partition: none
+     - ``0x20DEC001``
+
 Known limitations and open rows
 -------------------------------
 
