@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=config",
+      "+test=config,undecoded",
       "+test=framing",
       "+test=backpressure",
       "+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window",

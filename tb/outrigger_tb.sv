@@ -23,7 +23,7 @@ module outrigger_tb;
   localparam logic [3:0] IR_READ_SEL = 4'b1010;
   localparam logic [3:0] IR_READ_DATA = 4'b1011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10DE_C001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20DE_C001;
 
   // Run options
   string test_name;
@@ -284,6 +284,8 @@ module outrigger_tb;
   // Expected sticky status
   int expect_extra_beats = 0;
   int expect_limit_zero = 0;
+  int expect_undecoded = 0;
+  int undecoded_taken = 0;
   int current_limit = 0;
 
   function automatic int effective_limit(input int limit);
@@ -515,6 +517,10 @@ module outrigger_tb;
         out_first_cycle.push_back(packet_first);
         out_last_cycle.push_back(cycle);
         out_limit.push_back(live_limit[packet_tag_out]);
+        if (m_axis_tuser[20] === 1'b0) begin
+          undecoded_taken++;
+          if (expect_undecoded < 255) expect_undecoded++;
+        end
         live_first_cycle[packet_tag_out] = packet_first;
         if (live_well_formed[packet_tag_out] && live_in_cycle.exists(packet_tag_out)) begin
           status_k = int'(m_axis_tuser[19:16]);
@@ -551,6 +557,8 @@ module outrigger_tb;
       packet_beat = 0;
       expect_extra_beats = 0;
       expect_limit_zero = 0;
+      expect_undecoded = 0;
+      undecoded_taken = 0;
       current_limit = int'(DEFAULT_ITER_LIMIT);
     end
 
@@ -845,11 +853,12 @@ module outrigger_tb;
     expected = '0;
     expected[7:0] = 8'(expect_extra_beats);
     expected[15:8] = 8'(expect_limit_zero);
+    expected[23:16] = 8'(expect_undecoded);
     if (record[136:0] !== expected)
-      fail($sformatf("%s: sticky status %h, expected cfg_extra_beats %0d, cfg_limit_zero %0d", when,
-                     record[15:0], expect_extra_beats, expect_limit_zero));
-    else note($sformatf("%s: sticky status cfg_extra_beats %0d, cfg_limit_zero %0d", when,
-                        expect_extra_beats, expect_limit_zero));
+      fail($sformatf("%s: sticky status %h, expected cfg_extra_beats %0d, cfg_limit_zero %0d, undecoded_count %0d",
+                     when, record[23:0], expect_extra_beats, expect_limit_zero, expect_undecoded));
+    else note($sformatf("%s: sticky status cfg_extra_beats %0d, cfg_limit_zero %0d, undecoded_count %0d", when,
+                        expect_extra_beats, expect_limit_zero, expect_undecoded));
   endtask
 
   task automatic bist_request(input bit level);
@@ -2278,10 +2287,10 @@ module outrigger_tb;
         select_ir(IR_READ_SEL);
         tap_dr(5, 256'd31, value);
         select_ir(IR_READ_DATA);
-        tap_dr(16, '0, value);
-        if (value[15:0] !== {8'(expect_limit_zero), 8'(expect_extra_beats)})
-          fail($sformatf("%s at offset %0d: READ_DATA %h, expected cfg_extra_beats %0d", which == 0 ? "rst_n" : "trst_n",
-                         offset, value[15:0], expect_extra_beats));
+        tap_dr(24, '0, value);
+        if (value[23:0] !== {8'(expect_undecoded), 8'(expect_limit_zero), 8'(expect_extra_beats)})
+          fail($sformatf("%s at offset %0d: READ_DATA %h, expected cfg_extra_beats %0d, undecoded_count %0d",
+                         which == 0 ? "rst_n" : "trst_n", offset, value[23:0], expect_extra_beats, expect_undecoded));
       end
     end
     note("READ_SEL sweep done");
@@ -2354,6 +2363,229 @@ module outrigger_tb;
     wait_drain(60000, "traffic after the sweeps");
   endtask
 
+  // Undecoded count
+  function automatic bit expected_decoded(input int codeword);
+    return exp_mem[exp_base[codeword] + OUTPUT_BEATS - 1][148];
+  endfunction
+
+  // Read the count while traffic runs. The record is loaded after Update-DR of READ_SEL and is in place
+  // 2 tck cycles later, so it must lie between the undecoded results taken at m_axis at the first point
+  // and two more than those taken at the second.
+  task automatic live_read_select(output int low, output int high);
+    logic [255:0] unused;
+    select_ir(IR_READ_SEL);
+    tap_dr_shift(5, 256'd31, unused);
+    low = expect_undecoded;
+    tap_idle();
+    tap_idle();
+    high = expect_undecoded + 2 > 255 ? 255 : expect_undecoded + 2;
+  endtask
+
+  task automatic live_read_check(input int low, input int high, output int value);
+    logic [255:0] record;
+    select_ir(IR_READ_DATA);
+    tap_dr(24, '0, record);
+    value = int'(record[23:16]);
+    if (record[15:0] !== {8'(expect_limit_zero), 8'(expect_extra_beats)})
+      fail($sformatf("live read: sticky status bits 15:0 %h, expected cfg_extra_beats %0d, cfg_limit_zero %0d",
+                     record[15:0], expect_extra_beats, expect_limit_zero));
+    if ($isunknown(record[23:16]) || value < low || value > high)
+      fail($sformatf("live read: undecoded_count %0d, expected %0d to %0d from the results taken at m_axis",
+                     value, low, high));
+  endtask
+
+  task automatic read_undecoded_live(output int value, output int low, output int high);
+    live_read_select(low, high);
+    live_read_check(low, high, value);
+  endtask
+
+  // Send undecoded codewords behind the limit-0 configuration of the case, a new key for each pair
+  task automatic queue_undecoded(input int count, inout int key);
+    queue_packet(undecoded_config, 0);
+    for (int i = 0; i < count; i++) begin
+      queue_packet(undecoded_packets[i % undecoded_packets.size()], key);
+      if (i % undecoded_packets.size() == undecoded_packets.size() - 1) key += 16'h0010;
+    end
+    key += 16'h0010;
+  endtask
+
+  // A k = 1 result on an idle block is counted about 206 cycles after its first input beat, and the record is
+  // loaded about 240 cycles after the READ_SEL scan starts (9 tck cycles to Update-DR and the load), so the
+  // sweep is centred on a send about 35 cycles into the scan
+  localparam int READ_SWEEP_FIRST = 24;
+  localparam int READ_SWEEP = 32;
+  int undecoded_config = -1;
+  int undecoded_packets [$];
+
+  task automatic test_undecoded();
+    int key;
+    int case_undecoded;
+    int start_count;
+    int reads;
+    int ahead;
+    int old_seen;
+    int new_seen;
+    int last_new;
+    logic [255:0] record;
+    key = 16'h0010;
+
+    // Find the limit-0 configuration and the codewords behind it, which the vectors give as undecoded
+    case_undecoded = 0;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_is_config[p]) begin
+        if (undecoded_config < 0 && in_mem[packet_base[p]][11:8] == 4'd0) undecoded_config = p;
+        else if (undecoded_config >= 0 && undecoded_packets.size() > 0) break;
+      end
+      else if (undecoded_config >= 0 && packet_length[p] == CODEWORD_BEATS && !expected_decoded(packet_exp[p]))
+        undecoded_packets.push_back(p);
+    end
+    for (int c = 0; c < codeword_count; c++) if (!expected_decoded(c)) case_undecoded++;
+    if (undecoded_config < 0 || undecoded_packets.size() == 0) begin
+      fail("undecoded: the case has no limit-0 configuration followed by undecoded codewords");
+      return;
+    end
+    note($sformatf("case: %0d of %0d codewords undecoded, %0d behind the limit-0 configuration (packet %0d)",
+                   case_undecoded, codeword_count, undecoded_packets.size(), undecoded_config));
+    check_sticky("at the start");
+
+    // Start from a cleared count and a new epoch of tags when an earlier test of the run left traffic
+    if (live_state.size() > 0 || expect_extra_beats > 0 || expect_limit_zero > 0 || expect_undecoded > 0) begin
+      pulse_rst(8);
+      wait_ack(1'b0, 200, "restore after rst_n");
+      check_sticky("after rst_n at the start");
+    end
+
+    note("pass 1: the case stream behind a configuration packet with an extra beat");
+    start_count = expect_undecoded;
+    queue_packet(LONG_DEFAULT_CONFIG, 0);
+    queue_stream(0, 1'b0);
+    wait_drain(20000, "undecoded pass 1");
+    if (expect_undecoded - start_count != case_undecoded)
+      fail($sformatf("undecoded pass 1: %0d undecoded results taken, the vectors give %0d",
+                     expect_undecoded - start_count, case_undecoded));
+    check_sticky("after pass 1");
+
+    // With m_axis_tready low from an idle block, the egress FIFO takes two whole results and no more
+    note("egress held: two undecoded results in the egress and none taken");
+    ready_mode = 2;
+    queue_undecoded(4, key);
+    while (!source_idle()) @(posedge clk);
+    wait_cycles(1000);
+    read_record(31, 24, record);
+    if (record[23:0] !== {8'(expect_undecoded + 2), 8'(expect_limit_zero), 8'(expect_extra_beats)})
+      fail($sformatf("egress held: sticky status %h, expected undecoded_count %0d, two above the %0d taken",
+                     record[23:0], expect_undecoded + 2, expect_undecoded));
+    else note($sformatf("egress held: undecoded_count %0d with %0d taken at m_axis", expect_undecoded + 2,
+                        expect_undecoded));
+    ready_mode = 0;
+    wait_drain(5000, "undecoded, egress held");
+    check_sticky("after the held results");
+
+    note("pass 2: undecoded codewords at full rate up to a count of 254");
+    if (expect_undecoded >= 254) fail($sformatf("undecoded pass 2: count already %0d", expect_undecoded));
+    else queue_undecoded(254 - expect_undecoded, key);
+    wait_drain(60000, "undecoded pass 2");
+    check_sticky("at 254");
+
+    note("pass 3: one more undecoded codeword, then the case stream twice");
+    queue_undecoded(1, key);
+    wait_drain(5000, "undecoded pass 3");
+    check_sticky("at 255");
+    queue_stream(key, 1'b0);
+    key += 16'h0010;
+    queue_stream(key, 1'b0);
+    key += 16'h0010;
+    wait_drain(20000, "undecoded pass 3, case streams");
+    note($sformatf("%0d undecoded results taken at m_axis since the reset", undecoded_taken));
+    if (undecoded_taken < 256) fail($sformatf("undecoded pass 3: only %0d undecoded results to saturate the count",
+                                              undecoded_taken));
+    check_sticky("saturated");
+
+    note("rst_n on an idle block");
+    pulse_rst(8);
+    wait_ack(1'b0, 200, "restore after rst_n");
+    check_sticky("after rst_n");
+    queue_stream(key, 1'b0);
+    key += 16'h0010;
+    wait_drain(20000, "undecoded, case stream after rst_n");
+    check_sticky("case stream after rst_n");
+
+    note("rst_n with undecoded results in flight");
+    start_count = expect_undecoded;
+    queue_undecoded(24, key);
+    while (expect_undecoded - start_count < 6) @(posedge clk);
+    while (!(packet_beat > 20 && m_axis_tvalid === 1'b1)) @(posedge clk);
+    pulse_rst(8);
+    wait_ack(1'b0, 200, "restore after rst_n in traffic");
+    wait_drain(1000, "undecoded, rst_n in traffic");
+    check_sticky("after rst_n in traffic");
+    queue_stream(key, 1'b0);
+    key += 16'h0010;
+    wait_drain(20000, "undecoded, case stream after rst_n in traffic");
+    check_sticky("case stream after rst_n in traffic");
+
+    note("pass 4: 40 undecoded codewords, egress ready in half the cycles, count read while they run");
+    ready_mode = 1;
+    ready_percent = 50;
+    queue_undecoded(40, key);
+    reads = 0;
+    ahead = 0;
+    while (!source_idle() || outstanding > 0) begin
+      int value;
+      int low;
+      int high;
+      read_undecoded_live(value, low, high);
+      reads++;
+      if (value > low) ahead++;
+      note($sformatf("live read %0d: undecoded_count %0d, %0d to %0d allowed", reads, value, low, high));
+    end
+    ready_mode = 0;
+    wait_drain(20000, "undecoded pass 4");
+    note($sformatf("%0d live reads, %0d of them ahead of the results taken at m_axis", reads, ahead));
+    check_sticky("after pass 4");
+
+    // The block is idle at each send, so the result follows the send by a fixed time, and the delays
+    // move it past the record load one clk cycle at a time
+    note($sformatf("pass 5: %0d reads, each with one undecoded codeword sent %0d to %0d cycles into the READ_SEL scan",
+                   READ_SWEEP, READ_SWEEP_FIRST, READ_SWEEP_FIRST + READ_SWEEP - 1));
+    queue_packet(undecoded_config, 0);
+    wait_drain(1000, "undecoded pass 5, configuration");
+    old_seen = 0;
+    new_seen = 0;
+    last_new = -1;
+    for (int delay = READ_SWEEP_FIRST; delay < READ_SWEEP_FIRST + READ_SWEEP; delay++) begin
+      int value;
+      int low;
+      int high;
+      int trial_start;
+      select_ir(IR_READ_SEL);
+      wait_cycles(16);
+      trial_start = expect_undecoded;
+      @(negedge tck);
+      fork
+        live_read_select(low, high);
+        begin
+          wait_cycles(delay);
+          queue_packet(undecoded_packets[delay % undecoded_packets.size()], key);
+          key += 16'h0010;
+        end
+      join
+      live_read_check(low, high, value);
+      if (value == trial_start) old_seen++;
+      else if (value == trial_start + 1) begin
+        new_seen++;
+        last_new = delay;
+      end
+      else fail($sformatf("read sweep at delay %0d: undecoded_count %0d, expected %0d or %0d", delay, value,
+                          trial_start, trial_start + 1));
+      wait_drain(3000, $sformatf("undecoded pass 5, delay %0d", delay));
+    end
+    note($sformatf("read sweep: %0d reads with the result counted, the last at delay %0d, %0d reads before it",
+                   new_seen, last_new, old_seen));
+    if (old_seen == 0 || new_seen == 0) fail("undecoded pass 5: no read met the count change within the sweep");
+    check_sticky("after pass 5");
+  endtask
+
   // Several tests can run in one simulation, named in +test with commas between them
   string test_text;
   string test_list [$];
@@ -2374,6 +2606,7 @@ module outrigger_tb;
       "workload", "latency", "config", "framing", "backpressure", "limit", "mixed", "reconfig", "firm", "cancel",
       "window": return name;
       "queued", "drain", "bist_busy": return "mixed";
+      "undecoded": return "config";
       default: return "basic";
     endcase
   endfunction
@@ -2398,6 +2631,7 @@ module outrigger_tb;
       "power": test_power();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "undecoded": test_undecoded();
       "jtag": if (part == "read_sel") sweep_read_sel();  else test_jtag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2450,7 +2684,7 @@ module outrigger_tb;
         end
       end
       if (test_name != "jtag" && test_name != "bist" && test_name != "bist_fault" && test_name != "config"
-          && test_name != "framing" && test_name != "reset" && test_name != "bist_busy")
+          && test_name != "framing" && test_name != "reset" && test_name != "bist_busy" && test_name != "undecoded")
         tck_run = 1'b0;
       else tck_run = 1'b1;
       run_test();
