@@ -27,7 +27,7 @@ Each run is chosen by plusargs:
      - ``workload``
    * - ``+case=NAME``
      - the vector case, ``tests/cases/NAME.in.hex`` and ``NAME.exp.hex``, for every run of the simulation
-     - each run's own case (``mixed`` for ``test=queued``), else ``basic``
+     - each run's own case (``mixed`` for ``test=queued``, ``config`` for ``test=undecoded``), else ``basic``
    * - ``+seed=N``
      - seed of the bench's own random generator (gaps, ready patterns, reset times)
      - 1
@@ -202,7 +202,16 @@ Checkers
        of a run once the block has drained with the engines on
    * - sticky status
      - READ_SEL index 31 gives the number of configuration packets with extra beats and with a limit
-       of 0 taken since the last reset, and 0 in every other bit
+       of 0 taken since the last reset in bits 7:0 and 15:8, the number of undecoded results (status
+       bit 20 at 0 on the last beat) that the bench has taken at ``m_axis`` since the last reset in bits
+       23:16, each stopping at 255, and 0 in every other bit. Every run that reads the sticky status
+       reads it with the block drained, where the count must be exact
+   * - undecoded count in traffic
+     - in ``test=undecoded``, a read of the sticky status while results leave gives a count from the
+       number of undecoded results taken at ``m_axis`` when READ_SEL enters Update-DR to two more than
+       the number taken two ``tck`` cycles later, when the record must be in place. With
+       ``m_axis_tready`` low from an idle block, the egress holds two results, so the count must be
+       exactly two above the results taken
    * - BIST
      - MBIST_STATUS reads done, no fail, not refused and the expected not-tested bits; logs 0, 4, 6 and
        29 read not failed and known
@@ -229,13 +238,15 @@ Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the nineteen below and ``test=reset +seed=2``, with
+``+period_ns`` added: the twenty below and ``test=reset +seed=2``, with
 ``test=limit``, ``test=mixed``, ``test=queued``, ``test=reconfig``,
 ``test=drain``, ``test=bist_busy``, ``test=firm``, ``test=cancel`` and
 ``test=window`` in one simulation
-(``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``), because the command
-takes at most twelve runs. In such a simulation each run starts on the block that the run before
-it left drained, loads its own case, and uses its own tag keys. A run that
+(``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``),
+and ``test=undecoded`` behind ``test=config`` (``+test=config,undecoded``),
+because the command takes at most twelve runs and fails a thirteenth. In
+such a simulation each run starts on the block that the run before it left
+drained, loads its own case, and uses its own tag keys. A run that
 boots or faults the block in its own way (``test=reset``, ``test=jtag`` and
 ``test=bist_fault``) can only come first. The
 faulty-macro run is ``test=bist_fault +stuck_addr=179 +stuck_bit=101
@@ -364,7 +375,8 @@ must read 0. It took 6.1 seconds on a quiet machine.
    * - ``test=jtag``
      - ``basic``
      - ``trst_n`` low with ``tck`` stopped while ``rst_n`` is pulsed, then traffic, and MBIST_STATUS
-       later shows that no BIST ran; ``trst_n`` at its minimum of 4 ``tck`` cycles, IDCODE, BYPASS and
+       later shows that no BIST ran; ``trst_n`` at its minimum of 4 ``tck`` cycles, IDCODE
+       (``0x20DEC001``, version 2, after every TAP reset), BYPASS and
        Test-Logic-Reset by TMS; an IR scan and BYPASS and IDCODE scans with two cycles in Pause-IR or
        Pause-DR halfway, and IR and DR scans that go from Capture through Pause to Update without a
        shift (the IR then holds the captured ``0001``, IDCODE); ``trst_n`` alone in traffic;
@@ -376,6 +388,19 @@ must read 0. It took 6.1 seconds on a quiet machine.
        and all 30 logs; the sticky status; BIST with the engines off, MBIST_STATUS and logs 0, 3, 4, 5,
        6 and 29; READ_SEL index 30, which selects no record, must give known bits. No traffic runs,
        because the stuck cell would corrupt it
+   * - ``test=undecoded``
+     - ``config``
+     - the sticky status at the start (0 after the boot reset; after an earlier test of the simulation
+       it is checked, then ``rst_n`` clears it); pass 1 sends a configuration packet with an extra beat
+       and the case stream (four codewords undecoded, four decoded, four configuration packets), and
+       the count must rise by the four undecoded ones; four codewords behind the case's limit-0
+       configuration with the egress held (two held results counted); pass 2 sends such codewords at
+       full rate up to a count of 254; pass 3 one more, then the case stream twice, so that 263
+       undecoded results have left and the count stays at 255; ``rst_n`` on the idle block, the count
+       read as 0, then the case stream (4); ``rst_n`` in the middle of an output packet with undecoded
+       results in flight, the count read as 0, then the case stream (4); pass 4 sends 40 undecoded
+       codewords with the egress ready in half the cycles and reads the count back to back while they
+       run; pass 5 is the read sweep (Undecoded count, below). Sticky status after every step
 
 Mixed case
 ~~~~~~~~~~
@@ -594,6 +619,38 @@ codeword on an idle block, so that they load into engines 0 to 3 in turn and
 every engine decodes with each T[k] negative. The limit of 0 also adds to
 ``cfg_limit_zero``.
 
+Undecoded count
+~~~~~~~~~~~~~~~
+
+The ``config`` case gives the undecoded codewords of ``test=undecoded``.
+Configuration C has an iteration limit of 0, taken as 1, and both codewords
+behind it end undecoded with k = 1 (status ``0x01``). The bench resends them
+behind that configuration packet with a new tag key for every pair, so every
+output packet is still compared with the model. A k = 1 codeword keeps an
+engine for about two periods of 64 cycles, so at full rate the egress sets
+the pace of about 64 cycles per result.
+
+The count is taken inside the egress, before ``m_axis``, and the record is
+loaded some cycles after Update-DR of READ_SEL, neither of which the ports
+show. The bench therefore bounds a read by the results that it has taken at
+``m_axis``. The lower bound is the number taken when READ_SEL enters
+Update-DR, and the upper bound is two more than the number taken two ``tck``
+cycles later. The interface document (section JTAG) asks for 20 ``clk``
+cycles and 2 ``tck`` cycles between Update-DR of READ_SEL and Capture-DR of
+READ_DATA, so the record is in place by then, and it must hold a count of
+that moment, which is at most two results ahead of ``m_axis`` (section
+Sticky status).
+
+Pass 5 moves a count change across the record load. Each of its 32 reads
+starts on an idle block, and one undecoded codeword is sent 24 to 55 cycles
+after the READ_SEL scan starts, one cycle later in each read. The result of a
+k = 1 codeword on an idle block enters the egress about 206 cycles after its
+first input beat (64 input beats, at most 84 cycles of latency and 59 output
+beats), and the record is loaded about 240 cycles after the scan starts
+(9 ``tck`` cycles to Update-DR, then the request and the load), so the
+change falls inside the sweep. Each read must give the count before the
+codeword or one more, and the sweep fails unless it gives both.
+
 Request sweeps
 ~~~~~~~~~~~~~~
 
@@ -609,9 +666,9 @@ synchronizer and the record load of about 12 cycles. ``test=jtag`` runs both,
 and ``+part=read_sel`` runs the READ_SEL sweep alone. After each try:
 
 * READ_SEL with ``rst_n``: the TAP keeps its instruction, so a DR scan of
-  READ_SEL without a new IR scan, then READ_DATA, must return the sticky
-  status of one configuration packet with an extra beat sent after the
-  reset.
+  READ_SEL without a new IR scan, then READ_DATA (24 bits), must return the
+  sticky status of one configuration packet with an extra beat sent after
+  the reset, and an undecoded count of 0.
 * READ_SEL with ``trst_n``: a new READ_SEL and READ_DATA must return the
   sticky count, which grows by one each try.
 * MBIST_CTRL with ``rst_n``: the synchronizer applies the pulse at offset d
@@ -1005,6 +1062,113 @@ FIFO macros (``+stuck_addr=5 +stuck_bit=3 +stuck_value=1
 one codeword was reported to differ between passes A and B in its status,
 and the same codeword of pass A also differed from the model.
 
+Undecoded count and IDCODE
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=undecoded`` and the wider sticky status check were run on the RTL
+with the undecoded count and IDCODE version 2, in the build of Running it
+and in ``signoff run signoff/outrigger.toml --only bench``, and
+``test=undecoded`` alone also in the four-state simulator. The other eleven
+runs of ``design.json`` passed in both builds, and every sticky status read
+in them gave the count that the bench expected (``test=config`` 4, 20 and 84,
+``test=framing`` 3 and 6, and 0 in ``test=bist``, ``test=bist_fault`` and
+the READ_SEL sweep of ``test=jtag``). IDCODE read ``20dec001`` after each
+of the six TAP resets of ``test=jtag``.
+
+``test=undecoded`` fails on the RTL, and this is a listed miss. In pass 5
+the assertion ``a_record_stable`` of ``top_mbist`` fails in 9 consecutive
+reads of the 32. It holds the record selection stable from the third to the
+eleventh cycle of a read, which the four-cycle multicycle path into
+``u_top_mbist.record_pick`` rests on (Outrigger-LDPC constraints, section
+Multicycle paths). The undecoded count changes whenever an undecoded result
+enters the egress, so a read while traffic runs, which the interface
+document allows (section Sticky status), can meet a change in that window,
+and after layout such a read may capture a count that is neither the old
+nor the new value. In simulation the values stayed within the bounds, so
+the bench's own checks pass. The random reads of pass 4 did not meet the
+window with seed 1. The run stays failing until the design or the
+specification changes. The expected values come from the specification and
+the vectors. The RTL was read after this failure, for the assertion and its
+constraint, and to make the copies of the table below.
+
+The table gives the runs in the sign-off command's build, run again from
+its folder with the command line that it wrote, one simulation per core with
+four side by side, and the four-state run from the file list of Running it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulator
+     - result
+     - ``clk`` cycles
+     - time
+   * - ``+test=undecoded``
+     - Verilator
+     - assertion failed in pass 5, run stopped
+     - about 90,700
+     - 2.0 s
+   * - ``+test=undecoded +verilator+noassert``
+     - Verilator
+     - ``BENCH PASS``. Pass 5: 19 reads gave the count with the new result, up to the send at 42 cycles,
+       and 13 without it. Pass 4: 4 reads, each above the results taken
+     - 127,014
+     - 2.9 s
+   * - ``+test=config,undecoded``
+     - Verilator
+     - assertion failed in pass 5, run stopped (the one failing item of the bench check)
+     - about 127,500
+     - 3.1 s
+   * - ``+test=config,undecoded +verilator+noassert``
+     - Verilator
+     - ``BENCH PASS``. Pass 5: 18 reads with the new result, up to 41 cycles, and 14 without it
+     - 162,266
+     - 3.7 s
+   * - ``+test=undecoded``
+     - four-state
+     - the same 9 assertion failures, then ``BENCH PASS``, exit status 1
+     - 127,014
+     - 21.4 s
+
+The bench check of the sign-off command measured 13.3 seconds
+(``rtl_simulation_s``) for the twelve runs, with ``+test=config,undecoded``
+stopped at the assertion.
+
+Each new check was seen to fail on a copy of ``egress`` or of the bench under
+the build folder, with assertions off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - saturation
+     - the count wraps at 255
+     - ``BENCH FAIL``, ``saturated: sticky status 070601`` against 255
+   * - only undecoded results counted
+     - decoded results counted instead
+     - ``BENCH FAIL``, first at the held egress (4 against 6). Pass 1 alone does not see it, because
+       the case holds four decoded and four undecoded codewords
+   * - count cleared by ``rst_n``
+     - the count without its reset
+     - ``BENCH FAIL``, ``after rst_n: sticky status ff0000``
+   * - results held in the egress counted
+     - results counted at the ``m_axis`` handshake
+     - ``BENCH FAIL``, ``egress held: sticky status 040201`` against 6
+   * - read bounds in traffic
+     - a bench that allows no result ahead of ``m_axis``
+     - ``BENCH FAIL``, every read of pass 4 (8 against 6 to 6 in the first)
+   * - read bounds in traffic
+     - the count rises by 2 for each result from pass 4 on
+     - ``BENCH FAIL``, every read of pass 4 (12 against 6 to 9 in the first)
+   * - old or new count in the read sweep
+     - the count rises by 2 for each result from pass 5 on
+     - ``BENCH FAIL``, ``read sweep at delay 24: undecoded_count 46, expected 44 or 45``
+   * - read sweep meets the count change
+     - a bench whose sweep starts at 100 cycles
+     - ``BENCH FAIL``, no read met the count change
+
 Mutants
 ~~~~~~~
 
@@ -1253,6 +1417,11 @@ Limits of the bench
   shows the firm request taken ahead of the speculative one only through
   the latency of its last codeword, and only in the trials whose timing
   meets both windows.
+* The moment at which a result is counted (the second ``clk`` cycle after
+  its last beat enters a return register) and the moment of the record load
+  are not seen at the ports, so a read while traffic runs is checked only
+  within its bounds (Undecoded count). A count that lags the egress by a
+  few cycles but stays within them passes.
 * In Verilator every register starts at 0, so the random start state of the
   reset and TAP cases is exercised only in the four-state simulator and in
   the sign-off gate simulation, which start from random values.
