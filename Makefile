@@ -338,7 +338,7 @@ $(TOP_DIR)/metal_eco_taps.txt: $(BASE_DIR)/checked flow/outrigger/metal_eco_taps
 		--expr-file flow/outrigger/metal_eco_taps.txt --write $@
 
 $(TOP_DIR)/metal_eco.odb: $(BASE_DIR)/checked $(ENGINE_FROM_BASE) $(TOP_DIR)/metal_eco_taps.txt flow/outrigger/metal_eco.tcl \
-		flow/common/clock_report.tcl flow/outrigger/settings.tcl flow/outrigger/scenes.tcl
+		flow/common/clock_report.tcl flow/outrigger/settings.tcl flow/outrigger/scenes.tcl $(OUTRIGGER_SDCS)
 	@echo "layout: outrigger metal-only change on $(BASE_TOP)/final/outrigger.odb"
 	@OUTRIGGER_DIR=$(TOP_DIR) THREADS=$(THREADS) ENGINE_LEF=$(ENGINE_VIEWS_DIR)/ldpc_engine.lef ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) \
 		ECO_START=$(BASE_TOP)/final/outrigger.odb ECO_TAPS=$(TOP_DIR)/metal_eco_taps.txt ECO_CHAINS=$(BASE_TOP)/scan_chains.txt \
@@ -360,7 +360,7 @@ metal-eco-scope: $(BASE_DIR)/checked
 	status=$$?; grep -v "^eco_nets:   " $(TOP_DIR)/reports/metal_eco_scope.txt; [ $$status -le 1 ]
 
 top-final: engine-final
-	$(MAKE) $(TOP_VARS) outrigger-gds outrigger-views
+	$(MAKE) $(TOP_VARS) outrigger-synth outrigger-gds outrigger-views
 	python3 scripts/def_nets_diff.py --start $(BASE_TOP)/final/outrigger.def --final $(TOP_FINAL)/outrigger.def \
 		--out $(TOP_DIR)/reports/metal_eco_rerouted.txt
 	$(MAKE) --no-print-directory metal-eco-scope

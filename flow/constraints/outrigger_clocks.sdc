@@ -27,3 +27,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set record_pick [get_pins -of_objects [get_cells -regexp {u_top_mbist\.record_pick.*}] -filter "name == D"]
 set_multicycle_path -setup 4 -to $record_pick
 set_multicycle_path -hold 3 -to $record_pick
+
+# Time the undecoded count into the record in one cycle, because it can
+# change in any cycle of a read. Its registers are u_egress.undecoded_count
+# in the synthesized netlist and the spare flops of the metal-only change
+# of release 1.2 in the layout, where spares keep their names.
+set undecoded_count [get_cells -regexp {u_egress\.undecoded_count.*|spare_g0(24|25|41|60)_u1[01]}]
+set_multicycle_path -setup 1 -from $undecoded_count -to $record_pick
+set_multicycle_path -hold 0 -from $undecoded_count -to $record_pick

@@ -423,9 +423,11 @@ module top_mbist (
       |=> rst !== 1'b0 || invariant;
   endproperty
 
-  // The record selection is timed as a four-cycle path
+  // The record selection is timed as a four-cycle path, except the undecoded
+  // count in bits 23:16 of the sticky status, which can change in any cycle
+  // and is timed in one
   a_record_stable: assert property (holds_after_reset(read_busy && read_count >= 4'd3 && read_count <= 4'd10
-    -> $stable(record_next)));
+    -> $stable({record_next[136:24], record_next[15:0]}) && (read_source == R_STICKY || $stable(record_next[23:16]))));
 
   // Check the session invariants
   run_without_traffic: assert property (holds_after_reset(bist_run -> fifo_empty && engines_empty && egress_empty));
