@@ -264,7 +264,13 @@ Two groups of top paths on ``clk`` get more than one cycle.
      - the selection and its sources are static from the third cycle of a
        read, and the record is taken in the eleventh. The RTL assertion
        ``a_record_stable`` checks that the selection does not change from the
-       third to the eleventh cycle.
+       third to the eleventh cycle. The undecoded count (sticky status bits
+       23:16) is the exception: it changes whenever an undecoded result
+       enters the egress, so its paths into the record are set back to one
+       cycle (1, 0), and the assertion leaves those bits out while the sticky
+       status is read. Its registers are ``u_egress.undecoded_count`` in the
+       synthesized netlist and the eight spare flops of release 1.2's
+       metal-only change in the layout, which keep their spare names.
 
 Every other path on ``clk`` is a single-cycle path, the BIST select
 among them. ``u_top_mbist.bist_run`` is a register of the functional logic:
