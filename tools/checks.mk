@@ -90,7 +90,8 @@ $(POWER_OFF_TOP_RECORDS): $(POWER_OFF_TOP_DIR)_%/record.txt: $(POWER_OFF_TOP_DIR
 NETLIST_BENCH_SEED ?= 1
 NETLIST_BENCH_SIMULATOR = $(CHECK_SIMULATOR)$(if $(NETLIST_BENCH_SEED), -initreg random:$(NETLIST_BENCH_SEED))
 NETLIST_BENCH = python3 scripts/netlist_bench.py $(OUTRIGGER_MODELS) --simulator '$(NETLIST_BENCH_SIMULATOR)'
-NETLIST_BENCH_RUNS = --run '+test=jtag' --run '+test=bist' --run '+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0'
+NETLIST_BENCH_RUNS = --run '+test=jtag' --run '+test=bist' --run '+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0' \
+	--run '+test=undecoded'
 
 netlist-bench-top:
 	$(NETLIST_BENCH) --netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST) $(NETLIST_BENCH_RUNS) \
