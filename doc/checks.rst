@@ -492,7 +492,7 @@ instances, with the macro models from ``models/``, the kit's cell models and
 the package ``ldpc_pkg``. The sign-off command runs every testbench run on
 each level's netlist with the other level as RTL, so only this check shows
 the TAP and the memory BIST working through the netlists of both levels at
-once. ``make netlist-bench-top`` gives it the three runs of ``design.json``
+once. ``make netlist-bench-top`` gives it the four runs of ``design.json``
 that use them, each in a simulation of its own:
 
 .. list-table::
@@ -501,7 +501,8 @@ that use them, each in a simulation of its own:
    * - run
      - what the testbench checks
    * - ``+test=jtag``
-     - ``trst_n`` with ``tck`` stopped and at its minimum length, the IDCODE read (``10dec001``) after each
+     - ``trst_n`` with ``tck`` stopped and at its minimum length, the IDCODE read (``20dec001`` from
+       release 1.2, ``10dec001`` before) after each
        TAP reset, BYPASS, paused and empty scans, ``trst_n`` alone and with ``rst_n`` in traffic, both
        resets in each cycle after Update-DR of ``MBIST_CTRL`` and ``READ_SEL``, and a BIST run after that
    * - ``+test=bist``
@@ -510,6 +511,10 @@ that use them, each in a simulation of its own:
    * - ``+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0``
      - BIST with bit 101 of address 179 stuck at 0 in every macro model: ``MBIST_STATUS`` and the
        first-failure record of all 30 macros with the engines on, and of the 6 top macros with them off
+   * - ``+test=undecoded``
+     - the undecoded count in sticky status bits 23:16 read through the TAP: 0 after reset, only undecoded
+       results counted among decoded ones and configuration packets, saturation at 255, clearing by
+       ``rst_n``, and reads while traffic runs (Testbench guide, section Undecoded count and IDCODE)
 
 Every flop of the netlists starts at a random value (a simulator option in
 ``tools/checks.mk``, seed ``NETLIST_BENCH_SEED``, 1 by default), where the
@@ -580,14 +585,13 @@ What the netlist testbench runs do not show:
   paths belong to the sign-off timing in its ``mbist`` and ``func`` modes.
 * They start from one random state, not from X. A flop that needs a reset
   and lacks it is left to the four-state reset check.
-* Only the three runs above are run. The other runs of ``design.json`` are
+* Only the four runs above are run. The other runs of ``design.json`` are
   run on each level's netlist by the sign-off command alone.
 * The stuck cell is one behavioural fault of the macro models, at one address
   and bit. The macros themselves are not simulated.
-* ``make signoff`` does not run this check, since ``SIGNOFF_SCRIPTS`` in the
-  ``Makefile`` does not list it. Run it on the final netlists with ``make
-  netlist-bench-top OUTRIGGER_NETLIST=build/outrigger/final/outrigger.v
-  ENGINE_NETLIST=build/ldpc_engine/final/ldpc_engine.v``.
+* The table of results above is from an earlier build, before the undecoded
+  count. ``make signoff`` runs the check on the final netlists of its own
+  build, and the release records give those results.
 
 SLVT share
 ----------
