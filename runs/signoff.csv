@@ -64,11 +64,11 @@ outrigger,bench_latency_overhead_cycles,20
 outrigger,cell_area_um2,6589.02
 outrigger,core_area_um2,89704.6
 outrigger,die_area_um2,91200
-outrigger,excepted_endpoints,3048
-outrigger,exceptions,22
+outrigger,excepted_endpoints,3112
+outrigger,exceptions,24
 outrigger,hold_slack_ns,0.013943
 outrigger,max_delays_ns,1.333
-outrigger,multicycles,10
+outrigger,multicycles,11
 outrigger,period_ns,0.833
 outrigger,power_mw,306.571
 outrigger,setup_slack_ns,0.016733
