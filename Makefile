@@ -376,7 +376,8 @@ power-off-final: top-final
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) power-off-top
 
 # Hand-off set, by folder: the top with its partitions in the GDS, the partition, and the power-off records.
-# The routed DEF, netlist and spare list of each level are the start of a metal-only change.
+# The routed DEF, netlist and spare list of each level are the start of a metal-only change. The
+# top's plan list is release 1.1's, and the spares that release 1.2 uses are listed beside it.
 RUN_NAME ?= unnamed
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_TOP = outrigger.gds outrigger.def outrigger.lef outrigger.v \
@@ -385,7 +386,7 @@ HANDOFF_ENGINE = ldpc_engine.gds ldpc_engine.def ldpc_engine.lef ldpc_engine.v \
 	$(foreach corner,$(HANDOFF_CORNERS),ldpc_engine_$(corner).lib ldpc_engine_$(corner).spef)
 HANDOFF_TOP_SDC = $(wildcard flow/constraints/outrigger_*.sdc)
 HANDOFF_ENGINE_SDC = $(wildcard flow/constraints/ldpc_engine_*.sdc)
-HANDOFF_FILES = $(addprefix outrigger/,$(HANDOFF_TOP) $(notdir $(HANDOFF_TOP_SDC)) outrigger.upf spares.txt) \
+HANDOFF_FILES = $(addprefix outrigger/,$(HANDOFF_TOP) $(notdir $(HANDOFF_TOP_SDC)) outrigger.upf spares.txt spares_used.txt) \
 	$(addprefix ldpc_engine/,$(HANDOFF_ENGINE) $(notdir $(HANDOFF_ENGINE_SDC)) spares.txt) \
 	$(foreach case,$(POWER_OFF_VECTORS),power_off/$(case).txt)
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py
@@ -402,7 +403,8 @@ handoff: top-final power-off-final
 	@$(foreach file,$(HANDOFF_TOP_SDC) upf/outrigger.upf,$(call handoff_copy,$(file),outrigger/$(notdir $(file)))) true
 	@$(foreach file,$(HANDOFF_ENGINE),$(call handoff_copy,$(ENGINE_VIEWS_DIR)/$(file),ldpc_engine/$(file))) true
 	@$(foreach file,$(HANDOFF_ENGINE_SDC),$(call handoff_copy,$(file),ldpc_engine/$(notdir $(file)))) true
-	@$(call handoff_copy,$(TOP_DIR)/spares.txt,outrigger/spares.txt) $(call handoff_copy,$(ENGINE_DIR)/spares.txt,ldpc_engine/spares.txt) true
+	@$(call handoff_copy,$(BASE_TOP)/spares.txt,outrigger/spares.txt) $(call handoff_copy,$(ENGINE_DIR)/spares.txt,ldpc_engine/spares.txt) true
+	@$(call handoff_copy,$(SPARES_USED),outrigger/spares_used.txt) true
 	@$(foreach case,$(POWER_OFF_VECTORS),$(call handoff_copy,$(POWER_OFF_FINAL)_$(case)/record.txt,power_off/$(case).txt)) true
 	$(HANDOFF_MANIFEST) --dir $(HANDOFF_DIR) --run $(RUN_NAME) $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files of both levels and their manifest in $(HANDOFF_DIR)"
