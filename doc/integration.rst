@@ -463,7 +463,7 @@ revision of the part reads a new IDCODE version (bits 31:28).
      - all
      - ``0x10DEC001``
    * - 1.2
-     - see the README
+     - ``28d9f77``
      - undecoded count in sticky status bits 23:16 and IDCODE version 2,
        built from 103 spare cells of the top (80 gates, 9 flip-flops and 14
        tie-high cells); the partition is release 1.1's
@@ -475,15 +475,24 @@ Known limitations and open rows
 -------------------------------
 
 No sign-off row is open. Both levels give SIGNOFF PASS with the release
-bars in run 27, and the project's own checks on its final layouts (flat
-timing, scan shift and capture, the spare cells, the power-off run, the TAP
-and BIST runs on the netlists, the clock targets, the floorplan, bump and
-SLVT checks) all pass (record *Release 1.1*). The smallest margins are flat
-timing, +8.8 ps of setup at SS from ``m_axis_tready`` to the write enable of
-egress FIFO macro 0 and +4.3 ps of hold at FF at ``m_axis_tdata[112]``, the
-top's setup at SS, +16.7 ps from ``u_power_seq.dispatch_hold`` to
-``u_dispatch.target[1]``, and the partition's hold at FF, +8.9 ps. The top's
-SLVT share is 27.2%, 0.8 points under the limit.
+bars in run 31 (release 1.2), the top's ``frozen`` check against release 1.1
+included, and the project's own checks on its final layouts (flat timing,
+scan shift and capture, the spare cells and the used spare list, the
+power-off run, the TAP, BIST and undecoded count runs on the netlists, the
+clock targets, the floorplan, bump and SLVT checks) all pass (record
+*Release 1.2*). The smallest margins are flat timing, +7.1 ps of setup at
+SS and +4.1 ps of hold at FF, the top's setup at SS, +15.4 ps, and the
+partition's hold at FF, +8.9 ps (release 1.1 gave +8.8, +4.3, +16.7 and
++8.9 ps). The top's SLVT share is 27.2%, 0.8 points under the limit.
+
+The sticky counts ``cfg_extra_beats`` and ``cfg_limit_zero`` (sticky status
+bits 15:0) are timed into the BIST record as a four-cycle path, which rests
+on their being static during a read. A configuration packet that changes one
+of them in the last cycles of a sticky status read can give a torn value,
+and the path from ``cfg_limit_zero`` would miss one cycle by 192 ps at SS.
+This was found by reasoning while the undecoded count was added, and no test
+covers it. Read the sticky status while no configuration packet is in
+flight. The undecoded count is timed in one cycle and has no such limit.
 
 The FIFO macros have typical-only timing views, which the constraints derate
 by 10%, so every figure on a path near a macro is an estimate, the top's
@@ -492,8 +501,8 @@ cells (``fakeram_256x128`` and ``fakeregfile_128x64``), because the kit gives
 them no layout. The kit's LEF has no antenna rules, so the antenna check can
 find nothing.
 
-In run 27 the mutant check caught 29 of 30 mutants at the partition and 28
-of 30 at the top, and 17 of 20 in control logic at each (:doc:`testbench`,
+In run 31 the mutant check caught 29 of 30 mutants at the partition and 28
+of 30 at the top, and 17 of 20 and 18 of 20 in control logic (:doc:`testbench`,
 section Mutants, which gives the reason for every survivor). The survivors
 of that draw are below.
 
@@ -505,9 +514,8 @@ partition  ``eng_mbist``: ``bist_done`` inverted outside a session; reset of ``b
 partition  ``fetch_last_q`` set by the engine's clear
 top        test pin of a clock gate inverted; engine 0 given ``bist_en`` while isolated; a reset of
            engine 3's input registers lost
-top        engine 0 ignores the syndrome pass flag when it opens the speculation window, which was
-           proved to change nothing; engine 0 keeps a confirmed speculative load in its speculative
-           mode up to the last beat, which no port shows
+top        engine 0 keeps a confirmed speculative load in its speculative mode up to the last beat,
+           which no port shows (the draw set aside mutant 102, which was proved to change nothing)
 =========  =============================================================================================
 
 The checks leave these cases open (:doc:`testbench`, section Limits of the

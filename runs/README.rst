@@ -400,6 +400,38 @@ estimates. Area is the placed cell area with macros unless noted.
      -
      -
      -
+   * - metal-only change of release 1.2 on release 1.1's rebuilt top, run 29, trials 1 to 5
+       (``release-1.2``)
+     - outrigger
+     - change stage, final stage and sign-off groups in the working tree; trial 1 missed setup on the
+       count, trial 3 the slew limit, trial 4 the bench's record assertion
+     - -105.2 (trial 1), +28.5 (trials 3 to 5, the stage's own)
+     - -154.5 (trial 1), 0 (trials 2 to 5)
+     - +14.5 (the stage's own)
+     - 0
+     - 0
+     - 6,589.0 um2 of top cells, 103 spares used
+   * - make signoff --release and make handoff in a clean clone of ``763846a``, run 30 (``release-1.2``)
+     - both levels
+     - SIGNOFF PASS of the partition; the top failed only ``record`` on its exception figures, and
+       the hand-off stopped on the top's plan list
+     - +15.4 (top); +26.9 (partition); +7.1 (flat)
+     - 0
+     - +13.9 (top); +8.9 (partition); +4.1 (flat)
+     - 0
+     - 0
+     - 6,589.0 um2 of top cells
+   * - make signoff --release and make handoff in a clean clone of ``28d9f77``, run 31, release 1.2
+       (``release-1.2``)
+     - both levels
+     - SIGNOFF PASS at both levels with the release bars, ``frozen`` passed at the top, every project
+       check passed, hand-off set of 42 files with the partition's at release 1.1's sha256
+     - +15.4 (top); +26.9 (partition); +7.1 (flat)
+     - 0
+     - +13.9 (top); +8.9 (partition); +4.1 (flat)
+     - 0
+     - 0
+     - 6,589.0 um2 of top cells, same layout as run 30
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's
