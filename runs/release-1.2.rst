@@ -1,12 +1,12 @@
-Release 1.2: runs 29 and 30
-===========================
+Release 1.2: runs 29 to 31
+==========================
 
 Release 1.2 is a metal-only change of the top on release 1.1's routed
 databases. It adds the undecoded count (a saturating 8-bit count of
 codewords whose result is undecoded, read in sticky status bits 23:16) and
 raises the IDCODE to version 2 (``0x20DEC001``), as the interface document
 specifies (sections Sticky status and JTAG). The partition is release 1.1's.
-Release 1.2 is commit ``28d9f77``. Run 30 built it from a clean clone of
+Release 1.2 is commit ``28d9f77``. Run 31 built it from a clean clone of
 that commit, beside the locked limits, with ``signoff`` 1.6d, on 10 cores of
 a 15-core machine::
 
@@ -29,7 +29,7 @@ The change
 ``make metal-eco-scope`` compares the release 1.1 and release 1.2
 synthesized netlists register by register, by their next states over 8,192
 random register states in functional mode (``scan_en`` and ``scan_mode`` at
-0). Run 30::
+0). Run 31::
 
     eco_nets: registers: 6837 in the first, 6846 in the second, 6837 in both
     eco_nets: only in the first: 0
@@ -55,7 +55,7 @@ capture the IDCODE version. The patch was built to that list, one block of
        return registers, and the return registers' decoded bit
        (``status_q[8e+4]``, its ``QN``)
      - 4 inverters, 2 AO22 for the engine pairs, 3 buffers repeating the
-       pairs' wires up the east side, an AO22 with the reset
+       pairs' wires up the east side, an AO22 with the reset, and the flop
    * - count bits, increment and saturation
      - the synchronized reset in both polarities, found by function near the
        north-east corner
@@ -75,6 +75,11 @@ capture the IDCODE version. The patch was built to that list, one block of
      - the leaf net and the ``SE`` net of the nearest register on ``clk``;
        chain 14 between ``u_config_regs.cfg_limit_zero[4]`` and ``[2]``
      - none
+
+The count's event comes from the return registers beside the partitions,
+so no new load joins ``m_axis_tready`` or any other port net; the port with
+the smallest flat margin in release 1.1, ``m_axis_tready`` into egress
+macro 0's write enable, keeps its wiring.
 
 An OR or AND is an AO22 or AO32 with its group's tie cells on the spare
 inputs, a NOR can be an AOI21 or OAI22. Each gate took the nearest free
@@ -359,7 +364,14 @@ Margins against release 1.1
      - 28 of 30, 17 of 20
      - 28 of 30, 18 of 20
 
-Every timing figure is within 5 ps of release 1.1's. The
+Every timing figure is within 5 ps of release 1.1's. The top's worst setup
+path is release 1.1's, ``u_power_seq.dispatch_hold`` to
+``u_dispatch.target[1]``: its launch clock arrives 0.9 ps later (516.7
+against 515.8 ps) and its data takes 0.4 ps longer. The flat setup path is
+also release 1.1's, ``m_axis_tready`` into egress macro 0's ``wen_in``, with
+the same cells and delays. Its budget counts from the input's clock
+reference, which flat timing put at 531.5 ps against 529.8 ps, so it lost
+1.7 ps. The
 mutant draw left 2 and 17 (all) and 103 and 105 (control) alive, which the
 testbench guide explains (Mutants); 102 was set aside by the command's rule.
 
