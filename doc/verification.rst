@@ -115,6 +115,11 @@ Runs
    * - ``test=jtag``
      - IDCODE and BYPASS, ``trst_n`` alone and with ``rst_n``, ``trst_n`` with ``tck`` stopped, resets in each
        cycle of the TAP to ``clk`` handshake, the READ_SEL request sweep
+   * - ``test=undecoded``
+     - the undecoded count in the sticky status: 0 after reset, only undecoded results counted among
+       decoded ones and configuration packets, saturation at 255, clearing by ``rst_n`` idle and in
+       traffic, reads while traffic runs and a sweep of reads across the record load; run behind
+       ``test=config`` in one entry of ``design.json``
    * - ``test=bist_fault``
      - BIST through the TAP with one stuck cell in every macro model (``+stuck_addr``, ``+stuck_bit``,
        ``+stuck_value``), every macro's log read back and compared bit for bit
