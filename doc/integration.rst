@@ -98,11 +98,14 @@ rail         domain                      bumps                                  
 ===========  ==========================  =======================================  ========================================
 
 The sign-off takes the bumps as ideal sources, so the drop in the package
-is not included. The limit of 3% per rail at 1.25 times peak is shared as
-1.8% at the top and 0.6% in the partition (specification, section IR drop).
+is not included. The requirement of 3% per rail at 1.25 times peak is 2.4%
+at peak, and the limits below share it at peak as 1.8% at the top and 0.6%
+in the partition. The sign-off measures the drop over the workload's peak
+window (specification, section IR drop). The run 27 figures below are taken
+over the whole ``test=workload`` run, not over its peak window.
 
 ====================  =====  ==================================================
-static drop           limit  run 27 (sign-off reports)
+static drop           limit  run 27 (whole ``test=workload`` run)
 ====================  =====  ==================================================
 ``VDD``               1.8%   1.36%, 9.55 mV at an egress port buffer
 ``VDD_DEC``           1.8%   1.53%, 10.7 mV at ``u_engine0``
@@ -110,10 +113,11 @@ static drop           limit  run 27 (sign-off reports)
 inside a partition    0.6%   0.50%, 3.5 mV
 ====================  =====  ==================================================
 
-The sign-off's power of the whole block is 306.57 mW at TT on the
-``test=workload`` run in run 27, and 59.70 mW for one partition in its own
-sign-off. The split by rail was last given for run 13 (record *Top route
-4*): 241.0 mW from ``VDD_DEC`` and 66.9 mW from ``VDD`` of 307.88 mW.
+The sign-off's power of the whole block in run 27 is 306.57 mW at TT, and
+59.70 mW for one partition in its own sign-off, both the mean over the whole
+``test=workload`` run. The split by rail was last given for run 13 (record
+*Top route 4*): 241.0 mW from ``VDD_DEC`` and 66.9 mW from ``VDD`` of
+307.88 mW.
 
 Power intent
 ------------
@@ -156,15 +160,21 @@ port                dir  clock  function
 ``pmc_rail_ok``     in   async  ``VDD_DEC`` is up and stable
 ``pmc_down_ack``    out  clk    the engines are isolated and in reset, and the rail may be off;
                                 0 while ``scan_mode`` is 1
-``pmc_idle``        out  clk    no packet in the block (ingress FIFO, engines and egress empty);
-                                0 while ``scan_mode`` is 1
+``pmc_idle``        out  clk    no packet in the block (ingress FIFO, engines and egress empty),
+                                where a packet still arriving and a queued configuration packet
+                                count; falls in the second cycle after the first beat of a packet
+                                is taken, and rises in the second cycle after the last output beat
+                                or after a lone configuration packet has been applied; 0 while
+                                ``scan_mode`` is 1
 ==================  ===  =====  ================================================================
 
 The states are those of the specification, section Power sequencing, and
 their cycles count after the synchronizer.
 
 #. Raise ``pmc_down_req``. In ``DRAIN`` dispatch assigns no new codeword,
-   and the codewords already assigned decode and leave on ``m_axis``. The
+   and the codewords already assigned finish and reach the egress before
+   the clamps close. Up to two results can still leave on ``m_axis`` after
+   ``pmc_down_ack`` rises. The
    ingress keeps accepting into its FIFO, which is kept while the rail is
    off, and back-pressures when it is full.
 #. When every engine's busy count is 0 and no BIST runs, the clamps close
@@ -182,8 +192,9 @@ Lowering ``pmc_down_req`` before ``pmc_down_ack`` rises cancels the
 power-down, through the restore steps where the engines were already
 isolated. ``power_seq`` resets into ``OFF`` with ``pmc_down_ack`` at 1,
 so every boot runs the restore, and ``rst_n`` pulsed while the engines are
-off leaves them clamped. While BIST runs, ``pmc_down_ack`` is withheld and
-the sequencer holds its state.
+off leaves them clamped. ``power_seq`` holds its state while BIST runs
+(``DRAIN`` returns to ``ON``), so ``pmc_down_ack`` keeps its value (1 when
+BIST started in ``OFF``, ``WAKE`` or ``RELEASE``).
 
 The first four rows below come from the four-state power-off run on the
 final netlists of run 27 (its ``workload`` record in ``power_off/`` of the
@@ -198,7 +209,8 @@ ack low after the rail came back (restore)             33 cycles                
 rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 27, ``workload``
 codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 27, ``workload`` and ``basic``
 ack after the request rose, 11 codewords in the block  710 cycles                                ``test=drain`` (:doc:`testbench`, Results)
-drain at an iteration limit of 10, worst case          1,702 cycles, a bound                     :doc:`testbench`, section Drain bound
+drain at an iteration limit of 10, worst case          1,702 cycles, a bound, with                :doc:`testbench`, section Drain bound
+                                                       ``m_axis_tready`` high and no BIST
 =====================================================  ========================================  ========================================
 
 Clocks and resets
@@ -363,7 +375,9 @@ latency with one codeword in the block, k = 0 to 10      at most 64k + 20 cycles
 =======================================================  =====================================  ===============================
 
 "Without contention" means that the block holds at most four codewords,
-counted from the first input beat to the last output beat. With more, a
+counted from the first input beat to the last output beat, and no other
+result is waiting for or leaving on ``m_axis`` when its result is ready,
+with ``m_axis_tready`` high. With more codewords, a
 codeword that needs four or more iterations can take 64k + 22 cycles, a
 bound that the testbench does not check. A codeword that converges in an
 iteration other than 3 costs its engine about eight slots more than
@@ -379,8 +393,9 @@ every codeword packet                  exactly one output packet of 60 beats wit
                                        sets the framing error
 configuration packet                   applies to every codeword behind it in the stream and to none before it
 ``rst_n``                              every codeword accepted before it is discarded, and no output follows
-BIST start, power-down                 every codeword already assigned leaves first, and the rest wait in the
-                                       ingress FIFO
+BIST start                             every queued codeword decodes and leaves before BIST runs
+power-down                             every codeword already assigned reaches the egress before the clamps
+                                       close, and the rest wait in the ingress FIFO
 =====================================  ===========================================================================
 
 Metal-only changes
@@ -484,15 +499,6 @@ clock targets, the floorplan, bump and SLVT checks) all pass (record
 SS and +4.1 ps of hold at FF, the top's setup at SS, +15.4 ps, and the
 partition's hold at FF, +8.9 ps (release 1.1 gave +8.8, +4.3, +16.7 and
 +8.9 ps). The top's SLVT share is 27.2%, 0.8 points under the limit.
-
-The sticky counts ``cfg_extra_beats`` and ``cfg_limit_zero`` (sticky status
-bits 15:0) are timed into the BIST record as a four-cycle path, which rests
-on their being static during a read. A configuration packet that changes one
-of them in the last cycles of a sticky status read can give a torn value,
-and the path from ``cfg_limit_zero`` would miss one cycle by 192 ps at SS.
-This was found by reasoning while the undecoded count was added, and no test
-covers it. Read the sticky status while no configuration packet is in
-flight. The undecoded count is timed in one cycle and has no such limit.
 
 The FIFO macros have typical-only timing views, which the constraints derate
 by 10%, so every figure on a path near a macro is an estimate, the top's

@@ -97,7 +97,11 @@ Top ports
      - out
      - 1
      - clk
-     - no packet in the block; 0 while ``scan_mode`` is 1
+     - no packet in the block (ingress FIFO, engines and egress empty), where a packet still arriving
+       and a queued configuration packet count. It falls in the second cycle after the first beat of a
+       packet is taken, and rises in the second cycle after the last output beat or after a lone
+       configuration packet has been applied (for an event in cycle n, from cycle n + 2); 0 while
+       ``scan_mode`` is 1
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - 
      - 1 each
@@ -189,9 +193,12 @@ Ingress and egress ordering
        codewords behind the configuration packet use the new one
    * - ``pmc_down_req`` against dispatch
      - dispatch assigns no codeword from the cycle after the synchronized request; codewords already
-       assigned finish and leave before ``iso_en`` rises
+       assigned finish and reach the egress before ``iso_en`` rises; up to two results can still leave
+       on ``m_axis`` after ``pmc_down_ack`` rises
    * - ``pmc_down_req`` against BIST
-     - the power-down waits until BIST has ended; ``pmc_down_ack`` stays 0 while BIST runs
+     - the power-down waits until BIST has ended; ``power_seq`` holds its state while BIST runs
+       (``DRAIN`` returns to ``ON``), so ``pmc_down_ack`` keeps its value (1 when BIST started in
+       ``OFF``, ``WAKE`` or ``RELEASE``)
    * - BIST start against traffic
      - the packet in progress at the ingress is taken to TLAST, then ``s_axis_tready`` stays 0; all
        queued codewords decode and leave before BIST runs
@@ -206,7 +213,7 @@ Ingress and egress ordering
        with the same data and status as if it had been loaded later; unloads keep load order
    * - ``pmc_down_req`` against a speculative request or a held codeword
      - a request seen after the synchronized ``pmc_down_req`` gets no codeword; a codeword already
-       assigned, held or not, decodes and leaves before ``iso_en`` rises
+       assigned, held or not, decodes and reaches the egress before ``iso_en`` rises
    * - BIST start against a speculative request or a held codeword
      - as for any traffic: dispatch goes on until the FIFO is empty, so a queued codeword may still be
        assigned speculatively and held; every held codeword decodes and leaves before BIST runs
@@ -257,6 +264,9 @@ packet with a framing error is counted when its result is undecoded. A
 ``rst_n`` clears the count together with every codeword in the block, so no
 discarded codeword is counted. The counts stop at 255.
 
+A read returns each count as it stood before or after any configuration
+packet, and may be made at any time.
+
 JTAG
 ----
 
@@ -304,7 +314,8 @@ selects IDCODE.
    * - 7:4
      - not tested: engine e was isolated at the start
 
-Bits 7:2 are static while bit 1 is 1, and are read as qualified data.
+A refused start sets done, refused and bits 7:4, and clears fail. Bits 7:2
+are static while bit 1 is 1, and are read as qualified data.
 
 READ_SEL indices 0 to 29 select a macro's BIST log, and index 31 selects the
 sticky status. The ``clk`` side loads the record about 12 ``clk`` cycles after

@@ -475,7 +475,8 @@ control is ``iso_en`` AND NOT ``scan_mode``, so that scan data in the
      - 0
      - 0
      - 0
-     - ``pmc_down_req`` is 0: to ``ON``; every busy count is 0 and no BIST runs: to ``ISOLATE``
+     - ``pmc_down_req`` is 0: to ``ON``; a BIST start: to ``ON``, and the power-down restarts when BIST
+       has ended; every busy count is 0: to ``ISOLATE``
    * - ``ISOLATE``
      - 1
      - 0
@@ -559,9 +560,10 @@ after its synchronizer.
        cleared
      - 16 ``clk`` cycles (held by ``power_seq``)
 
-No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` and ``m_axis_tvalid`` are 0 from two cycles after
-``rst_n`` falls until the cycle after the synchronized reset ends.
+No port accepts a transfer while the logic behind it is in reset. When
+``rst_n`` falls in cycle n and rises in cycle m (cycles numbered as in
+:doc:`interface`), ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in cycles
+n + 2 to m + 2, and a beat can be taken from cycle m + 3.
 
 Modes
 ~~~~~
@@ -617,9 +619,11 @@ the egress are empty. BIST then runs on every macro of every engine that is
 not isolated, and the isolated engines are reported as not tested. A start
 request while the engines are isolated and codewords are queued is refused
 and reported, because the queued codewords could not drain.
-``pmc_down_ack`` is withheld and ``power_seq`` holds its state while BIST
-runs. BIST destroys the macro contents, so the FIFO pointers, the descriptors
-and the engine slots are cleared when it ends, before traffic resumes.
+``power_seq`` holds its state while BIST runs (``DRAIN`` returns to ``ON``,
+see `Power sequencing`_), so ``pmc_down_ack`` keeps its value (1 when BIST
+started in ``OFF``, ``WAKE`` or ``RELEASE``). BIST destroys the macro
+contents, so the FIFO pointers, the descriptors and the engine slots are
+cleared when it ends, before traffic resumes.
 
 Budgets
 -------
@@ -669,12 +673,14 @@ contention. With ``LANES`` = 128 it divides as follows.
 
 At the limit the unload request is raised ahead, so the overhead there is
 about 12 cycles. "Without contention" means that the block holds at most
-four codewords, counted from the first input beat to the last output beat.
-A codeword at the FIFO head then finds an engine whose busy count is 0, and
-that engine requests, so no codeword is assigned speculatively, none is
-held and no iteration 4 goes on late. With more codewords in the block, a
-codeword that needs four or more iterations can take two cycles more
-(64k + 22) when a later codeword was assigned to its engine and refused.
+four codewords, counted from the first input beat to the last output beat,
+and no other result is waiting for or leaving on ``m_axis`` when its result
+is ready, with ``m_axis_tready`` high. A codeword at the FIFO head then
+finds an engine whose busy count is 0, and that engine requests, so no
+codeword is assigned speculatively, none is held and no iteration 4 goes on
+late. With more codewords in the block, a codeword that needs four or more
+iterations can take two cycles more (64k + 22) when a later codeword was
+assigned to its engine and refused.
 
 Syndrome loop
 ~~~~~~~~~~~~~
@@ -865,8 +871,15 @@ within 5% of the period (or 30 ps) of that mean.
 IR drop
 ~~~~~~~
 
-The limit of 3% per rail at 1.25 times peak is 2.4% at peak, because static
-drop scales with current. It is shared as 0.6% in the partition, from its M6
-pins, and 1.8% at the top, from the bumps to the partition pins and the top's
-cells. Peak is four engines on flagged retry codewords at full ingress. The
-macros are taken at 1.5 mW per 128 x 64 and 2.5 mW per 256 x 128 (estimates).
+The requirement of 3% per rail at 1.25 times peak is 2.4% at peak, because
+static drop scales with current. The limits are set at peak and share the
+2.4% as 0.6% in the partition, from its M6 pins, and 1.8% at the top, from
+the bumps to the partition pins and the top's cells. Peak is four engines on
+flagged retry codewords at full ingress. The macros are taken at 1.5 mW per
+128 x 64 and 2.5 mW per 256 x 128 (estimates).
+
+The power and the IR drop are measured over the workload's peak window, from
+the first cycle in which all four engines decode to the last input beat. The
+testbench prints the start and end of the window as ``peak_start_ns`` and
+``peak_end_ns``, and the sign-off configuration takes them as its power
+window.
