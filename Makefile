@@ -282,88 +282,15 @@ TOP_VARS = OUTRIGGER_DIR=$(TOP_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) \
 FINAL_CHECK_VARS = $(TOP_VARS) ENGINE_NETLIST=$(ENGINE_VIEWS_DIR)/ldpc_engine.v ENGINE_LAYOUT=$(ENGINE_VIEWS_DIR)/ldpc_engine.def \
 	OUTRIGGER_NETLIST=$(TOP_FINAL)/outrigger.v OUTRIGGER_LAYOUT=$(TOP_FINAL)/outrigger.def
 
-# The metal-only change keeps the base layers of release 1.1, so the floorplan
-# and bump checks read its placed and grid layouts, and the spare check its plan list
-FINAL_CHECK_VARS += OUTRIGGER_CHECK_DEF=$(BASE_TOP)/placed.def OUTRIGGER_CHECK_INPUT= \
-	BUMP_CHECK_DEF=$(BASE_TOP)/pdn.def BUMP_CHECK_SOURCES=$(BASE_TOP)/power_sources.toml BUMP_CHECK_INPUT= \
-	OUTRIGGER_SPARES=$(BASE_TOP)/spares.txt OUTRIGGER_SPARES_USED=$(SPARES_USED)
 HANDOFF_DIR = build/handoff
 SIGNOFF_LOGS = build/signoff-logs
 
-.PHONY: engine-final top-final power-off-final handoff handoff-bad-cases signoff signoff-scripts base-1.1
+.PHONY: engine-final top-final power-off-final handoff handoff-bad-cases signoff signoff-scripts
 
-# Release 1.1 rebuilt from its own commit in a folder of its own: the start of
-# the metal-only change of release 1.2. The build stops unless both routed
-# DEFs have the sums of the release record. The sub-make gets no variables of
-# this one, so that its folders stay its own.
-BASE_COMMIT = 1771de8
-BASE_DIR = build/base-1.1
-BASE_BUILD = $(BASE_DIR)/src/build
-BASE_ENGINE = $(BASE_BUILD)/ldpc_engine
-BASE_TOP = $(BASE_BUILD)/outrigger
-BASE_SUMS = flow/outrigger/release-1.1.sha256
-
-base-1.1: $(BASE_DIR)/checked
-
-$(BASE_DIR)/checked: $(BASE_SUMS)
-	rm -f $@
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	@echo "base: building release 1.1 (commit $(BASE_COMMIT)) in $(BASE_DIR)/src"
-	MAKEFLAGS= $(MAKE) -C $(BASE_DIR)/src THREADS=$(THREADS) CPUS=$(CPUS) top-final
-	cd $(BASE_BUILD) && sha256sum --check $(abspath $(BASE_SUMS))
-	@echo "base: the routed DEFs of both levels have release 1.1's sums"
-	touch $@
-
-# The partition is not changed in release 1.2: its release 1.1 build is taken whole
-ENGINE_FROM_BASE = $(ENGINE_DIR)/from_base.txt
-$(ENGINE_FROM_BASE): $(BASE_DIR)/checked
-	rm -rf $(ENGINE_DIR) && cp -a $(BASE_ENGINE) $(ENGINE_DIR)
-	echo "copied from $(BASE_ENGINE), release 1.1 (commit $(BASE_COMMIT))" > $@
-
-engine-final: $(ENGINE_FROM_BASE)
-
-# Metal-only change of the top: the nets it joins, found by function in the
-# release 1.1 netlist, then the spare cells wired and the changed nets routed
-# on the release 1.1 database. The used spares must equal the committed list.
-ECO_LIBERTY = $(addprefix --liberty ,$(foreach vt,LVT RVT SLVT,$(LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-	$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,\
-	$(LIBERTY)/asap7sc7p5t_$(group).lib.gz)))
-ECO_FUNCTIONAL = --hold scan_en=0 --hold scan_mode=0
-SPARES_USED = flow/outrigger/spares_used.txt
-
-$(TOP_DIR)/metal_eco_taps.txt: $(BASE_DIR)/checked flow/outrigger/metal_eco_taps.txt scripts/eco_nets.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_nets.py --netlist $(BASE_TOP)/final/outrigger.v $(ECO_LIBERTY) $(ECO_FUNCTIONAL) \
-		--expr-file flow/outrigger/metal_eco_taps.txt --write $@
-
-$(TOP_DIR)/metal_eco.odb: $(BASE_DIR)/checked $(ENGINE_FROM_BASE) $(TOP_DIR)/metal_eco_taps.txt flow/outrigger/metal_eco.tcl \
-		flow/common/clock_report.tcl flow/outrigger/settings.tcl flow/outrigger/scenes.tcl $(OUTRIGGER_SDCS)
-	@echo "layout: outrigger metal-only change on $(BASE_TOP)/final/outrigger.odb"
-	@OUTRIGGER_DIR=$(TOP_DIR) THREADS=$(THREADS) ENGINE_LEF=$(ENGINE_VIEWS_DIR)/ldpc_engine.lef ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) \
-		ECO_START=$(BASE_TOP)/final/outrigger.odb ECO_TAPS=$(TOP_DIR)/metal_eco_taps.txt ECO_CHAINS=$(BASE_TOP)/scan_chains.txt \
-		$(LAYOUT) flow/outrigger/metal_eco.tcl > $(TOP_DIR)/metal_eco.log 2>&1; status=$$?; \
-	grep -E "^(CHECK|timing: metal_eco |metal_eco: (count|router|antenna|[0-9]+ ))" $(TOP_DIR)/metal_eco.log; \
-	if [ $$status -ne 0 ]; then tail -20 $(TOP_DIR)/metal_eco.log; exit $$status; fi
-	@cmp -s $(TOP_DIR)/spares_used.txt $(SPARES_USED) || { diff $(SPARES_USED) $(TOP_DIR)/spares_used.txt | head -20; \
-		echo "metal_eco: the used spares differ from $(SPARES_USED)"; rm -f $@; exit 1; }
-	@echo "metal_eco: the used spares equal $(SPARES_USED)"
-
-# Registers that the change request adds or alters: the 1.1 and 1.2
-# synthesized netlists compared by next state over random register states.
-# This lists the scope of the patch; the equivalence of the result is for sign-off.
-.PHONY: metal-eco-scope
-metal-eco-scope: $(BASE_DIR)/checked
-	@mkdir -p $(TOP_DIR)/reports
-	python3 scripts/eco_nets.py --netlist $(BASE_TOP)/synth/outrigger.v $(ECO_LIBERTY) $(ECO_FUNCTIONAL) \
-		--against $(TOP_DIR)/synth/outrigger.v > $(TOP_DIR)/reports/metal_eco_scope.txt; \
-	status=$$?; grep -v "^eco_nets:   " $(TOP_DIR)/reports/metal_eco_scope.txt; [ $$status -le 1 ]
+engine-final: gds-engine final-views-engine
 
 top-final: engine-final
-	$(MAKE) $(TOP_VARS) outrigger-synth outrigger-gds outrigger-views
-	python3 scripts/def_nets_diff.py --start $(BASE_TOP)/final/outrigger.def --final $(TOP_FINAL)/outrigger.def \
-		--out $(TOP_DIR)/reports/metal_eco_rerouted.txt
-	$(MAKE) --no-print-directory metal-eco-scope
+	$(MAKE) $(TOP_VARS) outrigger-gds outrigger-views
 
 # Power-off records of the final netlists, one for each vector case. The sign-off checks take the same
 # folder, so that make signoff after make handoff finds the records made and does not run them again.
@@ -376,8 +303,7 @@ power-off-final: top-final
 	$(MAKE) --no-print-directory $(FINAL_CHECK_VARS) power-off-top
 
 # Hand-off set, by folder: the top with its partitions in the GDS, the partition, and the power-off records.
-# The routed DEF, netlist and spare list of each level are the start of a metal-only change. The
-# top's plan list is release 1.1's, and the spares that release 1.2 uses are listed beside it.
+# The routed DEF, netlist and spare list of each level are the start of a metal-only change.
 RUN_NAME ?= unnamed
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_TOP = outrigger.gds outrigger.def outrigger.lef outrigger.v \
@@ -386,7 +312,7 @@ HANDOFF_ENGINE = ldpc_engine.gds ldpc_engine.def ldpc_engine.lef ldpc_engine.v \
 	$(foreach corner,$(HANDOFF_CORNERS),ldpc_engine_$(corner).lib ldpc_engine_$(corner).spef)
 HANDOFF_TOP_SDC = $(wildcard flow/constraints/outrigger_*.sdc)
 HANDOFF_ENGINE_SDC = $(wildcard flow/constraints/ldpc_engine_*.sdc)
-HANDOFF_FILES = $(addprefix outrigger/,$(HANDOFF_TOP) $(notdir $(HANDOFF_TOP_SDC)) outrigger.upf spares.txt spares_used.txt) \
+HANDOFF_FILES = $(addprefix outrigger/,$(HANDOFF_TOP) $(notdir $(HANDOFF_TOP_SDC)) outrigger.upf spares.txt) \
 	$(addprefix ldpc_engine/,$(HANDOFF_ENGINE) $(notdir $(HANDOFF_ENGINE_SDC)) spares.txt) \
 	$(foreach case,$(POWER_OFF_VECTORS),power_off/$(case).txt)
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py
@@ -403,8 +329,7 @@ handoff: top-final power-off-final
 	@$(foreach file,$(HANDOFF_TOP_SDC) upf/outrigger.upf,$(call handoff_copy,$(file),outrigger/$(notdir $(file)))) true
 	@$(foreach file,$(HANDOFF_ENGINE),$(call handoff_copy,$(ENGINE_VIEWS_DIR)/$(file),ldpc_engine/$(file))) true
 	@$(foreach file,$(HANDOFF_ENGINE_SDC),$(call handoff_copy,$(file),ldpc_engine/$(notdir $(file)))) true
-	@$(call handoff_copy,$(BASE_TOP)/spares.txt,outrigger/spares.txt) $(call handoff_copy,$(ENGINE_DIR)/spares.txt,ldpc_engine/spares.txt) true
-	@$(call handoff_copy,$(SPARES_USED),outrigger/spares_used.txt) true
+	@$(call handoff_copy,$(TOP_DIR)/spares.txt,outrigger/spares.txt) $(call handoff_copy,$(ENGINE_DIR)/spares.txt,ldpc_engine/spares.txt) true
 	@$(foreach case,$(POWER_OFF_VECTORS),$(call handoff_copy,$(POWER_OFF_FINAL)_$(case)/record.txt,power_off/$(case).txt)) true
 	$(HANDOFF_MANIFEST) --dir $(HANDOFF_DIR) --run $(RUN_NAME) $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files of both levels and their manifest in $(HANDOFF_DIR)"

@@ -6,6 +6,12 @@ synth = "build/ldpc_engine/synth/ldpc_engine.v"
 def = "build/ldpc_engine/final/ldpc_engine.def"
 gds = "build/ldpc_engine/final/ldpc_engine.gds"
 
+# Power and static IR drop over the workload's peak: from the first cycle in
+# which all four engines decode to the last input beat, as the testbench prints
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # Scan chains are stitched after placement; the RTL ties the scan outputs low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

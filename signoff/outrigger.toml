@@ -9,11 +9,11 @@ synth = "build/outrigger/synth/outrigger.v"
 def = "build/outrigger/final/outrigger.def"
 gds = "build/outrigger/final/outrigger.gds"
 
-# Release 1.2 is a metal-only change on release 1.1's routed top, rebuilt
-# from its commit by make base-1.1
-[frozen]
-start = "build/base-1.1/src/build/outrigger/final/outrigger.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+# Power and static IR drop over the workload's peak: from the first cycle in
+# which all four engines decode to the last input beat, as the testbench prints
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # Top chains are stitched after placement; the RTL ties their scan outputs low
 [[inserted]]

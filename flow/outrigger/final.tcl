@@ -14,9 +14,7 @@ set_thread_count $::env(THREADS)
 read_physical $top_macros
 read_lef $::env(ENGINE_LEF)
 read_scene_libraries $top_macros
-set final_input eco
-if {[info exists ::env(FINAL_INPUT)]} { set final_input $::env(FINAL_INPUT) }
-read_db $out_dir/$final_input.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 define_repair_scenes
 hold_macro_margin $top_macros 25
