@@ -10,10 +10,10 @@ TOP_CELL_GDS = $(foreach vt,L R SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a
 TOP_BACKEND_COMMON = flow/common/platform.tcl flow/common/checks.tcl flow/outrigger/settings.tcl flow/outrigger/scenes.tcl \
 	$(OUTRIGGER_SDCS) $(TOP_ENGINE_LEF) $(ENGINE_VIEWS)/ldpc_engine_SS.lib $(ENGINE_VIEWS)/ldpc_engine_FF.lib
 
-# Run one top back-end stage: $(1) stage name, $(2) more settings
+# Run one top back-end stage: $(1) stage name
 define outrigger_backend_stage
 	@echo "layout: outrigger $(1)"
-	@$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) $(2) $(LAYOUT) flow/outrigger/$(1).tcl > $(OUTRIGGER_DIR)/$(1).log 2>&1; status=$$?; \
+	@$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(ENGINE_VIEWS) $(LAYOUT) flow/outrigger/$(1).tcl > $(OUTRIGGER_DIR)/$(1).log 2>&1; status=$$?; \
 	grep -E "^(CHECK|timing:|route:|final:|eco:)" $(OUTRIGGER_DIR)/$(1).log; \
 	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|timing:|route:|final:|eco:)" $(OUTRIGGER_DIR)/$(1).log | tail -20; exit $$status; fi
 endef
@@ -47,11 +47,8 @@ $(OUTRIGGER_DIR)/eco.odb: $(OUTRIGGER_DIR)/eco1.odb flow/outrigger/eco.tcl flow/
 	grep -E "^(CHECK|timing:|eco:)" $(OUTRIGGER_DIR)/eco.log; \
 	if [ $$status -ne 0 ]; then grep -v -E "^(CHECK|timing:|eco:)" $(OUTRIGGER_DIR)/eco.log | tail -20; exit $$status; fi
 
-# The final stage takes the metal-only change of release 1.2 (FINAL_INPUT=eco
-# takes the repair rounds of a full build instead)
-FINAL_INPUT ?= metal_eco
-$(OUTRIGGER_FINAL)/outrigger.def: $(OUTRIGGER_DIR)/$(FINAL_INPUT).odb flow/outrigger/final.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
-	$(call outrigger_backend_stage,final,FINAL_INPUT=$(FINAL_INPUT))
+$(OUTRIGGER_FINAL)/outrigger.def: $(OUTRIGGER_DIR)/eco.odb flow/outrigger/final.tcl flow/common/clock_report.tcl $(TOP_BACKEND_COMMON)
+	$(call outrigger_backend_stage,final)
 
 # Merge the routed DEF with the cells' and partition's layouts, then draw it.
 # The kit's FIFO macros have no layout and stay empty.
