@@ -114,12 +114,14 @@ module axis_ingress (
   logic in_complete;
   logic in_frame_err;
   logic port_keep;
+  logic port_pad;
   logic take_beat;
   logic [4:0] fill_count;
   logic [4:0] fill_count_next;
   logic pending;
 
   assign port_keep = beat_config ? port_first : ~port_index[6];
+  assign port_pad = port_keep & ~port_index[0] & (beat_config | s_axis_tlast);
 
   always_ff @(posedge clk) begin
     if (!in_hold) begin
@@ -131,7 +133,7 @@ module axis_ingress (
       in_first <= port_first;
       in_keep <= port_keep;
       in_pair <= port_keep & port_index[0];
-      in_pad <= port_keep & ~port_index[0] & (beat_config | s_axis_tlast);
+      in_pad <= port_pad;
       in_complete <= beat_config ? port_first : port_keep & (s_axis_tlast | (port_index == 7'd63));
       in_frame_err <= ~beat_config & ~(s_axis_tlast & (port_index == 7'd63));
     end
@@ -371,9 +373,16 @@ module axis_ingress (
   assign desc_ok = port_first_taken ? (desc_room >= 5'd2) : (desc_room >= 5'd1);
   assign next_first = (port_index_next == 7'd0);
 
+  // Foresee the deferral of a single beat as the port takes it
+  // The port then refuses the next beat, because a second single beat behind a
+  // deferred one could meet the full pending register in a read cycle.
+  logic defer_ahead;
+
+  assign defer_ahead = accept & port_pad & (~phase | pending | defer_pad | defer_pair);
+
   // Hold the port for a short codeword's fill and for a deferred single beat
   always_comb begin
-    if ((fill_count_next != 5'd0) | defer_pad)
+    if ((fill_count_next != 5'd0) | defer_ahead)
       ready_next = 1'b0;
     else if (next_first)
       ready_next = room_ok & desc_ok & ~ingress_stop;
