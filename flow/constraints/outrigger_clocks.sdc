@@ -21,17 +21,13 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks t
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# Give the BIST record selection four cycles. Its sources are static from the
-# third cycle of a read and the record is taken in the eleventh, which the
-# assertion a_record_stable in top_mbist checks.
+# Give the BIST record selection four cycles into its capture at count 10 of
+# a read, so every source must be static from count 7. The read index and its
+# decode are registered by count 1. The sticky counts change in any cycle, so
+# the record takes a copy made as the read starts. An engine's log arrives four
+# registers after the selection, in count 5. Every BIST log changes only while
+# BIST runs, and is read after the run. The assertion a_record_stable in
+# top_mbist checks that the selection holds from count 5 to 10.
 set record_pick [get_pins -of_objects [get_cells -regexp {u_top_mbist\.record_pick.*}] -filter "name == D"]
 set_multicycle_path -setup 4 -to $record_pick
 set_multicycle_path -hold 3 -to $record_pick
-
-# Time the undecoded count into the record in one cycle, because it can
-# change in any cycle of a read. Its registers are u_egress.undecoded_count
-# in the synthesized netlist and the spare flops of the metal-only change
-# of release 1.2 in the layout, where spares keep their names.
-set undecoded_count [get_cells -regexp {u_egress\.undecoded_count.*|spare_g0(24|25|41|60)_u1[01]}]
-set_multicycle_path -setup 1 -from $undecoded_count -to $record_pick
-set_multicycle_path -hold 0 -from $undecoded_count -to $record_pick

@@ -107,6 +107,7 @@ module top_mbist (
   logic [1:0]   read_engine;
   logic [4:0]   engine_base;
   logic [1:0]   engine_index;
+  logic [23:0]  sticky_held;
   logic [136:0] record_next;
   logic [136:0] record_pick;
   logic         record_load;
@@ -367,6 +368,15 @@ module top_mbist (
     end
   end
 
+  // Hold the counts from the cycle that starts a read
+  // The counts change in any cycle, so the record takes this copy, which is static
+  // for the whole read and gives each count as it stood when the read began.
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      sticky_held <= sticky_status;
+    end
+  end
+
   // Select the record
   assign engine_log = eng_bist_log[72*read_engine +: 72];
 
@@ -383,7 +393,7 @@ module top_mbist (
         record_next[72:0] = {engine_log[71:8], 1'b0, engine_log[7:0]};
       end
       R_STICKY: begin
-        record_next[23:0] = sticky_status;
+        record_next[23:0] = sticky_held;
       end
       default: begin
       end
@@ -391,7 +401,7 @@ module top_mbist (
   end
 
   // Register the selection and the load a cycle ahead, because the logs stand by their
-  // macros and partitions across the die. Sources are static from count 2 on.
+  // macros and partitions across the die. Sources are static from count 5 on.
   always_ff @(posedge clk) begin
     record_pick <= record_next;
   end
@@ -423,11 +433,10 @@ module top_mbist (
       |=> rst !== 1'b0 || invariant;
   endproperty
 
-  // The record selection is timed as a four-cycle path, except the undecoded
-  // count in bits 23:16 of the sticky status, which can change in any cycle
-  // and is timed in one
-  a_record_stable: assert property (holds_after_reset(read_busy && read_count >= 4'd3 && read_count <= 4'd10
-    -> $stable({record_next[136:24], record_next[15:0]}) && (read_source == R_STICKY || $stable(record_next[23:16]))));
+  // The record selection is timed as a four-cycle path into the capture at count 10.
+  // An engine's log reaches the selection four registers after eng_bist_sel, in count 5.
+  a_record_stable: assert property (holds_after_reset(read_busy && read_count >= 4'd6 && read_count <= 4'd10
+    -> $stable(record_next)));
 
   // Check the session invariants
   run_without_traffic: assert property (holds_after_reset(bist_run -> fifo_empty && engines_empty && egress_empty));
