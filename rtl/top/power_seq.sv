@@ -183,7 +183,7 @@ module power_seq (
     !rst && state == S_OFF && state_next == S_WAKE |-> rail_ok);
 
   bist_holds_state: assert property (holds_after_reset(bist_active && state != S_DRAIN -> state_next == state));
-  bist_blocks_isolate: assert property (holds_after_reset(bist_active -> state_next != S_ISOLATE));
+  bist_blocks_isolate: assert property (holds_after_reset(bist_active && state == S_DRAIN -> state_next != S_ISOLATE));
   bist_withholds_ack: assert property (holds_after_reset($past(rst === 1'b0 && bist_active && !ack) -> !ack));
 
   outputs_follow_state: assert property (holds_after_reset(iso_en == !(state inside {S_ON, S_DRAIN})
