@@ -86,6 +86,7 @@ top = "outrigger_tb"
 files = [
   "rtl/common/sync_2ff.sv",
   "rtl/common/reset_sync.sv",
+  "rtl/common/reset_sync_async.sv",
   "rtl/common/iso_clamp.sv",
   "rtl/common/sram_1p_256x128.sv",
   "rtl/top/power_seq.sv",

@@ -18,12 +18,19 @@ check_report "scan_en has a net" [expr {$scan_enable eq "NULL"}] "scan_en is unc
 check_stop
 
 # Swap every flop for its scan twin, keeping its name, nets, place and region
+# The TAP's reset synchronizer keeps its two flops with asynchronous set and
+# clear, which have no scan twin, because trst_n must reset the TAP without tck.
 set swapped 0
 set grouped 0
 set without_twin {}
+set trst_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[regexp {^DFFASRHQNx1_} $name] && [regexp {^u_jtag_tap\.u_trst_sync\.stage[12]$} [$inst getName]]} {
+        lappend trst_flops [$inst getName]
+        continue
+    }
     if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $name -> edge drive vt]} {
         if {[regexp {^DFF} $name]} { lappend without_twin [$inst getName] }
         continue
@@ -57,6 +64,8 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped flops swapped for scan flops, $grouped of them kept in their regions"
+puts "scan: [llength $trst_flops] flops of the TAP's reset synchronizer kept without scan: [join $trst_flops {, }]"
+check_report "TAP reset synchronizer of two flops" [expr {[llength $trst_flops] != 2}] "[llength $trst_flops] found"
 check_report "every flop has a scan twin" [llength $without_twin] [join [lrange $without_twin 0 9] ", "]
 check_report "flops found" [expr {$swapped == 0}] "no flop in the netlist"
 check_stop

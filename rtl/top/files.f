@@ -1,6 +1,7 @@
 rtl/common/ldpc_pkg.sv
 rtl/common/sync_2ff.sv
 rtl/common/reset_sync.sv
+rtl/common/reset_sync_async.sv
 rtl/common/iso_clamp.sv
 rtl/common/clock_gate.sv
 rtl/common/sram_1p_256x128.sv

@@ -51,9 +51,12 @@ module jtag_tap (
   logic [1:0]   status_sync;
   logic         record_ready;
   logic         tdo_next;
+  logic         tdo_q;
 
   // Synchronize the test reset to tck
-  reset_sync u_trst_sync (
+  // The pin asserts the reset without tck, so a TAP whose tck is stopped
+  // while trst_n is low still comes up in Test-Logic-Reset.
+  reset_sync_async u_trst_sync (
     .clk(tck),
     .async_rst_n(trst_n),
     .sync_rst_n(tap_rst_n)
@@ -208,11 +211,14 @@ module jtag_tap (
 
   always_ff @(negedge tck) begin
     if (!tap_rst_n) begin
-      tdo <= 1'b0;
+      tdo_q <= 1'b0;
     end else begin
-      tdo <= tdo_next;
+      tdo_q <= tdo_next;
     end
   end
+
+  // Hold tdo low from the moment the reset is asserted, before any tck edge
+  assign tdo = tdo_q & tap_rst_n;
 
   // Check the instruction register
   // Each antecedent repeats the reset so that a check stays vacuous while the
