@@ -179,7 +179,10 @@ partition's pin and from its scan output through the clamp gate to the port.
 Flops keep their names from synthesis, so the state maps by name. A chain flop
 without a counterpart in the synthesized netlist fails the check, and so does a
 synthesized flop in no chain. Flops in no chain whose names start with
-``spare_`` are counted as spares and left out. Any other flop in no chain fails
+``spare_`` are counted as spares and left out. The flops named by
+``--unscanned`` (at the top, the two flops of the TAP's reset synchronizer)
+stand outside scan and stay kit cells in the model, and a listed name that is
+not a cell of the netlist fails the check. Any other flop in no chain fails
 the check. After a metal-only change, ``--rename`` gives the used spare list:
 each used spare flop stands for the register of the synthesized netlist that
 its function names (``u_egress.undecoded_count[3]`` for ``spare_g024_u10``,

@@ -379,9 +379,9 @@ congestion.
 Scan chains
 -----------
 
-Every flop of the top is swapped for its scan twin (``SDFH`` or ``SDFL`` of
-the same drive and threshold) right after the floorplan, keeping its name,
-nets, place and region. After the first global placement the flops on
+Every flop of the top but the two of the TAP's reset synchronizer is swapped
+for its scan twin (``SDFH`` or ``SDFL`` of the same drive and threshold) right
+after the floorplan, keeping its name, nets, place and region. After the first global placement the flops on
 ``clk`` are cut by x into 20 strips of equal count, one chain each, and each
 strip is ordered from south to north, turning every 2.7 um. Each chain then
 starts by its ``scan_in`` pin on the south edge and ends in the north by the

@@ -140,7 +140,10 @@ Every flop is replaced by its scan twin of the same drive and threshold
 (``DFFHQNx1`` by ``SDFHx1`` and so on), keeping its name, nets and place. Both
 have only ``QN``, so the stored value keeps its polarity. ``SE`` joins
 ``scan_en``, and ``SI`` stays open until the chains are stitched. A flop
-without a twin stops the stage.
+without a twin stops the stage. At the top the two flops of the TAP's reset
+synchronizer (``u_jtag_tap.u_trst_sync.stage1`` and ``stage2``, kit flops with
+asynchronous set and clear) are kept as they are, and the stage stops unless
+there are exactly two.
 
 Power grid
 ~~~~~~~~~~

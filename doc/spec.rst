@@ -533,7 +533,10 @@ Resets
 ~~~~~~
 
 Scan flops in ASAP7 have no reset pin, so every reset acts synchronously
-after its synchronizer.
+after its synchronizer. The TAP's synchronizer is the one exception: its two
+flops have an asynchronous set and clear, so ``trst_n`` asserts the TAP's
+reset at once, with or without ``tck``, and the reset is released on the
+second rising edge of ``tck`` after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +593,9 @@ Test
 Scan
 ~~~~
 
-Every flop is a scan flop. Each partition has 12 chains on ``clk``. The top
+Every flop is a scan flop but the two flops of the TAP's reset synchronizer,
+which no scan flop of the kit can replace, because they must hold the reset
+without a clock edge. ``trst_n`` is a port, so a tester sets them directly. Each partition has 12 chains on ``clk``. The top
 has 20 chains on ``clk`` (the parameter ``TOP_CHAINS``), one chain of the TAP's
 flops on ``tck``, and passes the 48 partition chains through, so the top's
 ``scan_in`` and ``scan_out`` are 69 bits wide. The counts come from synthesis

@@ -344,10 +344,11 @@ def trace_all_chains(args, modules, chains, passed, inner, scan_cells, repeaters
 
 
 # Find every flop of the netlist under test, with its cell and clock, looking into the partitions
-def find_design_flops(modules, top, sequential, cell_ports, repeaters):
+def find_design_flops(modules, top, sequential, cell_ports, repeaters, unscanned=()):
     flops = {}
     clocks = {}
     tracers = {}
+    kept = []
 
     def tracer(name):
         if name not in tracers:
@@ -368,6 +369,9 @@ def find_design_flops(modules, top, sequential, cell_ports, repeaters):
             name = prefix + instance
             if entry["kind"] == "gate":
                 continue
+            if name in unscanned:
+                kept.append(name)
+                continue
             if entry["kind"] != "scan":
                 raise CheckError(f"{name} is a {cell}, a sequential cell with no scan input")
             flops[name] = cell
@@ -383,11 +387,15 @@ def find_design_flops(modules, top, sequential, cell_ports, repeaters):
             clocks[name] = (port, inversions)
 
     visit(top, "", None)
+    missing = sorted(set(unscanned) - set(kept))
+    if missing:
+        raise CheckError(f"{len(missing)} flops listed outside scan are not cells of the netlist, "
+                         f"the first: {missing[0]}")
     return flops, clocks
 
 
 # Find the flops and clock gates of the model netlists, with the copies of the partitions
-def find_model_flops(modules, top, sequential):
+def find_model_flops(modules, top, sequential, unscanned=()):
     flops = {}
     gates = {}
     partitions = {}
@@ -404,6 +412,8 @@ def find_model_flops(modules, top, sequential):
                 continue
             entry = sequential.get(cell)
             if entry is None:
+                continue
+            if name == top and instance in unscanned:
                 continue
             if entry["kind"] == "flop":
                 local_flops.append(instance)
@@ -694,6 +704,8 @@ def main():
                         help="INSTANCE[:FIRST], a partition instance and the top's scan bit of its chain 0")
     parser.add_argument("--model", action="append", default=[], help="macro model file")
     parser.add_argument("--rename", help="used spare list of a metal-only change, whose flops stand for new registers")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="flop of the top that stands outside scan, kept as its kit cell in the model")
     parser.add_argument("--capture-clock", default="clk", help="clock that gives the capture edge")
     parser.add_argument("--held-clock", action="append", default=None, help="clock held still in the capture cycle")
     parser.add_argument("--watch", action="append", default=[],
@@ -769,7 +781,10 @@ def main():
             say(f"chain {chain}: {len(cells)} flops traced position by position, {inversions} inversions in all")
 
         # Check the flops of the netlist under test against the chains
-        design_flops, clocks = find_design_flops(modules, args.top, sequential, cell_ports, repeaters)
+        design_flops, clocks = find_design_flops(modules, args.top, sequential, cell_ports, repeaters,
+                                                 args.unscanned)
+        if args.unscanned:
+            say(f"{len(args.unscanned)} flops outside scan kept as kit cells: {', '.join(args.unscanned)}")
         in_chains = [flop for flops in chains.values() for flop in flops]
         if len(set(in_chains)) != len(in_chains):
             raise CheckError(f"{len(in_chains) - len(set(in_chains))} flops stand twice in the chain lists")
@@ -785,7 +800,7 @@ def main():
                          f"the first: {', '.join(strays[:5])}")
 
         # Check that the model holds the same flops by name
-        model_flops, model_gates, partitions = find_model_flops(synth, args.top, sequential)
+        model_flops, model_gates, partitions = find_model_flops(synth, args.top, sequential, args.unscanned)
         ids, gate_ids, bases = number_model(model_flops, model_gates, partitions, args.top)
         design_partitions = sorted({flop.split(".", 1)[0] for flop in in_chains if "." in flop
                                     and modules[args.top]["cells"].get(flop.split(".", 1)[0]) in modules})
