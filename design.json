@@ -68,14 +68,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=config,undecoded",
-      "+test=framing",
+      "+test=config,undecoded,sticky",
+      "+test=framing,ingress",
       "+test=backpressure",
       "+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window",
       "+test=reset",
-      "+test=power",
+      "+test=power,power_bist",
       "+test=bist",
-      "+test=jtag",
+      "+test=jtag,tap_reset",
       "+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0",
       "+test=reset +seed=2"
     ]

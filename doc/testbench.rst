@@ -60,6 +60,15 @@ The bench runs from the project's root, because it reads the vectors by
 relative path. It prints a line for each step and each 16 delivered packets,
 and ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after 12 errors.
 
+The RTL's assertions are reported by the simulator, not by the bench, which
+does not reach inside ``dut``. Verilator, whose assertions are on unless the
+build has ``--no-assert`` or the run ``+verilator+noassert``, stops the run
+at the first failed assertion with exit status 1, so no ``BENCH`` line
+follows. The four-state simulator prints each failed assertion, runs on to
+the end and exits with status 1. A run therefore passes only with ``BENCH PASS`` and
+exit status 0, and the sign-off command also fails a run on a failed
+assertion.
+
 With Verilator, give the files of ``design.json`` in their order, the macro
 models and the bench. The clock gate and clamp wrappers instantiate ASAP7
 cells, so add the platform's standard-cell models
@@ -72,9 +81,12 @@ files) in front of them::
     build/bench/obj/Voutrigger_tb +test=reset +seed=2
 
 The build takes 4 to 6 minutes on 4 threads, and the twelve runs about
-25 seconds together. Keep ``-Wno-fatal``. Without it Verilator 5.046 stops
-on the width warnings of the bench and the cell models, while the sign-off
-command's build goes on past warnings. Keep the two split options: without them the bench's
+25 seconds together without ``test=ingress``, ``test=tap_reset``,
+``test=sticky`` and ``test=power_bist``. With them the sign-off command's
+bench check measured 52.2 seconds on a loaded machine (Results). Keep
+``-Wno-fatal``. Without it Verilator 5.046 stops on the width warnings of
+the bench and the cell models, while the sign-off command's build goes on
+past warnings. Keep the two split options: without them the bench's
 inlined JTAG tasks land in one source file that the compiler took more than
 7 minutes over.
 
@@ -92,8 +104,11 @@ other runs reset the TAP and then stop ``tck``.
 Ingress source
     Sends queued packets from the input vectors. Between beats it can leave
     random gaps (``tvalid`` low, with random data, TUSER and TLAST on the bus)
-    or a queued pause of a set number of cycles, and it can put random TUSER
-    on every beat after the first. It holds a beat
+    or a queued pause of a set number of cycles, a single idle cycle ahead of
+    a chosen beat of the next packet, and it can put random TUSER on every
+    beat after the first. Besides the vectors it sends configuration packets
+    of the reset values in one or two beats and with an iteration limit of
+    0. It holds a beat
     until it is taken. Each pass of a stream gets its own tag key, which is
     XORed into the tag of every codeword, so that one stream can be sent
     several times in a run and the checker still knows each codeword. A pass
@@ -110,10 +125,11 @@ JTAG driver
     Tasks for Test-Logic-Reset by TMS, IR scans and DR scans. TMS and TDI
     change on the falling edge of ``tck``, and TDO is sampled on the rising
     edge. The IR capture value ``0001`` is checked on every IR scan. After
-    ``trst_n`` rises the driver keeps TMS high for one ``tck`` cycle and
-    moves to Run-Test/Idle in the next, because the ``tck`` synchronizer of
-    ``trst_n`` still holds the TAP in Test-Logic-Reset at the first rising
-    edge. That move is the access in the first cycle after the reset ends.
+    ``trst_n`` rises the driver keeps TMS high for two rising ``tck`` edges
+    and moves to Run-Test/Idle at the third, as the integration notes ask,
+    because the two-stage synchronizer of ``trst_n`` still holds the TAP in
+    Test-Logic-Reset at the first two edges. That move is the access in the
+    first cycle after the reset ends.
 
 Power controller
     ``pmc_rail_ok`` is high at boot. A power-down raises ``pmc_down_req``,
@@ -222,6 +238,24 @@ Checkers
        status also reads not tested for all four, fail only if a top macro holds the cell, and the
        engines' logs read 0 (the specification is silent on the log of an engine that was not tested;
        an empty log is what its clamped outputs give)
+   * - ingress back-pressure
+     - in ``test=ingress``, no beat after the first of a codeword packet is refused until a short codeword
+       has been sent in the trial, because no beat is refused for the phase. A trial of 64-beat codewords
+       and one-beat configuration packets is refused in exactly one cycle for each one-beat configuration
+       packet, and any other trial in at least that many (Ingress case)
+   * - sticky status read against a packet
+     - in ``test=sticky``, a read whose configuration packet is taken near the record load gives each
+       count either as it stood before the packet or as it stands after it, and the undecoded count
+       unchanged. Each of the two sweeps must give both values of the count that its packets change
+   * - TAP reset without ``tck``
+     - in ``test=tap_reset``, a 32-bit DR scan after ``trst_n``, exactly two TMS-high ``tck`` edges and
+       one TMS-low edge reads IDCODE, whatever the TAP was doing before
+   * - BIST start against a power-down
+     - in ``test=power_bist``, MBIST_STATUS reads done alone with every engine tested or none, and busy at
+       the first poll. After a start that came before the acknowledge, ``pmc_down_ack`` stays 0 for the
+       2,560 cycles of March C- on the 256-word ingress macros and is 1 when done is read. A start after
+       the acknowledge tests no engine, and no engine is tested at a lead above one at which they were
+       isolated
 
 The reset window rule reads "from two cycles after ``rst_n`` falls until the
 cycle after the synchronized reset ends" in the specification's section
@@ -238,13 +272,16 @@ Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the twenty below and ``test=reset +seed=2``, with
+``+period_ns`` added: the twenty-four below and ``test=reset +seed=2``, with
 ``test=limit``, ``test=mixed``, ``test=queued``, ``test=reconfig``,
 ``test=drain``, ``test=bist_busy``, ``test=firm``, ``test=cancel`` and
 ``test=window`` in one simulation
 (``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``),
-and ``test=undecoded`` behind ``test=config`` (``+test=config,undecoded``),
-because the command takes at most twelve runs and fails a thirteenth. In
+``test=undecoded`` and ``test=sticky`` behind ``test=config``
+(``+test=config,undecoded,sticky``, and ``+test=config,sticky`` at the
+partition), ``test=ingress`` behind ``test=framing``, ``test=power_bist``
+behind ``test=power`` and ``test=tap_reset`` behind ``test=jtag``, because
+the command takes at most twelve runs and fails a thirteenth. In
 such a simulation each run starts on the block that the run before it left
 drained, loads its own case, and uses its own tag keys. A run that
 boots or faults the block in its own way (``test=reset``, ``test=jtag`` and
@@ -273,7 +310,11 @@ must read 0. It took 6.1 seconds on a quiet machine.
      - the stream at full rate, egress always ready; prints ``FIGURE codeword_interval_cycles``, the
        mean interval between first output beats from codeword 8 to about codeword N - 5 of the stream
        (Results gives how the ends are chosen), the egress idle cycles per handover over output packets
-       8 to N - 5, and the cycles in which the ingress refused a beat after the first 8 packets
+       8 to N - 5, and the cycles in which the ingress refused a beat after the first 8 packets. Also prints
+       the window for power, ``FIGURE peak_start_ns`` (8 cycles after the ingress took the last beat of the
+       fourth codeword, the latency budget's bound for that load's last column to reach C0, after which
+       all four engines decode) and ``FIGURE peak_end_ns`` (the edge that took the last input beat), and
+       fails when either is missing or the window is empty
    * - ``test=latency``
      - ``latency``
      - one codeword at a time on an idle block, 40 idle cycles after each output; prints
@@ -401,6 +442,31 @@ must read 0. It took 6.1 seconds on a quiet machine.
        results in flight, the count read as 0, then the case stream (4); pass 4 sends 40 undecoded
        codewords with the egress ready in half the cycles and reads the count back to back while they
        run; pass 5 is the read sweep (Undecoded count, below). Sticky status after every step
+   * - ``test=ingress``
+     - ``ingress``
+     - each group of the case 18 times with the egress ready, each trial once at most four codewords of
+       the trials before are left in the block: the start configuration alone, then the head codeword,
+       the packets behind it and the closing codeword back to back, with
+       the head starting at each parity of the FIFO's write and read cycles, and with no gap in it or one
+       idle cycle ahead of each of its last 8 beats in turn (Ingress case, below); the ingress
+       back-pressure check in every trial; the sticky status at the end
+   * - ``test=tap_reset``
+     - ``basic``
+     - the TAP parked in Pause-DR with BYPASS selected (an IR scan of ``1111``, then a DR scan paused),
+       ``tck`` stopped low, ``trst_n`` low for 0.5 ns, 3 ns, 100 ns and 2 us and high again with ``tck``
+       still stopped, then ``tck`` restarted with TMS high for two rising edges and low for the third, and
+       an IDCODE scan; once more with ``tck`` running, TMS low and ``trst_n`` low for 4 ``tck`` cycles
+   * - ``test=sticky``
+     - ``basic``
+     - 120 configuration packets with a limit of 0 and 120 with an extra beat, the sticky status read,
+       then two sweeps of 29 reads of index 31 (Sticky read sweep, below), one with a limit-0 packet and
+       one with a two-beat packet per read, and the sticky status at the end
+   * - ``test=power_bist``
+     - ``basic``
+     - the start latency L measured as in the request sweeps, then 28 trials on an idle block with the
+       engines on: ``pmc_down_req`` raised 0 to 27 cycles ahead of the cycle in which the MBIST_CTRL start
+       lowers ``s_axis_tready``, MBIST_STATUS polled until done, the request lowered, a restore and two
+       codewords of the case (Power-down against BIST, below)
 
 Mixed case
 ~~~~~~~~~~
@@ -651,6 +717,93 @@ beats), and the record is loaded about 240 cycles after the scan starts
 change falls inside the sweep. Each read must give the count before the
 codeword or one more, and the sweep fails unless it gives both.
 
+Ingress case
+~~~~~~~~~~~~
+
+The ``ingress`` case holds 20 groups, each in a tag block of its own (the
+tag's bits 15:3). A group has a one-beat configuration of the reset values
+with a limit of 3, a head codeword of 64 beats (groups 0 to 9) or 63 beats
+(groups 10 to 19), one to three packets behind it and a closing codeword of
+64 beats. The packets behind the head are, in the ten groups of each head
+length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - packets behind the head
+   * - 0, 10
+     - configurations a and b, one beat each
+   * - 1, 11
+     - configuration a, a one-beat codeword
+   * - 2, 12
+     - configuration a in one beat, configuration b in three
+   * - 3, 13
+     - configuration a in four beats
+   * - 4, 14
+     - configuration b in one beat
+   * - 5, 15
+     - configurations a, b and c, one beat each
+   * - 6, 16
+     - a one-beat codeword, configuration b in one beat
+   * - 7, 17
+     - configuration c, a one-beat codeword, configuration b
+   * - 8, 18
+     - two one-beat codewords
+   * - 9, 19
+     - configuration c in three beats, configuration a in one
+
+Configuration a changes T[1], T[4], w[0] and w[1] with a limit of 10, b is
+the reset values with a limit of 0, and c changes the same fields with a
+limit of 12. Every codeword of a group decodes differently under each other
+configuration of its group, so a configuration that is lost, applied out of
+order or applied to a codeword ahead of it changes a result. A one-beat
+codeword holds a few hard ones in column 0, and the fill makes the rest.
+
+The first beat of the head is offered in a cycle of either parity of the
+simulation's cycle count, and the FIFO's parity bit runs freely from the
+reset, so the two parities are the two phases of the FIFO's write and read
+cycles. The bench cannot see which is which. A gap shifts the phase of the
+beats after it, so the gap positions move the head's last entry between the
+pending register and a direct write.
+
+The specification gives no figure for the back-pressure of a short
+codeword's fill or of the dropped beats of a long configuration packet, and
+its words ("holds ``s_axis_tready`` low while it writes the fill") do not say
+that the fill ends before the next packet's first beat. A refused beat
+inside a codeword is therefore an error only before the first short
+codeword of the trial.
+
+Sticky read sweep
+~~~~~~~~~~~~~~~~~
+
+Each read of ``test=sticky`` starts its READ_SEL scan on a falling ``tck``
+edge, so the bench knows the ``clk`` cycle of the rising edge that enters
+Update-DR, and it offers one configuration packet so that the ingress takes
+it 12 cycles before that edge to 16 cycles after it, one cycle later in each
+read. The read then waits 24 ``clk`` cycles and scans READ_DATA. The sweep
+spans the request's synchronizer and the record load. The bench checks that
+every packet was taken in its planned cycle. The preloaded counts of 120
+carry each sweep across 127 to 128, where every bit of the count changes.
+RTL simulation cannot capture a torn value, so the assertion
+``a_record_stable`` of ``top_mbist`` is what shows a count changing during
+the record load.
+
+Power-down against BIST
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A start reaches the ``clk`` side one cycle before it lowers an idle
+``s_axis_tready``. With the request raised LEAD cycles ahead of that fall,
+the synchronized request enters ``DRAIN`` three cycles after the pin, and
+on an idle block ``ISOLATE`` follows at once for 2 cycles, then ``SLEEP``
+for 16. The start therefore reaches the ``clk`` side in ``ON`` for leads 0
+to 3, in ``DRAIN`` for 4, in ``ISOLATE`` for 5 and 6, in ``SLEEP`` for 7
+to 22 and in ``OFF`` from 23. The bench aims each request at its cycle from
+the Update-DR edge, as in the sticky read sweep. The engines are tested when
+the start comes before ``ISOLATE`` and reported not tested after it. The
+bench does not see the state, so it checks the order of the two outcomes and
+that the sweep gives both, and at least one start after the acknowledge.
+
 Request sweeps
 ~~~~~~~~~~~~~~
 
@@ -817,6 +970,12 @@ at the top and 23.8 at the partition, where its build differs.
      - ``test=workload``
      - 64.00 (codewords 8 to 34 of the stream, both k = 1)
      - at most 64
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - ``test=workload``
+     - 479.959 and 2821.839 (four-state simulator). A monitor of the partition ports ``ld_valid`` and
+       ``ld_last``, bound into a copy of the bench in the build folder, put the last of the four first
+       loads 2 cycles earlier, at 478.299
+     - a window of at least one cycle
    * - egress idle cycles per handover
      - ``test=workload``
      - mean 4.11, worst 44 (output packets 8 to 43)
@@ -1061,6 +1220,72 @@ FIFO macros (``+stuck_addr=5 +stuck_bit=3 +stuck_value=1
 +stuck_scope=u_ingress``), which the two passes use at different entries,
 one codeword was reported to differ between passes A and B in its status,
 and the same codeword of pass A also differed from the model.
+
+Ingress, TAP reset, sticky read and power-down runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=ingress``, ``test=tap_reset``, ``test=sticky`` and
+``test=power_bist`` were run in the four-state simulator from the file list
+of Running it, alone and in their runs of ``design.json``, on the RTL of
+release 1.2 and on the RTL with the repairs of the ingress, the TAP reset,
+the record selection and the ``power_seq`` assertion. The runs of
+``design.json`` without the new tests, and the extra bench's run, passed on
+both RTLs. The new runs
+also passed on the repaired RTL from a random start state of ``outrigger``
+(``--two-state=random:1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of release 1.2
+     - repaired RTL
+   * - ``test=ingress``
+     - ``BENCH FAIL``: ``a_defer_has_room`` of ``axis_ingress`` fails in group 0 (configurations a and b
+       behind a 64-beat head) at parity 0 with the gap before beat 56, and from there on codewords leave
+       with the data of other beats (the first error at beat 0 of ``0xd601``, the head of a later trial)
+     - ``BENCH PASS``, 360 trials in 67,600 cycles, the sticky status as expected at the end
+   * - ``test=tap_reset``
+     - ``BENCH FAIL``: each of the four pulses with ``tck`` stopped is followed by a scan of 32 zeros;
+       the pulse of 4 ``tck`` cycles reads IDCODE
+     - ``BENCH PASS``, IDCODE ``20dec001`` after all five pulses
+   * - ``test=sticky``
+     - ``a_record_stable`` of ``top_mbist`` fails in 17 reads and the simulator exits with status 1. The
+       bench's own checks pass (``BENCH PASS``), because RTL simulation captures no torn count. The count
+       after the packet was read up to a packet taken 7 cycles after Update-DR (``cfg_limit_zero``) and
+       10 cycles (``cfg_extra_beats``)
+     - ``BENCH PASS``, exit status 0, every read before or after its packet. The count after the packet
+       was read up to a packet taken 4 cycles before Update-DR (``cfg_limit_zero``) and 2 cycles before
+       (``cfg_extra_beats``)
+   * - ``test=power_bist``
+     - ``bist_blocks_isolate`` of ``power_seq`` fails twice, at the leads of 5 and 6 (the two cycles of
+       ``ISOLATE``), and the simulator exits with status 1. The bench's own checks pass
+     - ``BENCH PASS``, exit status 0
+   * - both RTLs, ``test=power_bist``
+     - engines tested at the leads of 0 to 4, not tested at 5 to 27, the acknowledge before the start
+       from 23 on; the acknowledge 2,699 to 2,718 cycles after Update-DR where the start came first
+     -
+
+In Verilator, on the RTL of release 1.2, ``test=ingress``, ``test=sticky``
+and ``test=power_bist`` stop at their first failed assertion with exit
+status 1 and no ``BENCH`` line, and ``test=tap_reset`` ends with ``BENCH
+FAIL``. On the repaired RTL, ``signoff run signoff/outrigger.toml --only
+bench`` passed all 16 items (SIGNOFF PARTIAL), printed ``peak_start_ns``
+479.959 and ``peak_end_ns`` 2821.839, and noted that the runs took 52.2
+seconds in all (``rtl_simulation_s``), above the 40 seconds that it advises
+for the mutant and gate runs. The machine was loaded, and in that run
+``+test=framing,ingress`` took 5.6 seconds, ``+test=config,undecoded,sticky``
+9.2, ``+test=power,power_bist`` 5.3 and ``+test=jtag,tap_reset`` 8.9.
+
+In the first form of the ingress back-pressure check, a refused beat inside
+any codeword was an error. On the repaired RTL it failed in the first 12 trials of group 8 (two
+one-beat codewords behind a 64-beat head), where the ingress takes the first
+beat of the closing codeword and then refuses beats 1 to 62 while it writes
+the fill of the second short codeword. The specification allows that, so
+the check was narrowed as in Ingress case. The lead of ``test=power_bist``
+and the offset of ``test=sticky`` are aimed at their ``clk`` cycles and
+checked, after a first form that counted cycles from the scan's start
+drifted against the ``tck`` phase and skipped offsets.
 
 Undecoded count and IDCODE
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1433,3 +1658,22 @@ Limits of the bench
 * In Verilator every register starts at 0, so the random start state of the
   reset and TAP cases is exercised only in the four-state simulator and in
   the sign-off gate simulation, which start from random values.
+* The bench does not see the engines' loads, so ``peak_start_ns`` of
+  ``test=workload`` is the latency budget's bound for the fourth load, not
+  the cycle itself. The sign-off command's design check refuses a bench that
+  reaches inside ``dut``, which a monitor of the partition ports would need.
+  Such a monitor in a copy of the bench put the cycle 2 cycles earlier, so
+  the window starts at most that late.
+* ``test=power_bist`` shows that a BIST ran (busy at the first poll, done,
+  the acknowledge held for the length of March C-) and which engines it
+  reported tested, but not that it exercised the top's macros, because a
+  stuck cell in the macro models would corrupt the traffic that the test
+  also checks. ``test=bist_fault`` shows the macros exercised with the
+  engines on and off, on an idle block.
+* The FIFO's write and read parity is not seen at the ports, so
+  ``test=ingress`` runs both without knowing which is which. A refused beat
+  inside a codeword counts as an error only before the first short codeword
+  of a trial (Ingress case).
+* RTL simulation has no delays, so a sticky status read cannot show a torn
+  count. ``test=sticky`` shows the count change inside the record load only
+  through the assertion ``a_record_stable``.

@@ -93,7 +93,8 @@ Runs
    * - ``test=workload``
      - sustained: flagged retry codewords at full ingress, iteration limit 3, ``m_axis_tready`` high;
        prints ``FIGURE codeword_interval_cycles N``, the mean interval between first output beats in
-       steady state; gives the activity for power
+       steady state, and ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, the window in which all four
+       engines decode at full ingress; gives the activity for power
    * - ``test=latency``
      - single codewords on an idle block; prints ``FIGURE latency_overhead_cycles N``, the worst latency
        minus 64k over well-formed packets
@@ -149,11 +150,30 @@ Runs
    * - ``test=window``
      - the first beat of a load in C0 of engine 0 from E + 1 to E + 9 around its iteration 3 zero
        check, with the decode going on and after a zero end
+   * - ``test=ingress``
+     - one-beat configuration packets and codewords, alone, in pairs and in threes, and configuration
+       packets of three and four beats, straight behind codewords of 63 and 64 beats, at both FIFO
+       parities and with a gap ahead of each of the head's last 8 beats; every codeword compared with
+       the model, the back-pressure of one cycle for each one-beat configuration packet
+   * - ``test=tap_reset``
+     - ``trst_n`` of 0.5 ns to 2 us with ``tck`` stopped and the TAP parked in Pause-DR with BYPASS, then
+       two TMS-high ``tck`` edges and an IDCODE read; ``trst_n`` of 4 ``tck`` cycles with ``tck`` running
+   * - ``test=sticky``
+     - sticky status reads with a configuration packet that changes ``cfg_limit_zero`` or
+       ``cfg_extra_beats`` taken in each ``clk`` cycle from 12 before to 16 after Update-DR of READ_SEL;
+       each count reads as before or after the packet
+   * - ``test=power_bist``
+     - a BIST start that reaches the ``clk`` side in ``ON``, ``DRAIN``, each cycle of ``ISOLATE`` and
+       ``SLEEP`` and the first cycles of ``OFF`` of a power-down on an idle block; the BIST runs, the
+       acknowledge waits for it, and traffic after the restore decodes
 
 The runs from ``limit`` to ``window`` share one simulation
 (``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``),
-because the sign-off takes at most twelve bench runs. The top and the
-partition give the bench the same twelve runs.
+and ``sticky``, ``ingress``, ``power_bist`` and ``tap_reset`` run behind
+``config``, ``framing``, ``power`` and ``jtag``, because the sign-off takes
+at most twelve bench runs. The top and the
+partition give the bench the same twelve runs, except that the partition
+runs ``test=config`` and ``test=sticky`` without ``test=undecoded``.
 
 With these runs the sign-off mutants check catches 28 of 30 mutants over all
 modules and 17 of 20 in control logic at the top, and 29 of 30 and 17 of 20

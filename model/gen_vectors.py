@@ -377,6 +377,88 @@ def case_window(case):
     case.add_codeword(hard, flag, "light, sent after a sweep of delays")
 
 
+# Packets behind each head codeword of case_ingress: a configuration (its name and beats) or a
+# one-beat short codeword
+INGRESS_FOLLOWERS = [
+    [("config", "a", 1), ("config", "b", 1)],
+    [("config", "a", 1), ("short",)],
+    [("config", "a", 1), ("config", "b", 3)],
+    [("config", "a", 4)],
+    [("config", "b", 1)],
+    [("config", "a", 1), ("config", "b", 1), ("config", "c", 1)],
+    [("short",), ("config", "b", 1)],
+    [("config", "c", 1), ("short",), ("config", "b", 1)],
+    [("short",), ("short",)],
+    [("config", "c", 3), ("config", "a", 1)],
+]
+INGRESS_GROUP_TAGS = 8
+
+
+def as_taken(hard, flag, beats):
+    """The decoder input of a codeword packet of this many beats: a short one is filled with hard 0, flag 1."""
+    hard = hard.copy()
+    flag = flag.copy()
+    hard[beats:] = 0
+    flag[beats:] = 1
+    return hard, flag
+
+
+def short_read(rng):
+    """A one-beat codeword: a few hard ones in column 0, half of its bits flagged."""
+    word = np.zeros((BLOCK_COLS, CIRCULANT), dtype=np.uint8)
+    hard = np.zeros_like(word)
+    flag = np.ones_like(word)
+    hard[0] = rng.random(CIRCULANT) < 0.03
+    flag[0] = rng.random(CIRCULANT) < 0.5
+    return word, hard, flag
+
+
+def pick_distinct(rng, source, beats, own, others, what, max_iterations=4):
+    """A codeword whose result under own differs from that under each of others, within max_iterations."""
+    for _ in range(MAX_TRIES):
+        word, hard, flag = source(rng)
+        taken = as_taken(hard, flag, beats)
+        result = engine.decode(*taken, own)
+        if result.iterations > max_iterations:
+            continue
+        if all(differs(result, engine.decode(*taken, other)) for other in others if other != own):
+            return hard, flag
+    raise RuntimeError(f"no codeword for {what} in {MAX_TRIES} draws")
+
+
+def case_ingress(case):
+    # Each group starts a tag block of its own: the start configuration, the head codeword, the
+    # packets behind it and a closing codeword. Every codeword decodes differently under each other
+    # configuration of its group, so a configuration lost, reordered or applied early changes a result.
+
+    # Limit the start configuration to 3 iterations, because a filled codeword seldom converges
+    start = Config(limit=3)
+    configs = {"a": Config(w0=3, w1=1, thresholds=(6, 4, 4, 5) + (4,) * 11, limit=10),
+               "b": Config(limit=0),
+               "c": Config(w0=4, w1=2, thresholds=(7, 4, 4, 6) + (4,) * 11, limit=12)}
+    base = case.tag
+    group = 0
+    for head_beats in (64, 63):
+        for followers in INGRESS_FOLLOWERS:
+            case.tag = base + INGRESS_GROUP_TAGS * group
+            group += 1
+            used = [start] + [configs[item[1]] for item in followers if item[0] == "config"]
+            case.add_config(start, "start of a group, the reset values with limit 3")
+            hard, flag = pick_distinct(case.rng, noisy, head_beats, start, used, f"head of group {group}")
+            case.add_codeword(hard, flag, f"head, {head_beats} beats", length=head_beats)
+            current = start
+            for item in followers:
+                if item[0] == "config":
+                    current = configs[item[1]]
+                    length = "one beat" if item[2] == 1 else f"{item[2]} beats"
+                    case.add_config(current, f"config {item[1]} in {length}", extra_beats=item[2] - 1)
+                else:
+                    hard, flag = pick_distinct(case.rng, short_read, 1, current, used, f"short in group {group}")
+                    case.add_codeword(hard, flag, "short, 1 beat", length=1)
+            hard, flag = pick_distinct(case.rng, noisy, BLOCK_COLS, current, used, f"closing of group {group}")
+            case.add_codeword(hard, flag, "closing")
+
+
 def pick_further(rng, source, config, accept, extra, what):
     """Pick until extra(result, hard, flag) also holds."""
     for _ in range(MAX_TRIES):
@@ -399,6 +481,7 @@ CASES = [
     ("firm", 0xA000, case_firm),
     ("cancel", 0xB000, case_cancel),
     ("window", 0xC000, case_window),
+    ("ingress", 0xD000, case_ingress),
 ]
 
 

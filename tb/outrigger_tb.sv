@@ -16,6 +16,8 @@ module outrigger_tb;
   localparam int DEFAULT_CONFIG = -1;
   localparam int LONG_DEFAULT_CONFIG = -2;
   localparam int PAUSE = -3;
+  localparam int GAP = -4;
+  localparam int LIMIT_ZERO_CONFIG = -5;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -319,11 +321,29 @@ module outrigger_tb;
   int source_pause = 0;
   int source_codewords_in = 0;
   int codeword_start_cycle [$];
+  int source_gap_armed = -1;
+  int source_gap_beat = -1;
+  int config_taken_cycle = -1;
+  realtime last_beat_time = -1.0;
+  realtime codeword_end_time [$];
+
+  // Refused beats, as the source offered them. A short codeword's fill may be written while the next
+  // packet arrives, so beats are counted inside codewords only until a short one has been sent.
+  int refused_beats = 0;
+  int refused_inside_codeword = 0;
+  bit short_ahead = 1'b0;
 
   function automatic int item_length(input int item);
-    if (item == DEFAULT_CONFIG) return 1;
+    if (item == DEFAULT_CONFIG || item == LIMIT_ZERO_CONFIG) return 1;
     if (item == LONG_DEFAULT_CONFIG) return 2;
     return packet_length[item];
+  endfunction
+
+  function automatic logic [255:0] bench_config_beat(input int item);
+    logic [255:0] beat;
+    beat = default_config_beat();
+    if (item == LIMIT_ZERO_CONFIG) beat[11:8] = 4'd0;
+    return beat;
   endfunction
 
   function automatic bit item_is_config(input int item);
@@ -346,8 +366,8 @@ module outrigger_tb;
 
   task automatic present_beat();
     logic [279:0] line;
-    if (source_packet == DEFAULT_CONFIG || source_packet == LONG_DEFAULT_CONFIG) begin
-      s_axis_tdata <= source_beat == 0 ? default_config_beat() : rand256();
+    if (source_packet < 0) begin
+      s_axis_tdata <= source_beat == 0 ? bench_config_beat(source_packet) : rand256();
       s_axis_tuser <= source_beat == 0 ? 17'h1_C0F0 : 17'h0;
       s_axis_tlast <= source_beat == source_length - 1;
     end
@@ -368,7 +388,8 @@ module outrigger_tb;
     logic [255:0] beat;
     if (item_is_config(source_packet)) begin
       if (source_beat == 0) begin
-        beat = source_packet < 0 ? default_config_beat() : in_mem[packet_base[source_packet]][255:0];
+        beat = source_packet < 0 ? bench_config_beat(source_packet) : in_mem[packet_base[source_packet]][255:0];
+        config_taken_cycle = cycle;
         current_limit = int'(beat[11:8]);
         if (beat[11:8] == 4'd0 && expect_limit_zero < 255) expect_limit_zero++;
         if (source_length > 1 && expect_extra_beats < 255) expect_extra_beats++;
@@ -376,6 +397,7 @@ module outrigger_tb;
       return;
     end
     tag = packet_tag[source_packet] ^ source_key;
+    if (source_beat == source_length - 1 && source_length < CODEWORD_BEATS) short_ahead = 1'b1;
     if (source_beat == 0) begin
       codeword_start_cycle.push_back(cycle);
       if (live_state.exists(tag)) fail($sformatf("bench: tag %h sent twice in one epoch", tag));
@@ -386,6 +408,7 @@ module outrigger_tb;
       live_well_formed[tag] = source_length == CODEWORD_BEATS;
     end
     if (source_beat == source_length - 1) begin
+      codeword_end_time.push_back($realtime);
       live_state[tag] = 2;
       live_in_cycle[tag] = cycle;
       outstanding++;
@@ -398,7 +421,12 @@ module outrigger_tb;
     bit need_beat;
     accepted = s_axis_tvalid && s_axis_tready === 1'b1 && rst_n;
     need_beat = !s_axis_tvalid || accepted;
+    if (s_axis_tvalid && s_axis_tready === 1'b0 && rst_n && source_active) begin
+      refused_beats++;
+      if (!item_is_config(source_packet) && source_beat > 0 && !short_ahead) refused_inside_codeword++;
+    end
     if (accepted && source_active) begin
+      last_beat_time = $realtime;
       record_accept();
       source_beat++;
       if (source_beat == source_length) source_active = 1'b0;
@@ -408,6 +436,8 @@ module outrigger_tb;
       source_keys.delete();
       source_active = 1'b0;
       source_pause = 0;
+      source_gap_armed = -1;
+      source_gap_beat = -1;
       source_flush = 1'b0;
       need_beat = 1'b1;
     end
@@ -417,14 +447,25 @@ module outrigger_tb;
         source_packet = source_items.pop_front();
         source_key = source_keys.pop_front();
         if (source_packet == PAUSE) source_pause = source_key;
+        else if (source_packet == GAP) source_gap_armed = source_key;
         else begin
           source_length = item_length(source_packet);
           source_beat = 0;
           source_active = 1'b1;
+          source_gap_beat = source_gap_armed;
+          source_gap_armed = -1;
         end
       end
       if (source_pause > 0) source_pause--;
-      if (source_active && !source_hold && !chance(source_gap_percent)) present_beat();
+      // A GAP item holds TVALID low for one cycle ahead of that beat of the next packet
+      if (source_active && source_beat == source_gap_beat) begin
+        source_gap_beat = -1;
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= rand256();
+        s_axis_tuser <= 17'(rand32());
+        s_axis_tlast <= rand32() % 2;
+      end
+      else if (source_active && !source_hold && !chance(source_gap_percent)) present_beat();
       else begin
         s_axis_tvalid <= 1'b0;
         s_axis_tdata <= rand256();
@@ -611,7 +652,11 @@ module outrigger_tb;
 
   // Power controller
   realtime last_edge_time = 0;
-  always @(posedge clk) last_edge_time = $realtime;
+  realtime edge_period = 0;
+  always @(posedge clk) begin
+    edge_period = $realtime - last_edge_time;
+    last_edge_time = $realtime;
+  end
 
   always @(pmc_down_ack or pmc_idle) begin
     if (known_on && $realtime != last_edge_time)
@@ -1003,6 +1048,8 @@ module outrigger_tb;
   endfunction
 
   // Workload
+  localparam int PEAK_LOAD_CYCLES = 8;
+
   task automatic test_workload();
     int first;
     int last;
@@ -1010,6 +1057,9 @@ module outrigger_tb;
     int idle_max;
     int stalls;
     real interval;
+    int first_codeword;
+    realtime peak_start_time;
+    first_codeword = codeword_end_time.size();
     queue_stream(0, 1'b0);
     while (delivered < 8) @(posedge clk);
     stalls = ingress_stalls;
@@ -1034,6 +1084,22 @@ module outrigger_tb;
     interval = stream_interval(8, codeword_count - 5, 0);
     if (interval < 0) fail("workload: no pair of codewords with equal k to measure the interval");
     else $display("FIGURE codeword_interval_cycles %0.2f", interval);
+
+    // Print the steady-state window for the power and IR-drop checks. The first four codewords go to
+    // the four idle engines, and the last column of each load is in C0 at most 8 cycles after its last
+    // input beat, so from then on all four engines decode.
+    peak_start_time = -1.0;
+    if (codeword_end_time.size() >= first_codeword + 4)
+      peak_start_time = codeword_end_time[first_codeword + 3] + PEAK_LOAD_CYCLES * period_ns;
+    if (peak_start_time < 0)
+      fail("workload: fewer than four codewords taken, so no cycle in which all four engines decode");
+    else if (last_beat_time <= peak_start_time)
+      fail($sformatf("workload: last input beat at %0.3f ns, not after all four engines decode at %0.3f ns",
+                     last_beat_time, peak_start_time));
+    else begin
+      $display("FIGURE peak_start_ns %0.3f", peak_start_time);
+      $display("FIGURE peak_end_ns %0.3f", last_beat_time);
+    end
   endtask
 
   // Latency: one codeword at a time on an idle block
@@ -2220,13 +2286,76 @@ module outrigger_tb;
     tap_leave_reset();
   endtask
 
-  // Keep TMS high while the synchronized trst_n still holds the TAP, then go to Run-Test/Idle in the
-  // first tck cycle after it
+  // Keep TMS high for the two rising tck edges after trst_n rises, while the TAP's two-stage reset
+  // synchronizer still holds it in Test-Logic-Reset, then go to Run-Test/Idle at the third. Called on
+  // the falling edge that releases trst_n.
   task automatic tap_leave_reset();
     bit unused;
+    tms = 1'b1;
+    @(posedge tck);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     current_ir = IR_IDCODE;
+  endtask
+
+  // Park the TAP in Pause-DR with BYPASS selected, a few bits into a DR scan
+  task automatic tap_park_pause_dr();
+    bit unused;
+    select_ir(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    repeat (3) tap_step(1'b0, 1'b1, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // TMS high for exactly two rising tck edges after trst_n, low for the third, then an IDCODE scan.
+  // A TAP that missed the reset goes from Pause-DR through Exit2-DR and Update-DR with BYPASS
+  // still selected, and the scan reads zeros.
+  task automatic tap_restart_read(input string when);
+    logic [255:0] value;
+    tms = 1'b1;
+    tdi = 1'b0;
+    tck_run = 1'b1;
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    tms = 1'b0;
+    @(posedge tck);
+    current_ir = IR_IDCODE;
+    tap_dr(32, '0, value);
+    if (value[31:0] !== IDCODE_VALUE) fail($sformatf("%s: DR scan read %h, expected IDCODE %h", when, value[31:0],
+                                                     IDCODE_VALUE));
+    else note($sformatf("%s: IDCODE %h", when, value[31:0]));
+  endtask
+
+  // trst_n pulses of several lengths with tck stopped low, and one of 4 tck cycles with tck running
+  task automatic test_tap_reset();
+    real lengths [4] = '{0.5, 3.0, 100.0, 2000.0};
+    foreach (lengths[i]) begin
+      string when;
+      when = $sformatf("trst_n low for %0.1f ns with tck stopped", lengths[i]);
+      tap_park_pause_dr();
+      tck_run = 1'b0;
+      wait (tck === 1'b0);
+      #30.0;
+      trst_n = 1'b0;
+      #(lengths[i]);
+      trst_n = 1'b1;
+      #50.0;
+      tap_restart_read(when);
+    end
+
+    // Hold TMS low through the pulse, so that only trst_n can take the TAP out of Pause-DR
+    tap_park_pause_dr();
+    @(negedge tck);
+    tms = 1'b0;
+    #0.05 trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_restart_read("trst_n low for 4 tck cycles with tck running");
   endtask
 
   // Measure the clk cycles from the tck edge that enters Update-DR of MBIST_CTRL to the fall of an idle
@@ -2361,6 +2490,106 @@ module outrigger_tb;
     note("MBIST_CTRL sweep done");
     queue_stream(16'h0700, 1'b1);
     wait_drain(60000, "traffic after the sweeps");
+  endtask
+
+  // Single-beat entries behind codewords of 63 and 64 beats. The case holds groups, each in a tag block
+  // of its own: a start configuration, a head codeword, the packets behind it and a closing codeword.
+  // Each group is sent at both parities of the FIFO's write and read cycles, with no gap in the head
+  // or with one before each of its last beats in turn. A trial starts once at most INGRESS_IN_FLIGHT
+  // codewords are left in the block, so that with its own four at most no FIFO can fill.
+  localparam int INGRESS_GROUP_TAGS = 8;
+  localparam int INGRESS_GAPS = 8;
+  localparam int INGRESS_IN_FLIGHT = 4;
+
+  task automatic test_ingress();
+    int group_first [$];
+    int groups;
+    int trials;
+    group_first.delete();
+    for (int p = 0; p < packet_count; p++)
+      if (p == 0 || packet_tag[p] / INGRESS_GROUP_TAGS != packet_tag[p - 1] / INGRESS_GROUP_TAGS)
+        group_first.push_back(p);
+    groups = group_first.size();
+    group_first.push_back(packet_count);
+    trials = 0;
+    for (int g = 0; g < groups; g++) begin
+      int head;
+      int last;
+      int one_beat_configs;
+      bit plain_group;
+      int worst;
+      head = group_first[g] + 1;
+      last = group_first[g + 1] - 1;
+      if (!packet_is_config[group_first[g]] || packet_is_config[head] || packet_length[head] < 63
+          || packet_is_config[last] || packet_length[last] != CODEWORD_BEATS || last <= head) begin
+        fail($sformatf("ingress: group %0d of the case is not a configuration, a head, followers and a closing codeword",
+                       g));
+        return;
+      end
+
+      // Only the padding of a one-beat configuration packet may refuse a beat in a group of
+      // full codewords and one-beat configuration packets
+      one_beat_configs = 0;
+      plain_group = packet_length[head] == CODEWORD_BEATS;
+      for (int p = head + 1; p < last; p++) begin
+        if (packet_is_config[p] && packet_length[p] == 1) one_beat_configs++;
+        else plain_group = 1'b0;
+      end
+
+      worst = 0;
+      for (int parity = 0; parity < 2; parity++)
+        for (int gap = -1; gap < INGRESS_GAPS; gap++) begin
+          int key;
+          int gap_beat;
+          int refused;
+          int refused_inside;
+          int waited;
+          string label;
+          key = (2 * (gap + 1) + parity) << 8;
+          gap_beat = gap < 0 ? -1 : packet_length[head] - INGRESS_GAPS + gap;
+          label = $sformatf("ingress group %0d (head of %0d beats), parity %0d, %s", g, packet_length[head], parity,
+                            gap_beat < 0 ? "no gap" : $sformatf("gap before beat %0d", gap_beat));
+          trials++;
+
+          // Start with the group's own start configuration
+          waited = 0;
+          while (outstanding > INGRESS_IN_FLIGHT && waited < 5000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (outstanding > INGRESS_IN_FLIGHT)
+            fail($sformatf("%s: %0d codewords still in the block after 5000 cycles", label, outstanding));
+          queue_packet(group_first[g], 0);
+          while (!source_idle()) @(posedge clk);
+          wait_cycles(4);
+          while (cycle % 2 != parity) @(posedge clk);
+          #0.01;
+          refused = refused_beats;
+          refused_inside = refused_inside_codeword;
+          short_ahead = 1'b0;
+          if (gap_beat >= 0) queue_packet(GAP, gap_beat);
+          for (int p = head; p <= last; p++) queue_packet(p, key);
+          while (!source_idle()) @(posedge clk);
+          refused = refused_beats - refused;
+          refused_inside = refused_inside_codeword - refused_inside;
+          if (refused > worst) worst = refused;
+
+          if (refused_inside != 0)
+            fail($sformatf("%s: %0d beats after the first of a codeword refused, with no short codeword ahead", label,
+                           refused_inside));
+          if (plain_group && refused != one_beat_configs)
+            fail($sformatf("%s: %0d cycles of back-pressure for %0d one-beat configuration packets", label, refused,
+                           one_beat_configs));
+          else if (refused < one_beat_configs)
+            fail($sformatf("%s: %0d cycles of back-pressure, fewer than its %0d one-beat configuration packets", label,
+                           refused, one_beat_configs));
+        end
+      note($sformatf("group %0d: head of %0d beats and %0d packets behind it, %0d one-beat configurations, up to %0d refused cycles",
+                     g, packet_length[head], last - head - 1, one_beat_configs, worst));
+    end
+    note($sformatf("%0d trials over %0d groups", trials, groups));
+    wait_drain(20000, "ingress sweep");
+    check_sticky("after the ingress sweep");
   endtask
 
   // Undecoded count
@@ -2586,6 +2815,226 @@ module outrigger_tb;
     check_sticky("after pass 5");
   endtask
 
+  // Sticky status read while configuration packets change its counts. Each read takes one packet at
+  // the ingress in a clk cycle from STICKY_FIRST to STICKY_LAST after the tck edge that enters Update-DR
+  // of READ_SEL, across the request's synchronizer and the record load.
+  localparam int STICKY_FIRST = -12;
+  localparam int STICKY_LAST = 16;
+  localparam int STICKY_PRELOAD = 120;
+
+  // What cycle will read at a later time between clk edges. The simulator rounds the half period to
+  // its time precision, so the edges are counted at their measured spacing.
+  function automatic int cycle_at(input realtime at);
+    return cycle + int'($floor((at - last_edge_time) / edge_period));
+  endfunction
+
+  // Offer one packet so that the ingress takes it at the edge where cycle reads target, from a point
+  // just after a clk edge, when cycle is up to date
+  task automatic send_at_cycle(input int item, input int target);
+    while (cycle < target - 1) begin
+      @(posedge clk);
+      #0.01;
+    end
+    queue_packet(item, 0);
+  endtask
+
+  task automatic test_sticky();
+    for (int kind = 0; kind < 2; kind++)
+      repeat (STICKY_PRELOAD) queue_packet(kind == 0 ? LIMIT_ZERO_CONFIG : LONG_DEFAULT_CONFIG, 0);
+    while (!source_idle()) @(posedge clk);
+    wait_cycles(40);
+    check_sticky("counts preloaded");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      int item;
+      int old_seen;
+      int new_seen;
+      int last_new;
+      int first_old;
+      string what;
+      item = kind == 0 ? LIMIT_ZERO_CONFIG : LONG_DEFAULT_CONFIG;
+      what = kind == 0 ? "cfg_limit_zero" : "cfg_extra_beats";
+      old_seen = 0;
+      new_seen = 0;
+      last_new = -1000;
+      first_old = 1000;
+      for (int offset = STICKY_FIRST; offset <= STICKY_LAST; offset++) begin
+        logic [255:0] record;
+        logic [255:0] unused;
+        logic [7:0] extra_before;
+        logic [7:0] limit_before;
+        logic [7:0] extra_read;
+        logic [7:0] limit_read;
+        int update_cycle;
+        int expected_update;
+        int taken;
+        select_ir(IR_READ_SEL);
+        wait_cycles(16);
+        extra_before = 8'(expect_extra_beats);
+        limit_before = 8'(expect_limit_zero);
+        config_taken_cycle = -1;
+        @(posedge clk);
+        #0.01;
+        @(negedge tck);
+        #0.01;
+        // Update-DR of a 5-bit scan is entered at the rising tck edge 190 ns after the falling edge
+        // that starts it
+        expected_update = cycle_at($realtime - 0.01 + 190.0);
+        fork
+          begin
+            tap_dr_shift(5, 256'd31, unused);
+            update_cycle = cycle;
+            tap_idle();
+          end
+          send_at_cycle(item, expected_update + offset);
+        join
+        wait_cycles(24);
+        select_ir(IR_READ_DATA);
+        tap_dr(24, '0, record);
+        while (!source_idle()) @(posedge clk);
+        taken = config_taken_cycle - update_cycle;
+        if (update_cycle != expected_update || taken != offset)
+          fail($sformatf("bench: sticky read aimed at %0d cycles after Update-DR, took the packet at %0d (Update-DR at %0d, expected at %0d)",
+                         offset, taken, update_cycle, expected_update));
+
+        // Each count reads as it stood before the packet or after it
+        extra_read = record[7:0];
+        limit_read = record[15:8];
+        if ((extra_read !== extra_before && extra_read !== 8'(expect_extra_beats))
+            || (limit_read !== limit_before && limit_read !== 8'(expect_limit_zero))
+            || record[23:16] !== 8'(expect_undecoded))
+          fail($sformatf("sticky read, %s packet taken %0d cycles after Update-DR: %h, expected cfg_extra_beats %0d or %0d, cfg_limit_zero %0d or %0d, undecoded_count %0d",
+                         what, taken, record[23:0], extra_before, expect_extra_beats, limit_before, expect_limit_zero,
+                         expect_undecoded));
+        else if ((kind == 0 ? limit_read : extra_read) === (kind == 0 ? limit_before : extra_before)) begin
+          old_seen++;
+          if (taken < first_old) first_old = taken;
+        end
+        else begin
+          new_seen++;
+          if (taken > last_new) last_new = taken;
+        end
+        if (verbose) note($sformatf("%s packet taken %0d cycles after Update-DR: %h", what, taken, record[23:0]));
+      end
+      note($sformatf("%s: %0d reads with the count after the packet, the last with the packet taken %0d cycles after Update-DR, %0d with the count before, the first at %0d",
+                     what, new_seen, last_new, old_seen, first_old));
+      if (old_seen == 0 || new_seen == 0) fail($sformatf("sticky read: no %s read met the count change within the sweep",
+                                                         what));
+    end
+    check_sticky("after the sticky read sweep");
+    queue_packet(DEFAULT_CONFIG, 0);
+    while (!source_idle()) @(posedge clk);
+  endtask
+
+  // Power-down against a BIST start. The start reaches the clk side a cycle before it lowers an idle
+  // s_axis_tready, start_latency cycles after Update-DR of MBIST_CTRL, so raising pmc_down_req LEAD
+  // cycles ahead of that fall puts the start in ON for small leads, then in DRAIN, in both cycles of
+  // ISOLATE, in every cycle of SLEEP and in the first cycles of OFF.
+  localparam int POWER_BIST_FIRST = 0;
+  localparam int POWER_BIST_LAST = 27;
+  localparam int MARCH_CYCLES = 10 * 256;
+
+  task automatic test_power_bist();
+    int key;
+    int tested_leads [$];
+    int isolated_leads [$];
+    int after_ack;
+    if (start_latency < 0) calibrate_start();
+    // Keep clear of the keys of test=power, so that both tests can share one simulation
+    key = 16'h8000;
+    after_ack = 0;
+    for (int lead = POWER_BIST_FIRST; lead <= POWER_BIST_LAST; lead++) begin
+      logic [255:0] value;
+      logic [7:0] status;
+      int update_cycle;
+      int expected_update;
+      int request_at;
+      int polls;
+      bit busy_first;
+      bit ack_at_start;
+      int ack_rise;
+      string label;
+      label = $sformatf("power-down %0d cycles ahead of the BIST start", lead);
+
+      wait_drain(5000, "power_bist, before a trial");
+      select_ir(IR_MBIST_CTRL);
+      wait_cycles(16);
+      @(posedge clk);
+      #0.01;
+      @(negedge tck);
+      #0.01;
+      // Update-DR of a 1-bit scan is entered at the rising tck edge 110 ns after the falling edge that
+      // starts it
+      expected_update = cycle_at($realtime - 0.01 + 110.0);
+      request_at = expected_update + start_latency - lead;
+      ack_rise = -1;
+      fork
+        begin
+          tap_dr_shift(1, 256'd1, value);
+          update_cycle = cycle;
+          tap_idle();
+        end
+        begin
+          while (cycle < request_at) begin
+            @(posedge clk);
+            #0.2;
+          end
+          pmc_down_req = 1'b1;
+        end
+      join
+      if (update_cycle != expected_update)
+        fail($sformatf("bench: %s: Update-DR at %0d, expected at %0d", label, update_cycle, expected_update));
+
+      // A start that reaches the clk side before the acknowledge holds it for the whole March C- on
+      // the 256-word ingress macros
+      ack_at_start = pmc_down_ack === 1'b1 && ack_rise_cycle <= update_cycle + start_latency - 1;
+      polls = 0;
+      busy_first = 1'b0;
+      do begin
+        read_status(status);
+        if (polls == 0) busy_first = status[0] === 1'b1;
+        polls++;
+        if (!ack_at_start && pmc_down_ack === 1'b1 && ack_rise < 0) ack_rise = ack_rise_cycle;
+      end while (status[1] !== 1'b1 && status[3] !== 1'b1 && polls < 200);
+      if (!ack_at_start && pmc_down_ack === 1'b1 && ack_rise < 0) ack_rise = ack_rise_cycle;
+
+      if (status[3:0] !== 4'b0010 || (status[7:4] !== 4'b0000 && status[7:4] !== 4'b1111))
+        fail($sformatf("%s: MBIST_STATUS %b, expected done alone with every engine tested or none", label, status));
+      if (!busy_first) fail($sformatf("%s: the first poll did not read busy, so no BIST ran", label));
+      if (pmc_down_ack !== 1'b1)
+        fail($sformatf("%s: pmc_down_ack still 0 after the BIST ended", label));
+      else if (!ack_at_start && ack_rise < update_cycle + MARCH_CYCLES)
+        fail($sformatf("%s: pmc_down_ack rose %0d cycles after Update-DR, while the BIST ran", label,
+                       ack_rise - update_cycle));
+      if (ack_at_start && status[7:4] !== 4'b1111)
+        fail($sformatf("%s: engines tested with pmc_down_ack already high (MBIST_STATUS %b)", label, status));
+      if (lead < 0 && status[7:4] !== 4'b0000)
+        fail($sformatf("%s: engines not tested by a start ahead of the request (MBIST_STATUS %b)", label, status));
+      if (status[7:4] === 4'b0000) tested_leads.push_back(lead);
+      else isolated_leads.push_back(lead);
+      if (ack_at_start) after_ack++;
+      note($sformatf("%s: MBIST_STATUS %b, %s", label, status, ack_at_start ? "acknowledged before the start"
+                     : $sformatf("acknowledged %0d cycles after Update-DR", ack_rise - update_cycle)));
+
+      // Restore and check that traffic decodes after the BIST
+      bist_request(1'b0);
+      power_up();
+      for (int p = 0; p < 2; p++) queue_packet((2 * lead + p) % packet_count, key);
+      key += 16'h0100;
+      wait_drain(5000, $sformatf("%s, traffic after the restore", label));
+    end
+
+    // Engines tested only ahead of the isolation, so every tested lead comes before every isolated one
+    foreach (tested_leads[i])
+      foreach (isolated_leads[j])
+        if (tested_leads[i] > isolated_leads[j])
+          fail($sformatf("power_bist: engines tested at a lead of %0d but not at %0d", tested_leads[i], isolated_leads[j]));
+    note($sformatf("engines tested at %0d leads, isolated at %0d, %0d starts after the acknowledge",
+                   tested_leads.size(), isolated_leads.size(), after_ack));
+    if (tested_leads.size() == 0 || isolated_leads.size() == 0 || after_ack == 0)
+      fail("power_bist: the sweep did not reach ON or DRAIN, ISOLATE or SLEEP, and OFF");
+  endtask
+
   // Several tests can run in one simulation, named in +test with commas between them
   string test_text;
   string test_list [$];
@@ -2607,6 +3056,7 @@ module outrigger_tb;
       "window": return name;
       "queued", "drain", "bist_busy": return "mixed";
       "undecoded": return "config";
+      "ingress": return "ingress";
       default: return "basic";
     endcase
   endfunction
@@ -2632,6 +3082,10 @@ module outrigger_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "undecoded": test_undecoded();
+      "ingress": test_ingress();
+      "tap_reset": test_tap_reset();
+      "sticky": test_sticky();
+      "power_bist": test_power_bist();
       "jtag": if (part == "read_sel") sweep_read_sel();  else test_jtag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2684,7 +3138,8 @@ module outrigger_tb;
         end
       end
       if (test_name != "jtag" && test_name != "bist" && test_name != "bist_fault" && test_name != "config"
-          && test_name != "framing" && test_name != "reset" && test_name != "bist_busy" && test_name != "undecoded")
+          && test_name != "framing" && test_name != "reset" && test_name != "bist_busy" && test_name != "undecoded"
+          && test_name != "tap_reset" && test_name != "sticky" && test_name != "power_bist" && test_name != "ingress")
         tck_run = 1'b0;
       else tck_run = 1'b1;
       run_test();
