@@ -91,7 +91,7 @@ NETLIST_BENCH_SEED ?= 1
 NETLIST_BENCH_SIMULATOR = $(CHECK_SIMULATOR)$(if $(NETLIST_BENCH_SEED), -initreg random:$(NETLIST_BENCH_SEED))
 NETLIST_BENCH = python3 scripts/netlist_bench.py $(OUTRIGGER_MODELS) --simulator '$(NETLIST_BENCH_SIMULATOR)'
 NETLIST_BENCH_RUNS = --run '+test=jtag' --run '+test=bist' --run '+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0' \
-	--run '+test=undecoded'
+	--run '+test=undecoded' --run '+test=tap_reset'
 
 netlist-bench-top:
 	$(NETLIST_BENCH) --netlist $(OUTRIGGER_NETLIST) --netlist $(ENGINE_NETLIST) $(NETLIST_BENCH_RUNS) \
