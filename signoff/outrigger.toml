@@ -118,8 +118,8 @@ reason = "the block reset is asynchronous at the pin and synchronized to clk"
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_jtag_tap.u_trst_sync.stage1", "u_top_mbist.u_trst_sync.stage1"]
-reason = "the TAP reset is asynchronous at the pin and synchronized on each side that uses it"
+to = ["u_jtag_tap.u_trst_sync.stage1", "u_jtag_tap.u_trst_sync.stage2", "u_top_mbist.u_trst_sync.stage1"]
+reason = "the TAP reset is asynchronous at the pin: it sets both stages of the TAP's synchronizer at once and is released through them on tck, and the clk side synchronizes it in two stages"
 
 [[crossing]]
 scheme = "qualified"
