@@ -332,63 +332,31 @@ sets the port registers' clock margin in run 13.
 Metal-only change of release 1.2
 --------------------------------
 
-Release 1.2 is built on the routed databases of release 1.1, not by the
-stages above. ``make base-1.1`` exports commit ``1771de8`` into
-``build/base-1.1/src``, runs that commit's own ``make top-final`` there, and
-stops unless the routed DEFs of both levels have the sums in
-``flow/outrigger/release-1.1.sha256`` (the sums of the run record *Release
-1.1*). The partition is then copied whole into ``build/ldpc_engine``, so its
-layout, netlist and views are release 1.1's. The top takes four steps.
+Release 1.3 is built by the stages above from its own RTL, so no metal-only
+change is part of the build. The stage of release 1.2, which wired 103 spare
+cells of the top on the rebuilt databases of release 1.1, stays in the tree
+for reference and runs at commit ``28d9f77``, where ``make signoff`` first
+runs ``make base-1.1`` (release 1.1 rebuilt from commit ``1771de8`` and held
+to the sums in ``flow/outrigger/release-1.1.sha256``). Its files are below.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - script
+     - files
      - what it does
    * - nets by function
-     - ``scripts/eco_nets.py`` with ``flow/outrigger/metal_eco_taps.txt``
-     - evaluates every net of the release 1.1 top netlist over 8,192 random
-       register states in functional mode and lists the nets equal to each
-       function that the change joins (the synchronized reset in both
-       polarities, IDCODE capture, and each engine's last beat in its return
-       register), with their polarity
+     - ``scripts/eco_nets.py``, ``flow/outrigger/metal_eco_taps.txt``
+     - lists the nets of the release 1.1 top netlist equal to each function
+       that the change joins, by evaluation over random register states
    * - change
-     - ``metal_eco.tcl``
-     - reads the release 1.1 top database and, for each gate of the change,
-       takes the nearest free spare that can form it (an ``AO22`` also serves
-       as an OR or an AND, an ``AOI21`` or ``OAI22`` as a NOR, with the group's
-       tie cells on the spare inputs); clocks each new flop from the leaf net
-       of the nearest register on ``clk`` and takes its scan enable from that
-       register; splices the nine new flops into the ``clk`` chain hop that
-       adds the least wire; takes the wires off every changed net and routes
-       those nets again, globally and then in detail; checks routing,
-       antennas, placement and supplies, and that no cell was added, removed,
-       resized or moved; writes the used spare list and the new chain list;
-       and times the extracted layout, with the slack of every new path and
-       the clock of every new flop
-   * - final, GDS, views
-     - ``final.tcl``, ``views.tcl``
-     - as for a full build, from the changed database
+     - ``flow/outrigger/metal_eco.tcl``, ``flow/outrigger/spares_used.txt``
+     - wires the nearest free spares, clocks and stitches the new flops, routes
+       the changed nets again and writes the used spare list, which must equal
+       the committed one
    * - rerouted nets
      - ``scripts/def_nets_diff.py``
-     - lists every net whose pins or wires differ from release 1.1's DEF, in
-       ``build/outrigger/reports/metal_eco_rerouted.txt``
+     - lists every net whose pins or wires differ from release 1.1's DEF
 
-The change stage fails when its used spare list differs from the committed
-``flow/outrigger/spares_used.txt``, which it wrote. The fill cells stay in
-place. The flow places no metal fill, so none is redone. ``make
-metal-eco-scope`` compares the release 1.1 and 1.2 synthesized netlists
-register by register by the same evaluation and lists the registers that
-the change request adds (9) and those whose next state it alters (10). The
-change was built to that list. Whether the result equals the new RTL is for
-the sign-off's ``equiv`` and ``rtl`` checks.
-
-The first trial of the stage rippled the count's hold terms through eight
-spare groups and missed setup by 105 ps. The lower zeros are now gathered
-in a prefix tree, and each count bit has a spare buffer for its wire to the
-record registers. A second trial took the last beat from NOR gates on the
-return registers' outputs. The extra load on ``valid_q[0]``, which starts
-the egress macro's write data, took 3.4 ps from that path, so the stage now
-inverts the release's own ``unload_done`` gates. The run record *Release 1.2*
-gives the figures.
+The run record *Release 1.2* gives the trials and the figures of that
+change.

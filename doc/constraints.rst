@@ -261,16 +261,14 @@ Two groups of top paths on ``clk`` get more than one cycle.
    * - into ``u_top_mbist.record_pick`` (the BIST record selection)
      - every mode
      - 4, 3
-     - the selection and its sources are static from the third cycle of a
-       read, and the record is taken in the eleventh. The RTL assertion
-       ``a_record_stable`` checks that the selection does not change from the
-       third to the eleventh cycle. The undecoded count (sticky status bits
-       23:16) is the exception: it changes whenever an undecoded result
-       enters the egress, so its paths into the record are set back to one
-       cycle (1, 0), and the assertion leaves those bits out while the sticky
-       status is read. Its registers are ``u_egress.undecoded_count`` in the
-       synthesized netlist and the eight spare flops of release 1.2's
-       metal-only change in the layout, which keep their spare names.
+     - the record is taken at count 10 of a read, so every source must hold
+       its value over the four cycles before it. The read index and its decode are registered by
+       count 1. The sticky counts change in any cycle, so the read takes a
+       copy of them (``sticky_held``) in its first cycle, over a one-cycle
+       path, and the record selects that copy. An engine's log arrives four
+       registers after its select, in count 5. The BIST logs change only
+       while BIST runs. The RTL assertion ``a_record_stable`` checks that the
+       whole selection holds from count 5 to count 10 of every read.
 
 Every other path on ``clk`` is a single-cycle path, the BIST select
 among them. ``u_top_mbist.bist_run`` is a register of the functional logic:

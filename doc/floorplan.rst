@@ -592,14 +592,10 @@ of the clock tree near it, which changes that leaf's load, and must set its
 ``SE`` and ``SI`` (or stitch it into a chain between two neighbours), because
 all four come tied low.
 
-Release 1.2 used 103 of the top's 952 spares: 80 gates, 9 flops and 14
-tie-high cells, in the groups nearest the egress return registers, the
-north-east corner and the BIST record registers (Top back end, section
-Metal-only change of release 1.2). The used spares keep their names and
-places, and their pins are now on functional nets. The spare check holds
-them to the committed list ``flow/outrigger/spares_used.txt``. The 127
-unused spare flops and every other unused spare stay placed and tied as
-before.
+Every spare of release 1.3 is unused, because the release is a new run from
+its RTL. Release 1.2 (commit ``28d9f77``) used 103 of the top's 952 spares
+for its metal-only change (Top back end, section Metal-only change of
+release 1.2), listed in ``flow/outrigger/spares_used.txt``.
 
 Equivalence
 ~~~~~~~~~~~
