@@ -24,6 +24,8 @@ ldpc_engine,bench_latency_back_to_back_k7_cycles,785
 ldpc_engine,bench_latency_back_to_back_k8_cycles,995
 ldpc_engine,bench_latency_back_to_back_k9_cycles,667
 ldpc_engine,bench_latency_overhead_cycles,20
+ldpc_engine,bench_peak_end_ns,2821.84
+ldpc_engine,bench_peak_start_ns,479.959
 ldpc_engine,cell_area_um2,3657.32
 ldpc_engine,core_area_um2,10126.2
 ldpc_engine,die_area_um2,10565.6
@@ -31,7 +33,7 @@ ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,7
 ldpc_engine,hold_slack_ns,0.008868
 ldpc_engine,period_ns,0.833
-ldpc_engine,power_mw,59.7024
+ldpc_engine,power_mw,61.345
 ldpc_engine,setup_slack_ns,0.026867
 ldpc_engine,synth_cells,20029
 ldpc_engine,timed_endpoints,25193
@@ -61,17 +63,19 @@ outrigger,bench_latency_back_to_back_k7_cycles,785
 outrigger,bench_latency_back_to_back_k8_cycles,995
 outrigger,bench_latency_back_to_back_k9_cycles,667
 outrigger,bench_latency_overhead_cycles,20
-outrigger,cell_area_um2,6589.02
+outrigger,bench_peak_end_ns,2821.84
+outrigger,bench_peak_start_ns,479.959
+outrigger,cell_area_um2,6488.55
 outrigger,core_area_um2,89704.6
 outrigger,die_area_um2,91200
-outrigger,excepted_endpoints,3112
-outrigger,exceptions,24
-outrigger,hold_slack_ns,0.013943
+outrigger,excepted_endpoints,3064
+outrigger,exceptions,22
+outrigger,hold_slack_ns,0.013815
 outrigger,max_delays_ns,1.333
-outrigger,multicycles,11
+outrigger,multicycles,10
 outrigger,period_ns,0.833
-outrigger,power_mw,306.571
-outrigger,setup_slack_ns,0.016733
-outrigger,synth_cells,22598
-outrigger,timed_endpoints,63533
-outrigger,wire_length_um,844474
+outrigger,power_mw,313.865
+outrigger,setup_slack_ns,0.018653
+outrigger,synth_cells,22634
+outrigger,timed_endpoints,63793
+outrigger,wire_length_um,841118
