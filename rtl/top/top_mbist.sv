@@ -18,6 +18,7 @@ module top_mbist (
   output logic           eng_bist_en,
   output logic           eng_bist_start,
   output logic [2:0]     eng_bist_sel,
+  output logic           eng_log_hold,
   output logic [3:0]     eng_bist_mask,
   input  logic [3:0]     eng_bist_done,
   input  logic [3:0]     eng_bist_fail,
@@ -108,6 +109,7 @@ module top_mbist (
   logic [4:0]   engine_base;
   logic [1:0]   engine_index;
   logic [23:0]  sticky_held;
+  logic         log_blank;
   logic [136:0] record_next;
   logic [136:0] record_pick;
   logic         record_load;
@@ -153,7 +155,8 @@ module top_mbist (
   // Sequence the session
   // DRAIN waits 128 cycles before it decides, so that the power sequencer has frozen
   // iso_en, ingress_stop has taken effect, and done has stayed low long enough for
-  // the TAP to see it fall before status bits 7:2 change.
+  // the TAP to see it fall before status bits 7:2 change. The launch clears the logs,
+  // so it waits for a record read to end.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
@@ -191,7 +194,7 @@ module top_mbist (
             fail <= 1'b0;
             refused <= 1'b1;
             not_tested <= 4'hF;
-          end else if (drained) begin
+          end else if (drained && !read_busy && !read_start) begin
             state <= S_LAUNCH;
             bist_run <= 1'b1;
             eng_bist_mask <= {4{!iso_en}};
@@ -336,8 +339,10 @@ module top_mbist (
       read_source <= R_NONE;
       read_engine <= 2'd0;
       eng_bist_sel <= 3'd0;
+      eng_log_hold <= 1'b0;
       record_valid <= 1'b0;
     end else if (read_start) begin
+      eng_log_hold <= 1'b0;
       read_busy <= 1'b1;
       read_count <= 4'd0;
       read_index <= read_sel;
@@ -346,6 +351,7 @@ module top_mbist (
     end else if (read_busy) begin
       read_count <= read_count + 4'd1;
       read_decoded <= 1'b1;
+      eng_log_hold <= read_count >= 4'd4 && read_count <= 4'd10;
       if (!read_decoded) begin
         if (read_index <= 5'd3) begin
           read_source <= source_t'({2'b00, read_index[1:0]});
@@ -370,10 +376,12 @@ module top_mbist (
 
   // Hold the counts from the cycle that starts a read
   // The counts change in any cycle, so the record takes this copy, which is static
-  // for the whole read and gives each count as it stood when the read began.
+  // for the whole read and gives each count as it stood when the read began. A log
+  // read that starts while BIST runs gives 0, because the logs change during a run.
   always_ff @(posedge clk) begin
     if (read_start) begin
       sticky_held <= sticky_status;
+      log_blank <= bist_run;
     end
   end
 
@@ -384,13 +392,19 @@ module top_mbist (
     record_next = '0;
     case (read_source)
       R_INGRESS0, R_INGRESS1, R_INGRESS2, R_INGRESS3: begin
-        record_next = {in_fail_bits[read_source[1:0]], in_fail_addr[read_source[1:0]], in_failed[read_source[1:0]]};
+        if (!log_blank) begin
+          record_next = {in_fail_bits[read_source[1:0]], in_fail_addr[read_source[1:0]], in_failed[read_source[1:0]]};
+        end
       end
       R_EGRESS0, R_EGRESS1: begin
-        record_next[72:0] = {eg_fail_bits[read_source[0]], 1'b0, eg_fail_addr[read_source[0]], eg_failed[read_source[0]]};
+        if (!log_blank) begin
+          record_next[72:0] = {eg_fail_bits[read_source[0]], 1'b0, eg_fail_addr[read_source[0]], eg_failed[read_source[0]]};
+        end
       end
       R_ENGINE: begin
-        record_next[72:0] = {engine_log[71:8], 1'b0, engine_log[7:0]};
+        if (!log_blank) begin
+          record_next[72:0] = {engine_log[71:8], 1'b0, engine_log[7:0]};
+        end
       end
       R_STICKY: begin
         record_next[23:0] = sticky_held;
@@ -434,11 +448,13 @@ module top_mbist (
   endproperty
 
   // The record selection is timed as a four-cycle path into the capture at count 10.
-  // An engine's log reaches the selection four registers after eng_bist_sel, in count 5.
+  // An engine's log reaches the selection four registers after eng_bist_sel, in count 5,
+  // and its return register holds it from there while eng_log_hold is high.
   a_record_stable: assert property (holds_after_reset(read_busy && read_count >= 4'd6 && read_count <= 4'd10
     -> $stable(record_next)));
 
   // Check the session invariants
+  launch_outside_read: assert property (holds_after_reset(seq_start -> !read_busy));
   run_without_traffic: assert property (holds_after_reset(bist_run -> fifo_empty && engines_empty && egress_empty));
   macros_only_in_run: assert property (holds_after_reset(in_read || in_write || eg_enable -> bist_run));
   run_inside_session: assert property (holds_after_reset(bist_run || fifo_clear -> bist_active));
