@@ -266,9 +266,12 @@ Two groups of top paths on ``clk`` get more than one cycle.
        count 1. The sticky counts change in any cycle, so the read takes a
        copy of them (``sticky_held``) in its first cycle, over a one-cycle
        path, and the record selects that copy. An engine's log arrives four
-       registers after its select, in count 5. The BIST logs change only
-       while BIST runs. The RTL assertion ``a_record_stable`` checks that the
-       whole selection holds from count 5 to count 10 of every read.
+       registers after its select, in count 5, and its return register holds
+       it to the end of the read (``eng_log_hold``), whatever the clamps do.
+       The top's logs change only while BIST runs: a log read that starts then
+       gives 0, and a session launch waits for a read to end. The RTL
+       assertions ``a_record_stable`` (the whole selection holds from count 5
+       to count 10 of every read) and ``launch_outside_read`` check these.
 
 Every other path on ``clk`` is a single-cycle path, the BIST select
 among them. ``u_top_mbist.bist_run`` is a register of the functional logic:

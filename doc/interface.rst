@@ -321,7 +321,13 @@ READ_SEL indices 0 to 29 select a macro's BIST log, and index 31 selects the
 sticky status. The ``clk`` side loads the record about 12 ``clk`` cycles after
 it sees the read request toggle, and READ_DATA captures it. Allow at least
 20 ``clk`` cycles and 2 ``tck`` cycles between Update-DR of READ_SEL and
-Capture-DR of READ_DATA.
+Capture-DR of READ_DATA. A log read gives the log as it stood at one moment
+of the read, whatever the power sequencer does meanwhile. A log read that
+starts while BIST runs (MBIST_STATUS busy, after the drain) gives 0, so read
+the logs once done is 1. A BIST start can come at any time, and its launch
+waits for a read in progress. A TAP reset sets READ_SEL and its read toggle
+to 0, and the clk side takes a toggle that this clears as a read of index 0,
+which changes only READ_DATA.
 
 .. list-table:: READ_SEL index
    :header-rows: 1

@@ -630,6 +630,12 @@ started in ``OFF``, ``WAKE`` or ``RELEASE``). BIST destroys the macro
 contents, so the FIFO pointers, the descriptors and the engine slots are
 cleared when it ends, before traffic resumes.
 
+The logs stay static from the end of a run to the launch of the next one,
+which clears them. A record read holds each log that it can take: each
+engine's return register keeps its log for the read, whatever the clamps do,
+the launch waits for a read in progress, and a log read that starts while
+BIST runs gives 0.
+
 Budgets
 -------
 
