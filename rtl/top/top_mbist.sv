@@ -147,8 +147,12 @@ module top_mbist (
 
   // Decide between refusal, waiting and the run
   // Isolated engines cannot take the queued codewords, so such a start is refused.
-  assign refuse = iso_en && !fifo_empty;
-  assign drained = fifo_empty && engines_empty && egress_empty;
+  // Register the drain state, because the empty flags come from across the die
+  // and DRAIN waits 128 cycles before it decides anyway
+  always_ff @(posedge clk) begin
+    refuse <= iso_en && !fifo_empty;
+    drained <= fifo_empty && engines_empty && egress_empty;
+  end
   assign top_done = in_done && eg_done;
   assign engines_done = &(eng_bist_done | ~eng_bist_mask);
 
