@@ -65,7 +65,7 @@
       "+test=power,power_bist",
       "+test=bist",
       "+test=jtag,tap_reset",
-      "+test=bist_fault +stuck_addr=179 +stuck_bit=101 +stuck_value=0",
+      "+test=bist_fault,log_read +stuck_addr=179 +stuck_bit=101 +stuck_value=0",
       "+test=reset +seed=2"
     ]
   },

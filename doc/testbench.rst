@@ -256,6 +256,14 @@ Checkers
        2,560 cycles of March C- on the 256-word ingress macros and is 1 when done is read. A start after
        the acknowledge tests no engine, and no engine is tested at a lead above one at which they were
        isolated
+   * - BIST log read against the clamps, a launch and a run
+     - in ``test=log_read``, a read of an engine's log while a power-down isolates or releases the
+       engines gives the whole log or 0 (the clamped value), and the sweep gives both. A read that a
+       waiting BIST session's launch meets gives the last session's log, never a part of it, and gives
+       0 only when the last output beat, which lets the session launch, leaves before the ``clk`` side
+       sees the read. A read that begins while BIST runs gives 0 in all 137 bits, and the same index
+       gives its log after done. Every session ends with done and fail, and every codeword leaves
+       bit-exact
 
 The reset window rule reads "from two cycles after ``rst_n`` falls until the
 cycle after the synchronized reset ends" in the specification's section
@@ -272,7 +280,7 @@ Runs
 ----
 
 The sign-off command runs the twelve runs of ``design.json``, each with
-``+period_ns`` added: the twenty-four below and ``test=reset +seed=2``, with
+``+period_ns`` added: the twenty-five below and ``test=reset +seed=2``, with
 ``test=limit``, ``test=mixed``, ``test=queued``, ``test=reconfig``,
 ``test=drain``, ``test=bist_busy``, ``test=firm``, ``test=cancel`` and
 ``test=window`` in one simulation
@@ -280,13 +288,14 @@ The sign-off command runs the twelve runs of ``design.json``, each with
 ``test=undecoded`` and ``test=sticky`` behind ``test=config``
 (``+test=config,undecoded,sticky``, and ``+test=config,sticky`` at the
 partition), ``test=ingress`` behind ``test=framing``, ``test=power_bist``
-behind ``test=power`` and ``test=tap_reset`` behind ``test=jtag``, because
+behind ``test=power``, ``test=tap_reset`` behind ``test=jtag`` and
+``test=log_read`` behind ``test=bist_fault``, because
 the command takes at most twelve runs and fails a thirteenth. In
 such a simulation each run starts on the block that the run before it left
 drained, loads its own case, and uses its own tag keys. A run that
 boots or faults the block in its own way (``test=reset``, ``test=jtag`` and
 ``test=bist_fault``) can only come first. The
-faulty-macro run is ``test=bist_fault +stuck_addr=179 +stuck_bit=101
+faulty-macro run is ``test=bist_fault,log_read +stuck_addr=179 +stuck_bit=101
 +stuck_value=0``. Address 179 has the top address bit of the ingress FIFO
 macros set and is word 51 of the 128-word macros, and bit 101 lies in the
 upper half of an ingress word and is bit 37 of the 64-bit macros. Together
@@ -467,6 +476,16 @@ must read 0. It took 6.1 seconds on a quiet machine.
        engines on: ``pmc_down_req`` raised 0 to 27 cycles ahead of the cycle in which the MBIST_CTRL start
        lowers ``s_axis_tready``, MBIST_STATUS polled until done, the request lowered, a restore and two
        codewords of the case (Power-down against BIST, below)
+   * - ``test=log_read``
+     - ``basic``
+     - behind ``test=bist_fault``, with its stuck cell in every macro: BIST with the engines on, then 27
+       reads of engine log 6 while a power-down pulse isolates the engines at each cycle from 10 before
+       to 16 after Update-DR of READ_SEL and releases them 6 cycles later; a power-down with the rail
+       dropped, a restore and four codewords; 19 trials of a BIST start behind four results held in the
+       block, the egress released so that the last output beat leaves at each cycle from 2 before to 16
+       after Update-DR of a read of egress log 4, each session polled until done; logs 0 and 6 read while
+       BIST runs and again after done. Its codewords are a bench-built one that the stuck cell cannot
+       change (Log read sweeps, below)
 
 Mixed case
 ~~~~~~~~~~
@@ -803,6 +822,57 @@ the Update-DR edge, as in the sticky read sweep. The engines are tested when
 the start comes before ``ISOLATE`` and reported not tested after it. The
 bench does not see the state, so it checks the order of the two outcomes and
 that the sweep gives both, and at least one start after the acknowledge.
+
+Log read sweeps
+~~~~~~~~~~~~~~~
+
+The stuck cell of ``test=bist_fault`` would corrupt the codewords of the
+vectors, so ``test=log_read`` sends a codeword of its own in which every
+hard and flag bit has the stuck value. The all-zero word is a codeword,
+so it is valid after the load, and it leaves unchanged with status
+``0x10`` (k = 0, decoded). A stuck cell reads what was written there, so
+the ingress FIFO, the column stores and the egress FIFO pass it intact.
+Each copy has its own tag, from ``0x6C00`` up.
+
+For the isolation sweep, the synchronized ``pmc_down_req`` enters
+``DRAIN`` three cycles after the pin, and on an idle block ``ISOLATE``
+follows at once, so the clamps close 4 cycles after the pin. The bench
+raises the pin for two cycles, which ``DRAIN`` sees and which is seen
+withdrawn at the end of ``ISOLATE``. The sequencer then passes ``RELEASE``
+for 4 cycles to ``ON``, so the clamps open 6 cycles after they closed, and
+the engines are never reset and keep their logs. The bench checks that
+``pmc_down_ack`` stands for exactly the 4 cycles of ``RELEASE``. A withdrawal
+seen in ``SLEEP`` would add the 16 cycles of ``WAKE`` and reset the engines.
+The closing edge is aimed at each cycle from 10 before to 16 after the
+Update-DR edge of READ_SEL, as in the sticky read sweep, so the opening edge
+falls at each cycle from 4 before to 22 after it. The reads that give 0 must
+form one run of offsets.
+
+For the launch sweep, the bench holds ``m_axis_tready`` low while four
+codewords enter, so that two results wait in the egress FIFO and two in
+their engines. It then starts BIST, which cannot launch before the block is
+empty, and releases the egress so that the last output beat leaves at a
+chosen cycle after Update-DR. The last beat follows the release by a fixed
+count, 240 cycles, which the bench measures once after the isolation sweep.
+The ``clk`` side sees a read in about cycle L - 1 after Update-DR, L being
+the start latency, because it sees a start one cycle before the start lowers
+``s_axis_tready``. A launch after a last beat in that cycle or later comes
+after the read has begun, and it must wait, so those reads must give the
+last session's log. A read that the ``clk`` side sees only after the
+launch starts while BIST runs and gives 0. The sweep places the last beat
+at each cycle from L - 6 to L + 12, so the launch meets each cycle of a record load of about 12
+cycles, and it must give both outcomes, every 0 ahead of every whole log.
+
+The reads in a run enter Update-DR about 1,650 cycles after MBIST_CTRL on an
+idle block. That lies inside the 2,560 cycles of March C- on the ingress
+macros and after the first failing read of the stuck cell (in ``up(r1,w0)``
+for a cell stuck at 0, about 1,130 cycles into the run at address 179).
+MBIST_STATUS read just after the record load must still show busy without
+done.
+
+The two sweeps shift the low 73 bits of READ_DATA, which hold every field of
+a 128 x 64 macro's log, to keep the run short. The reads in a run and
+``test=bist_fault`` shift all 137.
 
 Request sweeps
 ~~~~~~~~~~~~~~
@@ -1402,6 +1472,50 @@ the build folder, with assertions off:
      - a bench whose sweep starts at 100 cycles
      - ``BENCH FAIL``, no read met the count change
 
+Log read runs
+~~~~~~~~~~~~~
+
+``test=log_read`` was run in the four-state simulator from the file list of
+Running it, alone and in ``+test=bist_fault,log_read +stuck_addr=179
++stuck_bit=101 +stuck_value=0``, on the RTL before the log hold (commit
+b5cd6ac) and on the RTL with it (commit 2b1014e), which holds each engine's
+log in its return register for the read, delays the session launch until a
+read has ended and gives 0 for a log read that starts while BIST runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - RTL before the log hold
+     - RTL with the log hold
+   * - isolation
+     - ``a_record_stable`` of ``top_mbist`` fails 10 times, with the clamps closing 2 to 6 cycles after
+       Update-DR (their opening edge in the record load) and 8 to 12 cycles after it. The bench's own checks
+       pass, with 0 read for the closing edge at 7 to 12
+     - exit status 0; the whole log in 21 reads and 0 in 6, for the closing edge at 2 to 7
+   * - launch
+     - ``a_record_stable`` fails 5 times, with the last beat at 6 to 10 cycles after Update-DR, and the
+       bench reports 8 reads (last beat at 3 to 10) that gave 0 although the launch came after the read
+       began. The whole log in 6 reads, 0 in 5 more (last beat at -2 to 2)
+     - exit status 0; 0 with the last beat at -2 to 0, the whole log from 1 to 16 (16 reads), every
+       session done with fail
+   * - in a run
+     - ``BENCH FAIL``: log 0 reads ``...0167`` and log 6 reads ``...0067`` (the live logs) during the run
+     - both read 0 with MBIST_STATUS ``00000001`` at the record load, and their logs after done
+   * - whole run
+     - 10 errors, ``BENCH FAIL``, exit status 1
+     - ``BENCH PASS``, exit status 0, 80 codewords delivered in the combined run
+
+The combined run took 10.7 and 11.2 seconds in the four-state simulator on
+a loaded machine (``test=bist_fault`` alone took 5.0), and 12.4 seconds in
+the sign-off command's Verilator build (10.0 when run again alone there, and
+4.8 for ``test=bist_fault`` alone). ``signoff run signoff/outrigger.toml
+--only design,bench`` passed the design check (14 of 14) and the bench check
+(16 of 16, the extra bench's run among them), SIGNOFF PARTIAL, and measured
+41.7 seconds for all runs (``rtl_simulation_s``). That is above the 40
+seconds that Runs sets, and the command noted that it slows the gate and
+mutant runs. The Verilator build of the RTL before the log hold was not run.
+
 Mutants
 ~~~~~~~
 
@@ -1677,3 +1791,19 @@ Limits of the bench
 * RTL simulation has no delays, so a sticky status read cannot show a torn
   count. ``test=sticky`` shows the count change inside the record load only
   through the assertion ``a_record_stable``.
+* In the same way, the isolation and launch sweeps of ``test=log_read`` show
+  a log changing inside the record load only through ``a_record_stable``.
+  The bench cannot see the launch, so the launch sweep places the last
+  output beat, and only the reads with that beat at or after the cycle in
+  which the ``clk`` side sees the read are held to the whole log.
+* The codewords of ``test=log_read`` are all zero, valid after the load, so
+  no decode iteration runs in that test. Decoding after a power-down and
+  restore is shown by ``test=power`` and ``test=drain``, without a stuck cell.
+* The power-down pulses of ``test=log_read`` are withdrawn in ``ISOLATE``, so
+  every isolation in the sweep is followed by a release 6 cycles later. A
+  power-down that goes on to ``SLEEP`` resets the engines, and the
+  specification does not say what their logs read after it, so no read is
+  swept against a power-down that is kept.
+* The isolation and launch sweeps shift READ_DATA bits 72:0 alone, where a
+  128 x 64 macro's log lies. ``test=bist_fault`` and the reads in a run check
+  all 137 bits.

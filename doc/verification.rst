@@ -166,14 +166,27 @@ Runs
      - a BIST start that reaches the ``clk`` side in ``ON``, ``DRAIN``, each cycle of ``ISOLATE`` and
        ``SLEEP`` and the first cycles of ``OFF`` of a power-down on an idle block; the BIST runs, the
        acknowledge waits for it, and traffic after the restore decodes
+   * - ``test=log_read``
+     - BIST log reads with the stuck cell of ``test=bist_fault``: an engine's log read while a power-down
+       isolates or releases the engines in each cycle around the record load gives the whole log or 0;
+       a read that a waiting BIST launch meets gives the last session's log whole; a read that begins
+       while BIST runs gives 0, and the log after done
 
 The runs from ``limit`` to ``window`` share one simulation
 (``+test=limit,mixed,queued,reconfig,drain,bist_busy,firm,cancel,window``),
-and ``sticky``, ``ingress``, ``power_bist`` and ``tap_reset`` run behind
-``config``, ``framing``, ``power`` and ``jtag``, because the sign-off takes
+and ``sticky``, ``ingress``, ``power_bist``, ``tap_reset`` and ``log_read`` run
+behind ``config``, ``framing``, ``power``, ``jtag`` and ``bist_fault``, because
+the sign-off takes
 at most twelve bench runs. The top and the
 partition give the bench the same twelve runs, except that the partition
 runs ``test=config`` and ``test=sticky`` without ``test=undecoded``.
+
+``test=log_read`` passes on the RTL that holds the logs for a read (exit
+status 0). On the RTL before that change, ``a_record_stable`` fails 10 times in
+the isolation sweep and 5 times in the launch sweep, the launch sweep reads 0
+where the launch came after the read began, and both reads in a run give the
+live log, so the run ends with ``BENCH FAIL`` and exit status 1 (*Testbench*,
+section *Log read runs*).
 
 With these runs the sign-off mutants check catches 28 of 30 mutants over all
 modules and 17 of 20 in control logic at the top, and 29 of 30 and 17 of 20

@@ -3035,6 +3035,349 @@ module outrigger_tb;
       fail("power_bist: the sweep did not reach ON or DRAIN, ISOLATE or SLEEP, and OFF");
   endtask
 
+  // Log reads against the clamps, the BIST launch and a BIST run. The engines' logs reach the record
+  // through the clamps. On an idle block the synchronized request enters DRAIN three cycles after the
+  // pin and ISOLATE in the next, so the clamps close ISOLATE_LAG cycles after it. A pulse of two cycles
+  // is seen in DRAIN and seen withdrawn at the end of ISOLATE, so the clamps open again after ISOLATE
+  // and RELEASE, and the engines, never reset, keep their logs.
+  localparam int LOG_ENGINE = 6;
+  localparam int LOG_EGRESS = 4;
+  localparam int LOG_INGRESS = 0;
+  localparam int LOG_BITS = 137;
+  localparam int NARROW_LOG_BITS = 73;
+  localparam int ISOLATE_LAG = 4;
+  localparam int ISOLATE_LENGTH = 6;
+  localparam int ISOLATE_FIRST = -4 - ISOLATE_LENGTH;
+  localparam int ISOLATE_LAST = 16;
+  localparam int LAUNCH_FIRST = -5;
+  localparam int LAUNCH_LAST = 13;
+  localparam int LAUNCH_CODEWORDS = 4;
+  localparam int RUN_READ_UPDATE = 1650;
+  localparam int READ_SEL_CYCLES = 240;
+  localparam int SCAN_LEAD_STEPS = 12;
+
+  int clean_packet = -1;
+  int clean_key = 0;
+  int drain_cycles = -1;
+
+  // Build a codeword whose every hard and flag bit equals the stuck value, so that the stuck cell
+  // cannot change it. Its syndrome is 0, so it leaves unchanged with k = 0 and decoded.
+  task automatic build_clean_codeword();
+    int line;
+    int exp_line;
+    logic [255:0] beat;
+    line = in_lines_used;
+    exp_line = exp_lines_used;
+    if (line + CODEWORD_BEATS > IN_LINES || exp_line + OUTPUT_BEATS > EXP_LINES || packet_count >= MAX_PACKETS
+        || exp_count >= MAX_PACKETS) begin
+      fail("log_read: no room beside the case for its codeword");
+      return;
+    end
+    beat = {256{stuck_value[0]}};
+    for (int b = 0; b < CODEWORD_BEATS; b++)
+      in_mem[line + b] = {b == CODEWORD_BEATS - 1 ? 4'h1 : 4'h0, 3'b000, b == 0 ? 17'h0_6C00 : 17'h0, beat};
+    packet_base[packet_count] = line;
+    packet_length[packet_count] = CODEWORD_BEATS;
+    packet_is_config[packet_count] = 1'b0;
+    packet_tag[packet_count] = 16'h6C00;
+    packet_exp[packet_count] = exp_count;
+    for (int b = 0; b < OUTPUT_BEATS; b++)
+      exp_mem[exp_line + b] = {b == OUTPUT_BEATS - 1 ? 4'h1 : 4'h0, 4'h0, b == OUTPUT_BEATS - 1 ? 8'h10 : 8'h00,
+                               16'h6C00, beat[127:0]};
+    exp_base[exp_count] = exp_line;
+    exp_tag[exp_count] = 16'h6C00;
+    clean_packet = packet_count;
+  endtask
+
+  task automatic send_clean(input int count);
+    repeat (count) begin
+      if (clean_key > 16'h00FF) fail("log_read: out of tags for its codeword");
+      queue_packet(clean_packet, clean_key);
+      clean_key++;
+    end
+  endtask
+
+  // Wait in Run-Test/Idle with READ_SEL selected until just after a falling tck edge, and give the clk
+  // cycle of the Update-DR edge of a 5-bit scan that starts lead_steps tck cycles later
+  task automatic align_read_sel(input int lead_steps, output int expected_update);
+    select_ir(IR_READ_SEL);
+    wait_cycles(16);
+    @(posedge clk);
+    #0.01;
+    @(negedge tck);
+    #0.01;
+    expected_update = cycle_at($realtime - 0.01 + 190.0 + 20.0 * lead_steps);
+  endtask
+
+  task automatic scan_read_sel(input int lead_steps, input int index, output int update_cycle);
+    logic [255:0] unused;
+    repeat (lead_steps) tap_idle();
+    tap_dr_shift(5, 256'(index), unused);
+    update_cycle = cycle;
+    tap_idle();
+  endtask
+
+  // Shift the low bits of the record alone, the rest reading 0. A 128 x 64 macro's log fills bits 72:0,
+  // so the sweeps shift those 73 bits to save time, and the reads in a run shift all 137.
+  task automatic read_data(input int bits, output logic [136:0] record);
+    logic [255:0] value;
+    wait_cycles(24);
+    select_ir(IR_READ_DATA);
+    tap_dr(bits, '0, value);
+    record = value[136:0];
+  endtask
+
+  // Release m_axis_tready after the edge at which cycle reads release_at
+  task automatic release_egress_at(input int release_at);
+    while (cycle < release_at) begin
+      @(posedge clk);
+      #0.01;
+    end
+    ready_mode = 0;
+  endtask
+
+  // Sweep 1: a power-down pulse that isolates the engines ISOLATE_LAG cycles after the pin and releases
+  // them ISOLATE_LENGTH cycles later, with the isolation edge at each cycle from ISOLATE_FIRST to
+  // ISOLATE_LAST of the Update-DR edge, so that both edges cross the record load
+  task automatic sweep_log_isolate();
+    logic [136:0] expected;
+    int zero_first;
+    int zero_last;
+    int zero_count;
+    int whole_count;
+    expected = fault_record(LOG_ENGINE);
+    zero_first = 1000;
+    zero_last = -1000;
+    zero_count = 0;
+    whole_count = 0;
+    note($sformatf("engine log %0d read with the engines isolated at each cycle %0d to %0d of Update-DR and released %0d cycles later",
+                   LOG_ENGINE, ISOLATE_FIRST, ISOLATE_LAST, ISOLATE_LENGTH));
+    for (int isolate_at = ISOLATE_FIRST; isolate_at <= ISOLATE_LAST; isolate_at++) begin
+      logic [136:0] record;
+      int expected_update;
+      int update_cycle;
+      int raise_at;
+      int raised;
+      int ack_cycles;
+      string label;
+      label = $sformatf("engines isolated %0d cycles after Update-DR of READ_SEL %0d", isolate_at, LOG_ENGINE);
+      align_read_sel(0, expected_update);
+      raise_at = expected_update + isolate_at - ISOLATE_LAG;
+      fork
+        scan_read_sel(0, LOG_ENGINE, update_cycle);
+        begin
+          while (cycle < raise_at) begin
+            @(posedge clk);
+            #0.2;
+          end
+          pmc_down_req = 1'b1;
+          raised = cycle;
+          repeat (2) @(posedge clk);
+          #0.2;
+          pmc_down_req = 1'b0;
+          ack_cycles = 0;
+          repeat (48) begin
+            @(posedge clk);
+            if (pmc_down_ack === 1'b1) ack_cycles++;
+          end
+        end
+      join
+      read_data(NARROW_LOG_BITS, record);
+
+      if (update_cycle != expected_update || raised != raise_at)
+        fail($sformatf("bench: %s: Update-DR at %0d (expected %0d), request raised at %0d (expected %0d)", label,
+                       update_cycle, expected_update, raised, raise_at));
+      // The acknowledge stands for RELEASE alone when the withdrawal is seen in ISOLATE
+      if (ack_cycles != RELEASE_CYCLES)
+        fail($sformatf("bench: %s: pmc_down_ack high for %0d cycles, expected %0d of RELEASE", label, ack_cycles,
+                       RELEASE_CYCLES));
+      if (record === expected) whole_count++;
+      else if (record === '0) begin
+        zero_count++;
+        if (isolate_at < zero_first) zero_first = isolate_at;
+        if (isolate_at > zero_last) zero_last = isolate_at;
+      end
+      else fail($sformatf("%s: READ_DATA %h, expected the whole log %h or 0", label, record, expected));
+      if (verbose) note($sformatf("%s: READ_DATA %h", label, record));
+    end
+
+    note($sformatf("engine log read whole %0d times and 0 %0d times, 0 with the isolation at %0d to %0d",
+                   whole_count, zero_count, zero_first, zero_last));
+    if (whole_count == 0 || zero_count == 0)
+      fail("log_read: the isolation sweep did not give both the whole log and 0");
+    else if (zero_last - zero_first + 1 != zero_count)
+      fail("log_read: the reads that gave 0 are not one run of isolation cycles");
+  endtask
+
+  // Measure the cycles from the release of a held egress with LAUNCH_CODEWORDS results in the block to
+  // its last output beat
+  task automatic measure_drain(input string when);
+    int released;
+    ready_mode = 2;
+    send_clean(LAUNCH_CODEWORDS);
+    while (!source_idle()) @(posedge clk);
+    wait_cycles(400);
+    @(posedge clk);
+    #0.01;
+    released = cycle;
+    ready_mode = 0;
+    wait_drain(4000, when);
+    drain_cycles = out_last_cycle[$] - released;
+    note($sformatf("%s: %0d codewords decoded, the last beat %0d cycles after the egress was released", when,
+                   LAUNCH_CODEWORDS, drain_cycles));
+  endtask
+
+  // Sweep 2: a BIST start behind held results, with the last output beat, which lets the session
+  // launch, at each cycle from LAUNCH_FIRST to LAUNCH_LAST after the cycle in which the clk side sees
+  // the read (a cycle before a start lowers s_axis_tready). The launch follows the last beat, so from
+  // that cycle on it comes after the read has started and must leave the log whole.
+  task automatic sweep_log_launch();
+    logic [136:0] expected;
+    int seen;
+    int first;
+    int last;
+    int zero_count;
+    int whole_count;
+    int zero_last;
+    bit order_broken;
+    expected = fault_record(LOG_EGRESS);
+    seen = start_latency - 1;
+    first = seen + LAUNCH_FIRST;
+    last = seen + LAUNCH_LAST;
+    zero_count = 0;
+    whole_count = 0;
+    zero_last = -1000;
+    order_broken = 1'b0;
+    note($sformatf("log %0d read with a BIST start waiting on the last output beat, at each cycle %0d to %0d of Update-DR",
+                   LOG_EGRESS, first, last));
+    for (int offset = first; offset <= last; offset++) begin
+      logic [136:0] record;
+      logic [7:0] status;
+      int expected_update;
+      int update_cycle;
+      int delivered_before;
+      int last_beat;
+      string label;
+      label = $sformatf("last output beat %0d cycles after Update-DR of READ_SEL %0d", offset, LOG_EGRESS);
+      wait_drain(5000, "log_read, before a launch trial");
+      ready_mode = 2;
+      send_clean(LAUNCH_CODEWORDS);
+      while (!source_idle()) @(posedge clk);
+      delivered_before = delivered;
+      bist_request(1'b1);
+      align_read_sel(SCAN_LEAD_STEPS, expected_update);
+      fork
+        scan_read_sel(SCAN_LEAD_STEPS, LOG_EGRESS, update_cycle);
+        release_egress_at(expected_update + offset - drain_cycles);
+      join
+      read_data(NARROW_LOG_BITS, record);
+      last_beat = out_last_cycle[$];
+      bist_wait(status, 200);
+      bist_request(1'b0);
+
+      if (update_cycle != expected_update || delivered != delivered_before + LAUNCH_CODEWORDS
+          || last_beat - update_cycle != offset)
+        fail($sformatf("bench: %s: Update-DR at %0d (expected %0d), %0d codewords delivered, the last beat at %0d after Update-DR",
+                       label, update_cycle, expected_update, delivered - delivered_before, last_beat - update_cycle));
+      if (status !== 8'b0000_0110)
+        fail($sformatf("%s: MBIST_STATUS %b, expected done and fail with every engine tested", label, status));
+      // A read that starts once the session runs gives 0, and so must every read before it in the sweep
+      if (record === expected) whole_count++;
+      else if (record === '0 && offset < seen) begin
+        zero_count++;
+        zero_last = offset;
+        if (whole_count > 0) order_broken = 1'b1;
+      end
+      else if (record === '0)
+        fail($sformatf("%s: READ_DATA 0, so the launch cleared the log during a read that began before it", label));
+      else fail($sformatf("%s: READ_DATA %h, expected the last session's log %h, or 0 once the session runs", label,
+                          record, expected));
+      if (verbose) note($sformatf("%s: READ_DATA %h, MBIST_STATUS %b", label, record, status));
+    end
+    ready_mode = 0;
+
+    note($sformatf("log %0d read whole %0d times and 0 %0d times, the last 0 with the last beat at %0d",
+                   LOG_EGRESS, whole_count, zero_count, zero_last));
+    if (zero_count == 0 || whole_count == 0)
+      fail("log_read: the launch sweep did not give both the last session's log and 0");
+    else if (order_broken)
+      fail("log_read: a read that gave 0 came after one that gave the log, as the launch moved later");
+  endtask
+
+  // Sweep 3: a read that starts while BIST runs gives 0, and the same index after done gives its log.
+  // READ_SEL enters Update-DR about RUN_READ_UPDATE cycles after the start on an idle block, well
+  // inside the 2,560 cycles of March C- on the ingress macros and after the stuck cell has failed.
+  task automatic check_log_in_run(input int index);
+    logic [136:0] record;
+    logic [255:0] unused;
+    logic [7:0] status;
+    int indices [$];
+    int started;
+    string label;
+    label = $sformatf("log %0d read while BIST runs", index);
+    bist_request(1'b1);
+    started = cycle;
+    select_ir(IR_READ_SEL);
+    // A 5-bit scan enters Update-DR 190 to 210 ns after it is called
+    while (cycle < started + RUN_READ_UPDATE - READ_SEL_CYCLES) @(posedge clk);
+    tap_dr(5, 256'(index), unused);
+    wait_cycles(24);
+    read_status(status);
+    if (status[1:0] !== 2'b01)
+      fail($sformatf("bench: %s: MBIST_STATUS %b after the record load, not busy, so the read missed the run", label,
+                     status));
+    select_ir(IR_READ_DATA);
+    tap_dr(LOG_BITS, '0, unused);
+    record = unused[136:0];
+    if (record !== '0) fail($sformatf("%s: READ_DATA %h, expected 0", label, record));
+    else note($sformatf("%s: READ_DATA 0 with MBIST_STATUS %b at the record load", label, status));
+    bist_wait(status, 200);
+    if (status !== 8'b0000_0110)
+      fail($sformatf("%s: MBIST_STATUS %b, expected done and fail with every engine tested", label, status));
+    bist_request(1'b0);
+    indices.push_back(index);
+    check_fault_logs($sformatf("log %0d after done", index), 1'b1, indices);
+  endtask
+
+  task automatic test_log_read();
+    string scope;
+    if (stuck_addr < 0 && (!$value$plusargs("stuck_addr=%d", stuck_addr) || stuck_addr < 0)) begin
+      fail("test=log_read needs +stuck_addr=N with N >= 0");
+      return;
+    end
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+    if ($value$plusargs("stuck_scope=%s", scope)) begin
+      fail("test=log_read needs the stuck cell in every macro, without +stuck_scope");
+      return;
+    end
+    build_clean_codeword();
+    if (clean_packet < 0) return;
+
+    // Fill every log with the stuck cell, and take the start latency from the same session
+    note("BIST with the engines on fills the logs");
+    if (start_latency < 0) void'($value$plusargs("start_latency=%d", start_latency));
+    if (start_latency < 0) calibrate_start();
+    else bist_fault_run(8'b0000_0110, "engines on");
+    begin
+      logic [7:0] status;
+      read_status(status);
+      if (status !== 8'b0000_0110) fail($sformatf("log_read: MBIST_STATUS %b, expected done and fail", status));
+    end
+
+    sweep_log_isolate();
+
+    // Restore after a full power-down, then traffic
+    power_down(1'b1);
+    power_up();
+    measure_drain("after the isolation sweep and a restore");
+
+    sweep_log_launch();
+
+    check_log_in_run(LOG_INGRESS);
+    check_log_in_run(LOG_ENGINE);
+  endtask
+
   // Several tests can run in one simulation, named in +test with commas between them
   string test_text;
   string test_list [$];
@@ -3086,6 +3429,7 @@ module outrigger_tb;
       "tap_reset": test_tap_reset();
       "sticky": test_sticky();
       "power_bist": test_power_bist();
+      "log_read": test_log_read();
       "jtag": if (part == "read_sel") sweep_read_sel();  else test_jtag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -3139,7 +3483,8 @@ module outrigger_tb;
       end
       if (test_name != "jtag" && test_name != "bist" && test_name != "bist_fault" && test_name != "config"
           && test_name != "framing" && test_name != "reset" && test_name != "bist_busy" && test_name != "undecoded"
-          && test_name != "tap_reset" && test_name != "sticky" && test_name != "power_bist" && test_name != "ingress")
+          && test_name != "tap_reset" && test_name != "sticky" && test_name != "power_bist" && test_name != "ingress"
+          && test_name != "log_read")
         tck_run = 1'b0;
       else tck_run = 1'b1;
       run_test();
