@@ -33,3 +33,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set record_pick [get_pins -of_objects [get_cells -regexp {u_top_mbist\.record_pick.*}] -filter "name == D"]
 set_multicycle_path -setup 4 -to $record_pick
 set_multicycle_path -hold 3 -to $record_pick
+
+# Give the BIST select into the FIFO macros two cycles. bist_run changes only
+# in a cycle in which neither the March nor the FIFO enables a macro, so each
+# macro samples its other pins only once the select has settled. The
+# assertions a_idle_at_bist_switch in axis_ingress and egress check it.
+set bist_select [get_cells -regexp {u_top_mbist\.bist_run.*}]
+set fifo_macros [get_cells -regexp {u_ingress\..*u_macro|u_egress\..*u_macro}]
+set fifo_macro_inputs [get_pins -of_objects $fifo_macros -filter "direction == input"]
+set_multicycle_path -setup 2 -from $bist_select -to $fifo_macro_inputs
+set_multicycle_path -hold 1 -from $bist_select -to $fifo_macro_inputs
