@@ -14,7 +14,6 @@ module engine_edge (
   input  logic        bist_done_in,
   input  logic        bist_fail_in,
   input  logic [71:0] bist_log_in,
-  input  logic        log_hold,
   output logic        bist_done,
   output logic        bist_fail,
   output logic [71:0] bist_log
@@ -44,11 +43,8 @@ module engine_edge (
     end
   end
 
-  // Hold the log while a record read takes it, because the clamps can change
   always_ff @(posedge clk) begin
-    if (!log_hold) begin
-      bist_log <= bist_log_in;
-    end
+    bist_log <= bist_log_in;
   end
 
 endmodule

@@ -84,7 +84,7 @@ module outrigger #(
   logic         eng_bist_en;
   logic         eng_bist_start;
   logic [2:0]   eng_bist_sel;
-  logic         eng_log_hold;
+  logic         record_read;
   logic [3:0]   eng_bist_mask;
   logic [3:0]   eng_bist_done;
   logic [3:0]   eng_bist_fail;
@@ -132,6 +132,7 @@ module outrigger #(
     .scan_mode     (scan_mode),
     .engine_busy   (engine_busy),
     .bist_active   (bist_active),
+    .record_read   (record_read),
     .block_idle    (block_idle),
     .iso_en        (iso_en),
     .engine_iso    (engine_iso),
@@ -174,7 +175,7 @@ module outrigger #(
     .eng_bist_en    (eng_bist_en),
     .eng_bist_start (eng_bist_start),
     .eng_bist_sel   (eng_bist_sel),
-    .eng_log_hold   (eng_log_hold),
+    .record_read    (record_read),
     .eng_bist_mask  (eng_bist_mask),
     .eng_bist_done  (eng_bist_done),
     .eng_bist_fail  (eng_bist_fail),
@@ -422,7 +423,6 @@ module outrigger #(
     .bist_done_in  (e0_bist_done_clamped),
     .bist_fail_in  (e0_bist_fail_clamped),
     .bist_log_in   (e0_bist_log_clamped),
-    .log_hold      (eng_log_hold),
     .bist_done     (eng_bist_done[0]),
     .bist_fail     (eng_bist_fail[0]),
     .bist_log      (eng_bist_log[72*0 +: 72])
@@ -513,7 +513,6 @@ module outrigger #(
     .bist_done_in  (e1_bist_done_clamped),
     .bist_fail_in  (e1_bist_fail_clamped),
     .bist_log_in   (e1_bist_log_clamped),
-    .log_hold      (eng_log_hold),
     .bist_done     (eng_bist_done[1]),
     .bist_fail     (eng_bist_fail[1]),
     .bist_log      (eng_bist_log[72*1 +: 72])
@@ -604,7 +603,6 @@ module outrigger #(
     .bist_done_in  (e2_bist_done_clamped),
     .bist_fail_in  (e2_bist_fail_clamped),
     .bist_log_in   (e2_bist_log_clamped),
-    .log_hold      (eng_log_hold),
     .bist_done     (eng_bist_done[2]),
     .bist_fail     (eng_bist_fail[2]),
     .bist_log      (eng_bist_log[72*2 +: 72])
@@ -695,7 +693,6 @@ module outrigger #(
     .bist_done_in  (e3_bist_done_clamped),
     .bist_fail_in  (e3_bist_fail_clamped),
     .bist_log_in   (e3_bist_log_clamped),
-    .log_hold      (eng_log_hold),
     .bist_done     (eng_bist_done[3]),
     .bist_fail     (eng_bist_fail[3]),
     .bist_log      (eng_bist_log[72*3 +: 72])

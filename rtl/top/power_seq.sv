@@ -8,6 +8,7 @@ module power_seq (
   input  logic       scan_mode,
   input  logic [3:0] engine_busy,
   input  logic       bist_active,
+  input  logic       record_read,
   input  logic       block_idle,
   output logic       iso_en,
   output logic [3:0] engine_iso,
@@ -57,7 +58,9 @@ module power_seq (
 
   // Select the next state
   // BIST freezes every state except DRAIN, which returns to ON so that dispatch can
-  // empty the FIFO for the BIST; the power-down then restarts after the BIST.
+  // empty the FIFO for the BIST; the power-down then restarts after the BIST. The
+  // clamps neither close nor open while the TAP's record read takes an engine's log
+  // through them, so DRAIN and RELEASE wait for the read to end.
   always_comb begin
     state_next = state;
     case (state)
@@ -72,7 +75,7 @@ module power_seq (
         end
       end
       S_RELEASE: begin
-        if (count_end && !bist_active) begin
+        if (count_end && !bist_active && !record_read) begin
           state_next = S_ON;
         end
       end
@@ -84,7 +87,7 @@ module power_seq (
       S_DRAIN: begin
         if (!down_req || bist_active) begin
           state_next = S_ON;
-        end else if (engine_busy == 4'd0) begin
+        end else if (engine_busy == 4'd0 && !record_read) begin
           state_next = S_ISOLATE;
         end
       end
@@ -113,7 +116,7 @@ module power_seq (
       state <= state_next;
       if (state_next != state) begin
         count <= 4'd0;
-      end else if (!bist_active) begin
+      end else if (!bist_active && !count_end) begin
         count <= count + 4'd1;
       end
     end

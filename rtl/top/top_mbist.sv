@@ -18,7 +18,7 @@ module top_mbist (
   output logic           eng_bist_en,
   output logic           eng_bist_start,
   output logic [2:0]     eng_bist_sel,
-  output logic           eng_log_hold,
+  output logic           record_read,
   output logic [3:0]     eng_bist_mask,
   input  logic [3:0]     eng_bist_done,
   input  logic [3:0]     eng_bist_fail,
@@ -343,10 +343,8 @@ module top_mbist (
       read_source <= R_NONE;
       read_engine <= 2'd0;
       eng_bist_sel <= 3'd0;
-      eng_log_hold <= 1'b0;
       record_valid <= 1'b0;
     end else if (read_start) begin
-      eng_log_hold <= 1'b0;
       read_busy <= 1'b1;
       read_count <= 4'd0;
       read_index <= read_sel;
@@ -355,9 +353,10 @@ module top_mbist (
     end else if (read_busy) begin
       read_count <= read_count + 4'd1;
       read_decoded <= 1'b1;
-      eng_log_hold <= read_count >= 4'd4 && read_count <= 4'd10;
       if (!read_decoded) begin
-        if (read_index <= 5'd3) begin
+        if (log_blank && read_index <= 5'd29) begin
+          read_source <= R_NONE;
+        end else if (read_index <= 5'd3) begin
           read_source <= source_t'({2'b00, read_index[1:0]});
         end else if (read_index <= 5'd5) begin
           read_source <= read_index[0] ? R_EGRESS1 : R_EGRESS0;
@@ -396,19 +395,13 @@ module top_mbist (
     record_next = '0;
     case (read_source)
       R_INGRESS0, R_INGRESS1, R_INGRESS2, R_INGRESS3: begin
-        if (!log_blank) begin
-          record_next = {in_fail_bits[read_source[1:0]], in_fail_addr[read_source[1:0]], in_failed[read_source[1:0]]};
-        end
+        record_next = {in_fail_bits[read_source[1:0]], in_fail_addr[read_source[1:0]], in_failed[read_source[1:0]]};
       end
       R_EGRESS0, R_EGRESS1: begin
-        if (!log_blank) begin
-          record_next[72:0] = {eg_fail_bits[read_source[0]], 1'b0, eg_fail_addr[read_source[0]], eg_failed[read_source[0]]};
-        end
+        record_next[72:0] = {eg_fail_bits[read_source[0]], 1'b0, eg_fail_addr[read_source[0]], eg_failed[read_source[0]]};
       end
       R_ENGINE: begin
-        if (!log_blank) begin
-          record_next[72:0] = {engine_log[71:8], 1'b0, engine_log[7:0]};
-        end
+        record_next[72:0] = {engine_log[71:8], 1'b0, engine_log[7:0]};
       end
       R_STICKY: begin
         record_next[23:0] = sticky_held;
@@ -453,9 +446,11 @@ module top_mbist (
 
   // The record selection is timed as a four-cycle path into the capture at count 10.
   // An engine's log reaches the selection four registers after eng_bist_sel, in count 5,
-  // and its return register holds it from there while eng_log_hold is high.
+  // and power_seq does not change the clamps while record_read is high.
   a_record_stable: assert property (holds_after_reset(read_busy && read_count >= 4'd6 && read_count <= 4'd10
     -> $stable(record_next)));
+
+  assign record_read = read_busy;
 
   // Check the session invariants
   launch_outside_read: assert property (holds_after_reset(seq_start -> !read_busy));
