@@ -52,7 +52,7 @@ these macro views are estimates.
 
 The partition has one clock and no exception. The top has two asynchronous
 clocks. Its exceptions are the bounds of `Crossings and asynchronous
-inputs`_ and the two multicycle paths of `Multicycle paths`_.
+inputs`_ and the three groups of multicycle paths of `Multicycle paths`_.
 
 Partition port budgets
 ----------------------
@@ -241,7 +241,7 @@ Inside the partition ``rst_n`` is synchronous to ``clk`` (it comes from a
 Multicycle paths
 ----------------
 
-Two groups of top paths on ``clk`` get more than one cycle.
+Three groups of top paths on ``clk`` get more than one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -266,26 +266,37 @@ Two groups of top paths on ``clk`` get more than one cycle.
        count 1. The sticky counts change in any cycle, so the read takes a
        copy of them (``sticky_held``) in its first cycle, over a one-cycle
        path, and the record selects that copy. An engine's log arrives four
-       registers after its select, in count 5, and its return register holds
-       it to the end of the read (``eng_log_hold``), whatever the clamps do.
+       registers after its select, in count 5, and the power sequencer does
+       not close or open the clamps while a read is in progress
+       (``record_read``).
        The top's logs change only while BIST runs: a log read that starts then
        gives 0, and a session launch waits for a read to end. The RTL
        assertions ``a_record_stable`` (the whole selection holds from count 5
        to count 10 of every read) and ``launch_outside_read`` check these.
 
-Every other path on ``clk`` is a single-cycle path, the BIST select
-among them. ``u_top_mbist.bist_run`` is a register of the functional logic:
-a BIST session is started through the TAP while the block is in its
-functional mode, and ``bist_run`` then rises after the drain, with the FIFOs
-and engines empty, and falls at the end of the March runs. It selects the
-address, data and enables of the six FIFO macros. In ``mbist`` the case
-analysis holds it at 1, so only ``func`` and ``engines_off`` time its
-transitions. A second cycle would rest on the BIST never enabling a macro in
-the cycle after ``bist_run`` changes. The RTL asserts that a macro is
-enabled only while ``bist_run`` is high (``macros_only_in_run``), which does
-not cover that cycle, so no exception is written and the path is timed in
-one cycle of 833 ps. It is the top's worst setup path in release 1.0
-(+17.2 ps at SS, ``bist_run`` to ingress macro 0).
+The third group is the BIST select into the FIFO macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - modes
+     - setup, hold
+     - reason and proof
+   * - from ``u_top_mbist.bist_run`` to the input pins of the six FIFO
+       macros
+     - every mode
+     - 2, 1
+     - ``bist_run`` selects the address, data and enables of the FIFO macros
+       between the March and the FIFO logic. It rises as a session launches,
+       after the drain, and falls at the end of the March runs, and in the
+       cycle after each change neither the March nor the FIFO enables a
+       macro, so a macro samples its other pins only once the select has
+       settled. The RTL assertions ``a_idle_at_bist_switch`` in
+       ``axis_ingress`` and ``egress`` check that cycle. In ``mbist`` the case
+       analysis holds ``bist_run`` at 1.
+
+Every other path on ``clk`` is a single-cycle path.
 
 Timing views
 ------------

@@ -36,19 +36,20 @@ and sha256 and names the commit and the run that built them, and in
 ``power_off/`` the records of the four-state power-off run on the final
 netlists of both levels.
 
-The views of release 1.1 come from run 27 (run record *Release 1.1*), a
-clean clone of commit ``1771de8`` in which ``make signoff`` with the release
+The views of release 1.3 come from run 34 (run record *Release 1.3*), a
+clean clone of commit ``b5cd6ac`` in which ``make signoff`` with the release
 bars gave SIGNOFF PASS at both levels and every project check passed, and
-``make handoff`` wrote the set with the run name ``release-1.1``. Release 1.1
-holds the spare cells of both levels, which release 1.0 (run 22, commit
-``ec92b7f``) lacks, so its views never mix with release 1.0's. Views of runs
+``make handoff`` wrote the set with the run name ``release-1.3``. The
+partition's files are those of releases 1.1 and 1.2. The top's are new in
+every layer, so none of them mixes with an earlier release's. Release 1.0
+(run 22, commit ``ec92b7f``) lacks the spare cells of both levels. Views of runs
 before the speculative load (run 13 and older) have partitions without the
 ``ld_spec`` port.
 
 Placing the top
 ---------------
 
-The outline is 190 x 480 um (die area 91,200 um2 in run 27), with its origin
+The outline is 190 x 480 um (die area 91,200 um2 in run 34), with its origin
 at the south-west corner. The abstract is a ``CLASS BLOCK`` macro that
 obstructs M1 to M9 over the whole outline, so the chip routes nothing across
 the block, and it states no symmetry. The edges below are those of R0, the
@@ -71,7 +72,7 @@ ports                                             edge   layer  span
 ``scan_in[68:21]``                                south  M5     over the partition column
 ================================================  =====  =====  ==========================================
 
-Inside the outline (:doc:`floorplan`, as in run 27's floorplan) the four
+Inside the outline (:doc:`floorplan`, as in run 34's floorplan) the four
 partitions of 102.708 x 102.870 um stand R0 in one column at x = 43.632 um,
 ``u_engine0`` to ``u_engine3`` at y = 6.480, 120.960, 235.440 and
 349.920 um. The four ingress FIFO macros stand MY at x = 5.616 um, the two
@@ -101,21 +102,20 @@ The sign-off takes the bumps as ideal sources, so the drop in the package
 is not included. The requirement of 3% per rail at 1.25 times peak is 2.4%
 at peak, and the limits below share it at peak as 1.8% at the top and 0.6%
 in the partition. The sign-off measures the drop over the workload's peak
-window (specification, section IR drop). The run 27 figures below are taken
-over the whole ``test=workload`` run, not over its peak window.
+window (specification, section IR drop), from 479.96 to 2,821.84 ns of the
+``test=workload`` run.
 
 ====================  =====  ==================================================
-static drop           limit  run 27 (whole ``test=workload`` run)
+static drop           limit  run 34 (peak window)
 ====================  =====  ==================================================
-``VDD``               1.8%   1.36%, 9.55 mV at an egress port buffer
-``VDD_DEC``           1.8%   1.53%, 10.7 mV at ``u_engine0``
-``VSS``               1.8%   1.49%, 10.4 mV at ``u_engine2``
+``VDD``               1.8%   1.40%, 9.79 mV at a clock buffer
+``VDD_DEC``           1.8%   1.58%, 11.0 mV at ``u_engine0``
+``VSS``               1.8%   1.53%, 10.7 mV at ``u_engine2``
 inside a partition    0.6%   0.50%, 3.5 mV
 ====================  =====  ==================================================
 
-The sign-off's power of the whole block in run 27 is 306.57 mW at TT, and
-59.70 mW for one partition in its own sign-off, both the mean over the whole
-``test=workload`` run. The split by rail was last given for run 13 (record
+The sign-off's power of the whole block over the peak window in run 34 is
+313.86 mW at TT, and 61.35 mW for one partition in its own sign-off. The split by rail was last given for run 13 (record
 *Top route 4*): 241.0 mW from ``VDD_DEC`` and 66.9 mW from ``VDD`` of
 307.88 mW.
 
@@ -197,20 +197,21 @@ off leaves them clamped. ``power_seq`` holds its state while BIST runs
 BIST started in ``OFF``, ``WAKE`` or ``RELEASE``).
 
 The first four rows below come from the four-state power-off run on the
-final netlists of run 27 (its ``workload`` record in ``power_off/`` of the
+final netlists of run 34 (its ``workload`` record in ``power_off/`` of the
 hand-off set). In the table, ack is ``pmc_down_ack`` and the request is
 ``pmc_down_req``.
 
 =====================================================  ========================================  ========================================
 figure                                                 value                                     run
 =====================================================  ========================================  ========================================
-ack after the request rose                             342 cycles, 5 codewords out meanwhile     run 27, ``workload``
-ack low after the rail came back (restore)             33 cycles                                 run 27, ``workload``
-rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 27, ``workload``
-codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 27, ``workload`` and ``basic``
+ack after the request rose                             342 cycles, 5 codewords out meanwhile     run 34, ``workload``
+ack low after the rail came back (restore)             33 cycles                                 run 34, ``workload``
+rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 34, ``workload``
+codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 34, ``workload`` and ``basic``
 ack after the request rose, 11 codewords in the block  710 cycles                                ``test=drain`` (:doc:`testbench`, Results)
 drain at an iteration limit of 10, worst case          1,702 cycles, a bound, with                :doc:`testbench`, section Drain bound
-                                                       ``m_axis_tready`` high and no BIST
+                                                       ``m_axis_tready`` high, no BIST and no
+                                                       record read (a read adds at most 12)
 =====================================================  ========================================  ========================================
 
 Clocks and resets
@@ -228,14 +229,14 @@ figure at TT is given.
 ==============================================  ========  =============  ======  ==========================================
 insertion delay (ps)                            SS        TT             FF      run
 ==============================================  ========  =============  ======  ==========================================
-``clk`` at the top's pin, views stage           473.3     354.7          287.2   run 27
-``clk``, final stage with the input driver      483.2     not measured   291.7   run 27
-``tck``, final stage with the input driver      160.5     not measured   97.2    run 27
+``clk`` at the top's pin, views stage           473.6     354.7          287.0   run 34
+``clk``, final stage with the input driver      483.4     not measured   291.4   run 34
+``tck``, final stage with the input driver      143.4     not measured   87.0    run 34
 ==============================================  ========  =============  ======  ==========================================
 
-The port registers have the least clock margin. In run 27 they lie within
-23.1 ps of the mean at SS in the final stage (target 30 ps) and within
-21.4 ps in the sign-off (limit 41.65 ps), against 24.8 and 24.7 ps in run 22
+The port registers have the least clock margin. In run 34 they lie within
+28.0 ps of the mean at SS in the final stage (target 30 ps) and within
+24.7 ps in the sign-off (limit 41.65 ps), against 23.1 and 21.4 ps in run 27
 and 28.5 and 30.1 ps in run 13. The late end is the ``s_axis_tdata`` input registers (record *Top route
 4*, section Analysis of runs 12 and 13).
 
@@ -268,15 +269,16 @@ TAP's reset passes a two-stage synchronizer.
 Scan and TAP access
 -------------------
 
-Every flop is a scan flop, and ``scan_in`` and ``scan_out`` are 69 bits wide.
-No chain holds more than 400 flops or crosses a clock. The lengths below are
-those of run 27's chain lists, which leave the spare flops out.
+Every flop is a scan flop but the two of the TAP's reset synchronizer, and
+``scan_in`` and ``scan_out`` are 69 bits wide. No chain holds more than 400
+flops or crosses a clock. The lengths below are those of run 34's chain
+lists, which leave the spare flops out.
 
 =====================  ========================================  =====  ======================================
-scan bits              chains                                    clock  flops a chain, run 27
+scan bits              chains                                    clock  flops a chain, run 34
 =====================  ========================================  =====  ======================================
-0 to 19                20 top chains                             clk    326 to 334 (6,672 flops)
-20                     the TAP chain, falling-edge ``tdo`` last  tck    165
+0 to 19                20 top chains                             clk    321 to 336 (6,705 flops)
+20                     the TAP chain, falling-edge ``tdo`` last  tck    163
 21 + 12e to 32 + 12e   12 chains of engine e, 48 in all          clk    312 to 321 (3,843 flops a partition)
 =====================  ========================================  =====  ======================================
 
@@ -285,10 +287,11 @@ shift, with both clocks at 10 ns. Clock gates take ``scan_en`` on their test
 enable. With ``scan_mode`` at 1 the clamps are open, so keep ``VDD_DEC`` up
 for every scan test, and ``pmc_down_ack`` and ``pmc_idle`` stay at 0, so the
 power controller sees no acknowledge. In functional use hold both at 0. All
-69 chains shifted in the scan shift check on the final netlists of run 27,
-and the scan capture check compared 1,416,483 captured bits of the top with
+69 chains shifted in the scan shift check on the final netlists of run 34,
+and the scan capture check compared 1,448,330 captured bits of the top with
 its partitions against the synthesized netlists with no mismatch
-(:doc:`checks`, section Scan capture).
+(:doc:`checks`, section Scan capture). ``trst_n`` sets the two flops
+outside scan.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 ``0001``. It has no boundary-scan register. Test-Logic-Reset selects IDCODE,
@@ -358,12 +361,12 @@ Order and latency
 -----------------
 
 The read scheduler can rely on the figures below (specification, sections
-Throughput and Latency). The run 27 figures are those that its sign-off
-read from the testbench (record *Release 1.1*), equal to those recorded in
-run 22.
+Throughput and Latency). The run 34 figures are those that its sign-off
+read from the testbench (record *Release 1.3*), equal to those recorded in
+runs 22 and 27.
 
 =======================================================  =====================================  ===============================
-figure                                                   rule                                   run 27
+figure                                                   rule                                   run 34
 =======================================================  =====================================  ===============================
 codeword interval at an iteration limit of 3             one codeword per 64 cycles             64 cycles
 codeword interval at a limit of 10, codewords            one codeword per 64 cycles             64 cycles (66 in run 13)
@@ -449,15 +452,14 @@ checksums of a second build with those of the release manifest.
 ECO history
 ~~~~~~~~~~~
 
-Release 1.2 is the first metal-only change. ``make base-1.1`` rebuilds
-release 1.1 from its commit and checks its routed DEFs against the release's
-sums, and the change stage wires spares of the top on that database (Top
-back end, section Metal-only change of release 1.2). The top's sign-off
-configuration names the rebuilt release 1.1 DEF as the start of its
-``[frozen]`` table, with ``keep = ["base_layers", "pins", "pin_order",
-"outline"]``. The spares used are listed by group, cell and connection in
-``flow/outrigger/spares_used.txt``, which the spare check reads. Every metal
-revision of the part reads a new IDCODE version (bits 31:28).
+Release 1.2 is the only metal-only change so far. At its commit ``make
+base-1.1`` rebuilds release 1.1 and checks its routed DEFs against the
+release's sums, and the change stage wires spares of the top on that
+database (Top back end, section Metal-only change of release 1.2). Release
+1.3 mends RTL defects and is built again from its RTL, so every layer of the
+top is new and every spare is unused. The partition's layout is release
+1.1's. Every metal revision of the part reads a new IDCODE version (bits
+31:28), and a new layout keeps the version of the release before it.
 
 .. list-table::
    :header-rows: 1
@@ -485,20 +487,28 @@ revision of the part reads a new IDCODE version (bits 31:28).
      - top: wires and vias of the changed nets on M1 to M7 and V1 to V6;
        partition: none
      - ``0x20DEC001``
+   * - 1.3
+     - ``b5cd6ac``
+     - ingress single-beat entries, the TAP's reset without ``tck``, the
+       sticky status read and a power sequencer assertion mended; a new
+       placement of the top from its RTL, the partition release 1.1's
+     - top: all; partition: none
+     - ``0x20DEC001``
 
 Known limitations and open rows
 -------------------------------
 
 No sign-off row is open. Both levels give SIGNOFF PASS with the release
-bars in run 31 (release 1.2), the top's ``frozen`` check against release 1.1
-included, and the project's own checks on its final layouts (flat timing,
-scan shift and capture, the spare cells and the used spare list, the
-power-off run, the TAP, BIST and undecoded count runs on the netlists, the
-clock targets, the floorplan, bump and SLVT checks) all pass (record
-*Release 1.2*). The smallest margins are flat timing, +7.1 ps of setup at
-SS and +4.1 ps of hold at FF, the top's setup at SS, +15.4 ps, and the
-partition's hold at FF, +8.9 ps (release 1.1 gave +8.8, +4.3, +16.7 and
-+8.9 ps). The top's SLVT share is 27.2%, 0.8 points under the limit.
+bars in run 34 (release 1.3), and the project's own checks on its final
+layouts (flat timing, scan shift and capture, the spare cells, the
+power-off run, the TAP, TAP reset, BIST and undecoded count runs on the
+netlists, the clock targets, the floorplan, bump and SLVT checks) all pass
+(record *Release 1.3*). The smallest margins are the partition's hold at
+FF, +8.9 ps, flat hold at FF, +9.8 ps, and the top's setup at SS, +18.7 ps
+(release 1.2 gave +8.9, +4.1 and +15.4 ps). The top's SLVT share is 26.4%,
+1.6 points under the limit. Power and IR drop are measured over the
+workload's peak window, and every share holds there (0.50% of 0.6% in the
+partition, at most 1.58% of 1.8% at the top).
 
 The FIFO macros have typical-only timing views, which the constraints derate
 by 10%, so every figure on a path near a macro is an estimate, the top's
@@ -507,8 +517,8 @@ cells (``fakeram_256x128`` and ``fakeregfile_128x64``), because the kit gives
 them no layout. The kit's LEF has no antenna rules, so the antenna check can
 find nothing.
 
-In run 31 the mutant check caught 29 of 30 mutants at the partition and 28
-of 30 at the top, and 17 of 20 and 18 of 20 in control logic (:doc:`testbench`,
+In run 34 the mutant check caught 29 of 30 mutants at the partition and 28
+of 30 at the top, and 17 of 20 and 17 of 20 in control logic (:doc:`testbench`,
 section Mutants, which gives the reason for every survivor). The survivors
 of that draw are below.
 
@@ -521,7 +531,8 @@ partition  ``fetch_last_q`` set by the engine's clear
 top        test pin of a clock gate inverted; engine 0 given ``bist_en`` while isolated; a reset of
            engine 3's input registers lost
 top        engine 0 keeps a confirmed speculative load in its speculative mode up to the last beat,
-           which no port shows (the draw set aside mutant 102, which was proved to change nothing)
+           which no port shows; a term of the speculation window stuck at 0, which is proved to
+           change nothing
 =========  =============================================================================================
 
 The checks leave these cases open (:doc:`testbench`, section Limits of the
@@ -543,6 +554,9 @@ bench, and :doc:`checks`, section Four-state power-off):
   glitches on the clamp controls are modelled. It powers down once, with
   scan, BIST and the TAP idle, and leaves the top's own scan outputs
   unchecked.
+* A BIST log read while BIST runs can change during the read, and the
+  record's four-cycle exception rests on the logs being read after BIST has
+  ended. This was found by reasoning and is not tested.
 * The TAP and BIST runs on the final netlists start every register from a
   random value (seed 1), not from unknown, because a scan chain that ends on
   a register without reset leaves its ``scan_out`` bit unknown until the first

@@ -199,6 +199,11 @@ Ingress and egress ordering
      - the power-down waits until BIST has ended; ``power_seq`` holds its state while BIST runs
        (``DRAIN`` returns to ``ON``), so ``pmc_down_ack`` keeps its value (1 when BIST started in
        ``OFF``, ``WAKE`` or ``RELEASE``)
+   * - ``pmc_down_req``, or its withdrawal, against a record read of the TAP
+     - ``iso_en`` neither rises nor falls while the read is in progress: ``DRAIN`` and ``RELEASE`` wait
+       for it to end, at most 12 ``clk`` cycles, so ``pmc_down_ack`` can rise or fall that much later
+   * - BIST start against a record read of the TAP
+     - the session's launch, which clears the logs, waits for the read to end
    * - BIST start against traffic
      - the packet in progress at the ingress is taken to TLAST, then ``s_axis_tready`` stays 0; all
        queued codewords decode and leave before BIST runs
@@ -322,7 +327,8 @@ sticky status. The ``clk`` side loads the record about 12 ``clk`` cycles after
 it sees the read request toggle, and READ_DATA captures it. Allow at least
 20 ``clk`` cycles and 2 ``tck`` cycles between Update-DR of READ_SEL and
 Capture-DR of READ_DATA. A log read gives the log as it stood at one moment
-of the read, whatever the power sequencer does meanwhile. A log read that
+of the read: a power-down or restore that would close or open the engines'
+clamps during the read waits until it ends (at most 12 ``clk`` cycles). A log read that
 starts while BIST runs (MBIST_STATUS busy, after the drain) gives 0, so read
 the logs once done is 1. A BIST start can come at any time, and its launch
 waits for a read in progress. A TAP reset sets READ_SEL and its read toggle

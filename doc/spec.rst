@@ -465,7 +465,7 @@ control is ``iso_en`` AND NOT ``scan_mode``, so that scan data in the
      - 1
      - 0
      - 1
-     - 4 cycles have passed: to ``ON``
+     - 4 cycles have passed and no record read is in progress: to ``ON``
    * - ``ON``
      - 0
      - 0
@@ -476,7 +476,7 @@ control is ``iso_en`` AND NOT ``scan_mode``, so that scan data in the
      - 0
      - 0
      - ``pmc_down_req`` is 0: to ``ON``; a BIST start: to ``ON``, and the power-down restarts when BIST
-       has ended; every busy count is 0: to ``ISOLATE``
+       has ended; every busy count is 0 and no record read is in progress: to ``ISOLATE``
    * - ``ISOLATE``
      - 1
      - 0
@@ -493,7 +493,9 @@ codewords and unload them. Ingress keeps accepting into the FIFO and
 back-pressures when the FIFO is full, and the FIFO contents are kept while
 the rail is off. Withdrawing ``pmc_down_req`` before ``pmc_down_ack`` rises
 cancels the power-down, through the restore steps where the engines were
-already isolated.
+already isolated. The clamps neither close nor open while the TAP's record
+read takes an engine's log through them, so a read in progress (12 cycles)
+holds ``DRAIN`` and ``RELEASE`` until it ends.
 
 ``power_seq`` resets into ``OFF``. A boot therefore runs a restore, and
 ``rst_n`` pulsed while the engines are off leaves the handshake consistent and
@@ -631,10 +633,9 @@ contents, so the FIFO pointers, the descriptors and the engine slots are
 cleared when it ends, before traffic resumes.
 
 The logs stay static from the end of a run to the launch of the next one,
-which clears them. A record read holds each log that it can take: each
-engine's return register keeps its log for the read, whatever the clamps do,
-the launch waits for a read in progress, and a log read that starts while
-BIST runs gives 0.
+which clears them. Each log holds still for a record read: the clamps wait
+for a read in progress (see `Power sequencing`_), the launch waits for it
+too, and a log read that starts while BIST runs gives 0.
 
 Budgets
 -------

@@ -25,10 +25,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # a read, so every source must hold over the four cycles before it. The read
 # index and its decode are registered by count 1. The sticky counts change in
 # any cycle, so the record takes a copy made as the read starts. An engine's
-# log arrives four registers after the selection, in count 5, and its return
-# register then holds it to the end of the read, whatever the clamps do. The
-# top's logs change only while BIST runs: a read that starts then gives 0,
-# and a session launch waits for a read to end. The assertions
+# log arrives four registers after the selection, in count 5, and the power
+# sequencer neither closes nor opens the clamps while a read is in progress.
+# The top's logs change only while BIST runs: a read that starts then gives
+# 0, and a session launch waits for a read to end. The assertions
 # a_record_stable and launch_outside_read in top_mbist check these.
 set record_pick [get_pins -of_objects [get_cells -regexp {u_top_mbist\.record_pick.*}] -filter "name == D"]
 set_multicycle_path -setup 4 -to $record_pick
