@@ -257,8 +257,12 @@ Checkers
        the acknowledge tests no engine, and no engine is tested at a lead above one at which they were
        isolated
    * - BIST log read against the clamps, a launch and a run
-     - in ``test=log_read``, a read of an engine's log while a power-down isolates or releases the
-       engines gives the whole log or 0 (the clamped value), and the sweep gives both. A read that a
+     - in ``test=log_read``, a withdrawn power-down swept across a read of an engine's log never
+       begins ``ISOLATE`` or ends ``RELEASE`` while the read is in progress: each edge comes where it
+       falls without the read, or waits to the cycle after the read (at most 12 cycles), and
+       ``pmc_down_ack`` stands for 4 to 16 cycles. The read gives the whole log or 0 (the clamped
+       value), 0 exactly when the clamps were closed in its first cycle, and the sweep gives both,
+       with a wait of each edge. A read that a
        waiting BIST session's launch meets gives the last session's log, never a part of it, and gives
        0 only when the last output beat, which lets the session launch, leaves before the ``clk`` side
        sees the read. A read that begins while BIST runs gives 0 in all 137 bits, and the same index
@@ -479,8 +483,9 @@ must read 0. It took 6.1 seconds on a quiet machine.
    * - ``test=log_read``
      - ``basic``
      - behind ``test=bist_fault``, with its stuck cell in every macro: BIST with the engines on, then 27
-       reads of engine log 6 while a power-down pulse isolates the engines at each cycle from 10 before
-       to 16 after Update-DR of READ_SEL and releases them 6 cycles later; a power-down with the rail
+       reads of engine log 6 against a withdrawn power-down whose isolation is aimed at each cycle from
+       10 before to 16 after Update-DR of READ_SEL, with the release 6 cycles after it unless the read
+       holds either; a power-down with the rail
        dropped, a restore and four codewords; 19 trials of a BIST start behind four results held in the
        block, the egress released so that the last output beat leaves at each cycle from 2 before to 16
        after Update-DR of a read of egress log 4, each session polled until done; logs 0 and 6 read while
@@ -836,17 +841,32 @@ Each copy has its own tag, from ``0x6C00`` up.
 
 For the isolation sweep, the synchronized ``pmc_down_req`` enters
 ``DRAIN`` three cycles after the pin, and on an idle block ``ISOLATE``
-follows at once, so the clamps close 4 cycles after the pin. The bench
-raises the pin for two cycles, which ``DRAIN`` sees and which is seen
-withdrawn at the end of ``ISOLATE``. The sequencer then passes ``RELEASE``
-for 4 cycles to ``ON``, so the clamps open 6 cycles after they closed, and
-the engines are never reset and keep their logs. The bench checks that
-``pmc_down_ack`` stands for exactly the 4 cycles of ``RELEASE``. A withdrawal
-seen in ``SLEEP`` would add the 16 cycles of ``WAKE`` and reset the engines.
-The closing edge is aimed at each cycle from 10 before to 16 after the
-Update-DR edge of READ_SEL, as in the sticky read sweep, so the opening edge
-falls at each cycle from 4 before to 22 after it. The reads that give 0 must
-form one run of offsets.
+follows at once, so the clamps close 4 cycles after the pin. ``ISOLATE``
+lasts 2 cycles, and a request that is seen withdrawn at its end leads
+through the 4 cycles of ``RELEASE`` to ``ON``, so the clamps open 6 cycles
+after they closed, and the engines are never reset and keep their logs. A
+withdrawal seen in ``SLEEP`` would add the 16 cycles of ``WAKE`` and reset
+the engines. The bench does not see the state, so it takes the edges from
+``pmc_down_ack``: ``ISOLATE`` began 2 cycles before it rose, and the clamps
+opened in the cycle in which it fell.
+
+A read in progress holds ``DRAIN`` and ``RELEASE`` (Power sequencing in the
+specification). The bench takes the read to be in progress in the 12
+cycles from L - 1 after Update-DR, the cycle in which the ``clk`` side sees
+it (L is the start latency, as in the launch sweep). No clamp edge may then
+fall in cycles L to L + 11, and an edge due there comes in cycle L + 12, so
+it waits at most 12 cycles. The bench expects each edge where this rule
+puts it. The request must still be seen in the last cycle of ``DRAIN`` and
+be seen withdrawn at the end of ``ISOLATE``, so the bench raises the pin 4
+cycles ahead of the aimed isolation and lowers it 2 cycles ahead of the
+isolation that it expects.
+
+The isolation is aimed at each cycle from 10 before to 16 after the Update-DR
+edge of READ_SEL, as in the sticky read sweep, so that both edges cross the
+read. The clamps hold still over a read, so a read gives 0 exactly when they
+were closed in its first cycle, and the whole log otherwise. The reads that
+give 0 must form one run of offsets, and the sweep must give both outcomes,
+at least one isolation held by the read and at least one release.
 
 For the launch sweep, the bench holds ``m_axis_tready`` low while four
 codewords enter, so that two results wait in the egress FIFO and two in
@@ -1475,46 +1495,58 @@ the build folder, with assertions off:
 Log read runs
 ~~~~~~~~~~~~~
 
-``test=log_read`` was run in the four-state simulator from the file list of
-Running it, alone and in ``+test=bist_fault,log_read +stuck_addr=179
-+stuck_bit=101 +stuck_value=0``, on the RTL before the log hold (commit
-b5cd6ac) and on the RTL with it (commit 2b1014e), which holds each engine's
-log in its return register for the read, delays the session launch until a
-read has ended and gives 0 for a log read that starts while BIST runs.
+``test=log_read`` was run in the four-state simulator in
+``+test=bist_fault,log_read +stuck_addr=179 +stuck_bit=101 +stuck_value=0``
+on the RTL before the log hold (commit b5cd6ac) and on the RTL that holds
+the clamps for a read (commit 6406cc3), in which ``DRAIN`` and ``RELEASE``
+wait for a read in progress, the session launch waits for a read and a log
+read that starts while BIST runs gives 0. Both runs measured a start latency
+of 4, so the read was in progress in cycles 3 to 14 after Update-DR.
 
 .. list-table::
    :header-rows: 1
 
    * - sweep
      - RTL before the log hold
-     - RTL with the log hold
+     - RTL that holds the clamps
    * - isolation
-     - ``a_record_stable`` of ``top_mbist`` fails 10 times, with the clamps closing 2 to 6 cycles after
-       Update-DR (their opening edge in the record load) and 8 to 12 cycles after it. The bench's own checks
-       pass, with 0 read for the closing edge at 7 to 12
-     - exit status 0; the whole log in 21 reads and 0 in 6, for the closing edge at 2 to 7
+     - for the isolation aimed at -2 to 3 the clamps open in cycles 4 to 9, inside the read, and each
+       read gives the whole log with the clamps closed in its first cycle
+       (``RELEASE ended 4 cycles after Update-DR, expected 16``); ``a_record_stable`` of ``top_mbist``
+       fails twice (aims 2 and 3). The run stops at 12 errors in the trial aimed at 3
+     - the whole log in 21 reads and 0 in 6 (aims -2 to 3, each ``RELEASE`` held to cycle 16,
+       ``pmc_down_ack`` for 16 down to 11 cycles); the isolation aimed at 4 to 15 waits to cycle 16,
+       and every other edge falls where it is aimed
    * - launch
-     - ``a_record_stable`` fails 5 times, with the last beat at 6 to 10 cycles after Update-DR, and the
-       bench reports 8 reads (last beat at 3 to 10) that gave 0 although the launch came after the read
-       began. The whole log in 6 reads, 0 in 5 more (last beat at -2 to 2)
-     - exit status 0; 0 with the last beat at -2 to 0, the whole log from 1 to 16 (16 reads), every
-       session done with fail
+     - not reached
+     - 0 with the last beat at -2 and -1, the whole log from 0 to 16 (17 reads), every session done
+       with fail
    * - in a run
-     - ``BENCH FAIL``: log 0 reads ``...0167`` and log 6 reads ``...0067`` (the live logs) during the run
+     - not reached
      - both read 0 with MBIST_STATUS ``00000001`` at the record load, and their logs after done
    * - whole run
-     - 10 errors, ``BENCH FAIL``, exit status 1
-     - ``BENCH PASS``, exit status 0, 80 codewords delivered in the combined run
+     - 12 errors of the bench and 2 failed assertions, ``BENCH FAIL``, exit status 1
+     - ``BENCH PASS``, exit status 0, 80 codewords delivered
 
-The combined run took 10.7 and 11.2 seconds in the four-state simulator on
-a loaded machine (``test=bist_fault`` alone took 5.0), and 12.4 seconds in
-the sign-off command's Verilator build (10.0 when run again alone there, and
-4.8 for ``test=bist_fault`` alone). ``signoff run signoff/outrigger.toml
---only design,bench`` passed the design check (14 of 14) and the bench check
-(16 of 16, the extra bench's run among them), SIGNOFF PARTIAL, and measured
-41.7 seconds for all runs (``rtl_simulation_s``). That is above the 40
-seconds that Runs sets, and the command noted that it slows the gate and
-mutant runs. The Verilator build of the RTL before the log hold was not run.
+The launch sweep and the reads in a run are as they were before this sweep
+changed. In the run of the test before it (commit 297e574) on the RTL before
+the log hold, ``a_record_stable`` failed 5 times in the launch sweep, 8 reads
+gave 0 although the launch came after the read began, and both reads in a
+run gave the live logs (``...0167`` and ``...0067``). With this test those
+sweeps are not reached on that RTL. On the RTL that held the logs in the
+engines' return registers (commit 2b1014e) this test fails too, because
+``RELEASE`` ends inside the read (aims -2 to 3, the whole log read at -2 to 1) and
+the isolation aimed at 4 and on is not held (``pmc_down_ack high for 20
+cycles``).
+
+The combined run took 12.4 seconds in the four-state simulator on the RTL
+that holds the clamps. ``signoff run signoff/outrigger.toml --only
+design,bench`` passed the design check (14 of 14) and the bench check (16 of
+16, the extra bench's run among them), SIGNOFF PARTIAL, and measured 44.6
+seconds for all runs (``rtl_simulation_s``). That is above the 40 seconds
+that Runs sets, and the command noted that it slows the gate and mutant
+runs. The sign-off's Verilator build of the RTL before the log hold was not
+run.
 
 Mutants
 ~~~~~~~
@@ -1791,19 +1823,27 @@ Limits of the bench
 * RTL simulation has no delays, so a sticky status read cannot show a torn
   count. ``test=sticky`` shows the count change inside the record load only
   through the assertion ``a_record_stable``.
-* In the same way, the isolation and launch sweeps of ``test=log_read`` show
-  a log changing inside the record load only through ``a_record_stable``.
+* In the same way, the launch sweep of ``test=log_read`` shows a log
+  changing inside the record load only through ``a_record_stable``.
   The bench cannot see the launch, so the launch sweep places the last
   output beat, and only the reads with that beat at or after the cycle in
   which the ``clk`` side sees the read are held to the whole log.
 * The codewords of ``test=log_read`` are all zero, valid after the load, so
   no decode iteration runs in that test. Decoding after a power-down and
   restore is shown by ``test=power`` and ``test=drain``, without a stuck cell.
-* The power-down pulses of ``test=log_read`` are withdrawn in ``ISOLATE``, so
-  every isolation in the sweep is followed by a release 6 cycles later. A
-  power-down that goes on to ``SLEEP`` resets the engines, and the
-  specification does not say what their logs read after it, so no read is
-  swept against a power-down that is kept.
+* The power-down requests of ``test=log_read`` are withdrawn in ``ISOLATE``,
+  so every isolation in the sweep is followed by a release. A power-down
+  that goes on to ``SLEEP`` resets the engines, and the specification does
+  not say what their logs read after it, so no read is swept against a
+  power-down that is kept.
+* The isolation sweep sees the clamp edges only through ``pmc_down_ack``,
+  with ``ISOLATE`` taken to last its 2 cycles. It lowers the request for the
+  isolation that the rule predicts, so a sequencer that isolates later than
+  that, or more than a cycle earlier, shows as a power-down that returns
+  from ``DRAIN`` to ``ON`` with no acknowledge, or as an acknowledge longer
+  than 16 cycles, and the bench then reports no edge. The read's 12 cycles
+  are placed from the start latency of MBIST_CTRL, which the bench
+  measures, and not from the read itself.
 * The isolation and launch sweeps shift READ_DATA bits 72:0 alone, where a
   128 x 64 macro's log lies. ``test=bist_fault`` and the reads in a run check
   all 137 bits.

@@ -167,8 +167,9 @@ Runs
        ``SLEEP`` and the first cycles of ``OFF`` of a power-down on an idle block; the BIST runs, the
        acknowledge waits for it, and traffic after the restore decodes
    * - ``test=log_read``
-     - BIST log reads with the stuck cell of ``test=bist_fault``: an engine's log read while a power-down
-       isolates or releases the engines in each cycle around the record load gives the whole log or 0;
+     - BIST log reads with the stuck cell of ``test=bist_fault``: a withdrawn power-down swept across an
+       engine's log read neither begins ``ISOLATE`` nor ends ``RELEASE`` during the read, each edge
+       waiting at most 12 cycles, and the read gives the whole log or 0;
        a read that a waiting BIST launch meets gives the last session's log whole; a read that begins
        while BIST runs gives 0, and the log after done
 
@@ -181,12 +182,13 @@ at most twelve bench runs. The top and the
 partition give the bench the same twelve runs, except that the partition
 runs ``test=config`` and ``test=sticky`` without ``test=undecoded``.
 
-``test=log_read`` passes on the RTL that holds the logs for a read (exit
-status 0). On the RTL before that change, ``a_record_stable`` fails 10 times in
-the isolation sweep and 5 times in the launch sweep, the launch sweep reads 0
-where the launch came after the read began, and both reads in a run give the
-live log, so the run ends with ``BENCH FAIL`` and exit status 1 (*Testbench*,
-section *Log read runs*).
+``test=log_read`` passes on the RTL that holds the clamps for a read (commit
+6406cc3, exit status 0). On the RTL before the log hold (commit b5cd6ac),
+``RELEASE`` ends inside the read for the isolation aimed at 2 cycles before
+to 3 after Update-DR, those reads give the whole log with the clamps closed
+at the read's start, and ``a_record_stable`` fails twice, so the run stops
+at 12 errors in the isolation sweep with ``BENCH FAIL`` and exit status 1
+(*Testbench*, section *Log read runs*).
 
 With these runs the sign-off mutants check catches 28 of 30 mutants over all
 modules and 17 of 20 in control logic at the top, and 29 of 30 and 17 of 20

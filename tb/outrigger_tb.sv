@@ -3037,16 +3037,18 @@ module outrigger_tb;
 
   // Log reads against the clamps, the BIST launch and a BIST run. The engines' logs reach the record
   // through the clamps. On an idle block the synchronized request enters DRAIN three cycles after the
-  // pin and ISOLATE in the next, so the clamps close ISOLATE_LAG cycles after it. A pulse of two cycles
-  // is seen in DRAIN and seen withdrawn at the end of ISOLATE, so the clamps open again after ISOLATE
-  // and RELEASE, and the engines, never reset, keep their logs.
+  // pin and ISOLATE in the next, so the clamps close ISOLATE_LAG cycles after it. A request seen in the
+  // last cycle of DRAIN and seen withdrawn at the end of ISOLATE leads through RELEASE to ON, so the
+  // engines, never reset, keep their logs.
   localparam int LOG_ENGINE = 6;
   localparam int LOG_EGRESS = 4;
   localparam int LOG_INGRESS = 0;
   localparam int LOG_BITS = 137;
   localparam int NARROW_LOG_BITS = 73;
   localparam int ISOLATE_LAG = 4;
-  localparam int ISOLATE_LENGTH = 6;
+  localparam int ISOLATE_CYCLES = 2;
+  localparam int ISOLATE_LENGTH = ISOLATE_CYCLES + RELEASE_CYCLES;
+  localparam int READ_CYCLES = 12;
   localparam int ISOLATE_FIRST = -4 - ISOLATE_LENGTH;
   localparam int ISOLATE_LAST = 16;
   localparam int LAUNCH_FIRST = -5;
@@ -3136,33 +3138,66 @@ module outrigger_tb;
     ready_mode = 0;
   endtask
 
-  // Sweep 1: a power-down pulse that isolates the engines ISOLATE_LAG cycles after the pin and releases
-  // them ISOLATE_LENGTH cycles later, with the isolation edge at each cycle from ISOLATE_FIRST to
-  // ISOLATE_LAST of the Update-DR edge, so that both edges cross the record load
+  // A clamp edge is the first cycle of ISOLATE or of ON. A read that the clk side sees in cycle s is in
+  // progress in cycles s to s + READ_CYCLES - 1 and holds DRAIN and RELEASE there, so no edge falls in
+  // s + 1 to s + READ_CYCLES, and an edge due there comes in the cycle after.
+  function automatic bit held_by_read(input int edge_at, input int seen);
+    return edge_at > seen && edge_at <= seen + READ_CYCLES;
+  endfunction
+
+  function automatic int after_read(input int edge_at, input int seen);
+    return held_by_read(edge_at, seen) ? seen + READ_CYCLES + 1 : edge_at;
+  endfunction
+
+  // Sweep 1: a withdrawn power-down with the isolation edge aimed at each cycle from ISOLATE_FIRST to
+  // ISOLATE_LAST of the Update-DR edge, so that both clamp edges cross the read. The clamps close
+  // ISOLATE_LAG cycles after the pin and open ISOLATE_LENGTH cycles later unless a read holds DRAIN or
+  // RELEASE. The request must still be seen in the last cycle of DRAIN and be seen withdrawn at the end
+  // of ISOLATE, so the pin falls ISOLATE_LAG - 2 cycles ahead of the isolation that the bench expects,
+  // which a read can put off by up to READ_CYCLES.
   task automatic sweep_log_isolate();
     logic [136:0] expected;
+    int read_seen;
     int zero_first;
     int zero_last;
     int zero_count;
     int whole_count;
+    int isolate_waits;
+    int release_waits;
     expected = fault_record(LOG_ENGINE);
+    read_seen = start_latency - 1;
     zero_first = 1000;
     zero_last = -1000;
     zero_count = 0;
     whole_count = 0;
-    note($sformatf("engine log %0d read with the engines isolated at each cycle %0d to %0d of Update-DR and released %0d cycles later",
-                   LOG_ENGINE, ISOLATE_FIRST, ISOLATE_LAST, ISOLATE_LENGTH));
+    isolate_waits = 0;
+    release_waits = 0;
+    note($sformatf("engine log %0d read with the isolation aimed at each cycle %0d to %0d of Update-DR, the read in progress in cycles %0d to %0d",
+                   LOG_ENGINE, ISOLATE_FIRST, ISOLATE_LAST, read_seen, read_seen + READ_CYCLES - 1));
     for (int isolate_at = ISOLATE_FIRST; isolate_at <= ISOLATE_LAST; isolate_at++) begin
       logic [136:0] record;
       int expected_update;
       int update_cycle;
       int raise_at;
+      int lower_at;
       int raised;
-      int ack_cycles;
+      int lowered;
+      int ack_rise;
+      int ack_fall;
+      int isolated;
+      int released;
+      int isolate_wanted;
+      int release_nominal;
+      int release_wanted;
+      bit clamped;
       string label;
-      label = $sformatf("engines isolated %0d cycles after Update-DR of READ_SEL %0d", isolate_at, LOG_ENGINE);
+      label = $sformatf("isolation aimed at %0d cycles after Update-DR of READ_SEL %0d", isolate_at, LOG_ENGINE);
       align_read_sel(0, expected_update);
+      isolate_wanted = after_read(isolate_at, read_seen);
       raise_at = expected_update + isolate_at - ISOLATE_LAG;
+      lower_at = expected_update + isolate_wanted - ISOLATE_LAG + 2;
+      ack_rise = -1;
+      ack_fall = -1;
       fork
         scan_read_sel(0, LOG_ENGINE, update_cycle);
         begin
@@ -3172,41 +3207,78 @@ module outrigger_tb;
           end
           pmc_down_req = 1'b1;
           raised = cycle;
-          repeat (2) @(posedge clk);
-          #0.2;
-          pmc_down_req = 1'b0;
-          ack_cycles = 0;
-          repeat (48) begin
+          while (cycle < lower_at) begin
             @(posedge clk);
-            if (pmc_down_ack === 1'b1) ack_cycles++;
+            #0.2;
+          end
+          pmc_down_req = 1'b0;
+          lowered = cycle;
+        end
+        begin
+          while (ack_fall < 0 && cycle < raise_at + 64) begin
+            @(posedge clk);
+            if (pmc_down_ack === 1'b1 && ack_rise < 0) ack_rise = cycle;
+            else if (pmc_down_ack !== 1'b1 && ack_rise >= 0) ack_fall = cycle;
           end
         end
       join
       read_data(NARROW_LOG_BITS, record);
 
-      if (update_cycle != expected_update || raised != raise_at)
-        fail($sformatf("bench: %s: Update-DR at %0d (expected %0d), request raised at %0d (expected %0d)", label,
-                       update_cycle, expected_update, raised, raise_at));
-      // The acknowledge stands for RELEASE alone when the withdrawal is seen in ISOLATE
-      if (ack_cycles != RELEASE_CYCLES)
-        fail($sformatf("bench: %s: pmc_down_ack high for %0d cycles, expected %0d of RELEASE", label, ack_cycles,
-                       RELEASE_CYCLES));
-      if (record === expected) whole_count++;
-      else if (record === '0) begin
+      if (update_cycle != expected_update || raised != raise_at || lowered != lower_at)
+        fail($sformatf("bench: %s: Update-DR at %0d (expected %0d), request from %0d to %0d (expected %0d to %0d)",
+                       label, update_cycle, expected_update, raised, lowered, raise_at, lower_at));
+      if (ack_rise < 0 || ack_fall < 0) begin
+        fail($sformatf("%s: pmc_down_ack %s within 64 cycles of the request, so no withdrawn power-down passed RELEASE",
+                       label, ack_rise < 0 ? "never rose" : "never fell"));
+        continue;
+      end
+
+      // A longer acknowledge means SLEEP and WAKE passed, so the edges cannot be told from it
+      if (ack_fall - ack_rise < RELEASE_CYCLES || ack_fall - ack_rise > RELEASE_CYCLES + READ_CYCLES) begin
+        fail($sformatf("%s: pmc_down_ack high for %0d cycles, expected %0d to %0d of RELEASE", label,
+                       ack_fall - ack_rise, RELEASE_CYCLES, RELEASE_CYCLES + READ_CYCLES));
+        continue;
+      end
+
+      // ISOLATE lasts 2 cycles before the acknowledge, and the clamps open as it falls
+      isolated = ack_rise - expected_update - ISOLATE_CYCLES;
+      released = ack_fall - expected_update;
+      release_nominal = isolated + ISOLATE_LENGTH;
+      release_wanted = after_read(release_nominal, read_seen);
+      if (held_by_read(isolated, read_seen) || isolated != isolate_wanted)
+        fail($sformatf("%s: ISOLATE began %0d cycles after Update-DR, expected %0d (the read holds DRAIN in cycles %0d to %0d)",
+                       label, isolated, isolate_wanted, read_seen, read_seen + READ_CYCLES - 1));
+      if (held_by_read(released, read_seen) || released != release_wanted)
+        fail($sformatf("%s: RELEASE ended %0d cycles after Update-DR, expected %0d (the read holds RELEASE in cycles %0d to %0d)",
+                       label, released, release_wanted, read_seen, read_seen + READ_CYCLES - 1));
+      if (isolated > isolate_at) isolate_waits++;
+      if (released > release_nominal) release_waits++;
+
+      // The clamps stand still over the read, so their state in its first cycle decides the log
+      clamped = isolated <= read_seen && released > read_seen;
+      if (record === expected && !clamped) whole_count++;
+      else if (record === '0 && clamped) begin
         zero_count++;
         if (isolate_at < zero_first) zero_first = isolate_at;
         if (isolate_at > zero_last) zero_last = isolate_at;
       end
+      else if (record === expected || record === '0)
+        fail($sformatf("%s: READ_DATA %h with the clamps %s in cycle %0d, the read's first (closed in cycles %0d to %0d)",
+                       label, record, clamped ? "closed" : "open", read_seen, isolated, released - 1));
       else fail($sformatf("%s: READ_DATA %h, expected the whole log %h or 0", label, record, expected));
-      if (verbose) note($sformatf("%s: READ_DATA %h", label, record));
+      if (verbose)
+        note($sformatf("%s: ISOLATE at %0d, ON at %0d, pmc_down_ack for %0d cycles, READ_DATA %h", label,
+                       isolated, released, ack_fall - ack_rise, record));
     end
 
-    note($sformatf("engine log read whole %0d times and 0 %0d times, 0 with the isolation at %0d to %0d",
-                   whole_count, zero_count, zero_first, zero_last));
+    note($sformatf("engine log read whole %0d times and 0 %0d times, 0 with the isolation aimed at %0d to %0d; %0d isolations and %0d releases waited for the read",
+                   whole_count, zero_count, zero_first, zero_last, isolate_waits, release_waits));
     if (whole_count == 0 || zero_count == 0)
       fail("log_read: the isolation sweep did not give both the whole log and 0");
     else if (zero_last - zero_first + 1 != zero_count)
       fail("log_read: the reads that gave 0 are not one run of isolation cycles");
+    if (isolate_waits == 0 || release_waits == 0)
+      fail("log_read: the isolation sweep did not hold both an isolation and a release with a read");
   endtask
 
   // Measure the cycles from the release of a held egress with LAUNCH_CODEWORDS results in the block to
