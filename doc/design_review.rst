@@ -7,7 +7,11 @@ changes (L), and budgets (B). A second set of cases (R-1 to R-6) was found
 later by reading the plan and the requirements. The speculative load after
 iteration 3, which closed R-6, changed the architecture and was reviewed
 before its RTL in the same way, from the requirements and the changed
-specification and interface alone (S-1 to S-8). Every case below was worked
+specification and interface alone (S-1 to S-8). The mends of release 1.3
+(the ingress deferral, the TAP's asynchronous reset, the sticky status copy
+and the power sequencer assertion) were reviewed from their changes, the
+requirements, the specification and the interface, in the same way (M-1 and
+M-2). That review found no fault in the ingress mend or the assertion. Every case below was worked
 through the plan, and the plan was fixed where it failed. The last column
 names the testbench run (``tb/outrigger_tb.sv``, plusarg ``test=``), the
 layout run or the check that covers the case. ``doc/testbench.rst`` maps each
@@ -250,3 +254,19 @@ case to the check inside its run.
        its own slot, so iteration 1 takes that slot's T[1] and weights.
      - ``test=reconfig`` (T[1], T[4], w[0], w[1] and the limit changed between codewords),
        ``test=mixed`` and ``test=queued``
+   * - M-1 (L)
+     - An engine's BIST log reaches the record through the clamps. A power-down that reaches
+       ``ISOLATE``, or a withdrawn one that leaves ``RELEASE``, in counts 8 to 10 of a log read changes
+       the log inside the record's four-cycle path, and so does a session launch (which clears the
+       logs) or a run (which writes them).
+     - serious
+     - ``power_seq`` leaves ``DRAIN`` and ``RELEASE`` only while no record read is in progress, the
+       launch waits for a read, and a log read that starts while BIST runs gives 0.
+     - ``test=log_read``
+   * - M-2 (L)
+     - A TAP reset clears READ_SEL's read toggle. Once the ``clk`` copy of ``trst_n`` is high, the
+       first ``tck`` edge after the pulse makes that toggle, and the ``clk`` side reads index 0.
+     - minor
+     - None: the read changes only READ_DATA and starts nothing. The interface states it.
+     - none
+

@@ -554,9 +554,11 @@ bench, and :doc:`checks`, section Four-state power-off):
   glitches on the clamp controls are modelled. It powers down once, with
   scan, BIST and the TAP idle, and leaves the top's own scan outputs
   unchecked.
-* A BIST log read while BIST runs can change during the read, and the
-  record's four-cycle exception rests on the logs being read after BIST has
-  ended. This was found by reasoning and is not tested.
+* A TAP reset clears READ_SEL's read toggle, which the ``clk`` side can
+  take as a read of index 0. The read changes only READ_DATA.
+* The kit's Liberty gives no minimum pulse width for the asynchronous set
+  and clear of the TAP's synchronizer flops, so the shortest ``trst_n`` pulse
+  that the silicon takes is not known.
 * The TAP and BIST runs on the final netlists start every register from a
   random value (seed 1), not from unknown, because a scan chain that ends on
   a register without reset leaves its ``scan_out`` bit unknown until the first
