@@ -65,17 +65,17 @@ outrigger,bench_latency_back_to_back_k9_cycles,667
 outrigger,bench_latency_overhead_cycles,20
 outrigger,bench_peak_end_ns,2821.84
 outrigger,bench_peak_start_ns,479.959
-outrigger,cell_area_um2,6488.55
+outrigger,cell_area_um2,6646.21
 outrigger,core_area_um2,89704.6
 outrigger,die_area_um2,91200
-outrigger,excepted_endpoints,3064
-outrigger,exceptions,22
-outrigger,hold_slack_ns,0.013815
+outrigger,excepted_endpoints,7336
+outrigger,exceptions,24
+outrigger,hold_slack_ns,0.01391
 outrigger,max_delays_ns,1.333
 outrigger,multicycles,10
 outrigger,period_ns,0.833
-outrigger,power_mw,313.865
-outrigger,setup_slack_ns,0.018653
-outrigger,synth_cells,22634
-outrigger,timed_endpoints,63793
-outrigger,wire_length_um,841118
+outrigger,power_mw,314.116
+outrigger,setup_slack_ns,0.022297
+outrigger,synth_cells,22553
+outrigger,timed_endpoints,63817
+outrigger,wire_length_um,854783
