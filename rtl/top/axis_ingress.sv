@@ -411,8 +411,8 @@ module axis_ingress (
   endproperty
 
   // The BIST select into the macros is timed as a two-cycle path
-  a_idle_at_bist_switch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $changed(bist_run) |-> !bist_enable && !(write_now | entry_read));
+  a_idle_at_bist_switch: assert property (holds_after_reset(!$changed(bist_run)
+    || !bist_enable && !(write_now | entry_read)));
   a_no_accept_while_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) in_hold |-> !accept);
   a_pair_in_write_cycle: assert property (holds_after_reset(write_pair -> !phase && !pending));
   a_defer_has_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) defer_pad |-> !(phase && pending));

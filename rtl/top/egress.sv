@@ -414,8 +414,8 @@ module egress (
   endproperty
 
   // The BIST select into the macros is timed as a two-cycle path
-  a_idle_at_bist_switch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $changed(bist_run) |-> !bist_read && !bist_write && !fifo_read && !fifo_write);
+  a_idle_at_bist_switch: assert property (holds_after_reset(!$changed(bist_run)
+    || !bist_read && !bist_write && !fifo_read && !fifo_write));
   a_one_beat: assert property (holds_after_reset($onehot0(valid_q)));
   a_no_write_when_full: assert property (holds_after_reset(fifo_write -> fifo_count < 8'(FIFO_ENTRIES)));
   a_beat_reserved: assert property (holds_after_reset(beat_in -> reserved != 7'd0));
