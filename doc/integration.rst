@@ -36,8 +36,8 @@ and sha256 and names the commit and the run that built them, and in
 ``power_off/`` the records of the four-state power-off run on the final
 netlists of both levels.
 
-The views of release 1.3 come from run 34 (run record *Release 1.3*), a
-clean clone of commit ``b5cd6ac`` in which ``make signoff`` with the release
+The views of release 1.3 come from run 40 (run record *Release 1.3*), a
+clean clone of commit ``d09be4a`` in which ``make signoff`` with the release
 bars gave SIGNOFF PASS at both levels and every project check passed, and
 ``make handoff`` wrote the set with the run name ``release-1.3``. The
 partition's files are those of releases 1.1 and 1.2. The top's are new in
@@ -49,7 +49,7 @@ before the speculative load (run 13 and older) have partitions without the
 Placing the top
 ---------------
 
-The outline is 190 x 480 um (die area 91,200 um2 in run 34), with its origin
+The outline is 190 x 480 um (die area 91,200 um2 in run 40), with its origin
 at the south-west corner. The abstract is a ``CLASS BLOCK`` macro that
 obstructs M1 to M9 over the whole outline, so the chip routes nothing across
 the block, and it states no symmetry. The edges below are those of R0, the
@@ -72,7 +72,7 @@ ports                                             edge   layer  span
 ``scan_in[68:21]``                                south  M5     over the partition column
 ================================================  =====  =====  ==========================================
 
-Inside the outline (:doc:`floorplan`, as in run 34's floorplan) the four
+Inside the outline (:doc:`floorplan`, as in run 40's floorplan) the four
 partitions of 102.708 x 102.870 um stand R0 in one column at x = 43.632 um,
 ``u_engine0`` to ``u_engine3`` at y = 6.480, 120.960, 235.440 and
 349.920 um. The four ingress FIFO macros stand MY at x = 5.616 um, the two
@@ -106,16 +106,16 @@ window (specification, section IR drop), from 479.96 to 2,821.84 ns of the
 ``test=workload`` run.
 
 ====================  =====  ==================================================
-static drop           limit  run 34 (peak window)
+static drop           limit  run 40 (peak window)
 ====================  =====  ==================================================
-``VDD``               1.8%   1.40%, 9.79 mV at a clock buffer
+``VDD``               1.8%   1.31%, 9.18 mV at egress macro 0
 ``VDD_DEC``           1.8%   1.58%, 11.0 mV at ``u_engine0``
 ``VSS``               1.8%   1.53%, 10.7 mV at ``u_engine2``
 inside a partition    0.6%   0.50%, 3.5 mV
 ====================  =====  ==================================================
 
-The sign-off's power of the whole block over the peak window in run 34 is
-313.86 mW at TT, and 61.35 mW for one partition in its own sign-off. The split by rail was last given for run 13 (record
+The sign-off's power of the whole block over the peak window in run 40 is
+314.12 mW at TT, and 61.35 mW for one partition in its own sign-off. The split by rail was last given for run 13 (record
 *Top route 4*): 241.0 mW from ``VDD_DEC`` and 66.9 mW from ``VDD`` of
 307.88 mW.
 
@@ -197,17 +197,17 @@ off leaves them clamped. ``power_seq`` holds its state while BIST runs
 BIST started in ``OFF``, ``WAKE`` or ``RELEASE``).
 
 The first four rows below come from the four-state power-off run on the
-final netlists of run 34 (its ``workload`` record in ``power_off/`` of the
+final netlists of run 40 (its ``workload`` record in ``power_off/`` of the
 hand-off set). In the table, ack is ``pmc_down_ack`` and the request is
 ``pmc_down_req``.
 
 =====================================================  ========================================  ========================================
 figure                                                 value                                     run
 =====================================================  ========================================  ========================================
-ack after the request rose                             342 cycles, 5 codewords out meanwhile     run 34, ``workload``
-ack low after the rail came back (restore)             33 cycles                                 run 34, ``workload``
-rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 34, ``workload``
-codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 34, ``workload`` and ``basic``
+ack after the request rose                             342 cycles, 5 codewords out meanwhile     run 40, ``workload``
+ack low after the rail came back (restore)             33 cycles                                 run 40, ``workload``
+rail off for 401 cycles                                228 beats taken, 171 cycles stalled       run 40, ``workload``
+codewords through the power-down, unknown outputs      96 of 96 and 16 of 16 delivered, none     run 40, ``workload`` and ``basic``
 ack after the request rose, 11 codewords in the block  710 cycles                                ``test=drain`` (:doc:`testbench`, Results)
 drain at an iteration limit of 10, worst case          1,702 cycles, a bound, with                :doc:`testbench`, section Drain bound
                                                        ``m_axis_tready`` high, no BIST and no
@@ -229,14 +229,14 @@ figure at TT is given.
 ==============================================  ========  =============  ======  ==========================================
 insertion delay (ps)                            SS        TT             FF      run
 ==============================================  ========  =============  ======  ==========================================
-``clk`` at the top's pin, views stage           473.6     354.7          287.0   run 34
-``clk``, final stage with the input driver      483.4     not measured   291.4   run 34
-``tck``, final stage with the input driver      143.4     not measured   87.0    run 34
+``clk`` at the top's pin, views stage           446.7     334.4          270.3   run 40
+``clk``, final stage with the input driver      456.6     not measured   274.8   run 40
+``tck``, final stage with the input driver      182.5     not measured   109.2   run 40
 ==============================================  ========  =============  ======  ==========================================
 
-The port registers have the least clock margin. In run 34 they lie within
-28.0 ps of the mean at SS in the final stage (target 30 ps) and within
-24.7 ps in the sign-off (limit 41.65 ps), against 23.1 and 21.4 ps in run 27
+The port registers have the least clock margin. In run 40 they lie within
+27.5 ps of the mean at SS in the final stage (target 30 ps) and within
+26.9 ps in the sign-off (limit 41.65 ps), against 23.1 and 21.4 ps in run 27
 and 28.5 and 30.1 ps in run 13. The late end is the ``s_axis_tdata`` input registers (record *Top route
 4*, section Analysis of runs 12 and 13).
 
@@ -271,11 +271,11 @@ Scan and TAP access
 
 Every flop is a scan flop but the two of the TAP's reset synchronizer, and
 ``scan_in`` and ``scan_out`` are 69 bits wide. No chain holds more than 400
-flops or crosses a clock. The lengths below are those of run 34's chain
+flops or crosses a clock. The lengths below are those of run 40's chain
 lists, which leave the spare flops out.
 
 =====================  ========================================  =====  ======================================
-scan bits              chains                                    clock  flops a chain, run 34
+scan bits              chains                                    clock  flops a chain, run 40
 =====================  ========================================  =====  ======================================
 0 to 19                20 top chains                             clk    321 to 336 (6,705 flops)
 20                     the TAP chain, falling-edge ``tdo`` last  tck    163
@@ -287,8 +287,8 @@ shift, with both clocks at 10 ns. Clock gates take ``scan_en`` on their test
 enable. With ``scan_mode`` at 1 the clamps are open, so keep ``VDD_DEC`` up
 for every scan test, and ``pmc_down_ack`` and ``pmc_idle`` stay at 0, so the
 power controller sees no acknowledge. In functional use hold both at 0. All
-69 chains shifted in the scan shift check on the final netlists of run 34,
-and the scan capture check compared 1,448,330 captured bits of the top with
+69 chains shifted in the scan shift check on the final netlists of run 40,
+and the scan capture check compared 1,380,410 captured bits of the top with
 its partitions against the synthesized netlists with no mismatch
 (:doc:`checks`, section Scan capture). ``trst_n`` sets the two flops
 outside scan.
@@ -361,12 +361,12 @@ Order and latency
 -----------------
 
 The read scheduler can rely on the figures below (specification, sections
-Throughput and Latency). The run 34 figures are those that its sign-off
+Throughput and Latency). The run 40 figures are those that its sign-off
 read from the testbench (record *Release 1.3*), equal to those recorded in
 runs 22 and 27.
 
 =======================================================  =====================================  ===============================
-figure                                                   rule                                   run 34
+figure                                                   rule                                   run 40
 =======================================================  =====================================  ===============================
 codeword interval at an iteration limit of 3             one codeword per 64 cycles             64 cycles
 codeword interval at a limit of 10, codewords            one codeword per 64 cycles             64 cycles (66 in run 13)
@@ -488,10 +488,11 @@ top is new and every spare is unused. The partition's layout is release
        partition: none
      - ``0x20DEC001``
    * - 1.3
-     - ``b5cd6ac``
+     - ``d09be4a``
      - ingress single-beat entries, the TAP's reset without ``tck``, the
-       sticky status read and a power sequencer assertion mended; a new
-       placement of the top from its RTL, the partition release 1.1's
+       sticky status and BIST log reads and a power sequencer assertion
+       mended; a new placement of the top from its RTL, the partition
+       release 1.1's
      - top: all; partition: none
      - ``0x20DEC001``
 
@@ -499,14 +500,14 @@ Known limitations and open rows
 -------------------------------
 
 No sign-off row is open. Both levels give SIGNOFF PASS with the release
-bars in run 34 (release 1.3), and the project's own checks on its final
+bars in run 40 (release 1.3), and the project's own checks on its final
 layouts (flat timing, scan shift and capture, the spare cells, the
 power-off run, the TAP, TAP reset, BIST and undecoded count runs on the
 netlists, the clock targets, the floorplan, bump and SLVT checks) all pass
-(record *Release 1.3*). The smallest margins are the partition's hold at
-FF, +8.9 ps, flat hold at FF, +9.8 ps, and the top's setup at SS, +18.7 ps
-(release 1.2 gave +8.9, +4.1 and +15.4 ps). The top's SLVT share is 26.4%,
-1.6 points under the limit. Power and IR drop are measured over the
+(record *Release 1.3*). The smallest margins are flat setup at SS, +5.7 ps,
+the partition's hold at FF, +8.9 ps, flat hold at FF, +9.8 ps, and the top's
+setup at SS, +22.3 ps (release 1.2 gave +7.1, +8.9, +4.1 and +15.4 ps). The
+top's SLVT share is 24.2%, 3.8 points under the limit. Power and IR drop are measured over the
 workload's peak window, and every share holds there (0.50% of 0.6% in the
 partition, at most 1.58% of 1.8% at the top).
 
@@ -517,7 +518,7 @@ cells (``fakeram_256x128`` and ``fakeregfile_128x64``), because the kit gives
 them no layout. The kit's LEF has no antenna rules, so the antenna check can
 find nothing.
 
-In run 34 the mutant check caught 29 of 30 mutants at the partition and 28
+In run 40 the mutant check caught 29 of 30 mutants at the partition and 28
 of 30 at the top, and 17 of 20 and 17 of 20 in control logic (:doc:`testbench`,
 section Mutants, which gives the reason for every survivor). The survivors
 of that draw are below.

@@ -1551,20 +1551,13 @@ run.
 Mutants
 ~~~~~~~
 
-The counts below come from these two runs, each from a clean clone of the
-repository, in which the partition's bench holds the same twelve runs as the
-top's::
-
-    signoff run signoff/outrigger.toml -j 4 --only design,bench,mutants,coverage
-    signoff run signoff/ldpc_engine.toml -j 4 --only design,bench,mutants,coverage
-
-Both ended with SIGNOFF PARTIAL and the four checks passed. The bars are 26
-of 30 mutants over all modules and 14 of 20 in control logic. A mutant that
-makes a run hang counts as caught. The extra bench of each configuration
-(``test=bist_fault`` with a cell stuck at 1 in the macros of ``u_engine0``
-alone) counts for mutants and coverage but not at a release. The command
-gave the same counts for the design's own runs alone, so the extra bench
-caught no further mutant. It stays because it is the only run in which the
+The counts below come from the release run of release 1.3 (run 40), in
+which ``make signoff`` with the release bars ran the sign-off command on each
+level from a clean clone. The bars are 26 of 30 mutants over all modules and
+14 of 20 in control logic. A mutant that makes a run hang counts as caught.
+The extra bench of each configuration (``test=bist_fault`` with a cell stuck
+at 1 in the macros of ``u_engine0`` alone) counts for mutants and coverage
+but not at a release. It stays because it is the only run in which the
 status fail bit comes from an engine alone and faultless logs stand beside
 failing ones.
 
@@ -1574,18 +1567,16 @@ failing ones.
    * - level
      - all modules
      - control logic
-     - time of the mutants check
    * - partition
-     - 29 of 30 (3 by a hang), one more replaced as proved equivalent
-     - 17 of 20 (6 by a hang)
-     - 481 s
+     - 29 of 30, one more replaced as proved equivalent
+     - 17 of 20
    * - top
-     - 28 of 30 (1 by a hang)
-     - 17 of 20 (1 by a hang)
-     - 781 s
+     - 28 of 30
+     - 17 of 20, mutant 102 among the survivors (set aside by the command's rule in run 38)
 
-The bench check of the same runs measured 13.3 seconds (``rtl_simulation_s``)
-for the twelve runs at the top and 15.3 at the partition.
+The bench check of run 40 measured 51.0 seconds (``rtl_simulation_s``)
+for the runs at the top, above the 40 seconds that the command advises for
+its gate and mutant runs.
 
 In earlier draws the faulty-macro run caught the ``eng_mbist`` mutants that
 never record a failure, invert the log condition or end March C- after its
@@ -1639,7 +1630,7 @@ The survivors of the current draws, by their number in the command's
      - ``dec_pass_q`` is 1 only in a syndrome pass, which runs as iteration 0, so the term is 1
        whenever column 63 of iteration 3 issues. The mutant changes nothing after the first reset
        (below)
-   * - top, 103
+   * - top, 104
      - ``eng_ctrl``: the confirm of a speculative load compares the load mode with ``LOAD_PIPE``
        instead of ``LOAD_SPEC``
      - a confirmed speculative load keeps the mode ``LOAD_SPEC`` until its last beat instead of
@@ -1647,11 +1638,12 @@ The survivors of the current draws, by their number in the command's
        the refusal at a zero check, which cannot come before the last beat, because the zero
        check that confirmed the load ended the decode and cancelled its columns in flight. The
        extra confirm in ``LOAD_PIPE`` sets ``LOAD_PIPE`` again (below)
-   * - top, 105
+   * - top, 106
      - a reset of engine 3's input registers lost
      - the input registers follow their inputs one cycle after the start
 
-Mutants 102 and 103 were tested on a copy of the RTL in the build folder in
+In the draw of release 1.3 the mutation that the tables below call 103 is
+number 104, and 105 is 106. Mutants 102 and 103 were tested on a copy of the RTL in the build folder in
 which each mutation is switched on by a plusarg, with a monitor bound in
 that hashes every output port of ``outrigger`` and of each
 ``ldpc_engine`` in every ``clk`` cycle and counts the cycles in which the

@@ -432,6 +432,97 @@ estimates. Area is the placed cell area with macros unless noted.
      - 0
      - 0
      - 6,589.0 um2 of top cells, same layout as run 30
+   * - release 1.2's RTL through the full flow in a clean clone of ``2ce7a2f``, run 32
+       (``release-1.3``)
+     - outrigger
+     - final stage; stopped there, not signed off
+     - -46.1 (the flow's own, ingress macro 2's write data)
+     - -4,354
+     - +12.3 (the flow's own)
+     - 0
+     - 0
+     - 55,371 um2 with macros (62%)
+   * - the four mends of release 1.3 in the working tree, run 33 (``release-1.3``)
+     - both levels
+     - SIGNOFF PASS of the partition with ``--record``; the top passed 28 checks and failed
+       crossings on the unlisted second stage of the TAP's reset synchronizer, which passed once
+       listed; every project check passed
+     - +18.7 (top); +26.9 (partition); +24.8 (flat)
+     - 0
+     - +13.8 (top); +8.9 (partition); +9.8 (flat)
+     - 0
+     - 0
+     - 6,488.6 um2 of top cells
+   * - make signoff --release and make handoff in a clean clone of ``b5cd6ac``, run 34
+       (``release-1.3``)
+     - both levels
+     - SIGNOFF PASS at both levels, every project check passed, hand-off written; superseded by the
+       review's log read case
+     - +18.7 (top); +26.9 (partition); +24.8 (flat)
+     - 0
+     - +13.8 (top); +8.9 (partition); +9.8 (flat)
+     - 0
+     - 0
+     - 6,488.6 um2 of top cells
+   * - the engines' logs held in their return registers, run 35 (``release-1.3``)
+     - outrigger
+     - final stage; the BIST session state missed setup from the empty flags across the die
+     - -15.7 (the flow's own)
+     - -106
+     - +4.0 (the flow's own)
+     - 0
+     - 0
+     - 55,404 um2 with macros (62%)
+   * - the drain state registered, run 36 (``release-1.3``)
+     - outrigger
+     - final stage; ``bist_run`` to ingress macro 2's write data missed setup
+     - -23.7 (the flow's own)
+     - -305
+     - +8.9 (the flow's own)
+     - 0
+     - 0
+     - 55,435 um2 with macros (62%)
+   * - the BIST select into the FIFO macros given two cycles, run 37 (``release-1.3``)
+     - outrigger
+     - final stage met; the placed top at 60.04% utilization, over the floorplan limit of 60%
+     - +27.9 (the flow's own)
+     - 0
+     - +14.6 (the flow's own)
+     - 0
+     - 0
+     - 55,366 um2 with macros (62%)
+   * - the clamps held in the power sequencer in place of the log registers, run 38
+       (``release-1.3``)
+     - outrigger
+     - every project check passed; top sign-off with ``--record`` passed 28 checks, ``levels`` failed on
+       the partition's older report
+     - +22.3 (top); +5.7 (flat)
+     - 0
+     - +13.9 (top); +9.8 (flat)
+     - 0
+     - 0
+     - 6,646.2 um2 of top cells, 59.85% utilization placed
+   * - make signoff --release in a clean clone of ``6c119bd``, run 39 (``release-1.3``)
+     - both levels
+     - the partition failed ``gatesim`` (4 of 24): ``a_idle_at_bist_switch`` fired from an all-ones start
+       before the reset; stopped during the top's sign-off
+     -
+     -
+     -
+     - 0
+     -
+     - same layout as run 38
+   * - make signoff --release and make handoff in a clean clone of ``d09be4a``, run 40, release 1.3
+       (``release-1.3``)
+     - both levels
+     - SIGNOFF PASS at both levels with the release bars, every project
+       check passed, hand-off set of 41 files
+     - +22.3 (top); +26.9 (partition); +5.7 (flat)
+     - 0
+     - +13.9 (top); +8.9 (partition); +9.8 (flat)
+     - 0
+     - 0
+     - 6,646.2 um2 of top cells, same layout as run 38
 
 Placement runs 1 to 8 of the top used provisional constraints and a planning abstract
 of the partition, so they decide only floorplan questions. Slack of the top's
